@@ -208,7 +208,7 @@ The registers are listed below. Reset values apply after ``rst_axi_n``.
    0x00     ID          RO      0x4A414F41   block identifier
    0x04     STATUS      W1C     0x00000000   [0] ABORT, [1] OVERRUN, [2] CLIP, [3] RESULT
    0x08     IRQ_EN      RW      0x00000000   [3:0] enables, one for each STATUS bit
-   0x0C     DETECT      RW      0x10404040   [7:0] THRESHOLD, [15:8] NOISE_TAPS,
+   0x0C     DETECT      RW      0x10404080   [7:0] THRESHOLD, [15:8] NOISE_TAPS,
                                              [23:16] WINDOW_TAPS, [31:24] MIN_NOISE
    0x10     FLOOR       RW      0x00010000   [31:0] programmed noise floor, power units
    0x14     MUSIC       RW      0x00000400   [15:0] FLAT_LIMIT
@@ -219,7 +219,7 @@ The registers are listed below. Reset values apply after ``rst_axi_n``.
    =======  ==========  ======  ===========  ===============================================
 
 Unused bits read 0. THRESHOLD is an unsigned factor with four fraction bits
-(0x40 is 4.0). NOISE_TAPS and WINDOW_TAPS are lengths in taps, and a value of
+(the reset value 0x80 is 8.0). NOISE_TAPS and WINDOW_TAPS are lengths in taps, and a value of
 0 is taken as 1. MIN_NOISE is the fewest noise taps for which the measured
 floor is used. FLOOR and FLAT_LIMIT are defined in section 5.
 

@@ -235,6 +235,7 @@ module jialing_aoa
   solver_sequencer u_solver_sequencer (
     .clk             (clk_core),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .solve_valid     (solve_valid),
     .solve_bank      (solve_bank),
     .solve_frame     (solve_frame),

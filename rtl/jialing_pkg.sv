@@ -66,7 +66,7 @@ package jialing_pkg;
   localparam logic [7:0] REG_CLIPS     = 8'h24;
 
   localparam logic [31:0] ID_VALUE       = 32'h4A41_4F41;
-  localparam logic [31:0] DETECT_DEFAULT = 32'h1040_4040;
+  localparam logic [31:0] DETECT_DEFAULT = 32'h1040_4080;
   localparam logic [31:0] FLOOR_DEFAULT  = 32'h0001_0000;
   localparam logic [31:0] MUSIC_DEFAULT  = 32'h0000_0400;
 
