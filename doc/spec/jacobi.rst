@@ -1,0 +1,255 @@
+.. ===========================================================================
+.. jacobi.rst
+.. Jacobi solver algorithm, formats, cycle chart and accuracy
+.. ===========================================================================
+
+Jacobi Solver
+-------------
+
+The Jacobi solver (``jacobi_solver`` with ``LANES`` instances of
+``jacobi_lane``) finds the eigenvector of the largest eigenvalue of the 4x4
+covariance with a cyclic complex Jacobi method. Every angle is found by CORDIC
+vectoring and applied by CORDIC rotators driven by the same direction bits,
+so the solver has no general multiplier. Python model: ``model/jacobi.py``.
+Unit testbench: ``tests/unit/jacobi/``.
+
+1 Ports
+~~~~~~~
+
+The ports are listed below. Every signal is sampled on the rising edge of
+``clk``.
+
+.. table::
+
+   =================  =====  =====  ====================================================
+   Port               Dir    Width  Function
+   =================  =====  =====  ====================================================
+   ``reset``          in     1      synchronous reset, active high
+   ``scan_en``        in     1      test enable of the clock gates
+   ``start``          in     1      one-cycle pulse, accepted only while idle
+   ``matrix``         in     288    16 words of 18 bits, word i in bits [18i+17:18i]
+   ``done``           out    1      one-cycle pulse, ``signal_vector`` valid
+   ``signal_vector``  out    128    element k real part in bits [32k+15:32k], imaginary
+                                    part in bits [32k+31:32k+16], Q1.14
+   =================  =====  =====  ====================================================
+
+``matrix`` must hold from ``start`` until ``done``. Words 0 to 3 are a00 to a33,
+followed by the real and imaginary parts of a01, a02, a03, a12, a13 and a23.
+``signal_vector`` and ``done`` are 0 after reset, and ``signal_vector`` holds
+from ``done`` until the next ``start``.
+
+2 Algorithm
+~~~~~~~~~~~
+
+A step rotates one pair (p, q) per lane. Its off-diagonal element is written
+a_pq = abs(a_pq) e^(j phi), and the rotation angle theta follows from
+tan 2 theta = 2 abs(a_pq) / (a_qq - a_pp) with 2 theta in [0, pi]. With
+c = cos theta and s = sin theta the step applies
+
+   U = diag(1, e^(-j phi)) [[c, s], [-s, c]],   A' = U^H A U,   V' = V U
+
+on rows and columns p and q, where V starts as the identity. An element a_qk
+of the pair's rows is first turned by +phi and then mixed with a_pk by theta.
+An element of the pair's columns, and every row of V, is turned by -phi. The
+new diagonal is (a_pp + a_qq - R) / 2 and (a_pp + a_qq + R) / 2, with R the
+magnitude found by the angle vectoring, so the smaller value always moves to
+index p.
+
+The pair's own element is written with what the finite CORDIC angles leave of
+it rather than with 0. Its real part is the residual of the angle vectoring
+and its imaginary part the residual of the phase vectoring, both scaled back by
+the gains of section 3. The matrix then stays the exact transform of the
+input by the rotations applied to V, and the residuals are removed in later
+sweeps.
+
+Two lanes rotate disjoint pairs in one step. The four cross elements A(i, j),
+with i in the first pair and j in the second, are turned on both sides, first
+by the first lane's phase and theta on rows and then by the second lane's on
+columns. Because the two sides commute, the column phase of the second lane
+is applied before the first side's theta. With one lane the elements of the
+two other indices k and l are turned on the row side only. The pair order is
+given below, and ``SWEEPS`` = 6 sweeps are run in every solve.
+
+.. table::
+
+   ========  ==========================  ==========================
+   Step      Two lanes                   One lane
+   ========  ==========================  ==========================
+   1         (0, 1) and (2, 3)           (0, 1)
+   2         (0, 2) and (1, 3)           (2, 3)
+   3         (0, 3) and (1, 2)           (0, 2)
+   4                                     (1, 3)
+   5                                     (0, 3)
+   6                                     (1, 2)
+   ========  ==========================  ==========================
+
+Only the upper triangle is stored. An element A(i, j) with i > j is read as
+the conjugate of the stored a_ji and written back conjugated.
+
+The output is the column of V whose diagonal element is largest, the lowest
+index winning a tie of the computed values. The column is unit length within
+the rounding of section 7. Where eigenvalues are equal, as in the zero matrix,
+the result is a valid unit vector of their eigenspace, chosen by the fixed
+arithmetic.
+
+3 Number Formats
+~~~~~~~~~~~~~~~~
+
+At ``start`` every input word is taken as an 18-bit signed value and shifted
+left by one guard bit. While every word lies in [-2^17, 2^17) and one word is
+nonzero, all words are then doubled once a cycle, so that the largest word
+ends in [2^17, 2^18]. This takes n cycles, at most 16. The eigenvectors do not
+depend on the scale. For a positive semidefinite input every eigenvalue then
+stays below the trace, 2^20, and so does every element. The widths are
+listed below.
+
+.. table::
+
+   =========================  ======  ===========================================
+   Value                      Bits    Format
+   =========================  ======  ===========================================
+   Matrix registers           22      input word x 2^(1+n), two's complement
+   Phase vectoring            25      matrix value x 2^3
+   Angle vectoring            26      matrix value x 2^3
+   Rotators                   25      matrix or eigenvector value x 2^3
+   Eigenvector registers      19      1.0 = 2^17
+   ``signal_vector`` element  16      1.0 = 2^14, rounded half up, saturated
+   =========================  ======  ===========================================
+
+Every shift inside a CORDIC step rounds towards minus infinity. The gains are
+compensated by sums of signed powers of two. Each term is shifted and rounded
+on its own, and the sum is rounded half up. The constants are listed below,
+with K the gain of 14 micro-rotations and K2 that of the double
+micro-rotations 1 to 13.
+
+.. table::
+
+   ==========  ==========  ==================================================  ==============
+   Constant    Value       Terms                                               Relative error
+   ==========  ==========  ==================================================  ==============
+   1/K         0.6072529   2^-1 +2^-3 -2^-6 -2^-9 -2^-12 +2^-14 +2^-16 -2^-20  2.3e-7
+   K           1.6467603   2^1 -2^-1 +2^-3 +2^-5 -2^-7 -2^-9 +2^-12 +2^-15     -1.6e-7
+                           +2^-20
+   1/(K K2)    0.4478565   2^-1 -2^-4 +2^-7 +2^-9 +2^-11 +2^-13 -2^-16 -2^-18  -1.3e-7
+                           -2^-21
+   ==========  ==========  ==================================================  ==============
+
+A rotator output with a sign flip, for a negated phase or a conjugated store,
+takes the bitwise complement of the value before compensation. This adds a
+bias of 1/8 of the output's least significant bit, which the model includes.
+
+4 CORDIC Units
+~~~~~~~~~~~~~~
+
+The phase of a_pq is found by 14 micro-rotations (``cordic_vector``) on
+(abs(Re a_pq), Im a_pq). Direction i is positive when the vector's imaginary part
+is not negative, and the unit returns K abs(a_pq) and the residual. When
+Re a_pq < 0 the phase is pi minus the angle found. A turn by that phase is
+then made with every direction inverted, followed by a negation.
+
+The angle vectoring (``cordic_half_angle``) starts from
+(2 K abs(a_pq), K (a_pp - a_qq)), which is the vector (a_qq - a_pp, 2 abs(a_pq))
+turned by the fixed first double step of 90 degrees. Double micro-rotation i
+turns by twice atan(2^-i) and scales by 1 + 2^-2i, so its direction bit is
+also direction i of a single micro-rotation by theta, and direction 0 is
+always positive. K (a_pp - a_qq) is formed during the phase vectoring.
+
+Each lane has one rotator (``cordic_rotate``) that turns two vectors by one
+direction sequence of 14 micro-rotations and compensates 1/K in its last
+cycle. A phase pass turns two complex values, each as one vector. A theta pass
+turns the real parts and the imaginary parts of a complex pair as two vectors.
+The direction bits are picked in every cycle of the pass, so a pass may start
+before the vectoring that supplies its later bits has finished.
+
+5 Cycle Chart
+~~~~~~~~~~~~~
+
+Every rotator pass takes four cycles at four micro-rotations a cycle, and
+the angle vectoring runs at two double micro-rotations a cycle. A step takes
+18 cycles with two lanes. Its chart is given below, with lane 1 on pair (p, q)
+and lane 2 on pair (r, s).
+
+.. table::
+
+   ========  ==================================================================
+   Cycle     Step
+   ========  ==================================================================
+   0         pair elements into both lanes, cross elements into the work
+             registers
+   1 to 4    phase vectoring in both lanes, K (a_pp - a_qq) in cycle 1
+   2 to 5    lane 1 turns A(q, r) and A(q, s) by +phi1, lane 2 turns A(p, s)
+             by -phi2
+   5 to 11   angle vectoring in both lanes
+   6 to 9    lane 2 turns A(q, s) by -phi2
+   9 to 12   lane 1 turns column r by theta1
+   10 to 13  lane 2 turns column s by theta1
+   12        new diagonal and pair elements written
+   14 to 17  lanes 1 and 2 turn rows p and q by theta2, written to the matrix
+   ========  ==================================================================
+
+The chain of four passes on A(q, s) sets the step length. The first theta
+pass cannot end before cycle 12, when the last direction bit is one cycle old.
+With one lane a step takes 14 cycles, as given below.
+
+.. table::
+
+   ========  ==================================================================
+   Cycle     Step
+   ========  ==================================================================
+   0         pair elements into the lane, A(p, k), A(p, l), A(q, k), A(q, l)
+             into the work registers
+   1 to 4    phase vectoring, K (a_pp - a_qq) in cycle 1
+   2 to 5    A(q, k) and A(q, l) turned by +phi
+   5 to 11   angle vectoring
+   9 to 12   column k turned by theta, written to the matrix
+   10 to 13  column l turned by theta, written to the matrix
+   12        new diagonal and pair element written
+   ========  ==================================================================
+
+The eigenvector rows use the rotator cycles left free. Each row takes a phase
+pass on V(row, q) in cycles 3 to 7 and a theta pass on (V(row, p), V(row, q))
+in cycles 10 to 15, read from the eigenvector registers one cycle ahead.
+With one lane the last theta pass starts in cycle 0 of the next step. Every
+eigenvector write of a step lands before the next step reads the eigenvector
+registers. An assertion in ``jacobi_solver`` holds every step, from one read of
+the pair elements to the next, within ``STEP_CYCLES`` = 21 cycles.
+
+6 Latency
+~~~~~~~~~
+
+With ``start`` high in cycle 0, ``done`` is high in cycle
+n + 2 + steps x step length + drain + 1. The normalising shift count n lies
+between 0 and 16, and the drain lets the last eigenvector passes finish. The
+figures are listed below.
+
+.. table::
+
+   ==========  =====  ===========  =====  ==============
+   Lanes       Steps  Step length  Drain  Latency
+   ==========  =====  ===========  =====  ==============
+   2           18     18           1      328 + n
+   1           36     14           4      511 + n
+   ==========  =====  ===========  =====  ==============
+
+7 Accuracy
+~~~~~~~~~~
+
+The angle error of the signal eigenvector was measured against
+``numpy.linalg.eigh`` on the same quantised input, as the arc cosine of the
+magnitude of the inner product. The 500 matrices are covariances of one
+plane wave at a random angle plus white noise at 0 to 30 dB SNR, over 16
+snapshots, scaled so that the largest diagonal word is 5% to 100% of full
+scale. The command ``python3 model/jacobi.py`` gave the figures below.
+
+.. table::
+
+   ==========  =============  ===========
+   Lanes       Worst (rad)    RMS (rad)
+   ==========  =============  ===========
+   2           1.65e-4        9.60e-5
+   1           1.70e-4        9.69e-5
+   ==========  =============  ===========
+
+Rounding the exact eigenvector to Q1.14 alone gives 4.0e-5 rad RMS on the same
+matrices, so the solver's own arithmetic adds a little more than the output
+format does.

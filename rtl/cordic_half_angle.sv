@@ -1,0 +1,71 @@
+// ============================================================================
+// cordic_half_angle.sv
+// Rotation angle vectoring with double micro-rotations
+// ============================================================================
+
+module cordic_half_angle #(
+  parameter int WIDTH      = 26,
+  parameter int ITERATIONS = 14
+) (
+  input  logic                       clk,
+  input  logic signed [WIDTH-1:0]    x_in,
+  input  logic signed [WIDTH-1:0]    y_in,
+  output logic signed [WIDTH-1:0]    x_out,
+  output logic signed [WIDTH-1:0]    y_out,
+  output logic [ITERATIONS-1:0]      directions
+);
+
+  // The input is already turned by the fixed first step of 90 degrees, whose
+  // half angle is the positive 45 degree micro-rotation.
+  localparam int PER_CYCLE = 2;
+  localparam int GROUPS    = (ITERATIONS - 1 + PER_CYCLE - 1) / PER_CYCLE;
+
+  logic signed [WIDTH-1:0] x_stage [GROUPS];
+  logic signed [WIDTH-1:0] y_stage [GROUPS];
+
+  assign directions[0] = 1'b1;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int FIRST = 1 + g * PER_CYCLE;
+    localparam int LAST  = (FIRST + PER_CYCLE < ITERATIONS) ? FIRST + PER_CYCLE : ITERATIONS;
+
+    logic signed [WIDTH-1:0] x_next;
+    logic signed [WIDTH-1:0] y_next;
+    logic [LAST-FIRST-1:0]   sign_next;
+
+    // One step turns by twice atan(2^-i) and scales by 1 + 2^-2i
+    always_comb begin
+      logic signed [WIDTH-1:0] x;
+      logic signed [WIDTH-1:0] y;
+      if (g == 0) begin
+        x = x_in;
+        y = y_in;
+      end else begin
+        x = x_stage[g-1];
+        y = y_stage[g-1];
+      end
+      for (int i = FIRST; i < LAST; i++) begin
+        sign_next[i-FIRST] = ~y[WIDTH-1];
+        if (~y[WIDTH-1]) begin
+          {x, y} = {x - (x >>> (2 * i)) + (y >>> (i - 1)),
+                    y - (y >>> (2 * i)) - (x >>> (i - 1))};
+        end else begin
+          {x, y} = {x - (x >>> (2 * i)) - (y >>> (i - 1)),
+                    y - (y >>> (2 * i)) + (x >>> (i - 1))};
+        end
+      end
+      x_next = x;
+      y_next = y;
+    end
+
+    always_ff @(posedge clk) begin
+      x_stage[g]               <= x_next;
+      y_stage[g]               <= y_next;
+      directions[LAST-1:FIRST] <= sign_next;
+    end
+  end
+
+  assign x_out = x_stage[GROUPS-1];
+  assign y_out = y_stage[GROUPS-1];
+
+endmodule
