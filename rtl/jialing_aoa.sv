@@ -6,7 +6,7 @@
 module jialing_aoa
   import jialing_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk_core,
   input  logic         clk_axi,
@@ -45,7 +45,9 @@ module jialing_aoa
   output logic         irq,
 
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [9:0]   scan_out
 );
 
@@ -167,9 +169,13 @@ module jialing_aoa
   logic                 rd_bank;
   logic [TAP_BITS-1:0]  rd_addr;
   logic [127:0]         bus_data;
+
+  // Only antenna 0 marks the stream, since all four run in step
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]           sum_valid_antenna;
   logic [3:0]           sum_bank_antenna;
   logic [TAP_BITS-1:0]  sum_addr_antenna [4];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar k = 0; k < ANTENNAS; k++) begin : g_antenna
     antenna_buffer u_antenna_buffer (
