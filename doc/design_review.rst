@@ -1,0 +1,253 @@
+.. ===========================================================================
+.. design_review.rst
+.. Faults found in the architecture and their cover
+.. ===========================================================================
+
+==============================
+Jialing-AOA Design Review
+==============================
+
+The architecture of Jialing-AOA was checked against its requirements before
+design work began, by working concrete cases through it: area and pins
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. Only faults that could be shown
+with a failing case were kept. The architecture was then fixed, and the
+Jialing-AOA Specification and the Jialing-AOA Interface describe the result.
+A later change of the architecture is checked in the same way and added here.
+
+A status of "passing" means that a run has shown it. Every other cover is
+open.
+
+1 Findings on the Architecture
+==============================
+
+The findings on the architecture are listed below, serious ones (R) first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 26 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The solver's 33,100 cells (about 0.36 mm2) were placed in the 290 um
+       spine of 0.50 mm2, 73% at the start and about 82% after taps, repair
+       and the clock tree. The Jacobi cluster was wider than the spine, while
+       the 2.7 mm2 channel held 3,400 cells.
+     - serious
+     - A solver region in the south half of the channel's centre. The
+       pass-through and read buses run in the north half, the spine keeps the
+       CIR input, registers and queue, and no region starts above about 60%.
+     - Placed-design check of region densities in CI. Congestion map of the
+       first global route.
+     - open
+   * - R2
+     - The Jacobi loop took 28 cycles at two micro-rotations a cycle and 16
+       iterations, against 21. The angle vectoring gives twice the angle the
+       rows need, and with two lanes the cross elements need a second-side
+       rotation.
+     - serious
+     - A 17-cycle schedule at 14 iterations, with unrolled vectoring at four
+       micro-rotations a cycle, double micro-rotations for the half angle and
+       the eigenvectors updated outside the loop.
+     - Accuracy model run at the chosen iterations. Testbench assertion on
+       the loop's cycle count. Placed slack of the lane at the slow corner.
+     - open
+   * - R3
+     - The CIR stream was not checked. After a reset in segment 3, segments 4
+       to 7 added to stale sums and the frame was solved. Short segments put
+       segment 7's sums on the read buses while the previous frame's detector
+       used them, and a three-tap segment made the accumulator read and write
+       one address in one cycle.
+     - serious
+     - A frame opens only on tap 0 of segment 0, and its segments come in
+       order with exactly 512 taps. Any other sequence aborts the frame with
+       a status bit and a counter. Taps during reset are ignored.
+     - Bench runs ``cir_errors`` (short, long, missing, repeated and
+       out-of-order segments) and ``reset_core`` (reset in mid-frame).
+     - open
+   * - R4
+     - After one overrun, a lone ``rst_core_n`` returned the event toggle to
+       0 while its ``clk_axi`` copy stayed 1, so an overrun was counted and
+       ``irq`` rose. A lone ``rst_axi_n`` did the same from the other side,
+       and a one-cycle ``rst_core_n`` could fall between ``clk_axi`` edges.
+     - serious
+     - The crossing state is cleared while either reset is asserted, each
+       domain sees the other's reset only through its own register, and
+       ``rst_core_n`` has a minimum length that ``clk_axi`` always sees.
+     - Bench runs ``reset_core`` and ``reset_axi``, with each reset alone in
+       each cycle of an event's transfer.
+     - open
+   * - R5
+     - A bank gated by its write strobe saw no clock edge during reset, so it
+       stayed unknown and ``irq`` was unknown after reset.
+     - serious
+     - Every gate enable of a bank with a reset value includes the reset, and
+       the gate's latch cycle counts in the minimum reset length.
+     - Four-state reset simulation, with no control output unknown. Bench
+       reset runs from a random start state.
+     - open
+   * - R6
+     - With the peak at tap 20, the 64-tap search window wrapped to taps 468
+       to 511 and could report a first path after the peak. Snapshots around
+       tap 505 read tap 0 as tap 512, and a frame with no tap above the
+       threshold had no result.
+     - serious
+     - Windows are clamped at tap 0 with a flag for a short noise region,
+       snapshots stay within taps 0 to 511, and a NO_PATH word is given at
+       the normal latency.
+     - Bench run ``detector_edges`` (peak at taps 0, 1 and 511, first path
+       near tap 505, noise-only frame).
+     - open
+   * - R7
+     - The pass-through stages at the die's ends are the tree's latest
+       leaves. A tree within the 0.6 ns skew target could put them 0.55 ns
+       after the mean arrival, outside sign-off's 0.5 ns port-register
+       window.
+     - serious
+     - The tree keeps the pass-through stages and the CIR, result and AXI
+       port registers within 0.4 ns of the mean.
+     - Clock-tree script after clock tree synthesis. Clocks check of every
+       sign-off run.
+     - open
+   * - R8
+     - The locked ``cells`` figure is twice the planned size, so a netlist of
+       up to 111,000 cells would pass the size check.
+     - serious
+     - None. The figure is a ceiling, because synthesis settings alone move
+       the count by half. The planned 37,000 is held by the first synthesis
+       count and the ``LANES`` choice, and the README reports the count.
+     - Record of the first synthesis run.
+     - open
+   * - R9
+     - The locked limits have no goal on clock skew.
+     - serious
+     - None. Sign-off's clock figures count only the level's own registers,
+       not the SRAM clock pins, so the project's clock-tree script measures
+       insertion and skew over every sink. The port-register window of R7
+       still applies.
+     - Clock-tree script in the sign-off build, seen to fail once on a bad
+       input.
+     - open
+   * - m1
+     - The rows, strips and channel stacked to 1,713 um in a 1,710 um core,
+       the west end was 38 um, and taps were left out of the 46%.
+     - minor
+     - A core of 3,460 x 1,730 um, derived in the Jialing-AOA Specification,
+       section 12.1.
+     - Placed-design check of utilization in CI.
+     - open
+   * - m2
+     - Port 1 was taken to have its pins on the north and east edges only,
+       but ``addr1[8:7]`` are on the south edge and ``addr1[6:2]`` low on the
+       east edge.
+     - minor
+     - Pin sides corrected, the ``dout1`` capture registers placed beside the
+       pins in the strip, and the read address driven from the channel.
+     - Placed-design check of macro orientation in CI.
+     - open
+   * - m3
+     - Periods of 12.019 and 24.038 ns were 0.2 ps shorter than 83.2 and
+       41.6 MHz.
+     - minor
+     - 12.0192 and 24.0384 ns in the limits, the specification and the
+       constraints.
+     - Sign-off constraint check against the locked limits.
+     - open
+   * - m4
+     - The 2,000-cycle latency goal would bind with one lane too.
+     - minor
+     - The goal becomes 2,600 cycles if the first synthesis sets one lane.
+     - Latency figure of the bench run ``workload`` against the goal.
+     - open
+   * - m5
+     - The ECO's CIR input budget was put at 5.3 ns for the wire, before the
+       setup, the uncertainty and the port-register window were taken off.
+     - minor
+     - About 4.8 ns, derived in the Jialing-AOA Specification, section 12.3.
+     - Port budgets in the ECO's sign-off run.
+     - open
+   * - m6
+     - Saturating I and Q separately turns the phase of a clipped tap.
+     - minor
+     - None in the arithmetic. A CLIPPED flag in the status and the result
+       word marks the frame.
+     - Bench run ``clipping``.
+     - open
+   * - m7
+     - A flat MUSIC spectrum and a peak in bin 0 or 63 had no defined result.
+     - minor
+     - Both are defined in the Jialing-AOA Interface, section 5.3.
+     - Bench run ``music_edges``.
+     - open
+   * - m8
+     - Scanning three noise eigenvectors needed eight multipliers busy for
+       400 cycles.
+     - minor
+     - The scan uses the signal eigenvector, since ``||a||^2 - |e_s^H a|^2``
+       holds for orthonormal eigenvectors, at 14 real products a bin.
+     - Accuracy model run. Bench run ``workload``.
+     - open
+
+2 Findings Against the Requirements
+===================================
+
+Reading the architecture against the requirements gave five further cases,
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 26 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - N1
+     - The SRAM read data is held only until the macro's next rising edge.
+       A capture register whose clock lags the macro's can take the new
+       value, and hold analysis misses it because the macro's model launches
+       the data from the falling edge.
+     - serious
+     - A rule in the Jialing-AOA Specification, section 2.2. The capture
+       register's clock must not lag the macro's by more than the data's hold
+       after the rising edge.
+     - Clock-tree script, from extracted arrivals at the slow and the fast
+       corner.
+     - open
+   * - N2
+     - A peak near tap 0 leaves no noise taps, so the floor was zero or was
+       diluted by dividing by the full NOISE_TAPS.
+     - serious
+     - The floor divides by the taps actually used. Below MIN_NOISE taps the
+       programmed FLOOR is used and SHORT_NOISE is set.
+     - Bench run ``detector_edges``.
+     - open
+   * - N3
+     - It was not said whether tap 0 of segment 0, arriving inside an open
+       frame, only aborts that frame or also opens the next.
+     - minor
+     - Settled. It aborts the open frame and opens a new one in the same
+       cycle (Jialing-AOA Interface, section 3.2).
+     - Bench run ``cir_errors``.
+     - open
+   * - N4
+     - Aborted and dropped frames had no defined result word or frame number.
+     - minor
+     - Settled. They give no word but use their frame number, and the
+       ABORTED and OVERRUN flags count events since the previous word.
+     - Bench runs ``cir_errors`` and ``queue_full``.
+     - open
+   * - N5
+     - It was not said which frame a change of settings applies to.
+     - minor
+     - Settled. DETECT, FLOOR and MUSIC are copied at the start of each
+       solve, and ``rst_axi_n`` affects only later copies.
+     - Bench run ``settings``.
+     - open

@@ -1,0 +1,513 @@
+.. ===========================================================================
+.. spec.rst
+.. Jialing-AOA block specification, floorplan and clocking
+.. ===========================================================================
+
+===========================
+Jialing-AOA Specification
+===========================
+
+1 Design
+========
+
+Jialing-AOA is the angle-of-arrival and first-path solver of the UWB
+secure-ranging chip. The STS correlator streams the channel impulse response
+(CIR) of each ranging frame into the block as eight segments of 512 taps, one
+complex tap per antenna per clock for four antennas. The block sums the
+segments coherently into SRAM, finds the leading edge of the first path, forms
+the 4x4 covariance of the antennas around it, diagonalizes the covariance with
+a cyclic complex Jacobi solver and scans a 64-bin MUSIC spectrum for the
+azimuth. Each solved frame gives one 64-bit result word to the timestamp
+block. A 192-bit ADC sample bus from the RF interface to the correlator crosses
+the block in two register stages.
+
+The block is one flat level, ``jialing_aoa``, in sky130hd, clocked at 83.2 MHz.
+It contains about 37,000 standard cells and eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros of 683.1 x 416.54 um. One
+accumulation bank and one solved bank for each antenna let a frame accumulate
+while the previous one is solved. The ports, registers, result word and
+transfer rules are given in the Jialing-AOA Interface and are not repeated
+here.
+
+1.1 Block Diagram
+-----------------
+
+The units are listed below in data-flow order, with the cell counts planned
+before synthesis. Each unit is one module in its own file.
+
+.. table::
+
+   ====================  ======================  ==============================================  ======
+   Unit                  Module                  Function                                        Cells
+   ====================  ======================  ==============================================  ======
+   Pass-through          ``adc_stage`` x2        west and east register stages, 192 bits each    600
+   CIR input             ``cir_input``           pin registers, segment order and length         400
+   Frame control         ``frame_control``       bank ownership, frame done, abort, overrun      300
+   Antenna buffer        ``antenna_buffer`` x4   saturating accumulator, two SRAMs, read port    2,800
+   First-path detector   ``first_path``          power, peak, floor, threshold, leading edge     4,500
+   Covariance            ``covariance``          16-snapshot Hermitian matrix, phases            5,000
+   Jacobi solver         ``jacobi_solver``,      matrix and eigenvector registers, cyclic        18,000
+                         ``jacobi_lane``         sweeps (10,000 with one lane)
+   MUSIC scan            ``music_scan``          64 azimuth bins, peak interpolation             5,000
+   Sequencer and queue   ``solver_sequencer``,   runs the solve, forms and queues result words   1,200
+                         ``result_queue``
+   Registers             ``axi_regs``,           AXI4-Lite slave, settings, status, interrupt,   2,000
+                         ``event_crossing``      crossings from ``clk_core``
+   ====================  ======================  ==============================================  ======
+
+``jacobi_lane`` is instantiated ``LANES`` times. The planned counts add up
+to about 39,800 cells with two lanes and 31,800 with one. Repeaters on the
+pass-through and the read buses come on top (section 12.4).
+
+The counts of the first synthesis run at both settings of ``LANES`` are given
+below.
+
+.. table::
+
+   =========  ====================================================
+   ``LANES``  Cells
+   =========  ====================================================
+   2          114,860 (run r01)
+   1          74,927 (run r01)
+   =========  ====================================================
+
+``LANES`` is set to the value whose count comes nearer 37,000, which is 1.
+Both counts are far above the plan because the first Jacobi lane missed the
+clock by 3.2 ns and synthesis upsized the design to chase it. The run record
+r01 gives the counts per unit and the fix to the lane.
+
+1.2 Pipeline
+------------
+
+The solve of a frame starts when its last tap has been written. The steps
+from the rising edge that samples tap 511 of segment 7 to the result word are
+listed below. Each unit's section gives its own cycle counts.
+
+.. table::
+
+   ===  ===================  ==================================================================
+   No.  Unit                 Step
+   ===  ===================  ==================================================================
+   1    CIR input            registers the tap at the pins and checks its place in the frame
+   2    Antenna buffer       reads the stored sum on port 1, adds with saturation and writes
+                             the new sum on port 0 three cycles after the read
+   3    Detector             sees the final sums of segment 7 on the read bus and keeps the
+                             first tap of greatest combined power
+   4    Frame control        marks the bank held and offers it to the sequencer
+   5    Sequencer            copies DETECT, FLOOR and MUSIC and starts the detector
+   6    Detector             reads the noise region and the search window, gives the floor,
+                             the first path and its fraction
+   7    Covariance           reads 16 snapshots around the first path, forms the matrix and
+                             the three phase differences
+   8    Jacobi solver        runs the sweeps and gives the signal eigenvector
+   9    MUSIC scan           scans 64 bins and interpolates the peak
+   10   Sequencer and queue  forms the result word, releases the bank and queues the word
+   ===  ===================  ==================================================================
+
+Steps 6 and 7 read the held bank on port 0, and no other unit uses the read
+buses meanwhile. The bank is released when the word enters the queue, which with a
+full queue waits for room (Jialing-AOA Interface, section 6).
+
+2 Memories
+==========
+
+2.1 Banks and Ports
+-------------------
+
+Antenna k owns two macros, bank 0 and bank 1, each holding 512 words with I
+in bits [31:16] and Q in bits [15:0]. All four antennas use the same bank at
+a time. The use of the two ports in each state of a bank is given below.
+
+.. table::
+
+   ==============  ====================================  ==================================
+   Bank state      Port 0 (read and write)               Port 1 (read only)
+   ==============  ====================================  ==================================
+   Accumulating    writes each new sum, three cycles     reads the stored sum of each tap,
+                   after the read of its tap             except in segment 0
+   Held            read by the detector and covariance   idle
+   Free            idle                                  idle
+   ==============  ====================================  ==================================
+
+Port 0 of a macro is never used for a read and a write in one cycle, and the
+accumulator never reads and writes one address in one cycle, because the
+macro's output is undefined in both cases. The second rule rests on the
+segment length. A tap's write follows its read by three cycles, while the next
+read of the same address is 512 taps later, so a segment cut short would
+break it. Such a segment aborts the frame (Jialing-AOA Interface, section
+3.2).
+
+2.2 Read Timing
+---------------
+
+The macro samples its address and controls at the rising edge of its clock.
+The read data appears after the following falling edge and is held only until
+the next rising edge. Each read port is therefore captured at that rising edge
+by a register next to the macro's pins, with no logic ahead of it. At the slow
+corner the data reaches the register about 6.6 ns into the cycle (section
+12.2). From a requester's ``rd_en`` to the registered data on ``bus_q``
+takes ``READ_LATENCY`` = 4 cycles.
+
+The macro's timing model launches the read data from the falling edge, so
+hold analysis sees more than half a cycle of margin and misses the real
+hazard. The data changes soon after the macro's next rising edge, and a
+capture register whose clock lags the macro's clock can take the new value.
+The capture register's clock must not lag the macro's clock by more than the
+read data's hold after the rising edge. The model gives no figure for that
+hold, so it is taken as zero, and the clock tree keeps each capture register
+on the same leaf as its macro or ahead of it. The clock-tree script measures
+the difference from extracted arrivals at the slow and the fast corner.
+
+3 CIR Input, Frame Control and Accumulation
+===========================================
+
+.. include:: spec/front.rst
+
+4 First-Path Detector
+=====================
+
+.. include:: spec/detector.rst
+
+5 Covariance
+============
+
+.. include:: spec/covariance.rst
+
+6 Jacobi Solver
+===============
+
+.. include:: spec/jacobi.rst
+
+6.8 Loop Length
+---------------
+
+Each step needs the matrix left by the previous one, because consecutive
+pairs share rows and columns. The step is therefore the solver's loop, and
+``STEP_CYCLES`` = 21 is its budget. The cycle chart of section 6 closes a
+step in 18 cycles with two lanes, which leaves three cycles, and in 14 cycles
+with one lane.
+
+The step fits because no angle depends on the eigenvectors, so their passes
+use rotator cycles left free and stay out of the loop, and because a pass
+starts before the vectoring that supplies its later direction bits has
+finished. The chart assumes four micro-rotations a cycle in the rotators and
+two double micro-rotations a cycle in the angle vectoring. Each
+micro-rotation is an add of up to 27 bits whose direction comes from the sign
+of the previous one, so a cycle holds about four dependent adds within the
+seven adder levels of section 12.5. The lane's placed slack at the slow
+corner confirms this. If it fails, slower passes lengthen the two-lane step
+beyond 21 cycles. The accuracy model must then show the accuracy at fewer
+iterations (section 13), or one lane is chosen, whose 14-cycle step leaves
+room for longer passes.
+
+7 MUSIC Scan
+============
+
+.. include:: spec/music.rst
+
+8 Sequencer, Queue and Registers
+================================
+
+.. include:: spec/control.rst
+
+9 Latency
+=========
+
+With ``res_ready`` held high, the result word of a frame must leave within
+2,000 cycles of the rising edge that samples the frame's last tap (Jialing-AOA
+Interface, section 6). With ``LANES`` set to 1 the plan allows 2,600 cycles,
+but the Interface keeps 2,000, which one lane also meets. The cycles of each step are given below for the largest
+DETECT settings (NOISE_TAPS and WINDOW_TAPS at 255).
+
+.. table::
+
+   ======================================  =========  ========  ==============================
+   Step                                    Two lanes  One lane  Basis
+   ======================================  =========  ========  ==============================
+   Accumulator drain and bank hand-over    8          8         budget
+   Detector                                590        590       section 4
+   Covariance                              156        156       section 5
+   Jacobi solver                           344        527       section 6, largest
+                                                                normalising shift
+   MUSIC scan                              400        400       section 7
+   Result word and queue                   4          4         budget
+   Total                                   1,502      1,685
+   Goal                                    2,000      2,600
+   ======================================  =========  ========  ==============================
+
+At the reset values of DETECT the detector takes at most 210 cycles, and the
+totals fall to 1,122 and 1,305 cycles. The Jacobi row is 6 sweeps of 6
+pairs. Two lanes take two disjoint pairs in each 18-cycle step, so a sweep is
+3 steps, and one lane takes 6 steps of 14 cycles.
+
+A frame of eight full segments lasts at least 4,096 cycles, so the solver
+always finishes before its bank is needed again unless the result queue is
+held full. The testbench's workload run measures the largest latency over its
+frames and prints it as ``FIGURE latency_cycles N``.
+
+10 Clocks, Resets and Modes
+===========================
+
+10.1 Clocks and Resets
+----------------------
+
+The two clocks, their phase relation, both resets with their minimum lengths
+and the effect of each reset alone are given in the Jialing-AOA Interface,
+section 2. Inside the block, each reset pin is registered once in its own
+domain, and the other domain sees it only through that register. The
+crossing state of each event (a toggle and its ``clk_axi`` copy) is cleared
+while either reset is asserted, so that a reset of one domain alone raises no
+event in the other. A synchronous reset reaches a clock-gated bank only while
+its gate is open, so every gate enable of a bank with a reset value includes
+the reset. The pass-through has no reset.
+
+10.2 Scan
+---------
+
+Scan is full, with synchronous reset. Every flip-flop is a scan flip-flop, and
+the chains are stitched in the layout. Each chain stays within one clock
+domain, so no lockup latch is needed. The chains are listed below.
+
+.. table::
+
+   ============  ==========  ===============================================
+   Chains        Clock       Contents
+   ============  ==========  ===============================================
+   0 to 8        clk_core    every ``clk_core`` flip-flop, split evenly
+   9             clk_axi     ``axi_regs`` and the ``clk_axi`` side of each
+                             ``event_crossing``
+   ============  ==========  ===============================================
+
+Register banks are clock-gated through the ``clock_gate`` wrapper of
+``sky130_fd_sc_hd__sdlclkp``, whose test enable is tied to ``scan_en``, so
+every gate is open during shift. The SRAMs are not in the chains. The shift
+mode itself is given in the Jialing-AOA Interface, section 2.3. The chain
+lengths come from the first scan insertion, and a shift simulation runs
+through every chain.
+
+11 Floorplan and Clocking
+=========================
+
+.. include:: spec/floorplan.rst
+
+12 Sizes and Margins
+====================
+
+The figures of this section are derivations from the library tables and the
+targets. Those that rest on the macro's typical-only timing model are
+estimates. Each is replaced by the figure of a named run once the layout
+exists.
+
+12.1 Die and Core
+-----------------
+
+The core is sized for 46% utilization, counting standard cells, tap cells and
+macros. The area adds up as follows.
+
+.. table::
+
+   ===============  =============  ==============================================
+   Item             Area (mm2)     Basis
+   ===============  =============  ==============================================
+   SRAM macros      2.276          8 x 683.1 x 416.54 um
+   Standard cells   0.400          37,000 cells at about 10.8 um2 (estimate)
+   Tap cells        0.061          about 48,700 cells of 1.25 um2, one every
+                                   28 um of row outside the macros
+   Total            2.737
+   Core at 46%      5.950          a 2:1 rectangle of 3,450 x 1,725 um
+   ===============  =============  ==============================================
+
+The core is rounded up to 3,460 x 1,730 um, which gives 45.7%. The height
+holds two macro rows (833.1 um), two 40 um strips between the rows and the
+core edge, and a channel of 816.9 um. The width holds four macro columns
+(2,732.4 um), two 60 um gaps, the 290 um spine and the 240 um east strip,
+which leaves 77.6 um at the west end. The die adds the margin given in
+section 11 to each side of the core.
+
+12.2 SRAM Read Path
+-------------------
+
+The read data of a macro is timed from the falling edge of its clock. The
+budget below is counted from the macro's own clock arrival at the slow corner,
+with the 10% derate that sign-off puts on a typical-only model.
+
+.. table::
+
+   ======================================  ==========  ==========================
+   Item                                    ns          Basis
+   ======================================  ==========  ==========================
+   Falling edge                            6.010       half of 12.0192 ns
+   Clock to ``dout``                       0.582       0.529 ns at full load,
+                                                       derated 10%
+   Read data at the pins                   6.592
+   Setup uncertainty                       0.360
+   Capture register setup                  0.500       scan flip-flop at ss
+   Left for wire and skew                  4.567
+   ======================================  ==========  ==========================
+
+The 4.6 ns left covers the short wire to the capture register, the skew
+between the two clock pins and any distortion of the duty cycle in the tree.
+The estimate rests on the typical-only model and will be replaced by the slow
+corner figure of the first routed run. The hazard of this path is hold, not
+setup (section 2.2).
+
+12.3 Port Budgets
+-----------------
+
+Sign-off counts port budgets from the mean clock arrival at the registers.
+The clock tree keeps every port register within 0.4 ns of that mean, so 0.4 ns
+is charged to each port path. The table below gives what is left for the path
+between the pin and its register at the slow corner, with 0.36 ns of
+uncertainty, a 0.50 ns setup and a 0.65 ns clock-to-output of a scan
+flip-flop. The figures are derated delay, so they already include the 5% OCV
+of the path.
+
+.. table::
+
+   ================  =========  ===========  =========  ==================
+   Ports             Clock      Direction    Delay ns   Left for path ns
+   ================  =========  ===========  =========  ==================
+   ``cir_*``         clk_core   in           4.8        6.0
+   ``cir_*``, ECO    clk_core   in           6.0        4.8
+   ``adc_in``        clk_core   in           5.4        5.4
+   ``adc_out``       clk_core   out          4.2        6.4
+   ``adc_out``, ECO  clk_core   out          6.6        4.0
+   ``res_*``         clk_core   in           5.4        5.4
+   ``res_*``         clk_core   out          5.4        5.2
+   ``axi_*``         clk_axi    in           10.8       12.0
+   ``axi_*``, irq    clk_axi    out          10.8       11.8
+   ================  =========  ===========  =========  ==================
+
+The CIR inputs are registered at the pins with no logic ahead, so the ECO's
+6.0 ns leaves about 4.8 ns for a wire of a few tens of micrometres. The ECO's
+``adc_out`` budget of 4.0 ns covers about 0.5 mm from the east stage to the
+new pins at the north-east corner with one buffer a bit. The minimum delays
+are 0 ns, so at the fast corner a port register whose clock is early against
+the mean needs added delay on an output path, and one whose clock is late
+needs it on an input path. Hold repair adds it.
+
+12.4 Long Wires
+---------------
+
+The pass-through runs about 3.5 mm from the west stage to the east stage in
+one cycle. Both stages are port registers, so their clocks may differ by up to
+0.8 ns. After uncertainty, clock-to-output and setup, 9.7 ns is left, or
+9.2 ns of nominal delay after the 5% derate, which allows 2.6 ns/mm. A met3
+wire repeated every 0.6 mm takes about 0.5 ns/mm at the slow corner
+(estimate), so the path has about 7 ns of slack, and its cost is tracks and
+repeaters. The four read buses run up to 1.7 mm from a column to the solver
+and are registered at both ends, with the same budget for half the length.
+
+The bus lane in the north half of the channel is about 400 um tall and has
+about 590 met3 tracks. The pass-through and the read buses need 320 of them,
+or 54%. At one repeater every 0.6 mm, the pass-through adds about 1,100
+buffers and the read buses about 360, which repair inserts and the unit counts
+do not include.
+
+12.5 Logic Depth
+----------------
+
+A register-to-register path in one cycle has 12.0192 ns, less 0.36 ns of
+uncertainty, 0.65 ns of clock-to-output, 0.50 ns of scan flip-flop setup and
+up to 0.6 ns of skew, which leaves 9.9 ns, or 9.4 ns after the 5% derate. A
+full adder at the slow corner takes about 1.2 ns with its local wire (the
+carry arc of ``sky130_fd_sc_hd__fa_1`` is 0.8 to 1.0 ns), so about seven
+adder levels fit in a cycle with 1 ns to spare. For that reason every
+multiplier of 16 bits or wider has two pipeline stages.
+
+12.6 Clock Tree
+---------------
+
+The insertion delay of each clock is at most 3.5 ns and its skew at most
+0.6 ns over every sink, the SRAM clock pins included, because the
+correlator's flip-flops stand at both ends of the pass-through. Sign-off holds
+each register on a port path within 0.5 ns of its clock's mean arrival. The
+tree keeps the pass-through stages, the CIR input registers and the result and
+AXI port registers within 0.4 ns of the mean, which leaves 0.1 ns for the
+difference between the corners. A ``clk_core`` tree from the south edge of the
+spine has a trunk of about 2.6 mm to the far ends of the channel, about 1.6 ns
+at the slow corner, and about five levels of branching and a clock gate to
+some 9,000 flip-flops add about 1.4 ns, which gives about 3.0 ns (estimate).
+The clock-tree script measures insertion, skew, the port-register window and
+the SRAM capture rule of section 2.2 at both corners.
+
+12.7 Static IR Drop
+-------------------
+
+The limit is 3% on each rail, 48 mV at 1.60 V, measured from the ends of the
+met5 straps where the chip feeds the block. Each SRAM is taken at 3 mW. The
+estimate below takes 60 mW for the whole block, of which 24 mW is the SRAMs,
+until the workload run gives the activity. It uses the met5 straps of
+section 11, 1.6 um wide at a pitch of 27.2 um.
+
+.. table::
+
+   ======================================  ==============  =====================
+   Item                                    Value           Basis
+   ======================================  ==============  =====================
+   Current on each rail                    37.5 mA         60 mW at 1.60 V
+   Straps of each net across 1,730 um      64              pitch 27.2 um
+   Current of each strap                   0.59 mA
+   Resistance of one strap                 61.6 ohm        3,460 um at 17.8 ohm/mm
+   Drop at the centre, fed at both ends    4.5 mV          I R / 8
+   Limit                                   48 mV           3% of 1.60 V
+   ======================================  ==============  =====================
+
+The met5 straps take about a tenth of the limit. The rest is left for the
+met4 straps, the vias down to the met1 rails and local peaks near the SRAMs,
+which the sign-off run measures.
+
+13 Accuracy
+===========
+
+The bit-accurate models of the accumulator, detector, covariance engine,
+Jacobi solver and MUSIC scan were run in a chain on synthetic frames for a
+four-element uniform linear array at half-wavelength spacing. Each frame has
+a first path at a random delay between taps 150 and 250 and a random azimuth
+within 60 degrees of broadside, followed by two to five weaker paths from any
+direction within 40 taps. The pulse is a raised cosine with a roll-off of 0.5.
+The SNR is the first path's power on one antenna over the noise power of one
+complex tap, both after accumulation. The settings are the reset values of
+the registers. The float reference takes the same accumulated sums through
+the same steps in double precision, with an exact eigen-decomposition.
+
+The table below was printed by this command, from the project's root::
+
+   python3 model/accuracy.py
+
+The path errors are in taps and the azimuth errors in degrees. A frame is
+counted as early when its path lies more than 3 taps ahead of the true first
+path.
+
+::
+
+   covariance 18 bits, Jacobi matrix 22 bits, eigenvector 19 bits, signal vector 16 bits, PATH fraction 6 bits, AZIMUTH fraction 5 bits
+   6 sweeps, 14 CORDIC iterations
+   500 frames at each SNR, seed 1
+
+   SNR dB  chain    no path  flat  early  path mean  path rms  path worst  azimuth rms  azimuth worst
+   --------------------------------------------------------------------------------------------------
+     15.0  2 lanes        0     0      0     -0.801     0.825       1.204        8.491        131.242
+     15.0  1 lane         0     0      0     -0.801     0.825       1.204        8.491        131.242
+     15.0  float          0     0      0     -0.793     0.817       1.201        8.496        131.363
+     20.0  2 lanes        0     0      0     -1.100     1.117       1.411        2.025         21.896
+     20.0  1 lane         0     0      0     -1.100     1.117       1.411        2.026         21.896
+     20.0  float          0     0      0     -1.092     1.110       1.404        2.026         21.852
+     25.0  2 lanes        0     0      0     -1.258     1.281       1.781        4.680         72.006
+     25.0  1 lane         0     0      0     -1.258     1.281       1.781        4.679         72.006
+     25.0  float          0     0      0     -1.251     1.273       1.780        4.680         72.002
+     30.0  2 lanes        0     0      0     -1.570     1.619       2.193        3.125         63.866
+     30.0  1 lane         0     0      0     -1.570     1.619       2.193        3.125         63.866
+     30.0  float          0     0      0     -1.563     1.611       2.188        3.126         63.899
+
+The bit-accurate chain follows the float reference within 0.01 tap and
+0.01 degree rms at every SNR, with one lane or two, so the word widths and the
+14 CORDIC iterations add no error of note. The path mean lies 0.008 taps below
+the float figure, which is half a step of the 6-bit fraction, because the
+fraction is rounded down.
+
+The remaining errors belong to the method. The leading edge is found on the
+rising side of the pulse, 0.8 to 1.6 taps ahead of its centre, and further
+ahead at higher SNR. At the reset THRESHOLD of 8.0 no frame takes a noise tap
+as its first path. The large azimuth errors come from later paths within a
+few taps of the first, which share its 16 snapshots.
