@@ -183,22 +183,18 @@ the difference from extracted arrivals at the slow and the fast corner.
 
 Each step needs the matrix left by the previous one, because consecutive
 pairs share rows and columns. The step is therefore the solver's loop, and
-``STEP_CYCLES`` = 21 is its budget. The cycle chart of section 6 closes a
-step in 18 cycles with two lanes, which leaves three cycles, and in 14 cycles
-with one lane.
+``STEP_CYCLES`` = 21 is its budget. With one lane the cycle chart of section 6
+closes a step in 20 cycles, which leaves one cycle.
 
-The step fits because no angle depends on the eigenvectors, so their passes
-use rotator cycles left free and stay out of the loop, and because a pass
-starts before the vectoring that supplies its later direction bits has
-finished. The chart assumes four micro-rotations a cycle in the rotators and
-two double micro-rotations a cycle in the angle vectoring. Each
-micro-rotation is an add of up to 27 bits whose direction comes from the sign
-of the previous one, so a cycle holds about four dependent adds within the
-seven adder levels of section 12.5. The lane's placed slack at the slow
-corner confirms this. If it fails, slower passes lengthen the two-lane step
-beyond 21 cycles. The accuracy model must then show the accuracy at fewer
-iterations (section 13), or one lane is chosen, whose 14-cycle step leaves
-room for longer passes.
+The first synthesis (run r01) showed that four micro-rotations a cycle, as
+first planned, take about 14.5 ns at the slow corner. Each micro-rotation is
+an add of up to 27 bits whose direction comes from the sign of the previous
+one, so the rotators now take two a cycle. The step still fits because no
+angle depends on the eigenvectors, so their passes use rotator cycles left
+free and stay out of the loop, and because a pass starts before the vectoring
+that supplies its later direction bits has finished. At two micro-rotations a
+cycle a step of two lanes needs 37 cycles, so only one lane meets the
+budget, which agrees with the ``LANES`` decision of section 1.
 
 7 MUSIC Scan
 ============
@@ -227,18 +223,19 @@ DETECT settings (NOISE_TAPS and WINDOW_TAPS at 255).
    Accumulator drain and bank hand-over    8          8         budget
    Detector                                590        590       section 4
    Covariance                              156        156       section 5
-   Jacobi solver                           344        527       section 6, largest
+   Jacobi solver                           686        743       section 6, largest
                                                                 normalising shift
    MUSIC scan                              400        400       section 7
    Result word and queue                   4          4         budget
-   Total                                   1,502      1,685
+   Total                                   1,844      1,901
    Goal                                    2,000      2,600
    ======================================  =========  ========  ==============================
 
 At the reset values of DETECT the detector takes at most 210 cycles, and the
-totals fall to 1,122 and 1,305 cycles. The Jacobi row is 6 sweeps of 6
-pairs. Two lanes take two disjoint pairs in each 18-cycle step, so a sweep is
-3 steps, and one lane takes 6 steps of 14 cycles.
+totals fall to 1,464 and 1,521 cycles. The Jacobi row is 6 sweeps of 6
+pairs. Two lanes take two disjoint pairs in each 37-cycle step, so a sweep is
+3 steps, and one lane takes 6 steps of 20 cycles. The two-lane column is
+given for comparison only, because its step exceeds the loop budget.
 
 A frame of eight full segments lasts at least 4,096 cycles, so the solver
 always finishes before its bank is needed again unless the result queue is

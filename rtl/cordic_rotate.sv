@@ -32,47 +32,67 @@ module cordic_rotate #(
   output logic [TAG_BITS-1:0]           tag_out
 );
 
-  localparam int PER_CYCLE = 4;
+  localparam int PER_CYCLE = 2;
   localparam int GROUPS    = (ITERATIONS + PER_CYCLE - 1) / PER_CYCLE;
 
   localparam logic [1:0] SOURCE_PHASE = 2'd0;
   localparam logic [1:0] SOURCE_THETA = 2'd1;
 
   // --------------------------------------------------------------------------
-  // Pipeline registers between groups
+  // Operand register
+  // --------------------------------------------------------------------------
+  logic signed [WIDTH-1:0] value_start  [4];
+  logic [1:0]              source_start;
+  logic                    invert_start;
+  logic [3:0]              flips_start;
+  logic [TAG_BITS-1:0]     tag_start;
+
+  always_ff @(posedge clk) begin
+    value_start[0] <= WIDTH'(x0_in) <<< GUARD;
+    value_start[1] <= WIDTH'(y0_in) <<< GUARD;
+    value_start[2] <= WIDTH'(x1_in) <<< GUARD;
+    value_start[3] <= WIDTH'(y1_in) <<< GUARD;
+    source_start   <= source;
+    invert_start   <= invert;
+    flips_start    <= flips;
+    tag_start      <= tag_in;
+  end
+
+  // --------------------------------------------------------------------------
+  // Micro-rotation groups
   // --------------------------------------------------------------------------
   // Direction bits are picked per group, not at issue, because a rotation
   // may start while the vectoring that produces its later bits is running.
-  logic signed [WIDTH-1:0]  value_stage  [GROUPS][4];
-  logic [1:0]               source_stage [GROUPS];
-  logic                     invert_stage [GROUPS];
-  logic [3:0]               flips_stage  [GROUPS];
-  logic [TAG_BITS-1:0]      tag_stage    [GROUPS];
-
-  logic signed [WIDTH-1:0]  value_start  [4];
-
-  assign value_start[0] = WIDTH'(x0_in) <<< GUARD;
-  assign value_start[1] = WIDTH'(y0_in) <<< GUARD;
-  assign value_start[2] = WIDTH'(x1_in) <<< GUARD;
-  assign value_start[3] = WIDTH'(y1_in) <<< GUARD;
-
-  logic signed [WIDTH-1:0]  value_last   [4];
+  logic signed [WIDTH-1:0] value_stage  [GROUPS][4];
+  logic [1:0]              source_stage [GROUPS];
+  logic                    invert_stage [GROUPS];
+  logic [3:0]              flips_stage  [GROUPS];
+  logic [TAG_BITS-1:0]     tag_stage    [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int FIRST = g * PER_CYCLE;
     localparam int LAST  = (FIRST + PER_CYCLE < ITERATIONS) ? FIRST + PER_CYCLE : ITERATIONS;
 
+    logic signed [WIDTH-1:0] value_in     [4];
     logic [1:0]              source_group;
     logic                    invert_group;
+    logic [3:0]              flips_group;
+    logic [TAG_BITS-1:0]     tag_group;
     logic [ITERATIONS-1:0]   turn;
-    logic signed [WIDTH-1:0] value_next [4];
+    logic signed [WIDTH-1:0] value_next   [4];
 
     if (g == 0) begin : g_first
-      assign source_group = source;
-      assign invert_group = invert;
+      assign value_in     = value_start;
+      assign source_group = source_start;
+      assign invert_group = invert_start;
+      assign flips_group  = flips_start;
+      assign tag_group    = tag_start;
     end else begin : g_later
+      assign value_in     = value_stage[g-1];
       assign source_group = source_stage[g-1];
       assign invert_group = invert_stage[g-1];
+      assign flips_group  = flips_stage[g-1];
+      assign tag_group    = tag_stage[g-1];
     end
 
     always_comb begin
@@ -87,13 +107,8 @@ module cordic_rotate #(
       logic signed [WIDTH-1:0] x;
       logic signed [WIDTH-1:0] y;
       for (int v = 0; v < 2; v++) begin
-        if (g == 0) begin
-          x = value_start[2*v];
-          y = value_start[2*v+1];
-        end else begin
-          x = value_stage[g-1][2*v];
-          y = value_stage[g-1][2*v+1];
-        end
+        x = value_in[2*v];
+        y = value_in[2*v+1];
         for (int i = FIRST; i < LAST; i++) begin
           if (turn[i]) begin
             {x, y} = {x - (y >>> i), y + (x >>> i)};
@@ -106,26 +121,17 @@ module cordic_rotate #(
       end
     end
 
-    if (g < GROUPS - 1) begin : g_register
-      always_ff @(posedge clk) begin
-        value_stage[g]  <= value_next;
-        source_stage[g] <= source_group;
-        invert_stage[g] <= invert_group;
-        if (g == 0) begin
-          flips_stage[g] <= flips;
-          tag_stage[g]   <= tag_in;
-        end else begin
-          flips_stage[g] <= flips_stage[g-1];
-          tag_stage[g]   <= tag_stage[g-1];
-        end
-      end
-    end else begin : g_output
-      assign value_last = value_next;
+    always_ff @(posedge clk) begin
+      value_stage[g]  <= value_next;
+      source_stage[g] <= source_group;
+      invert_stage[g] <= invert_group;
+      flips_stage[g]  <= flips_group;
+      tag_stage[g]    <= tag_group;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Gain compensation in the last group
+  // Gain compensation
   // --------------------------------------------------------------------------
   logic signed [VALUE_WIDTH-1:0] result [4];
 
@@ -136,8 +142,8 @@ module cordic_rotate #(
       .WIDTH (WIDTH),
       .GAIN  (0)
     ) u_gain (
-      .value  (value_last[c]),
-      .flip   (flips_stage[GROUPS-2][c]),
+      .value  (value_stage[GROUPS-1][c]),
+      .flip   (flips_stage[GROUPS-1][c]),
       .scaled (scaled)
     );
 
@@ -148,6 +154,6 @@ module cordic_rotate #(
   assign y0_out  = result[1];
   assign x1_out  = result[2];
   assign y1_out  = result[3];
-  assign tag_out = tag_stage[GROUPS-2];
+  assign tag_out = tag_stage[GROUPS-1];
 
 endmodule

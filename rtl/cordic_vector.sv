@@ -15,8 +15,8 @@ module cordic_vector #(
   output logic [ITERATIONS-1:0]      directions
 );
 
-  // Four micro-rotations a cycle, unrolled with fixed shifts
-  localparam int PER_CYCLE = 4;
+  // Two micro-rotations a cycle, unrolled with fixed shifts
+  localparam int PER_CYCLE = 2;
   localparam int GROUPS    = (ITERATIONS + PER_CYCLE - 1) / PER_CYCLE;
 
   logic signed [WIDTH-1:0] x_stage [GROUPS];

@@ -21,7 +21,7 @@ module jacobi_lane #(
   output logic [ITERATIONS-1:0]   theta_directions,
   input  logic [ITERATIONS-1:0]   other_directions,
 
-  // New pair elements, valid from cycle 12 of the step
+  // New pair elements, valid from cycle 17 of the step
   output logic signed [WIDTH-1:0] app_out,
   output logic signed [WIDTH-1:0] aqq_out,
   output logic signed [WIDTH-1:0] apq_re_out,
@@ -96,7 +96,9 @@ module jacobi_lane #(
   logic signed [ANGLE_WIDTH-1:0] difference_scaled;
   logic signed [ANGLE_WIDTH-1:0] difference_gain;
 
-  assign difference = (ANGLE_WIDTH'(app) - ANGLE_WIDTH'(aqq)) <<< GUARD;
+  always_ff @(posedge clk) begin
+    difference <= (ANGLE_WIDTH'(app) - ANGLE_WIDTH'(aqq)) <<< GUARD;
+  end
 
   cordic_gain #(
     .WIDTH     (ANGLE_WIDTH),
@@ -132,6 +134,9 @@ module jacobi_lane #(
   // ==========================================================================
   // The pair element keeps what the finite angles leave of it, instead of a
   // forced zero, so that the matrix stays consistent with the eigenvectors.
+  logic signed [ANGLE_WIDTH+1:0] radius_next;
+  logic signed [ANGLE_WIDTH+1:0] residual_next;
+  logic signed [PHASE_WIDTH+1:0] imaginary_next;
   logic signed [ANGLE_WIDTH+1:0] radius_scaled;
   logic signed [ANGLE_WIDTH+1:0] residual_scaled;
   logic signed [PHASE_WIDTH+1:0] imaginary_scaled;
@@ -147,7 +152,7 @@ module jacobi_lane #(
   ) u_radius_gain (
     .value  (radius),
     .flip   (1'b0),
-    .scaled (radius_scaled)
+    .scaled (radius_next)
   );
 
   cordic_gain #(
@@ -156,7 +161,7 @@ module jacobi_lane #(
   ) u_residual_gain (
     .value  (angle_residual),
     .flip   (1'b0),
-    .scaled (residual_scaled)
+    .scaled (residual_next)
   );
 
   cordic_gain #(
@@ -165,10 +170,16 @@ module jacobi_lane #(
   ) u_imaginary_gain (
     .value  (residual),
     .flip   (negative),
-    .scaled (imaginary_scaled)
+    .scaled (imaginary_next)
   );
 
-  assign total         = (ANGLE_WIDTH+3)'(app) + (ANGLE_WIDTH+3)'(aqq);
+  always_ff @(posedge clk) begin
+    total            <= (ANGLE_WIDTH+3)'(app) + (ANGLE_WIDTH+3)'(aqq);
+    radius_scaled    <= radius_next;
+    residual_scaled  <= residual_next;
+    imaginary_scaled <= imaginary_next;
+  end
+
   assign low_sum       = (total <<< GUARD) - (ANGLE_WIDTH+3)'(radius_scaled)
                          + (ANGLE_WIDTH+3)'(1 << GUARD);
   assign high_sum      = (total <<< GUARD) + (ANGLE_WIDTH+3)'(radius_scaled)
@@ -176,10 +187,12 @@ module jacobi_lane #(
   assign real_sum      = residual_scaled + (ANGLE_WIDTH+2)'(1 << GUARD);
   assign imaginary_sum = imaginary_scaled + (PHASE_WIDTH+2)'(1 << (GUARD - 1));
 
-  assign app_out    = WIDTH'(low_sum >>> (GUARD + 1));
-  assign aqq_out    = WIDTH'(high_sum >>> (GUARD + 1));
-  assign apq_re_out = WIDTH'(real_sum >>> (GUARD + 1));
-  assign apq_im_out = WIDTH'(imaginary_sum >>> GUARD);
+  always_ff @(posedge clk) begin
+    app_out    <= WIDTH'(low_sum >>> (GUARD + 1));
+    aqq_out    <= WIDTH'(high_sum >>> (GUARD + 1));
+    apq_re_out <= WIDTH'(real_sum >>> (GUARD + 1));
+    apq_im_out <= WIDTH'(imaginary_sum >>> GUARD);
+  end
 
   // ==========================================================================
   // Rotator

@@ -18,7 +18,7 @@ module jacobi_solver
 );
 
   // ==========================================================================
-  // Sizes and schedule
+  // Sizes
   // ==========================================================================
   localparam int WIDTH           = 22;
   localparam int WORD_GUARD      = 1;
@@ -26,10 +26,26 @@ module jacobi_solver
   localparam int EIGEN_FRACTION  = 17;
   localparam int ITERATIONS      = 14;
   localparam int STEPS_PER_SWEEP = (LANES == 2) ? 3 : 6;
-  localparam int STEP_LENGTH     = (LANES == 2) ? 18 : 14;
-  localparam int DRAIN_LENGTH    = (LANES == 2) ? 1 : 4;
   localparam int NORMAL_BIT      = 16 + WORD_GUARD;
   localparam int OUTPUT_SHIFT    = EIGEN_FRACTION - (VECTOR_BITS - 2);
+
+  // ==========================================================================
+  // Schedule
+  // ==========================================================================
+  // A rotator pass issued in cycle c is written back at the end of cycle
+  // c + PASS_CYCLES - 1. Theta passes can start at ISSUE_THETA because the
+  // angle vectoring stays one group ahead of them.
+  localparam int PASS_CYCLES     = (ITERATIONS + 1) / 2 + 2;
+  localparam int ISSUE_PHASE     = 1;
+  localparam int ISSUE_THETA     = ISSUE_PHASE + PASS_CYCLES;
+  localparam int READ_PHASE      = ISSUE_PHASE;
+  localparam int READ_THETA      = ISSUE_THETA + 1;
+  localparam int WRITE_PAIR      = 3 + (ITERATIONS + 1) / 2 + ITERATIONS / 2;
+  localparam int STEP_LENGTH     = (LANES == 2) ? ISSUE_THETA + 3 * PASS_CYCLES
+                                                : ISSUE_THETA + 1 + PASS_CYCLES;
+  localparam int DRAIN_LENGTH    = (LANES == 2) ? 1 : READ_THETA + 4 + PASS_CYCLES - STEP_LENGTH;
+  localparam int LOOP_LIMIT      = (LANES == 2) ? STEP_LENGTH : STEP_CYCLES;
+  localparam int STEP_BITS       = 6;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -57,17 +73,17 @@ module jacobi_solver
   // ==========================================================================
   // Control
   // ==========================================================================
-  state_t     state;
-  logic [4:0] step_cycle;
-  logic [2:0] position;
-  logic [2:0] sweep;
-  logic       last_step;
-  logic       gather;
-  logic       load;
-  logic       shift_ok;
+  state_t               state;
+  logic [STEP_BITS-1:0] step_cycle;
+  logic [2:0]           position;
+  logic [2:0]           sweep;
+  logic                 last_step;
+  logic                 gather;
+  logic                 load;
+  logic                 shift_ok;
 
   assign last_step = (sweep == 3'(SWEEPS - 1)) && (position == 3'(STEPS_PER_SWEEP - 1));
-  assign gather    = (state == RUN) && (step_cycle == 5'd0);
+  assign gather    = (state == RUN) && (step_cycle == '0);
   assign load      = (state == IDLE) && start;
 
   always_ff @(posedge clk) begin
@@ -94,7 +110,7 @@ module jacobi_solver
         end
 
         RUN: begin
-          if (step_cycle == 5'(STEP_LENGTH - 1)) begin
+          if (step_cycle == STEP_BITS'(STEP_LENGTH - 1)) begin
             step_cycle <= '0;
             if (last_step) begin
               state <= DRAIN;
@@ -105,13 +121,13 @@ module jacobi_solver
               position <= position + 3'd1;
             end
           end else begin
-            step_cycle <= step_cycle + 5'd1;
+            step_cycle <= step_cycle + 1'b1;
           end
         end
 
         DRAIN: begin
-          step_cycle <= step_cycle + 5'd1;
-          if (step_cycle == 5'(DRAIN_LENGTH - 1)) begin
+          step_cycle <= step_cycle + 1'b1;
+          if (step_cycle == STEP_BITS'(DRAIN_LENGTH - 1)) begin
             state <= FINISH;
           end
         end
@@ -125,9 +141,10 @@ module jacobi_solver
 
   // Loop length
   // The counter feeds only the assertion below, which holds every step from
-  // one gather to the next within STEP_CYCLES.
-  logic [4:0] loop_cycles;
-  logic       loop_open;
+  // one gather to the next within LOOP_LIMIT. With two lanes a step is longer
+  // than STEP_CYCLES, so the two-lane build is held to its own step length.
+  logic [STEP_BITS-1:0] loop_cycles;
+  logic                 loop_open;
 
   always_ff @(posedge clk) begin
     if (reset || load) begin
@@ -135,14 +152,14 @@ module jacobi_solver
       loop_cycles <= '0;
     end else if (gather) begin
       loop_open   <= 1'b1;
-      loop_cycles <= 5'd1;
+      loop_cycles <= STEP_BITS'(1);
     end else if (loop_cycles != '1) begin
-      loop_cycles <= loop_cycles + 5'd1;
+      loop_cycles <= loop_cycles + 1'b1;
     end
   end
 
   assert property (@(posedge clk) disable iff (reset)
-                   !(gather && loop_open) || (loop_cycles <= 5'(STEP_CYCLES)));
+                   !(gather && loop_open) || (loop_cycles <= STEP_BITS'(LOOP_LIMIT)));
 
   // ==========================================================================
   // Pairs of the step
@@ -391,9 +408,8 @@ module jacobi_solver
   // ==========================================================================
   // Issue schedule
   // ==========================================================================
-  // Cycle numbers count from the gather at cycle 0. Phase directions of the
-  // first group are ready at the end of cycle 1, theta directions at two a
-  // cycle from cycle 5 to 11, and every pass takes four cycles.
+  // Cycle numbers count from the gather at cycle 0. Phase directions come
+  // two a cycle from cycle 1 to 7 and theta directions from cycle 8 to 14.
   function automatic tag_t work_tag(input logic [1:0] a, input logic [1:0] b, input logic both);
     tag_t tag;
     tag         = '0;
@@ -433,38 +449,45 @@ module jacobi_solver
 
     if (state == RUN) begin
       // Row phase of the first lane on (q, r) and (q, s)
-      if (step_cycle == 5'd2) begin
+      if (step_cycle == STEP_BITS'(ISSUE_PHASE)) begin
         issue[0]     = 1'b1;
         issue_a[0]   = 2'd2;
         issue_b[0]   = 2'd3;
         issue_tag[0] = work_tag(2'd2, 2'd3, 1'b1);
       end
 
-      // Eigenvector phase, one row a pass
-      if (step_cycle >= 5'd2 && step_cycle <= 5'd5) begin
-        read[0]     = 1'b1;
-        read_row[0] = 2'(step_cycle - 5'd2);
+      // Eigenvector rows, phase then theta, in every lane
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (step_cycle >= STEP_BITS'(READ_PHASE) && step_cycle < STEP_BITS'(READ_PHASE + 4)) begin
+          read[lane]     = 1'b1;
+          read_row[lane] = 2'(step_cycle - STEP_BITS'(READ_PHASE));
+        end
+        if (step_cycle >= STEP_BITS'(READ_THETA) && step_cycle < STEP_BITS'(READ_THETA + 4)) begin
+          read[lane]       = 1'b1;
+          read_theta[lane] = 1'b1;
+          read_row[lane]   = 2'(step_cycle - STEP_BITS'(READ_THETA));
+        end
       end
 
       if (LANES == 2) begin
         // Column phase of the second lane on (p, s), then on (q, s)
-        if (step_cycle == 5'd2 || step_cycle == 5'd6) begin
+        if (step_cycle == STEP_BITS'(ISSUE_PHASE) || step_cycle == STEP_BITS'(ISSUE_THETA)) begin
           issue[1]        = 1'b1;
           issue_column[1] = 1'b1;
-          issue_a[1]      = (step_cycle == 5'd2) ? 2'd1 : 2'd3;
+          issue_a[1]      = (step_cycle == STEP_BITS'(ISSUE_PHASE)) ? 2'd1 : 2'd3;
           issue_b[1]      = issue_a[1];
           issue_tag[1]    = work_tag(issue_a[1], issue_a[1], 1'b0);
         end
 
         // First-side theta on column r, then on column s
-        if (step_cycle == 5'd9) begin
+        if (step_cycle == STEP_BITS'(ISSUE_THETA)) begin
           issue[0]       = 1'b1;
           issue_theta[0] = 1'b1;
           issue_a[0]     = 2'd0;
           issue_b[0]     = 2'd2;
           issue_tag[0]   = work_tag(2'd0, 2'd2, 1'b1);
         end
-        if (step_cycle == 5'd10) begin
+        if (step_cycle == STEP_BITS'(ISSUE_THETA + PASS_CYCLES)) begin
           issue[1]       = 1'b1;
           issue_theta[1] = 1'b1;
           issue_other[1] = 1'b1;
@@ -474,7 +497,7 @@ module jacobi_solver
         end
 
         // Second-side theta on rows p and q, written to the matrix
-        if (step_cycle == 5'd14) begin
+        if (step_cycle == STEP_BITS'(ISSUE_THETA + 2 * PASS_CYCLES)) begin
           issue[0]       = 1'b1;
           issue_theta[0] = 1'b1;
           issue_other[0] = 1'b1;
@@ -489,45 +512,23 @@ module jacobi_solver
           issue_conj[1]  = {pair_q > pair_s, pair_q > pair_r};
           issue_tag[1]   = matrix_tag(off_index(pair_q, pair_r), off_index(pair_q, pair_s));
         end
-
-        // Eigenvectors of the second lane
-        if ((step_cycle >= 5'd2 && step_cycle <= 5'd4) || step_cycle == 5'd6) begin
-          read[1]     = 1'b1;
-          read_row[1] = (step_cycle == 5'd6) ? 2'd3 : 2'(step_cycle - 5'd2);
-        end
-        if (step_cycle >= 5'd9 && step_cycle <= 5'd12) begin
-          read[0]       = 1'b1;
-          read_theta[0] = 1'b1;
-          read_row[0]   = 2'(step_cycle - 5'd9);
-        end
-        if ((step_cycle >= 5'd10 && step_cycle <= 5'd12) || step_cycle == 5'd14) begin
-          read[1]       = 1'b1;
-          read_theta[1] = 1'b1;
-          read_row[1]   = (step_cycle == 5'd14) ? 2'd3 : 2'(step_cycle - 5'd10);
-        end
       end else begin
         // Theta on columns r and s, written to the matrix
-        if (step_cycle == 5'd9 || step_cycle == 5'd10) begin
+        if (step_cycle == STEP_BITS'(ISSUE_THETA)) begin
           issue[0]       = 1'b1;
           issue_theta[0] = 1'b1;
-          if (step_cycle == 5'd9) begin
-            issue_a[0]    = 2'd0;
-            issue_b[0]    = 2'd2;
-            issue_conj[0] = {pair_q > pair_r, pair_p > pair_r};
-            issue_tag[0]  = matrix_tag(off_index(pair_p, pair_r), off_index(pair_q, pair_r));
-          end else begin
-            issue_a[0]    = 2'd1;
-            issue_b[0]    = 2'd3;
-            issue_conj[0] = {pair_q > pair_s, pair_p > pair_s};
-            issue_tag[0]  = matrix_tag(off_index(pair_p, pair_s), off_index(pair_q, pair_s));
-          end
+          issue_a[0]     = 2'd0;
+          issue_b[0]     = 2'd2;
+          issue_conj[0]  = {pair_q > pair_r, pair_p > pair_r};
+          issue_tag[0]   = matrix_tag(off_index(pair_p, pair_r), off_index(pair_q, pair_r));
         end
-
-        // Row 3 is issued in the first cycle of the next step
-        if (step_cycle >= 5'd10 && step_cycle <= 5'd13) begin
-          read[0]       = 1'b1;
-          read_theta[0] = 1'b1;
-          read_row[0]   = 2'(step_cycle - 5'd10);
+        if (step_cycle == STEP_BITS'(ISSUE_THETA + 1)) begin
+          issue[0]       = 1'b1;
+          issue_theta[0] = 1'b1;
+          issue_a[0]     = 2'd1;
+          issue_b[0]     = 2'd3;
+          issue_conj[0]  = {pair_q > pair_s, pair_p > pair_s};
+          issue_tag[0]   = matrix_tag(off_index(pair_p, pair_s), off_index(pair_q, pair_s));
         end
       end
     end
@@ -584,7 +585,7 @@ module jacobi_solver
     end
   end
 
-  assign write_pair = (state == RUN) && (step_cycle == 5'd12);
+  assign write_pair = (state == RUN) && (step_cycle == STEP_BITS'(WRITE_PAIR));
 
   logic matrix_clk;
   logic work_clk;
@@ -734,15 +735,22 @@ module jacobi_solver
   // ==========================================================================
   // Signal eigenvector
   // ==========================================================================
+  // The diagonal is final from the pair write of the last step, so the
+  // choice is registered during the drain and read in FINISH.
+  logic [1:0] best_next;
   logic [1:0] best;
 
   always_comb begin
-    best = 2'd0;
+    best_next = 2'd0;
     for (int k = 1; k < 4; k++) begin
-      if (diag[k] > diag[best]) begin
-        best = 2'(k);
+      if (diag[k] > diag[best_next]) begin
+        best_next = 2'(k);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    best <= best_next;
   end
 
   function automatic logic [VECTOR_BITS-1:0] output_word(input logic signed [EIGEN_WIDTH-1:0] value);

@@ -70,3 +70,27 @@ Fix
 The lane is rebuilt with two micro-rotations a cycle and registered operand
 selection, as the plan allows, with the iteration count that keeps the
 one-lane step within 21 cycles and the accuracy shown by the model.
+
+Result
+======
+
+Run r02 synthesized the reworked lane with the same script. The one-lane
+step is 20 cycles, within the 21-cycle budget, at the same 14 iterations,
+so the model's accuracy is unchanged. The table below compares the two runs.
+
+.. table::
+
+   ======================  ========  ========
+   Figure                  r01       r02
+   ======================  ========  ========
+   jacobi_solver cells     51,338    36,848
+   Design cells            74,927    60,347
+   Registers               7,867     8,822
+   WNS, path report (ns)   -3.218    -2.236
+   ======================  ========  ========
+
+The path report times every wire by fan-out alone before any repair, and
+synthesis reports its own layout estimate as met by 0.29 ns. Placement
+decides. The solver stays at 3.7 times its plan, mostly in the unrolled
+rotator, the two vectoring units and the gain adders. Folding the two
+vectoring units into one, which never run together, is the next saving.

@@ -141,55 +141,56 @@ bias of 1/8 of the output's least significant bit, which the model includes.
 4 CORDIC Units
 ~~~~~~~~~~~~~~
 
-The phase of a_pq is found by 14 micro-rotations (``cordic_vector``) on
-(abs(Re a_pq), Im a_pq). Direction i is positive when the vector's imaginary part
-is not negative, and the unit returns K abs(a_pq) and the residual. When
+Every CORDIC unit is unrolled with fixed shifts, and each pipeline stage holds
+two dependent micro-rotations. A micro-rotation is an add of up to 26 bits
+whose direction comes from the sign of the previous one, so two of them fill
+a cycle at the slow corner with room for clock-to-output, setup and
+uncertainty. The table below lists the units of one lane.
+
+.. table::
+
+   ======================  ==========  ======  ==========================================
+   Unit                    Steps       Cycles  Result
+   ======================  ==========  ======  ==========================================
+   ``cordic_vector``       14 single   7       K abs(a_pq), residual, phase directions
+   ``cordic_half_angle``   13 double   7       radius, residual, theta directions
+   ``cordic_rotate``       14 single   9       two vectors turned and compensated
+   ======================  ==========  ======  ==========================================
+
+The phase of a_pq is found by 14 micro-rotations on (abs(Re a_pq),
+Im a_pq). Direction i is positive when the vector's imaginary part is not
+negative, and the unit returns K abs(a_pq) and the residual. When
 Re a_pq < 0 the phase is pi minus the angle found. A turn by that phase is
 then made with every direction inverted, followed by a negation.
 
-The angle vectoring (``cordic_half_angle``) starts from
-(2 K abs(a_pq), K (a_pp - a_qq)), which is the vector (a_qq - a_pp, 2 abs(a_pq))
-turned by the fixed first double step of 90 degrees. Double micro-rotation i
-turns by twice atan(2^-i) and scales by 1 + 2^-2i, so its direction bit is
-also direction i of a single micro-rotation by theta, and direction 0 is
-always positive. K (a_pp - a_qq) is formed during the phase vectoring.
+The angle vectoring starts from (2 K abs(a_pq), K (a_pp - a_qq)), which is
+the vector (a_qq - a_pp, 2 abs(a_pq)) turned by the fixed first double step
+of 90 degrees. Double micro-rotation i turns by twice atan(2^-i) and scales
+by 1 + 2^-2i, so its direction bit is also direction i of a single
+micro-rotation by theta, and direction 0 is always positive. The difference
+a_pp - a_qq is registered in cycle 1 and scaled by K in cycle 2, while the
+phase vectoring runs.
 
-Each lane has one rotator (``cordic_rotate``) that turns two vectors by one
-direction sequence of 14 micro-rotations and compensates 1/K in its last
-cycle. A phase pass turns two complex values, each as one vector. A theta pass
-turns the real parts and the imaginary parts of a complex pair as two vectors.
-The direction bits are picked in every cycle of the pass, so a pass may start
-before the vectoring that supplies its later bits has finished.
+Each lane has one rotator that turns two vectors by one direction sequence.
+A pass first takes its operands into an operand register, so that the
+issue decode and the operand multiplexers stay out of the micro-rotation
+stages. The seven stages follow, and the last cycle compensates 1/K, rounds
+and writes the result back. A pass issued in cycle c is therefore written
+at the end of cycle c + 8. A phase pass turns two complex values, each as
+one vector. A theta pass turns the real parts and the imaginary parts of a
+complex pair as two vectors. The direction bits are picked in every stage,
+so a pass may start before the vectoring that supplies its later bits has
+finished. A new pass can be issued in every cycle.
+
+The new diagonal and pair element take three more cycles after the angle
+vectoring. The gains are compensated in the first, the sums are formed in
+the second, and the values are written in the third.
 
 5 Cycle Chart
 ~~~~~~~~~~~~~
 
-Every rotator pass takes four cycles at four micro-rotations a cycle, and
-the angle vectoring runs at two double micro-rotations a cycle. A step takes
-18 cycles with two lanes. Its chart is given below, with lane 1 on pair (p, q)
-and lane 2 on pair (r, s).
-
-.. table::
-
-   ========  ==================================================================
-   Cycle     Step
-   ========  ==================================================================
-   0         pair elements into both lanes, cross elements into the work
-             registers
-   1 to 4    phase vectoring in both lanes, K (a_pp - a_qq) in cycle 1
-   2 to 5    lane 1 turns A(q, r) and A(q, s) by +phi1, lane 2 turns A(p, s)
-             by -phi2
-   5 to 11   angle vectoring in both lanes
-   6 to 9    lane 2 turns A(q, s) by -phi2
-   9 to 12   lane 1 turns column r by theta1
-   10 to 13  lane 2 turns column s by theta1
-   12        new diagonal and pair elements written
-   14 to 17  lanes 1 and 2 turn rows p and q by theta2, written to the matrix
-   ========  ==================================================================
-
-The chain of four passes on A(q, s) sets the step length. The first theta
-pass cannot end before cycle 12, when the last direction bit is one cycle old.
-With one lane a step takes 14 cycles, as given below.
+One lane is the configuration that is built. Its step takes 20 cycles, as
+given below, with the lane on pair (p, q) and the two other indices k and l.
 
 .. table::
 
@@ -198,37 +199,66 @@ With one lane a step takes 14 cycles, as given below.
    ========  ==================================================================
    0         pair elements into the lane, A(p, k), A(p, l), A(q, k), A(q, l)
              into the work registers
-   1 to 4    phase vectoring, K (a_pp - a_qq) in cycle 1
-   2 to 5    A(q, k) and A(q, l) turned by +phi
-   5 to 11   angle vectoring
-   9 to 12   column k turned by theta, written to the matrix
-   10 to 13  column l turned by theta, written to the matrix
-   12        new diagonal and pair element written
+   1 to 7    phase vectoring, K (a_pp - a_qq) ready after cycle 2
+   1 to 9    A(q, k) and A(q, l) turned by +phi, written to the work registers
+   8 to 14   angle vectoring
+   10 to 18  column k turned by theta, written to the matrix
+   11 to 19  column l turned by theta, written to the matrix
+   15 to 17  new diagonal and pair element, written in cycle 17
    ========  ==================================================================
 
-The eigenvector rows use the rotator cycles left free. Each row takes a phase
-pass on V(row, q) in cycles 3 to 7 and a theta pass on (V(row, p), V(row, q))
-in cycles 10 to 15, read from the eigenvector registers one cycle ahead.
-With one lane the last theta pass starts in cycle 0 of the next step. Every
-eigenvector write of a step lands before the next step reads the eigenvector
-registers. An assertion in ``jacobi_solver`` holds every step, from one read of
-the pair elements to the next, within ``STEP_CYCLES`` = 21 cycles.
+The loop is the gather, the phase pass, the theta pass on column k and the
+one cycle by which column l follows it, or 1 + 9 + 9 + 1 = 20 cycles. The
+theta pass could start in cycle 8 for its direction bits, but it waits
+for the phase pass on A(q, k). ``STEP_CYCLES`` = 21 therefore leaves one
+cycle.
+
+The eigenvector rows use the rotator cycles left free. Row i takes a phase
+pass on V(i, q) issued in cycle 2 + i and a theta pass on (V(i, p), V(i, q))
+issued in cycle 12 + i, each read from the eigenvector registers one cycle
+ahead. The theta passes are written in cycles 0 to 3 of the next step, and
+each row is written one cycle before the next step reads it. After the
+last step a drain of four cycles lets them finish.
+
+With two lanes a step takes 37 cycles, as given below, with lane 1 on pair
+(p, q) and lane 2 on pair (r, s). A(q, s) needs four passes in a row (the
+phase of each lane and the theta of each lane), so the two-lane step does
+not fit ``STEP_CYCLES`` at two micro-rotations a cycle.
+
+.. table::
+
+   ========  ==================================================================
+   Cycle     Step
+   ========  ==================================================================
+   0         pair elements into both lanes, cross elements into the work
+             registers
+   1 to 9    lane 1 turns A(q, r) and A(q, s) by +phi1, lane 2 turns A(p, s)
+             by -phi2
+   10 to 18  lane 1 turns column r by theta1, lane 2 turns A(q, s) by -phi2
+   17        new diagonals and pair elements written
+   19 to 27  lane 2 turns column s by theta1
+   28 to 36  lanes 1 and 2 turn rows p and q by theta2, written to the matrix
+   ========  ==================================================================
+
+The eigenvector passes of each lane are issued in the same cycles as with
+one lane and finish within the step. An assertion in ``jacobi_solver``
+holds every step, from one gather of the pair elements to the next, within
+``STEP_CYCLES`` = 21 cycles with one lane and within 37 cycles with two.
 
 6 Latency
 ~~~~~~~~~
 
 With ``start`` high in cycle 0, ``done`` is high in cycle
 n + 2 + steps x step length + drain + 1. The normalising shift count n lies
-between 0 and 16, and the drain lets the last eigenvector passes finish. The
-figures are listed below.
+between 0 and 16. The figures are listed below.
 
 .. table::
 
    ==========  =====  ===========  =====  ==============
    Lanes       Steps  Step length  Drain  Latency
    ==========  =====  ===========  =====  ==============
-   2           18     18           1      328 + n
-   1           36     14           4      511 + n
+   1           36     20           4      727 + n
+   2           18     37           1      670 + n
    ==========  =====  ===========  =====  ==============
 
 7 Accuracy
@@ -239,7 +269,9 @@ The angle error of the signal eigenvector was measured against
 magnitude of the inner product. The 500 matrices are covariances of one
 plane wave at a random angle plus white noise at 0 to 30 dB SNR, over 16
 snapshots, scaled so that the largest diagonal word is 5% to 100% of full
-scale. The command ``python3 model/jacobi.py`` gave the figures below.
+scale. The command ``python3 model/jacobi.py`` gave the figures below for
+14 iterations. The arithmetic does not depend on the pipeline, so they hold
+for both cycle charts.
 
 .. table::
 
@@ -252,4 +284,4 @@ scale. The command ``python3 model/jacobi.py`` gave the figures below.
 
 Rounding the exact eigenvector to Q1.14 alone gives 4.0e-5 rad RMS on the same
 matrices, so the solver's own arithmetic adds a little more than the output
-format does.
+format does. The worst error is about 1/300 of a 2.8125 degree MUSIC bin.
