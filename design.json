@@ -62,7 +62,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=queue_full",
+      "+test=cir_errors",
+      "+test=clipping",
+      "+test=detector_edges",
+      "+test=music_edges",
+      "+test=axi",
+      "+test=settings"
     ]
   },
   "spec": "doc/spec.rst",

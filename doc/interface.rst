@@ -80,9 +80,11 @@ synchronous path.
 ----------
 
 Both resets are synchronous and active low. A reset takes effect at the first
-rising edge of its clock that samples it low. A transfer that completes at that
-edge completes normally, and no port accepts or offers a transfer at any later
-edge until the reset is sampled high again. The table below gives the effect
+rising edge of its clock that samples it low. A result word or AXI4-Lite
+handshake that completes at that edge completes normally, because its valid
+and ready were offered before the reset was seen. A tap sampled at that edge
+is ignored. No port accepts or offers a transfer at any later edge until the
+reset is sampled high again. The table below gives the effect
 of each reset asserted alone, and its minimum length.
 
 .. table::
@@ -109,6 +111,13 @@ of each reset asserted alone, and its minimum length.
 With both resets asserted, both effects apply. The minimum lengths cover the
 reset register of each domain, the latch cycle of the clock gates, and one
 ``clk_axi`` edge that must see a ``rst_core_n`` pulse.
+
+An event of the core (section 3) reaches the registers one or two ``clk_axi``
+cycles after it is raised. An event raised within four ``clk_core`` cycles
+before either reset takes effect can be lost, and so can an event raised from
+the first ``clk_axi`` edge that samples ``rst_axi_n`` low to the first that
+samples it high again. No event is ever counted twice, and a reset never
+counts one.
 
 An access in the first cycle after a reset ends is accepted. A tap sampled at
 the first rising edge of ``clk_core`` with ``rst_core_n`` high is taken as
@@ -147,7 +156,8 @@ Any tap of an open frame that is out of sequence aborts the frame. This covers
 a short segment (``cir_first`` before tap 512), a long segment (no
 ``cir_first`` at tap 512), a missing, repeated or out-of-order segment, and a
 new segment 0. Writing stops at once, an abort event is raised (STATUS bit 0
-and the ABORTS counter), and the next result word carries the aborted flag.
+and the ABORTS counter), and the next result word to leave the solver carries
+the aborted flag (section 5.1).
 No result word is sent for the aborted frame, but its frame number is used.
 
 A tap that aborts a frame and itself has ``cir_first`` = 1 and ``cir_segment``
@@ -163,12 +173,15 @@ the same bank. A frame is written to a bank that is not held. A bank is held
 from the completion of its frame until that frame's result word enters the
 result queue. A frame that opens while both banks are held is dropped: nothing
 of it is written, an overrun event is raised (STATUS bit 1 and the OVERRUNS
-counter), and the next result word carries the overrun flag. Its frame number
-is used. The taps of a dropped frame are still checked, and a break in their
+counter), and the next result word to leave the solver carries the overrun
+flag. Its frame number is used. The taps of a dropped frame are still checked, and a break in their
 sequence counts as an abort.
 
 Segment 0 is written without reading the bank, so an aborted or dropped frame
 leaves nothing that a later frame in the same bank can see.
+
+A completed frame in which any sum saturated raises a clip event (STATUS bit 2
+and the CLIPS counter) and sets CLIPPED in its own result word.
 
 3.4 Frame number
 ----------------
@@ -184,12 +197,16 @@ numbers, so a result word's number always identifies its ranging frame.
 ----------
 
 The registers are 32-bit AXI4-Lite registers at word addresses, in the
-``clk_axi`` domain. ``axi_awready`` and ``axi_wready`` rise together for one cycle
-once both ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is
-waiting. The write takes effect at that edge, and ``axi_bvalid`` rises in the
-next cycle. ``axi_arready`` rises for one cycle once ``axi_arvalid`` is high and
-no read data is waiting. The read data is taken at that edge and ``axi_rvalid``
-rises in the next cycle. Writes honour ``axi_wstrb``. Address bits [1:0] are
+``clk_axi`` domain. The ready outputs are registered. ``axi_awready`` and
+``axi_wready`` rise together for one cycle, in the cycle after an edge that
+samples both ``axi_awvalid`` and ``axi_wvalid`` high with no write response
+waiting. The write takes effect at the edge that completes the handshake, and
+``axi_bvalid`` rises in the next cycle. ``axi_arready`` rises for one cycle, in
+the cycle after an edge that samples ``axi_arvalid`` high with no read data
+waiting. The read data is taken at the edge that completes the handshake and
+``axi_rvalid`` rises in the next cycle. A response taken at an edge is no
+longer waiting at that edge. A master that keeps its valids high completes
+one write and one read every three cycles. Writes honour ``axi_wstrb``. Address bits [1:0] are
 ignored.
 
 An access to an address outside the map, and a write to a read-only register,
@@ -280,7 +297,8 @@ powers divided by their count (rounded down). With fewer, the floor is FLOOR
 and SHORT_NOISE is set. The threshold is the floor times THRESHOLD. The first
 path is the first tap of the window whose power exceeds the threshold. PATH
 interpolates linearly between that tap and the one before it, at the
-threshold. When no tap of the window exceeds the threshold, NO_PATH is set,
+threshold. When the first path is tap 0, PATH is 0. When no tap of the
+window exceeds the threshold, NO_PATH is set,
 PATH is the peak, and the covariance is taken around the peak. The
 specification gives the exact arithmetic.
 
@@ -297,8 +315,8 @@ than FLAT_LIMIT is flat: AZIMUTH is 32.0 and FLAT is set.
 =============
 
 A word is transferred at each rising edge of ``clk_core`` that samples both
-``res_valid`` and ``res_ready`` high. ``res_data`` is stable while ``res_valid``
-is high and the word has not been taken. The queue holds four words. When it is
+``res_valid`` and ``res_ready`` high. Once raised, ``res_valid`` stays high and
+``res_data`` stable until the word is taken, unless ``rst_core_n`` intervenes. The queue holds four words. When it is
 full, the solver holds its finished word until there is room, and no word is
 ever dropped. Meanwhile the solver keeps its bank held, so frames that open
 while both banks are held are dropped (section 3.3).

@@ -417,7 +417,11 @@ module covariance
     end else begin
       done <= phase_last;
       if (cordic_done) begin
-        phases[PHASE_BITS*phase_index +: PHASE_BITS] <= cordic_phase;
+        case (phase_index)
+          2'd0:    phases[PHASE_BITS-1:0]            <= cordic_phase;
+          2'd1:    phases[2*PHASE_BITS-1:PHASE_BITS]   <= cordic_phase;
+          default: phases[3*PHASE_BITS-1:2*PHASE_BITS] <= cordic_phase;
+        endcase
       end
     end
   end
