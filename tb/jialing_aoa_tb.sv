@@ -1092,7 +1092,7 @@ module jialing_aoa_tb;
   endtask
 
   // ==========================================================================
-  // Reset helpers
+  // Reset tasks
   // ==========================================================================
   // Asserts the chosen resets so that core edge first_low is the first to
   // sample them low. The axi reset starts at the first axi edge at or after it.

@@ -681,7 +681,7 @@ module tb_front;
   end
 
   // ==========================================================================
-  // Scenario helpers
+  // Scenario tasks
   // ==========================================================================
   task automatic run_out(input int extra);
     while (stimulus.size() != 0) @(negedge clk);
