@@ -1,4 +1,5 @@
 run,date,commit,lanes,stage,cells,registers,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 r01a,2026-12-22,8a16c86,1,synthesis,74927,7867,-3.218,-4061.7,,,,2892444,first count; Jacobi phase vectoring misses by 3.2 ns
 r01b,2026-12-22,8a16c86,2,synthesis,114860,9031,-4.939,-8027.9,,,,3179285,first count; LANES=1 chosen
-r02,2026-12-22,(this commit),1,synthesis,60347,8822,-2.236,-1404.3,,,,2804414,Jacobi at two micro-rotations a cycle; step 20 cycles
+r02a,2026-12-22,e63d6ff,1,synthesis,60347,8822,-2.236,-1404.3,,,,2804414,Jacobi at two micro-rotations a cycle; step 20 cycles
+r02b,2026-12-22,af40c18,1,placement,60347,8822,0.805,0,,178,,3017999,placed at ss; scan swapped; ideal clocks
