@@ -3,7 +3,7 @@
 # Sign-off configuration of the base revision
 # ============================================================================
 
-include = "signoff/jialing_aoa.limits.toml"
+include = ["signoff/jialing_aoa.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
