@@ -44,19 +44,21 @@ The findings on the architecture are listed below, serious ones (R) first.
        CIR input, registers and queue, and no region starts above about 60%.
      - Placed-design check of region densities in CI. Congestion map of the
        first global route.
-     - open
+     - passing (floorplan check, run r02b); global route open
    * - R2
      - The Jacobi loop took 28 cycles at two micro-rotations a cycle and 16
        iterations, against 21. The angle vectoring gives twice the angle the
        rows need, and with two lanes the cross elements need a second-side
        rotation.
      - serious
-     - A 17-cycle schedule at 14 iterations, with unrolled vectoring at four
-       micro-rotations a cycle, double micro-rotations for the half angle and
-       the eigenvectors updated outside the loop.
-     - Accuracy model run at the chosen iterations. Testbench assertion on
-       the loop's cycle count. Placed slack of the lane at the slow corner.
-     - open
+     - One lane, two micro-rotations a cycle at 14 iterations, double
+       micro-rotations for the half angle, rotation overlapped with the angle
+       vectoring and the eigenvectors updated outside the loop: a 20-cycle
+       step (run r01 showed four micro-rotations a cycle missing by 3.2 ns).
+     - Accuracy model run at the chosen iterations. The RTL's assertion on
+       the step's cycle count, active in every bench run. Placed slack of
+       the lane at the slow corner (+0.85 ns).
+     - passing (bench, r02b)
    * - R3
      - The CIR stream was not checked. After a reset in segment 3, segments 4
        to 7 added to stale sums and the frame was solved. Short segments put
@@ -69,7 +71,7 @@ The findings on the architecture are listed below, serious ones (R) first.
        a status bit and a counter. Taps during reset are ignored.
      - Bench runs ``cir_errors`` (short, long, missing, repeated and
        out-of-order segments) and ``reset_core`` (reset in mid-frame).
-     - open
+     - passing (bench)
    * - R4
      - After one overrun, a lone ``rst_core_n`` returned the event toggle to
        0 while its ``clk_axi`` copy stayed 1, so an overrun was counted and
@@ -81,7 +83,7 @@ The findings on the architecture are listed below, serious ones (R) first.
        ``rst_core_n`` has a minimum length that ``clk_axi`` always sees.
      - Bench runs ``reset_core`` and ``reset_axi``, with each reset alone in
        each cycle of an event's transfer.
-     - open
+     - passing (bench)
    * - R5
      - A bank gated by its write strobe saw no clock edge during reset, so it
        stayed unknown and ``irq`` was unknown after reset.
@@ -90,7 +92,7 @@ The findings on the architecture are listed below, serious ones (R) first.
        the gate's latch cycle counts in the minimum reset length.
      - Four-state reset simulation, with no control output unknown. Bench
        reset runs from a random start state.
-     - open
+     - bench passing; four-state run open
    * - R6
      - With the peak at tap 20, the 64-tap search window wrapped to taps 468
        to 511 and could report a first path after the peak. Snapshots around
@@ -102,7 +104,7 @@ The findings on the architecture are listed below, serious ones (R) first.
        the normal latency.
      - Bench run ``detector_edges`` (peak at taps 0, 1 and 511, first path
        near tap 505, noise-only frame).
-     - open
+     - passing (bench)
    * - R7
      - The pass-through stages at the die's ends are the tree's latest
        leaves. A tree within the 0.6 ns skew target could put them 0.55 ns
@@ -122,7 +124,7 @@ The findings on the architecture are listed below, serious ones (R) first.
        the count by half. The planned 37,000 is held by the first synthesis
        count and the ``LANES`` choice, and the README reports the count.
      - Record of the first synthesis run.
-     - open
+     - passing (run r01)
    * - R9
      - The locked limits have no goal on clock skew.
      - serious
@@ -137,10 +139,11 @@ The findings on the architecture are listed below, serious ones (R) first.
      - The rows, strips and channel stacked to 1,713 um in a 1,710 um core,
        the west end was 38 um, and taps were left out of the 46%.
      - minor
-     - A core of 3,460 x 1,730 um, derived in the Jialing-AOA Specification,
-       section 12.1.
+     - The die is sized for 46% from the synthesized netlist: a core of
+       3,580.6 x 1,778.9 um for 60,347 cells (Jialing-AOA Specification,
+       section 11).
      - Placed-design check of utilization in CI.
-     - open
+     - passing (floorplan check, run r02b)
    * - m2
      - Port 1 was taken to have its pins on the north and east edges only,
        but ``addr1[8:7]`` are on the south edge and ``addr1[6:2]`` low on the
@@ -149,7 +152,7 @@ The findings on the architecture are listed below, serious ones (R) first.
      - Pin sides corrected, the ``dout1`` capture registers placed beside the
        pins in the strip, and the read address driven from the channel.
      - Placed-design check of macro orientation in CI.
-     - open
+     - passing (floorplan check, run r02b)
    * - m3
      - Periods of 12.019 and 24.038 ns were 0.2 ps shorter than 83.2 and
        41.6 MHz.
@@ -157,13 +160,14 @@ The findings on the architecture are listed below, serious ones (R) first.
      - 12.0192 and 24.0384 ns in the limits, the specification and the
        constraints.
      - Sign-off constraint check against the locked limits.
-     - open
+     - passing (early sign-off, run r02b)
    * - m4
      - The 2,000-cycle latency goal would bind with one lane too.
      - minor
-     - The goal becomes 2,600 cycles if the first synthesis sets one lane.
+     - The plan's goal becomes 2,600 cycles with one lane. The Interface keeps
+       2,000, which one lane meets.
      - Latency figure of the bench run ``workload`` against the goal.
-     - open
+     - passing (bench, 1,507 cycles)
    * - m5
      - The ECO's CIR input budget was put at 5.3 ns for the wire, before the
        setup, the uncertainty and the port-register window were taken off.
@@ -177,13 +181,13 @@ The findings on the architecture are listed below, serious ones (R) first.
      - None in the arithmetic. A CLIPPED flag in the status and the result
        word marks the frame.
      - Bench run ``clipping``.
-     - open
+     - passing (bench)
    * - m7
      - A flat MUSIC spectrum and a peak in bin 0 or 63 had no defined result.
      - minor
      - Both are defined in the Jialing-AOA Interface, section 5.3.
      - Bench run ``music_edges``.
-     - open
+     - passing (bench)
    * - m8
      - Scanning three noise eigenvectors needed eight multipliers busy for
        400 cycles.
@@ -191,7 +195,7 @@ The findings on the architecture are listed below, serious ones (R) first.
      - The scan uses the signal eigenvector, since ``||a||^2 - |e_s^H a|^2``
        holds for orthonormal eigenvectors, at 14 real products a bin.
      - Accuracy model run. Bench run ``workload``.
-     - open
+     - passing (accuracy run, bench)
 
 2 Findings Against the Requirements
 ===================================
@@ -228,7 +232,7 @@ listed below.
      - The floor divides by the taps actually used. Below MIN_NOISE taps the
        programmed FLOOR is used and SHORT_NOISE is set.
      - Bench run ``detector_edges``.
-     - open
+     - passing (bench)
    * - N3
      - It was not said whether tap 0 of segment 0, arriving inside an open
        frame, only aborts that frame or also opens the next.
@@ -236,18 +240,18 @@ listed below.
      - Settled. It aborts the open frame and opens a new one in the same
        cycle (Jialing-AOA Interface, section 3.2).
      - Bench run ``cir_errors``.
-     - open
+     - passing (bench)
    * - N4
      - Aborted and dropped frames had no defined result word or frame number.
      - minor
      - Settled. They give no word but use their frame number, and the
        ABORTED and OVERRUN flags count events since the previous word.
      - Bench runs ``cir_errors`` and ``queue_full``.
-     - open
+     - passing (bench)
    * - N5
      - It was not said which frame a change of settings applies to.
      - minor
      - Settled. DETECT, FLOOR and MUSIC are copied at the start of each
        solve, and ``rst_axi_n`` affects only later copies.
      - Bench run ``settings``.
-     - open
+     - passing (bench)
