@@ -39,6 +39,7 @@ accuracy:
 # ---------------------------------------------------------------- implementation
 include tools/flow.mk
 include tools/equiv.mk
+include tools/checks.mk
 
 # ---------------------------------------------------------------- checks
 check-function:
