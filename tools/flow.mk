@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Synthesis, floorplan and placement with gatesyn and laypnr
+# Implementation stages with gatesyn and laypnr
 # ============================================================================
 # Each stage keeps its database and runs again only when the contents of its
 # inputs change: a stage depends on a file of input sums, which is rewritten
@@ -17,10 +17,15 @@ FLOW_SUMS     := $(FLOW_WORK)/sums
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_synth.v
 FLOOR_DEF     := $(FLOW_RESULTS)/2_floorplan.def
 PLACED_DEF    := $(FLOW_RESULTS)/3_place.def
+CTS_DEF       := $(FLOW_RESULTS)/4_cts.def
+GRT_DEF       := $(FLOW_RESULTS)/5_1_grt.def
+ROUTED_DEF    := $(FLOW_RESULTS)/5_route.def
+FINAL_DEF     := $(FLOW_RESULTS)/6_final.def
+FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 
 GATESYN := $(shell command -v gatesyn)
 LAYPNR  := $(shell command -v laypnr)
-THREADS := 4
+THREADS := 8
 
 KIT_REF     := $(PDK_ROOT)/sky130A/libs.ref
 SRAM        := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -38,7 +43,11 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     OBJECTS_DIR=$(FLOW_WORK)/objects \
     OPENROAD_EXE=$(LAYPNR) \
     NUM_CORES=$(THREADS) \
-    SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
+    SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+    CTS_ARGS='$(TREE_ARGS)'
+
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it.
+TREE_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.2
 
 WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -no_init -threads $(THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
@@ -126,3 +135,68 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_SUMS)/place.sha256
 
 .PHONY: place
 place: $(FLOW_RESULTS)/3_place.odb
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+CTS_HOOKS  := $(addprefix flow/,cts.tcl post_cts.tcl legalize.tcl sram_geometry.tcl detail_place.tcl)
+CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/config.mk constraints/func.sdc \
+              tools/flow.mk $(CTS_HOOKS)
+
+$(FLOW_SUMS)/cts.sha256: flow-always $(FLOW_RESULTS)/3_place.odb
+	$(call input_sums,$(CTS_INPUTS))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_SUMS)/cts.sha256
+	$(ORFS) do-cts
+	$(call WRITE_DEF,$@,$(CTS_DEF))
+
+.PHONY: cts
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# ============================================================================
+# Global and detailed routing
+# ============================================================================
+# Global routing is a target of its own, so that congestion and timing are
+# judged before the detailed router starts.
+GRT_INPUTS := $(FLOW_RESULTS)/4_cts.odb flow/config.mk flow/global_route.tcl flow/antenna.tcl \
+              flow/legalize.tcl flow/detail_place.tcl
+
+$(FLOW_SUMS)/grt.sha256: flow-always $(FLOW_RESULTS)/4_cts.odb
+	$(call input_sums,$(GRT_INPUTS))
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_SUMS)/grt.sha256
+	$(ORFS) do-5_1_grt
+	$(call WRITE_DEF,$@,$(GRT_DEF))
+
+.PHONY: grt
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk
+
+$(FLOW_SUMS)/route.sha256: flow-always $(FLOW_RESULTS)/5_1_grt.odb
+	$(call input_sums,$(ROUTE_INPUTS))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_SUMS)/route.sha256
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call WRITE_DEF,$@,$(ROUTED_DEF))
+
+.PHONY: route
+route: $(FLOW_RESULTS)/5_route.odb
+
+# ============================================================================
+# Final database and GDS
+# ============================================================================
+# The stock stream puts pin shapes on datatype 16 only. The copy on datatype
+# 20 is what the decks and a parent level read as the pin.
+FINAL_INPUTS := $(FLOW_RESULTS)/5_route.odb flow/config.mk flow/gds_pins.py
+
+$(FLOW_SUMS)/final.sha256: flow-always $(FLOW_RESULTS)/5_route.odb
+	$(call input_sums,$(FINAL_INPUTS))
+
+$(FINAL_GDS): $(FLOW_SUMS)/final.sha256
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(PYTHON) flow/gds_pins.py $@
+
+.PHONY: final
+final: $(FINAL_GDS)
