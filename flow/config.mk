@@ -5,6 +5,7 @@
 # Paths count from this file's folder. WORK_HOME holds the build, with the
 # run-time copies of the SRAM views in its kit folder.
 FLOW_SETTINGS := $(abspath $(dir $(DESIGN_CONFIG)))
+export FLOW_SETTINGS_DIR = $(FLOW_SETTINGS)
 
 export DESIGN_NAME     = jialing_aoa
 export DESIGN_NICKNAME = jialing_aoa
@@ -60,9 +61,37 @@ export IO_PLACER_H            = met3
 export IO_PLACER_V            = met2
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_SETTINGS)/detail_place.tcl
 
+# Chains are stitched by location once global placement has placed the
+# flops, so that repair and legalization see the shift wires.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SETTINGS)/scan_stitch.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The trunk is placed by hand and the tree builder grows the tree below it.
+# The SDC is read again once the tree stands, because port budgets count
+# from the mean clock arrival, so repair runs in the hook after it.
+export PRE_CTS_TCL            = $(FLOW_SETTINGS)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_SETTINGS)/post_cts.tcl
+export FUNCTIONAL_SDC         = $(FLOW_SETTINGS)/../constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.10
+export SETUP_SLACK_MARGIN     = 0.05
+
 # ============================================================================
 # Routing layers
 # ============================================================================
 export MIN_ROUTING_LAYER     = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER     = met4
+
+# ============================================================================
+# Routing
+# ============================================================================
+# The hook after global routing repairs antennas with a ratio margin, so the
+# stage's own repair is left out.
+export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_SETTINGS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL         = $(FLOW_SETTINGS)/antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT  =
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
+export OR_SEED                       = 7

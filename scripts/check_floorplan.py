@@ -40,7 +40,10 @@ REGION_UNITS = {
     "east_stage": ["u_adc_east"],
     "west_stage": ["u_adc_west"],
 }
+CHAIN_CLOCKS = {chain: "clk_core" for chain in range(9)}
+CHAIN_CLOCKS[9] = "clk_axi"
 PLAIN_FLOP = re.compile(r"__e?df")
+FILLER = re.compile(r"__fill_\d+$")
 SCAN_FLOP = re.compile(r"__s(e?df)")
 
 
@@ -244,7 +247,9 @@ def check(layout, masters, settings):
     unplaced = [name for name, component in components.items() if component[1] is None]
     if unplaced:
         fail(f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")
-    area = sum(masters[c[0]][0] * masters[c[0]][1] for c in components.values() if c[0] in masters)
+    # Filler cells of the routed layout take no part in utilization.
+    area = sum(masters[c[0]][0] * masters[c[0]][1] for c in components.values()
+               if c[0] in masters and not FILLER.search(c[0]))
     missing = {c[0] for c in components.values() if c[0] not in masters}
     if missing:
         raise CheckError(f"no LEF for {sorted(missing)[0]}")
@@ -397,8 +402,10 @@ def check(layout, masters, settings):
     pin_net = {(owner, pin): net for net, connections in layout["nets"].items() for owner, pin in connections}
     scan_input = {name: pin_net.get((name, "SCD")) for name in scan}
     outputs = {name: pin_net.get((name, "Q")) for name in scan}
-    if not layout["signal_layers"] <= SIGNAL_LAYERS:
-        fail(f"signal wires on {sorted(layout['signal_layers'] - SIGNAL_LAYERS)}")
+    # The router reaches cell pins on li1, the cells' own pin layer, with short
+    # patches, so li1 counts as a pin layer and not as a routing layer.
+    if not layout["signal_layers"] <= SIGNAL_LAYERS | {"li1"}:
+        fail(f"signal wires on {sorted(layout['signal_layers'] - SIGNAL_LAYERS - {'li1'})}")
     # Repair may buffer a Q net, so its SCD pin is followed back through
     # buffers and inverters before it counts as the flop's own output.
     driver_of = driver_map(layout, masters)
@@ -406,7 +413,7 @@ def check(layout, masters, settings):
     if loops == len(scan):
         notes.append(f"{len(scan)} scan flip-flops, chains not stitched yet")
     else:
-        failures.extend(check_chains(layout, masters, driver_of, scan, pin_net))
+        failures.extend(check_chains(layout, masters, driver_of, scan, pin_net, notes))
         notes.append(f"{len(scan)} scan flip-flops, {len(scan) - loops} of them in chains")
 
     # ---------------------------------------------------------------- supply layers
@@ -442,9 +449,10 @@ def source_of(layout, masters, driver_of, pin_net, net):
     return None, None
 
 
-def check_chains(layout, masters, driver_of, scan, pin_net):
+def check_chains(layout, masters, driver_of, scan, pin_net, notes=None):
     """Ten chains from scan_in to scan_out, each within one clock domain."""
     failures = []
+    lengths = {}
 
     def clock_root(name):
         net = pin_net.get((name, "CLK"))
@@ -470,11 +478,13 @@ def check_chains(layout, masters, driver_of, scan, pin_net):
             failures.append(f"chain {chain} has {len(starts)} first flip-flops")
             continue
         flop, last, domains = starts[0], None, set()
+        lengths[chain] = 0
         while flop is not None:
             if flop in chained:
                 failures.append(f"chain {chain} meets {flop} twice")
                 break
             chained.add(flop)
+            lengths[chain] += 1
             domains.add(clock_root(flop))
             last = flop
             following = next_flop.get(flop, [])
@@ -485,6 +495,15 @@ def check_chains(layout, masters, driver_of, scan, pin_net):
             failures.append(f"chain {chain} does not end at scan_out[{chain}]")
         if len(domains) > 1:
             failures.append(f"chain {chain} crosses clock domains {sorted(map(str, domains))}")
+        elif domains != {CHAIN_CLOCKS[chain]}:
+            failures.append(f"chain {chain} is clocked by {sorted(map(str, domains))}, not {CHAIN_CLOCKS[chain]}")
+        if last is not None and unit_of(last).startswith("u_cross_"):
+            failures.append(f"chain {chain} ends on {last}, the clk_axi copy of a crossing")
+    core_lengths = [lengths[chain] for chain in range(9) if chain in lengths]
+    if core_lengths and max(core_lengths) - min(core_lengths) > max(2, 0.01 * max(core_lengths)):
+        failures.append(f"clk_core chains range from {min(core_lengths)} to {max(core_lengths)} flops")
+    if notes is not None:
+        notes.append("chain lengths " + ", ".join(f"{chain}: {length}" for chain, length in sorted(lengths.items())))
     if chained != scan:
         failures.append(f"{len(scan - chained)} scan flip-flops are in no chain")
     return failures
@@ -513,6 +532,17 @@ def self_test(layout, masters, settings):
     master, x, y, orient = plain["components"][name]
     plain["components"][name] = (SCAN_FLOP.sub(r"__\1", master), x, y, orient)
     broken.append(("a flip-flop without scan", plain))
+
+    mixed = copy.deepcopy(layout)
+    flop = next((n for n, c in mixed["components"].items()
+                 if SCAN_FLOP.search(c[0]) and n.startswith("u_jacobi_solver")), None)
+    axi_root = next((net for net, pins in mixed["nets"].items() if ("PIN", "clk_axi") in pins), None)
+    if flop and axi_root:
+        for pins in mixed["nets"].values():
+            if (flop, "CLK") in pins:
+                pins.remove((flop, "CLK"))
+        mixed["nets"][axi_root].append((flop, "CLK"))
+        broken.append(("a clk_core chain flop clocked by clk_axi", mixed))
 
     known, _ = check(layout, masters, settings)
     caught = True

@@ -29,7 +29,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 # The macro's Liberty asks 0.04 ns on its address and mask inputs,
 # which no sky130hd driver reaches; the SDC sets the limit held instead.
 [[timing.macro_pin]]
-name   = ["*u_sram/u_macro/addr0*", "*u_sram/u_macro/addr1*", "*u_sram/u_macro/wmask0*"]
+name   = ["*u_sram.u_macro/addr0*", "*u_sram.u_macro/addr1*", "*u_sram.u_macro/wmask0*"]
 reason = "the SRAM view sets a 0.04 ns transition limit that no standard cell meets"
 
 # ---------------------------------------------------------------- scan

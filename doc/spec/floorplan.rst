@@ -160,14 +160,155 @@ their ends are the block's supply pins. Each SRAM has a met4 ring of
 ``vccd1`` and ``vssd1``, and vias join every met5 strap that crosses the ring.
 The SRAM supplies connect to ``VDD`` and ``VSS``.
 
-11.7 Clock Roots and Tree
--------------------------
+11.7 Clock Trees
+----------------
 
 The ``clk_core`` and ``clk_axi`` pins stand side by side on the south edge,
-near the middle of the spine. The ``clk_core`` tree is planned with a trunk up
-the spine to the channel that then runs east and west along it, balanced, to
-the branches of the solver region, the antenna buffers and the SRAM clock
-pins. ``clk0`` lies low on the west edge of each macro, near the channel, and
-``clk1`` on the edge that faces the core strip. The ``clk_axi`` tree serves
-about 200 registers in the registers region just north of its pin. The targets
-of the tree are given in section 12.6.
+near the middle of the spine. A ``clk_core`` root buffer (``clk_core_root``,
+``clkbuf_16``) stands at the pin and drives the trunk up the spine to a
+second buffer (``clk_core_centre``) in the bus lane, 20 um north of the
+channel's middle, at the die's centre line. The tree builder grows the tree
+from there east and west along the channel, balanced and bounded to 0.2 ns
+of skew of its own. The trees behind the 27 clock gates are built first.
+Each gate then hangs on the ancestor net of the same polarity whose earlier
+arrival makes up for the gate and the tree behind it, and a gate whose branch
+comes early gets delay buffers ahead of it. The ``clk_axi`` tree serves 202
+registers in the registers region. Its six gates hang on the root, and its
+free registers get four buffers at the root to meet them.
+
+The SRAM clock pins are taken off the clock before the tree is built. Each is
+then driven by its own ``clkbuf_8`` from the nearest free-running leaf net
+that arrives no earlier than the latest register that captures that port's
+read data, so that the capture registers are clocked ahead of their macro.
+The read data is held only until the macro's next rising edge, and the
+macro's model gives no hold time after it, so the lag of the capture clock
+behind the macro clock must be at most 0 ns.
+
+The project's clock script measures the trees on the routed layout with
+extracted parasitics. Each arrival is the mean of the early and late arrival
+of the rising edge, which is how the port budgets count it. The table below
+gives the figures of run r03c against the targets of section 12.6.
+
+.. table::
+
+   ==============================  ================  ================  =======
+   Figure (ns)                     ss                ff                Limit
+   ==============================  ================  ================  =======
+   ``clk_core`` insertion          3.081 to 4.214    1.250 to 1.688    3.5
+   ``clk_core`` skew, every sink   1.133             0.438             0.6
+   ``clk_axi`` insertion           2.340 to 3.064    0.858 to 1.180    3.5
+   ``clk_axi`` skew                0.725             0.321             0.6
+   ``clk_core`` port registers     -0.448 to +0.293  -0.165 to +0.105  0.4
+   ``clk_axi`` port registers      -0.410 to +0.315  -0.175 to +0.147  0.4
+   SRAM capture lag, worst         -0.091            -0.031            0.0
+   ==============================  ================  ================  =======
+
+At ss the ``clk_core`` insertion and skew, the ``clk_axi`` skew and both port
+register windows miss their limits, and at ff every figure is met.
+
+The latest ``clk_core`` sinks are the SRAM clock pins of the long ``clk1``
+runs to the north and south strips (up to 4.21 ns) and the ``covariance``
+tag registers (4.05 ns). The capture registers of every port are clocked
+0.09 to 0.78 ns ahead of their macro at ss and 0.03 to 0.32 ns at ff.
+
+11.8 Scan Chains
+----------------
+
+The chains are stitched by location once global placement has placed the
+flip-flops, so that repair and legalization see the shift wires. The
+``clk_core`` flip-flops are split into nine stripes of equal count from west
+to east, and each stripe is ordered as a snake of horizontal bands from the
+south, with each band about as tall as the mean spacing of its flip-flops.
+The ``clk_axi`` flip-flops form chain 9 in the same way, and a flip-flop of
+an event crossing never ends it. The scan outputs, tied low in the RTL, are
+taken off their tie cells and joined to the last flip-flop of each chain.
+The table below gives the chains of run r03c, with the span of each along
+the die.
+
+.. table::
+
+   =======  ==========  ========  ================  ===============
+   Chain    Clock       Length    x (um)            Shift wire (mm)
+   =======  ==========  ========  ================  ===============
+   0        clk_core    957       12 to 643         18.4
+   1        clk_core    958       632 to 926        15.4
+   2        clk_core    958       921 to 1,211      15.0
+   3        clk_core    958       1,209 to 1,443    13.6
+   4        clk_core    957       1,434 to 1,602    14.5
+   5        clk_core    958       1,566 to 1,838    17.7
+   6        clk_core    958       1,835 to 2,145    16.4
+   7        clk_core    958       2,140 to 2,622    18.3
+   8        clk_core    958       2,609 to 3,581    19.3
+   9        clk_axi     202       1,542 to 1,767    4.3
+   =======  ==========  ========  ================  ===============
+
+The shift wire is the sum of the distances between successive flip-flops,
+measured from cell origins along x and y.
+
+The chain order is written to ``build/jialing_aoa/results/scan_chains.txt``,
+one line per flip-flop from ``scan_in`` to ``scan_out``, chain by chain. Each
+line holds the chain, the position in the chain from 0, the clock and the
+instance name as it stands in the DEF (brackets escaped with a backslash).
+Lines that start with ``#`` are comments.
+
+11.9 Routing, Antennas and Fill
+-------------------------------
+
+Signals are routed on met1 to met4 and clocks on met3 and met4, while met4
+and met5 carry the grid. Before global routing the usable tracks are cut by
+30% on met1, 25% on met2 and 10% on met3 and met4. Antennas are repaired
+after global routing with a ratio margin of 30%, and again after detailed
+routing. Filler cells (``fill_1`` to ``fill_8``) take the rest of the rows.
+The GDS is merged from the DEF with the cells' and the SRAMs' GDS, and the
+pin shapes on datatype 16 are copied to the drawing datatype 20 of their
+layer. The table below gives the routing results of run r03c.
+
+.. table::
+
+   =====================================  ======================
+   Figure                                 Value
+   =====================================  ======================
+   Global route overflow                  130 tracks on 126 edges
+   Global route wire                      6.2 m
+   Router violations                      0
+   Antenna violations after routing       0
+   Antenna diodes                         425
+   =====================================  ======================
+
+The global route overflow counts against the cut capacity, and every edge
+over it still has free tracks. It lies in the solver region, most of it at
+the Jacobi selects north-west of the spine (1,063 to 1,090 um east, 842 to
+869 um north). The congestion map of run r03c below shows the use of the
+routing tracks, with the macros drawn as full.
+
+.. image:: images/congestion_r03c.png
+   :width: 100%
+
+11.10 Final Layout
+------------------
+
+The table below gives the size of the layout of run r03c.
+
+.. table::
+
+   ==============================  ======================
+   Figure                          Value
+   ==============================  ======================
+   Die                             3,601.28 x 1,800.64 um
+   Core                            3,580.58 x 1,778.88 um
+   Standard cells (no taps, fill)  77,128
+   Flip-flops                      8,822
+   Clock tree cells                1,991
+   Hold buffers                    1,210
+   Utilization                     47.9%
+   ==============================  ======================
+
+Utilization counts standard cells, tap cells and macros over the core, and
+leaves out the filler cells. It rose from 45.9% at the floorplan by the scan
+swap, repair, the clock trees and the hold buffers.
+
+The routed layout of run r03c is shown below without the supply nets and
+filler cells.
+
+.. image:: images/routed_layout_r03c.png
+   :width: 100%

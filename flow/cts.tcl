@@ -1,0 +1,80 @@
+# ============================================================================
+# cts.tcl
+# clk_core trunk from the pin up the spine to the channel
+# ============================================================================
+source $::env(FLOW_SETTINGS_DIR)/legalize.tcl
+source $::env(FLOW_SETTINGS_DIR)/sram_geometry.tcl
+set db [ord::get_db]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_master [$db findMaster $trunk_cell]
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+# The SRAM clock pins are taken off the clock before the tree is built and
+# hung on the leaf of their capture registers afterwards, so that no capture
+# register is clocked later than its macro.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        lappend ::sram_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+# ============================================================================
+# Trunk
+# ============================================================================
+# A root buffer at the pin drives the spine up to the bus lane, just north of
+# the solver region, and a second buffer there, in the middle of the die,
+# drives the tree that the tree builder balances east and west along the
+# channel.
+proc trunk_buffer {block master name x y input_net} {
+    set dbu  [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block "${name}_net"]
+    $output_net setSigType CLOCK
+    [$inst findITerm X] connect $output_net
+    return $output_net
+}
+
+set root_net [[$block findBTerm clk_core] getNet]
+set pin_box  [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set lane_y   [expr {($channel_y0 + $channel_y1) / 2 + 20}]
+set middle   [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+
+set sinks [$root_net getITerms]
+set spine_net [trunk_buffer $block $trunk_master clk_core_root   $pin_x [expr {$core_y0 + 5}] $root_net]
+set lane_net  [trunk_buffer $block $trunk_master clk_core_centre $middle $lane_y $spine_net]
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $lane_net
+}
+puts [format "Clock trunk: root at x = %.0f um, centre at (%.0f, %.0f) um, %d sinks" \
+          $pin_x $middle $lane_y [llength $sinks]]
+
+# ============================================================================
+# Nets for the tree builder
+# ============================================================================
+# The centre net, the gated nets behind every clock gate and the clk_axi
+# root get trees, and the trunk stays as placed. With the nets named, the
+# tree builder does not balance a gated tree against the tree above it, so
+# the gates are hung at the right height after the tree is built.
+set tree_nets {}
+foreach inst [$block getInsts] {
+    if {![string match {*sdlclkp*} [[$inst getMaster] getName]]} continue
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+lappend tree_nets [$lane_net getName] [[[$block findBTerm clk_axi] getNet] getName]
+set tree_args [env_var_or_empty CTS_ARGS]
+if {![llength $tree_args]} { set tree_args {-sink_clustering_enable -repair_clock_nets} }
+set ::env(CTS_ARGS) [concat $tree_args -clk_nets [list $tree_nets]]
+puts "Clock tree nets: [llength $tree_nets]"

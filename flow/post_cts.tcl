@@ -1,0 +1,284 @@
+# ============================================================================
+# post_cts.tcl
+# Clock gate and SRAM balance, constraints and repair
+# ============================================================================
+source $::env(FLOW_SETTINGS_DIR)/legalize.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Latest clock arrival at a pin over every corner, or at one corner
+proc latest_arrival {pin_name {corner ""}} {
+    set latest -1.0
+    foreach scene [sta::scenes] {
+        if {$corner ne "" && [$scene name] ne $corner} continue
+        with_output_to_variable text [list report_arrival -scene [$scene name] -digits 4 $pin_name]
+        foreach {match late} [regexp -all -inline {\((?:clk_core|clk_axi) \^\) r [-0-9.]+:([-0-9.]+)} $text] {
+            set latest [expr {max($latest, $late)}]
+        }
+    }
+    return $latest
+}
+set slow_corner [[lindex [sta::scenes] 0] name]
+
+# Buffer, inverter or neither
+proc repeater_kind {master} {
+    if {[regexp {__(clkinv|clkinvlp|inv|bufinv)_} $master]} { return inv }
+    if {[regexp {__(clkbuf|buf|bufbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_} $master]} { return buf }
+    return ""
+}
+
+# Driver of a net and the net at its input, and whether it inverts
+proc clock_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set driver [$iterm getInst]
+        set kind [repeater_kind [[$driver getMaster] getName]]
+        if {$kind eq ""} { return {} }
+        return [list $driver [[$driver findITerm A] getNet] [expr {$kind eq "inv"}]]
+    }
+    return {}
+}
+
+# Register clock pins in the tree below a net
+proc tree_registers {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__s(e?df)} $master]} {
+                lappend pins "[$inst getName]/CLK"
+            } elseif {[repeater_kind $master] ne ""} {
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Mean arrival of register clock pins at one corner
+proc mean_arrival {pins corner} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [latest_arrival $pin $corner]}] }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+# The tree builder grows the tree behind each clock gate on its own and does
+# not balance it against the rest, so the registers behind a gate come late
+# by the gate and its tree. Each gate moves up the tree, to the ancestor net
+# of the same polarity whose earlier arrival makes up for that, judged at
+# the slow corner.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set gated_pins {}
+foreach gate $gates {
+    dict set gated_pins [$gate getName] [tree_registers [[$gate findITerm GCLK] getNet]]
+}
+set all_gated [dict create]
+foreach gate $gates {
+    foreach pin [dict get $gated_pins [$gate getName]] { dict set all_gated [string map {\\ ""} $pin] 1 }
+}
+foreach clock {clk_core clk_axi} {
+    set sample {}
+    set index 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"] {
+        set name [get_full_name $pin]
+        if {[string match *sdlclkp* [get_property [$pin instance] ref_name]]} continue
+        if {[incr index] % 8 || [dict exists $all_gated $name]} continue
+        lappend sample [latest_arrival $pin $slow_corner]
+    }
+    dict set free_mean $clock [expr {[tcl::mathop::+ {*}$sample] / [llength $sample]}]
+}
+
+set moved 0
+foreach gate $gates {
+    set pins [dict get $gated_pins [$gate getName]]
+    if {![llength $pins]} continue
+    set gated_mean 0.0
+    foreach pin $pins { set gated_mean [expr {$gated_mean + [latest_arrival $pin $slow_corner]}] }
+    set gated_mean [expr {$gated_mean / [llength $pins]}]
+    set clock_iterm [$gate findITerm CLK]
+    set gate_arrival [latest_arrival "[$gate getName]/CLK" $slow_corner]
+    set clock [expr {[string match u_axi_regs.* [$gate getName]] ? "clk_axi" : "clk_core"}]
+    set late [expr {$gated_mean - [dict get $free_mean $clock]}]
+
+    set best [$clock_iterm getNet]
+    set best_error [expr {abs($late)}]
+    set net $best
+    set inverted 0
+    while {[llength [set parent [clock_parent $net]]]} {
+        lassign $parent driver input inverts
+        if {[string match clk_core_* [$driver getName]]} break
+        set inverted [expr {$inverted ^ $inverts}]
+        set net $input
+        if {$inverted} continue
+        set input_pin "[$driver getName]/A"
+        set saving [expr {$gate_arrival - [latest_arrival $input_pin $slow_corner]}]
+        if {abs($late - $saving) < $best_error} {
+            set best $net
+            set best_error [expr {abs($late - $saving)}]
+        }
+    }
+    if {$best ne [$clock_iterm getNet]} {
+        $clock_iterm disconnect
+        $clock_iterm connect $best
+        incr moved
+    }
+    puts [format "Clock gate %s: %d registers %.3f ns late, on %s, %.3f ns left" \
+              [$gate getName] [llength $pins] $late [$best getName] $best_error]
+}
+puts "Clock gates moved up the tree: $moved of [llength $gates]"
+estimate_parasitics -placement
+
+# The clk_axi gates still come late from the root itself, so the free
+# registers of clk_axi get buffers at the root instead, one at a time,
+# until they are no earlier than the latest gated branch.
+set axi_net [[$block findBTerm clk_axi] getNet]
+set axi_latest 0.0
+foreach gate $gates {
+    if {![string match u_axi_regs.* [$gate getName]]} continue
+    set axi_latest [expr {max($axi_latest, [mean_arrival [dict get $gated_pins [$gate getName]] $slow_corner])}]
+}
+for {set step 0} {$step < 8} {incr step} {
+    set free_loads {}
+    foreach iterm [$axi_net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend free_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set free_pins {}
+    foreach load $free_loads { lappend free_pins {*}[tree_registers [[[$block findInst [lindex [split $load /] 0]] findITerm A] getNet]] }
+    set free_arrival [mean_arrival [lrange $free_pins 0 63] $slow_corner]
+    puts [format "clk_axi: free registers at %.3f ns, latest gated branch at %.3f ns" $free_arrival $axi_latest]
+    if {$free_arrival >= $axi_latest - 0.15} break
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $free_loads] \
+        -buffer_name clk_axi_delay -net_name clk_axi_delay
+    estimate_parasitics -placement
+}
+dict set free_mean clk_axi $free_arrival
+
+# Gated branches that now come early get buffers ahead of their gate.
+foreach gate $gates {
+    set pins [dict get $gated_pins [$gate getName]]
+    if {![llength $pins]} continue
+    set clock [expr {[string match u_axi_regs.* [$gate getName]] ? "clk_axi" : "clk_core"}]
+    for {set step 0} {$step < 6} {incr step} {
+        set early [expr {[dict get $free_mean $clock] - [mean_arrival $pins $slow_corner]}]
+        if {$early < 0.15} break
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins "[$gate getName]/CLK"] \
+            -buffer_name clock_gate_delay -net_name clock_gate_delay
+        estimate_parasitics -placement
+    }
+    puts [format "Clock gate %s: %d delay buffers, %.3f ns early" [$gate getName] $step $early]
+}
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+# Each SRAM clock pin hangs, behind one buffer, on the nearest free-running
+# leaf net that arrives no earlier than about its latest capture register, so
+# that the macro is clocked after every register that captures its read
+# data. The buffer stands at the leaf's driver and drives the long wire.
+# The read data is held only until the macro's next rising edge, and the
+# macro's model cannot show that hold.
+
+# Capture registers by antenna, bank and port, by their RTL names
+set captures [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^g_antenna\[(\d)\]\.u_antenna_buffer\.capture(\d)\[(\d)\]\[\d+\]} $name -> antenna port bank]} {
+        dict lappend captures "$antenna $bank $port" $inst
+    }
+}
+
+# Leaf nets of clk_core outside every gated branch, with the place of their
+# driver and the arrival at their registers
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {__s(e?df)} [[$inst getMaster] getName]]} continue
+    if {[dict exists $all_gated [string map {\\ ""} "[$inst getName]/CLK"]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves [$net getName]]} continue
+    set parent [clock_parent $net]
+    if {![llength $parent]} continue
+    set driver [lindex $parent 0]
+    if {[string match u_axi_regs.* [$inst getName]] || [string match *clk_axi* [$net getName]]} continue
+    lassign [$driver getLocation] x y
+    dict set leaves [$net getName] [list $net $x $y [latest_arrival "[$inst getName]/CLK" $slow_corner]]
+}
+
+set hung 0
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin original_net
+    set inst [$block findInst $inst_name]
+    regexp {^g_antenna\[(\d)\]\..*g_bank\[(\d)\]} [string map {\\ ""} $inst_name] -> antenna bank
+    set port [string index $pin end]
+    if {![dict exists $captures "$antenna $bank $port"]} { error "post_cts.tcl: no capture registers for $inst_name/$pin" }
+    set latest -1.0
+    foreach cell [dict get $captures "$antenna $bank $port"] {
+        set latest [expr {max($latest, [latest_arrival "[$cell getName]/CLK" $slow_corner])}]
+    }
+
+    set clock_iterm [$inst findITerm $pin]
+    set box [$clock_iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf NULL
+    set nearest 1e12
+    dict for {name record} $leaves {
+        lassign $record net x y arrival
+        if {$arrival < $latest - 0.12} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set leaf $net
+            set leaf_arrival $arrival
+            set leaf_x $x
+            set leaf_y $y
+        }
+    }
+    if {$leaf eq "NULL"} { error "post_cts.tcl: no leaf net late enough for $inst_name/$pin" }
+
+    $clock_iterm connect $leaf
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins "$inst_name/$pin"] \
+                    -location [list [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]] \
+                    -buffer_name sram_clock -net_name sram_clock]
+    set_dont_touch $buffer
+    puts [format "SRAM clock: %s/%s on %s at %.0f um, leaf %.3f ns, capture latest %.3f ns" \
+              $inst_name $pin [$leaf getName] [expr {$nearest / double($dbu)}] $leaf_arrival $latest]
+    incr hung
+}
+if {$hung != 16} { error "post_cts.tcl: $hung SRAM clock pins hung, not 16" }
+detailed_placement
+
+# ============================================================================
+# Constraints with the built tree
+# ============================================================================
+# Port budgets count from the mean clock arrival, which exists only now. The
+# flow keeps scan_en free, so that shift paths get hold repair.
+source $::env(FUNCTIONAL_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,241 @@
+# ============================================================================
+# clock_tree_report.tcl
+# Insertion, skew, port spread and SRAM capture clocks
+# ============================================================================
+# Run in openroad: openroad -exit scripts/clock_tree_report.tcl, with
+#   CLOCK_DEF       the layout (post-CTS or routed DEF), required
+#   CLOCK_SRAM_LIB  the run-time SRAM Liberty, CLOCK_SRAM_LEF its LEF
+#   CLOCK_LIMITS    optional "insertion skew window lag" in ns, which
+#                   replaces the limits below (a limit set too low must fail)
+# A routed DEF is extracted with the platform's rules and a placed one gets
+# placement estimates. Every arrival is the mean of the early and late
+# arrival of the rising edge, as the port budgets count them.
+
+# ============================================================================
+# Limits
+# ============================================================================
+# The capture lag limit is the read data's hold after the macro's rising
+# edge. The macro's model gives none, so it is taken as zero.
+set limits {insertion 3.5 skew 0.6 window 0.4 lag 0.0}
+if {[info exists ::env(CLOCK_LIMITS)]} {
+    lassign $::env(CLOCK_LIMITS) insertion skew window lag
+    set limits [list insertion $insertion skew $skew window $window lag $lag]
+}
+set failures {}
+
+proc require {name} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        puts "clock_tree_report: cannot run: $name is not set or names no file"
+        exit 2
+    }
+    return $::env($name)
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set def_file [require CLOCK_DEF]
+set sram_lib [require CLOCK_SRAM_LIB]
+set sram_lef [require CLOCK_SRAM_LEF]
+
+define_corners ss ff
+read_liberty -corner ss $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner ff $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner ss $sram_lib
+read_liberty -corner ff $sram_lib
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $sram_lef
+read_def $def_file
+
+set script_dir [file dirname [file normalize [info script]]]
+set ::clock_tree_built 1
+source $script_dir/../constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    set spef [file join [file dirname $def_file] clock_tree_report.spef]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    puts "Parasitics: extracted from the routed DEF"
+} else {
+    estimate_parasitics -placement
+    puts "Parasitics: placement estimates"
+}
+
+# ============================================================================
+# Arrivals
+# ============================================================================
+# Mean of early and late arrival of the rising edge at a pin, by corner
+proc arrival {pin corner clock} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 5 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising $clock arrival at [get_full_name $pin] in $corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+set sram_cells [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"]
+if {[llength $sram_cells] != 8} { lappend failures "found [llength $sram_cells] SRAMs, not 8" }
+
+# Register clock pins of a clock, clock gates left out
+proc register_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        if {[string match *sdlclkp* [get_property $cell ref_name]]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# ============================================================================
+# Insertion and skew
+# ============================================================================
+set corners {ss ff}
+set registers [dict create]
+set arrivals  [dict create]
+foreach clock {clk_core clk_axi} {
+    set pins [register_pins $clock]
+    dict set registers $clock $pins
+    if {$clock eq "clk_core"} {
+        foreach cell $sram_cells {
+            lappend pins {*}[get_pins -of_objects $cell -filter "name =~ clk*"]
+        }
+    }
+    if {![llength $pins]} { lappend failures "$clock has no sinks"; continue }
+    foreach corner $corners {
+        foreach pin $pins {
+            if {[catch {dict set arrivals $clock $corner [get_full_name $pin] [arrival $pin $corner $clock]} message]} {
+                lappend failures $message
+            }
+        }
+    }
+}
+
+puts "\nInsertion delay and skew over every sink (ns)"
+puts [format "%-9s %-6s %6s %9s %9s %7s" Clock Corner Sinks Maximum Minimum Skew]
+foreach clock {clk_core clk_axi} {
+    foreach corner $corners {
+        set times [dict values [dict get $arrivals $clock $corner]]
+        set latest [tcl::mathfunc::max {*}$times]
+        set earliest [tcl::mathfunc::min {*}$times]
+        set spread [expr {$latest - $earliest}]
+        puts [format "%-9s %-6s %6d %9.3f %9.3f %7.3f" $clock $corner [llength $times] $latest $earliest $spread]
+        set ranked [lsort -real -stride 2 -index 1 [dict get $arrivals $clock $corner]]
+        foreach {pin time} [concat [lrange $ranked 0 3] [lrange $ranked end-7 end]] {
+            puts [format "          %-6s %9.3f  %s" $corner $time $pin]
+        }
+        if {$latest > [dict get $limits insertion]} {
+            lappend failures [format "%s insertion %.3f ns at %s over %.2f ns" $clock $latest $corner [dict get $limits insertion]]
+        }
+        if {$spread > [dict get $limits skew]} {
+            lappend failures [format "%s skew %.3f ns at %s over %.2f ns" $clock $spread $corner [dict get $limits skew]]
+        }
+    }
+}
+
+# ============================================================================
+# Port registers
+# ============================================================================
+# Registers that capture from an input or launch to an output, against the
+# mean arrival of their clock's registers.
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni {clk_core clk_axi}} { lappend inputs $port }
+}
+set port_cells {}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {![catch {get_full_name [$pin instance]} cell]} { lappend port_cells $cell }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![catch {get_full_name [$pin instance]} cell]} { lappend port_cells $cell }
+}
+set port_cells [lsort -unique $port_cells]
+
+puts "\nPort registers about the mean arrival of their clock (ns)"
+puts [format "%-9s %-6s %6s %9s %9s %9s" Clock Corner Count Mean Earliest Latest]
+foreach clock {clk_core clk_axi} {
+    set pins [dict get $registers $clock]
+    set members {}
+    foreach pin $pins {
+        if {[get_full_name [$pin instance]] in $port_cells} { lappend members [get_full_name $pin] }
+    }
+    foreach corner $corners {
+        set times [dict get $arrivals $clock $corner]
+        set mean 0.0
+        foreach pin $pins { set mean [expr {$mean + [dict get $times [get_full_name $pin]]}] }
+        set mean [expr {$mean / [llength $pins]}]
+        set offsets [lmap pin $members { expr {[dict get $times $pin] - $mean} }]
+        if {![llength $offsets]} { lappend failures "$clock has no port registers"; continue }
+        set low [tcl::mathfunc::min {*}$offsets]
+        set high [tcl::mathfunc::max {*}$offsets]
+        puts [format "%-9s %-6s %6d %9.3f %+9.3f %+9.3f" $clock $corner [llength $members] $mean $low $high]
+        if {max(-$low, $high) > [dict get $limits window]} {
+            lappend failures [format "%s port registers up to %.3f ns from the mean at %s, over %.2f ns" \
+                                  $clock [expr {max(-$low, $high)}] $corner [dict get $limits window]]
+        }
+    }
+}
+
+# ============================================================================
+# SRAM against capture registers
+# ============================================================================
+# The capture registers of a port (capture0 or capture1 of the bank) are fed
+# from its dout pins with no logic between, though repair may buffer them.
+puts "\nSRAM clock pins against their dout capture registers (ns, lag = latest capture - macro)"
+puts [format "%-46s %-4s %-6s %8s %9s %9s %7s" SRAM Pin Corner Macro Earliest Latest Lag]
+foreach cell $sram_cells {
+    set name [get_full_name $cell]
+    foreach port {0 1} {
+        regexp {^g_antenna\[(\d)\].*g_bank\[(\d)\]} $name -> antenna bank
+        set captures {}
+        foreach pin [dict keys [dict get $arrivals clk_core ss]] {
+            if {[regexp "^g_antenna\\\[$antenna\\\]\\.u_antenna_buffer\\.capture$port\\\[$bank\\\]\\\[\\d+\\\]\[^/\]*/CLK\$" $pin]} {
+                lappend captures $pin
+            }
+        }
+        set captures [lsort -unique $captures]
+        if {[llength $captures] != 32} {
+            lappend failures "$name port $port has [llength $captures] capture registers, not 32"
+            continue
+        }
+        foreach corner $corners {
+            if {![dict exists $arrivals clk_core $corner $name/clk$port]} {
+                lappend failures "$name/clk$port has no arrival at $corner"
+                continue
+            }
+            set macro [dict get $arrivals clk_core $corner $name/clk$port]
+            set times [lmap pin $captures { dict get $arrivals clk_core $corner $pin }]
+            set lag [expr {[tcl::mathfunc::max {*}$times] - $macro}]
+            puts [format "%-46s clk%s %-6s %8.3f %9.3f %9.3f %+7.3f" [string range $name 0 45] $port $corner $macro \
+                      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $lag]
+            if {$lag > [dict get $limits lag]} {
+                lappend failures [format "%s clk%s: capture lags the macro by %.3f ns at %s, over %.2f ns" \
+                                      $name $port $lag $corner [dict get $limits lag]]
+            }
+        }
+    }
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+puts ""
+foreach failure $failures { puts "FAIL $failure" }
+if {[llength $failures]} {
+    puts "clock_tree_report: FAIL"
+    exit 1
+}
+puts "clock_tree_report: PASS"
+exit 0
