@@ -3,6 +3,6 @@ r01a,2026-12-22,8a16c86,1,synthesis,74927,7867,-3.218,-4061.7,,,,2892444,first c
 r01b,2026-12-22,8a16c86,2,synthesis,114860,9031,-4.939,-8027.9,,,,3179285,first count; LANES=1 chosen
 r02a,2026-12-22,e63d6ff,1,synthesis,60347,8822,-2.236,-1404.3,,,,2804414,Jacobi at two micro-rotations a cycle; step 20 cycles
 r02b,2026-12-22,af40c18,1,placement,60347,8822,0.805,0,,178,,3017999,placed at ss; scan swapped; ideal clocks
-r03a,2026-12-23,(this commit),1,route,78245,8822,0.430,0.0,0.100,27,0,,flow figures at global route; gated branches 1 to 2 ns late; clk_core skew 1.97 ns at ss
-r03b,2026-12-23,(this commit),1,final,77079,8822,0.503,0.0,0.085,38,0,,sign-off slack 36 of 36; clk_core skew 1.49 ns at ss; port window 0.40 ns
-r03c,2026-12-23,(this commit),1,final,77128,8822,0.568,0.0,0.061,130,0,3052655,sign-off slack 36 of 36; clk_core insertion 4.21 and skew 1.13 ns at ss; SRAM capture ahead by 0.09 ns or more
+r03a,2026-12-23,2a81346,1,route,78245,8822,0.430,0.0,0.100,27,0,,flow figures at global route; gated branches 1 to 2 ns late; clk_core skew 1.97 ns at ss
+r03b,2026-12-23,2a81346,1,final,77079,8822,0.503,0.0,0.085,38,0,,sign-off slack 36 of 36; clk_core skew 1.49 ns at ss; port window 0.40 ns
+r03c,2026-12-23,2a81346,1,final,77128,8822,0.568,0.0,0.061,130,0,3052655,sign-off slack 36 of 36; clk_core insertion 4.21 and skew 1.13 ns at ss; SRAM capture ahead by 0.09 ns or more
