@@ -50,7 +50,7 @@ module jialing_aoa_tb;
   localparam int          FRAME_TAPS    = TAPS * SEGMENTS;
   localparam int          ENTRIES       = 8;
   localparam int          CASE_WORDS    = FRAME_TAPS + 2 * ENTRIES;
-  localparam int          SLOTS         = 6;
+  localparam int          SLOTS         = 7;
 
   localparam int          LATENCY_LIMIT   = 2000;
   localparam int          CORE_RESET_MIN  = 4;
@@ -1569,12 +1569,14 @@ module jialing_aoa_tb;
   // Run detector_edges
   // ==========================================================================
   task automatic run_detector_edges();
+    logic [127:0] info;
     load_case(0, "peak_tap0");
     load_case(1, "peak_tap1");
     load_case(2, "peak_tap511");
     load_case(3, "noise_only");
     load_case(4, "short_noise");
     load_case(5, "threshold_tie");
+    load_case(6, "edge_margin");
     start_up();
     counters_baseline();
     ready_mode  = READY_HIGH;
@@ -1592,6 +1594,18 @@ module jialing_aoa_tb;
         core_wait(300);
         axi_align();
         reg_write(ADDR_FLOOR, 32'h0004_0000);
+      end
+    join
+
+    // An edge 1,500 above the threshold, whose covariance the solver must
+    // normalise. A square that is off by one partial product moves the edge.
+    info = case_memory[6 * CASE_WORDS + FRAME_TAPS];
+    fork
+      send_frame(6);
+      begin
+        core_wait(300);
+        axi_align();
+        reg_write(ADDR_FLOOR, info[95:64]);
       end
     join
     wait_words("detector_edges");

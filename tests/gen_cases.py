@@ -183,6 +183,27 @@ def build_cases():
         raise SystemExit("gen_cases: threshold_tie no longer meets the reset threshold")
     cases["threshold_tie"] = (segments, [(21.0, 0.0, 0.0, 0.0), (30.0, 1500.0, 20.0, 0.4)], [DEFAULT])
 
+    # A first path 1,500 above a programmed threshold at tap 20, where
+    # antenna 2 carries only Q = 152 (low byte 0x98), so that the upper
+    # partial products of the detector's squares decide the edge. Its
+    # covariance stays below 2^16, which the solver must normalise.
+    edge_phase = np.pi / 2 - 2 * np.pi * math.sin(math.radians(20.0))
+    paths = [(19.0, 130.0, -10.0, 0.7), (20.0, 152.0, 20.0, edge_phase), (40.0, 1500.0, -30.0, 2.1)]
+    sums = np.zeros((TAPS, ANTENNAS, 2), dtype=np.int64)
+    for delay, amplitude, degrees, phase in paths:
+        value = amplitude * steering(degrees) * np.exp(1j * phase)
+        sums[int(delay), :, 0] = np.rint(value.real)
+        sums[int(delay), :, 1] = np.rint(value.imag)
+    segments = np.repeat((sums // SEGMENTS)[np.newaxis], SEGMENTS, axis=0)
+    segments[0] += sums % SEGMENTS
+    edge_power = int((sums[20] ** 2).sum())
+    margin_floor = (edge_power - 1500) // 8
+    if sums[20, 2, 1] != 152 or sums[20, 2, 0] != 0:
+        raise SystemExit("gen_cases: edge_margin lost Q = 152 on antenna 2")
+    if int((sums[12:28] ** 2).sum(axis=(0, 2)).max()) >= 1 << 16:
+        raise SystemExit("gen_cases: edge_margin covariance is too large to need normalising")
+    cases["edge_margin"] = (segments, paths, [(jialing_model.DETECT_RESET, margin_floor, jialing_model.MUSIC_RESET)])
+
     # Sums that reach both limits exactly, without saturating
     segments, paths = multipath(51, 180.4, -5.0, [(20.0, 1200.0, 35.0)])
     segments[:, 400, 0, 0] = [4096] * 7 + [4095]
