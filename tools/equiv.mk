@@ -9,13 +9,13 @@ EQUIV_WORK := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/jialing_aoa/equiv
 EQUIV_IN   := $(EQUIV_WORK)/in
 EQUIV_LIBS := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 
-$(EQUIV_IN)/net.v: $(FLOW_RESULTS)/3_place.odb
+$(EQUIV_IN)/net.v: $(FLOW_RESULTS)/3_place.odb tools/write_netlist.tcl
 	mkdir -p $(EQUIV_IN)
 	ODB=$< OUT=$@ $(LAYPNR) -no_init -threads $(THREADS) -exit tools/write_netlist.tcl > $(EQUIV_WORK)/write_netlist.log 2>&1
 
-$(EQUIV_IN)/ref.v: $(RTL) $(SRAM_LIB)
+$(EQUIV_IN)/ref.v: $(RTL) $(SRAM_LIB) tools/equiv.mk
 	mkdir -p $(EQUIV_IN)
-	$(GATESYN) ref --top jialing_aoa $(addprefix --lib ,$(EQUIV_LIBS)) \
+	$(GATESYN) ref --top jialing_aoa $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	    --findings $(EQUIV_IN)/findings.txt -o $@ $(RTL) > $(EQUIV_WORK)/ref.log 2>&1
 
 $(EQUIV_WORK)/job.yaml: tools/equiv.mk
