@@ -12,7 +12,7 @@ RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 .PHONY: all lint unit bench cases ci check-function check-flow check-early check-floorplan \
-        accuracy clean
+        accuracy signoff pictures clean
 
 all: lint bench
 
@@ -52,6 +52,20 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
 
 ci: lint check-function place check-floorplan check-early equiv-place
+
+# ---------------------------------------------------------------- sign-off
+# The whole sign-off on the final layout, then the project's own checks.
+# Both always run; either one failing fails the target.
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/jialing_aoa || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+pictures: final
+	QT_QPA_PLATFORM=offscreen PICTURE_SRAM_LEF=$(abspath $(SRAM_LEF)) \
+	  PICTURE_DEF=$(abspath $(FLOW_RESULTS))/6_final.def PICTURE_RESOLUTION=2.0 \
+	  PICTURE_PNG=$(abspath $(BUILD))/routed.png openroad -no_init -exit scripts/layout_picture.tcl
 
 clean:
 	rm -rf $(BUILD)/*

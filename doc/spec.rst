@@ -314,12 +314,14 @@ macros. The area adds up as follows.
    Core at 46%      5.950          a 2:1 rectangle of 3,450 x 1,725 um
    ===============  =============  ==============================================
 
-The core is rounded up to 3,460 x 1,730 um, which gives 45.7%. The height
-holds two macro rows (833.1 um), two 40 um strips between the rows and the
-core edge, and a channel of 816.9 um. The width holds four macro columns
-(2,732.4 um), two 60 um gaps, the 290 um spine and the 240 um east strip,
-which leaves 77.6 um at the west end. The die adds the margin given in
-section 11 to each side of the core.
+This first cut, at the planned 37,000 cells, gave a core of 3,460 x 1,730 um.
+The floorplan sizes the die from the synthesized netlist instead (section 11).
+For the 60,347 cells of run r02a (0.528 mm2 of standard cells) it gives a core
+of 3,580.6 x 1,778.9 um and a die of 3,601.3 x 1,800.6 um at 45.9%. The height
+holds two macro rows (833.1 um), the strips between the rows and the core
+edge (43.3 and 42.6 um) and a channel of 860 um. The width holds four macro
+columns (2,732.4 um), two 60 um gaps, the 488 um spine and the 240 um east
+strip, with column 0 flush with the west core edge.
 
 12.2 SRAM Read Path
 -------------------

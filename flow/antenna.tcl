@@ -1,7 +1,16 @@
 # ============================================================================
 # antenna.tcl
-# Antenna repair on the global route
+# Slew repair and antenna repair on the global route
 # ============================================================================
+# Hold repair puts delay cells on port paths, and a delay cell driving an
+# output pin broke the 0.75 ns slew limit (res_data[56] at 1.95 ns). Design
+# rules are repaired once more, after hold repair, on global-route parasitics.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+
 # The SRAM inputs carry a gate area only in the run-time LEF copy, so their
 # nets are protected here like any other. A ratio margin of 30% leaves room
 # for the detailed router's own layer choice.

@@ -103,6 +103,7 @@ foreach clock {clk_core clk_axi} {
 }
 
 set moved 0
+set hung_nets {}
 foreach gate $gates {
     set pins [dict get $gated_pins [$gate getName]]
     if {![llength $pins]} continue
@@ -134,12 +135,28 @@ foreach gate $gates {
     if {$best ne [$clock_iterm getNet]} {
         $clock_iterm disconnect
         $clock_iterm connect $best
+        dict set hung_nets [$best getName] 1
         incr moved
     }
     puts [format "Clock gate %s: %d registers %.3f ns late, on %s, %.3f ns left" \
               [$gate getName] [llength $pins] $late [$best getName] $best_error]
 }
 puts "Clock gates moved up the tree: $moved of [llength $gates]"
+
+# A branch that takes gates also takes their wire, which its cell was not
+# sized for. One inv_8 branch gave gates 500 um away 0.83 ns of slew at ss,
+# over the limit of 0.75 ns. The driver of every such branch is swapped for
+# the strongest cell of its kind.
+foreach name [dict keys $hung_nets] {
+    set parent [clock_parent [$block findNet $name]]
+    if {![llength $parent]} continue
+    set driver [lindex $parent 0]
+    set master [[$driver getMaster] getName]
+    set strongest [regsub {_\d+$} $master _16]
+    if {$strongest eq $master} continue
+    replace_cell [get_cells [$driver getName]] $strongest
+    puts "Clock branch $name: [$driver getName] from $master to $strongest"
+}
 estimate_parasitics -placement
 
 # The clk_axi gates still come late from the root itself, so the free
@@ -166,15 +183,40 @@ for {set step 0} {$step < 8} {incr step} {
         -buffer_name clk_axi_delay -net_name clk_axi_delay
     estimate_parasitics -placement
 }
-dict set free_mean clk_axi $free_arrival
 
-# Gated branches that now come early get buffers ahead of their gate.
+# The clk_axi pin itself drives the gates and delay buffers across the
+# register region, with 0.89 ns of slew at ss. One buffer at the pin drives
+# them all and delays every clk_axi register alike.
+set axi_pin [[lindex [[$block findBTerm clk_axi] getBPins] 0] getBBox]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$axi_net getName]] \
+    -location [list [expr {([$axi_pin xMin] + [$axi_pin xMax]) / 2.0 / $dbu}] \
+                    [expr {([$axi_pin yMin] + [$axi_pin yMax]) / 2.0 / $dbu}]] \
+    -buffer_name clk_axi_root -net_name clk_axi_root
+estimate_parasitics -placement
+dict set free_mean clk_axi [mean_arrival [lrange $free_pins 0 63] $slow_corner]
+
+# Gated branches that now come early get buffers ahead of their gate. Early
+# counts against the mean of all registers of the clock, gated ones included,
+# because the port budgets count from that mean and the late gated branches
+# of the solver and the result queue lift it above the free registers.
+foreach clock {clk_core clk_axi} {
+    set sample {}
+    set index 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"] {
+        if {[string match *sdlclkp* [get_property [$pin instance] ref_name]]} continue
+        if {[incr index] % 8} continue
+        lappend sample [latest_arrival $pin $slow_corner]
+    }
+    dict set clock_mean $clock [expr {max([dict get $free_mean $clock], [tcl::mathop::+ {*}$sample] / [llength $sample])}]
+    puts [format "%s: free registers at %.3f ns, all registers at %.3f ns" \
+              $clock [dict get $free_mean $clock] [dict get $clock_mean $clock]]
+}
 foreach gate $gates {
     set pins [dict get $gated_pins [$gate getName]]
     if {![llength $pins]} continue
     set clock [expr {[string match u_axi_regs.* [$gate getName]] ? "clk_axi" : "clk_core"}]
     for {set step 0} {$step < 6} {incr step} {
-        set early [expr {[dict get $free_mean $clock] - [mean_arrival $pins $slow_corner]}]
+        set early [expr {[dict get $clock_mean $clock] - [mean_arrival $pins $slow_corner]}]
         if {$early < 0.15} break
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins "[$gate getName]/CLK"] \
             -buffer_name clock_gate_delay -net_name clock_gate_delay

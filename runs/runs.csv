@@ -6,3 +6,10 @@ r02b,2026-12-22,af40c18,1,placement,60347,8822,0.805,0,,178,,3017999,placed at s
 r03a,2026-12-23,2a81346,1,route,78245,8822,0.430,0.0,0.100,27,0,,flow figures at global route; gated branches 1 to 2 ns late; clk_core skew 1.97 ns at ss
 r03b,2026-12-23,2a81346,1,final,77079,8822,0.503,0.0,0.085,38,0,,sign-off slack 36 of 36; clk_core skew 1.49 ns at ss; port window 0.40 ns
 r03c,2026-12-23,2a81346,1,final,77128,8822,0.568,0.0,0.061,130,0,3052655,sign-off slack 36 of 36; clk_core insertion 4.21 and skew 1.13 ns at ss; SRAM capture ahead by 0.09 ns or more
+r04a,2026-12-23,b1c6fbb,1,route,,8822,0.38,,0.100,,,,r03c flow on six threads; clk_core 2.89 to 4.44 ns and skew 1.55 ns at ss extracted
+r04b,2026-12-23,b1c6fbb,1,cts,,8822,0.09,,0.100,,,,gated trees built first then main trees; insertion 5.1 to 7.4 ns at ss on estimates; rejected
+r04c,2026-12-23,b1c6fbb,1,cts,,8822,-0.23,,0.100,,,,capture registers at their pins with no dout repeater; tree cells moved to loads; insertion 5.0 to 7.6 ns at ss on estimates; rejected
+r06a,2026-12-23,b1c6fbb,1,final,76680,8822,0.923,0.0,0.051,6,0,3046952,clock leaves moved into their registers' region; sign-off tt clock slew 113.8 ps worst and 0 pins over; port window 0.63 ns at ss
+r06b,2026-12-23,b1c6fbb,1,final,78153,8822,0.689,0.0,0.050,71,0,3059902,r06a with early gated branches judged against the mean of all registers; clocks pass; 25 pins over 0.75 ns of slew at ss
+r06c,2026-12-23,b1c6fbb,1,final,78864,8822,0.751,0.0,0.089,19,0,3052770,r06b with strongest drivers on branches that take hoisted gates and a clk_axi root buffer; slack electrical and clocks pass; clk_core insertion 4.06 and skew 0.89 ns at ss extracted
+r06d,2026-12-23,b1c6fbb,1,cts,,8822,0.09,,0.100,,,,r06c with capture registers at their SRAM pins; main tree 3.3 to 3.7 ns deep; insertion 6.3 ns at ss on estimates; rejected

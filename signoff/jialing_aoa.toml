@@ -7,6 +7,9 @@ include = ["signoff/jialing_aoa.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
+# clk_axi is clk_core divided by two, rising with every second clk_core edge
+related_clocks = [["clk_axi", "clk_core"]]
+
 [files]
 synth = "build/jialing_aoa/results/1_synth.v"
 def   = "build/jialing_aoa/results/6_final.def"
@@ -25,6 +28,13 @@ sdc  = ["constraints/shift.sdc"]
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+lef   = "build/jialing_aoa/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers sit at word addresses and the byte offset is ignored"
 
 # The macro's Liberty asks 0.04 ns on its address and mask inputs,
 # which no sky130hd driver reaches; the SDC sets the limit held instead.
