@@ -44,7 +44,7 @@ The findings on the architecture are listed below, serious ones (R) first.
        CIR input, registers and queue, and no region starts above about 60%.
      - Placed-design check of region densities in CI. Congestion map of the
        first global route.
-     - passing (floorplan check, run r02b); global route open
+     - passing (floorplan check, r02b; routed clean, r07)
    * - R2
      - The Jacobi loop took 28 cycles at two micro-rotations a cycle and 16
        iterations, against 21. The angle vectoring gives twice the angle the
@@ -92,7 +92,7 @@ The findings on the architecture are listed below, serious ones (R) first.
        the gate's latch cycle counts in the minimum reset length.
      - Four-state reset simulation, with no control output unknown. Bench
        reset runs from a random start state.
-     - bench passing; four-state run open
+     - passing (bench; four-state reset check, r07)
    * - R6
      - With the peak at tap 20, the 64-tap search window wrapped to taps 468
        to 511 and could report a first path after the peak. Snapshots around
@@ -115,7 +115,7 @@ The findings on the architecture are listed below, serious ones (R) first.
        port registers within 0.4 ns of the mean.
      - Clock-tree script after clock tree synthesis. Clocks check of every
        sign-off run.
-     - open
+     - passing (sign-off clocks, r07; port registers within 0.22 ns at ss)
    * - R8
      - The locked ``cells`` figure is twice the planned size, so a netlist of
        up to 111,000 cells would pass the size check.
@@ -134,7 +134,7 @@ The findings on the architecture are listed below, serious ones (R) first.
        still applies.
      - Clock-tree script in the sign-off build, seen to fail once on a bad
        input.
-     - open
+     - open (clock-tree script fails: skew 0.893 ns at ss, r07)
    * - m1
      - The rows, strips and channel stacked to 1,713 um in a 1,710 um core,
        the west end was 38 um, and taps were left out of the 46%.
@@ -224,7 +224,7 @@ listed below.
        after the rising edge.
      - Clock-tree script, from extracted arrivals at the slow and the fast
        corner.
-     - open
+     - passing (every capture register ahead of its macro at ss and ff, r07)
    * - N2
      - A peak near tap 0 leaves no noise taps, so the floor was zero or was
        diluted by dividing by the full NOISE_TAPS.

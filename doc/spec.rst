@@ -510,3 +510,29 @@ rising side of the pulse, 0.8 to 1.6 taps ahead of its centre, and further
 ahead at higher SNR. At the reset THRESHOLD of 8.0 no frame takes a noise tap
 as its first path. The large azimuth errors come from later paths within a
 few taps of the first, which share its 16 snapshots.
+
+14 RTL Freeze
+=============
+
+The RTL is frozen at commit 01067b7, the RTL of the first full layout and
+sign-off run (run r07b, SIGNOFF PASS). On it the testbench passes all eleven runs, the
+mutant check passes both bars and coverage reaches 98.97% of lines and
+97.95% of branches (run r07b). Later changes to the RTL need
+a reason from a report, a review or a failing test, stated in their commit.
+
+The table below gives the layout at freeze, from which the outline can be
+fixed.
+
+.. table::
+
+   ==========================  ============================================
+   Figure                      Value (run r07b)
+   ==========================  ============================================
+   Die                         3,601.28 x 1,800.64 um (6.485 mm2)
+   Core                        3,580.64 x 1,778.88 um (6.370 mm2)
+   Synthesized cells           60,586 (60,096 logic cells)
+   Placed cells                78,856, fill and taps aside
+   Standard-cell area          0.710 mm2
+   SRAM area                   2.276 mm2
+   Utilization                 47.9% (cells, taps and macros over the core)
+   ==========================  ============================================

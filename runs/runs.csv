@@ -13,3 +13,5 @@ r06a,2026-12-23,b1c6fbb,1,final,76680,8822,0.923,0.0,0.051,6,0,3046952,clock lea
 r06b,2026-12-23,b1c6fbb,1,final,78153,8822,0.689,0.0,0.050,71,0,3059902,r06a with early gated branches judged against the mean of all registers; clocks pass; 25 pins over 0.75 ns of slew at ss
 r06c,2026-12-23,b1c6fbb,1,final,78864,8822,0.751,0.0,0.089,19,0,3052770,r06b with strongest drivers on branches that take hoisted gates and a clk_axi root buffer; slack electrical and clocks pass; clk_core insertion 4.06 and skew 0.89 ns at ss extracted
 r06d,2026-12-23,b1c6fbb,1,cts,,8822,0.09,,0.100,,,,r06c with capture registers at their SRAM pins; main tree 3.3 to 3.7 ns deep; insertion 6.3 ns at ss on estimates; rejected
+r07a,2026-12-23,2a81346,1,signoff,60586,8822,0.624,0,0.066,,0,709528,whole sign-off: FAIL on structure crossings clocks electrical record
+r07b,2026-12-23,5237d91,1,signoff,60586,8822,0.751,0,0.089,,0,709528,whole sign-off: SIGNOFF PASS; own clock report fails insertion 4.061 and skew 0.893 ns at ss
