@@ -66,6 +66,8 @@ pictures: final
 	QT_QPA_PLATFORM=offscreen PICTURE_SRAM_LEF=$(abspath $(SRAM_LEF)) \
 	  PICTURE_DEF=$(abspath $(FLOW_RESULTS))/6_final.def PICTURE_RESOLUTION=2.0 \
 	  PICTURE_PNG=$(abspath $(BUILD))/routed.png openroad -no_init -exit scripts/layout_picture.tcl
+	convert $(BUILD)/routed.png -resize 1200x -colors 64 doc/images/routed.png
+	convert $(BUILD)/routed.png -resize 600x -colors 48 doc/images/routed_small.png
 
 clean:
 	rm -rf $(BUILD)/*
