@@ -135,16 +135,21 @@ module jacobi_lane #(
   // The pair element keeps what the finite angles leave of it, instead of a
   // forced zero, so that the matrix stays consistent with the eigenvectors.
   logic signed [ANGLE_WIDTH+1:0] radius_next;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [ANGLE_WIDTH+1:0] residual_next;
   logic signed [PHASE_WIDTH+1:0] imaginary_next;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [ANGLE_WIDTH+1:0] radius_scaled;
-  logic signed [ANGLE_WIDTH+1:0] residual_scaled;
-  logic signed [PHASE_WIDTH+1:0] imaginary_scaled;
+  // The rounding below drops the low GUARD bits of the pair element's real
+  // part and the low GUARD-1 bits of its imaginary part, so they are not
+  // registered.
+  logic signed [ANGLE_WIDTH+1-GUARD:0] residual_scaled;
+  logic signed [PHASE_WIDTH+2-GUARD:0] imaginary_scaled;
   logic signed [ANGLE_WIDTH+2:0] total;
   logic signed [ANGLE_WIDTH+2:0] low_sum;
   logic signed [ANGLE_WIDTH+2:0] high_sum;
-  logic signed [ANGLE_WIDTH+1:0] real_sum;
-  logic signed [PHASE_WIDTH+1:0] imaginary_sum;
+  logic signed [ANGLE_WIDTH+1-GUARD:0] real_sum;
+  logic signed [PHASE_WIDTH+2-GUARD:0] imaginary_sum;
 
   cordic_gain #(
     .WIDTH (ANGLE_WIDTH),
@@ -176,22 +181,22 @@ module jacobi_lane #(
   always_ff @(posedge clk) begin
     total            <= (ANGLE_WIDTH+3)'(app) + (ANGLE_WIDTH+3)'(aqq);
     radius_scaled    <= radius_next;
-    residual_scaled  <= residual_next;
-    imaginary_scaled <= imaginary_next;
+    residual_scaled  <= residual_next[ANGLE_WIDTH+1:GUARD];
+    imaginary_scaled <= imaginary_next[PHASE_WIDTH+1:GUARD-1];
   end
 
   assign low_sum       = (total <<< GUARD) - (ANGLE_WIDTH+3)'(radius_scaled)
                          + (ANGLE_WIDTH+3)'(1 << GUARD);
   assign high_sum      = (total <<< GUARD) + (ANGLE_WIDTH+3)'(radius_scaled)
                          + (ANGLE_WIDTH+3)'(1 << GUARD);
-  assign real_sum      = residual_scaled + (ANGLE_WIDTH+2)'(1 << GUARD);
-  assign imaginary_sum = imaginary_scaled + (PHASE_WIDTH+2)'(1 << (GUARD - 1));
+  assign real_sum      = residual_scaled + (ANGLE_WIDTH+2-GUARD)'(1);
+  assign imaginary_sum = imaginary_scaled + (PHASE_WIDTH+3-GUARD)'(1);
 
   always_ff @(posedge clk) begin
     app_out    <= WIDTH'(low_sum >>> (GUARD + 1));
     aqq_out    <= WIDTH'(high_sum >>> (GUARD + 1));
-    apq_re_out <= WIDTH'(real_sum >>> (GUARD + 1));
-    apq_im_out <= WIDTH'(imaginary_sum >>> GUARD);
+    apq_re_out <= WIDTH'(real_sum >>> 1);
+    apq_im_out <= WIDTH'(imaginary_sum >>> 1);
   end
 
   // ==========================================================================

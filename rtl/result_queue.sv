@@ -117,8 +117,20 @@ module result_queue (
     .gated_clk   (port_clk)
   );
 
+  // head never reaches 3; the read is still defined there, as entry 0, so
+  // that no slot value is left open to the reading tool.
+  logic [63:0] head_word;
+
+  always_comb begin
+    case (head)
+      2'd1:    head_word = entry[1];
+      2'd2:    head_word = entry[2];
+      default: head_word = entry[0];
+    endcase
+  end
+
   always_ff @(posedge port_clk) begin
-    res_data <= load_from_entry ? entry[head] : word;
+    res_data <= load_from_entry ? head_word : word;
   end
 
   // ==========================================================================
