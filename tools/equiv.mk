@@ -27,16 +27,14 @@ $(EQUIV_WORK)/job.yaml: tools/equiv.mk
 	  "verilog_design1_top: 'jialing_aoa'" \
 	  "verilog_design2_top: 'jialing_aoa'" \
 	  "liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(shell realpath $(lib))',)]" \
-	  "mode: replace" \
+	  "registers: paired" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['clk_core', 'clk_axi']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
-	  "reset: {rst_core_n: 0, rst_axi_n: 0}" \
-	  "reset_cycles: 4" \
 	  "hints: ['$(shell realpath $(FLOW_WORK)/objects/synth_stages)']" \
-	  "budget_wall_s: 1800" \
+	  "budget_wall_s: 900" \
 	  "threads: $(THREADS)" > $@
 	sed -i "s/,]/]/" $@
 
