@@ -514,11 +514,16 @@ few taps of the first, which share its 16 snapshots.
 14 RTL Freeze
 =============
 
-The RTL is frozen at commit 01067b7, the RTL of the first full layout and
-sign-off run (run r07b, SIGNOFF PASS). On it the testbench passes all eleven runs, the
-mutant check passes both bars and coverage reaches 98.97% of lines and
-97.95% of branches (run r07b). Later changes to the RTL need
-a reason from a report, a review or a failing test, stated in their commit.
+The RTL is frozen at commit 74bae9a. The first freeze, at commit 01067b7
+(run r07b), was reopened once, because the equivalence checker could not
+pair the placed netlist's registers with the RTL's. The result queue's read
+of a third entry by a two-bit pointer was then defined at the unused
+pointer value, and the Jacobi lane stopped registering the five bits that
+its rounding drops (run r08). On the frozen RTL the testbench passes all
+eleven runs, the mutant check passes both bars and coverage reaches
+98.97% of lines and 97.96% of branches (run r08). Later changes to the RTL
+need a reason from a report, a review or a failing test, stated in their
+commit.
 
 The table below gives the layout at freeze, from which the outline can be
 fixed.
@@ -526,13 +531,13 @@ fixed.
 .. table::
 
    ==========================  ============================================
-   Figure                      Value (run r07b)
+   Figure                      Value (run r08)
    ==========================  ============================================
    Die                         3,601.28 x 1,800.64 um (6.485 mm2)
    Core                        3,580.64 x 1,778.88 um (6.370 mm2)
-   Synthesized cells           60,586 (60,096 logic cells)
-   Placed cells                78,856, fill and taps aside
-   Standard-cell area          0.710 mm2
+   Synthesized cells           60,358 (59,865 logic cells)
+   Placed cells                80,387, fill and taps aside
+   Standard-cell area          0.720 mm2
    SRAM area                   2.276 mm2
-   Utilization                 47.9% (cells, taps and macros over the core)
+   Utilization                 48.1% (cells, taps and macros over the core)
    ==========================  ============================================
