@@ -15,3 +15,4 @@ r06c,2026-12-23,b1c6fbb,1,final,78864,8822,0.751,0.0,0.089,19,0,3052770,r06b wit
 r06d,2026-12-23,b1c6fbb,1,cts,,8822,0.09,,0.100,,,,r06c with capture registers at their SRAM pins; main tree 3.3 to 3.7 ns deep; insertion 6.3 ns at ss on estimates; rejected
 r07a,2026-12-23,2a81346,1,signoff,60586,8822,0.624,0,0.066,,0,709528,whole sign-off: FAIL on structure crossings clocks electrical record
 r07b,2026-12-23,5237d91,1,signoff,60586,8822,0.751,0,0.089,,0,709528,whole sign-off: SIGNOFF PASS; own clock report fails insertion 4.061 and skew 0.893 ns at ss
+r08,2026-12-23,74bae9a,1,signoff,60358,8822,0.697,0,0.075,,0,720251,whole sign-off: SIGNOFF PASS; placed netlist proved equal register by register; own clock report fails insertion 4.488 and skew 1.107 ns at ss
