@@ -204,6 +204,25 @@ def build_cases():
         raise SystemExit("gen_cases: edge_margin covariance is too large to need normalising")
     cases["edge_margin"] = (segments, paths, [(jialing_model.DETECT_RESET, margin_floor, jialing_model.MUSIC_RESET)])
 
+    # A lone tap 30 at full scale on every component, one power unit above a
+    # programmed threshold. Each component's ones' complement halves are all
+    # ones (+32767 and -32768), so every partial product of the detector's
+    # squares is set and losing any one of them loses the path.
+    segments = np.zeros((SEGMENTS, TAPS, ANTENNAS, 2), dtype=np.int64)
+    segments[:, 30, :, :] = -4096
+    segments[:SEGMENTS - 1, 30, 1, 1] = 4096
+    segments[SEGMENTS - 1, 30, 1, 1] = 4095
+    sums, _ = accumulate(segments)
+    full_power = int((sums[30].astype(np.int64) ** 2).sum())
+    if full_power % 8 != 1:
+        raise SystemExit("gen_cases: edge_full_scale power no longer sits one above a multiple of 8")
+    full_floor = (full_power - 1) // 8
+    cases["edge_full_scale"] = (segments, "lone tap 30 at full scale, one above the threshold",
+                                [(jialing_model.DETECT_RESET, full_floor, jialing_model.MUSIC_RESET)])
+
+    # Every tap zero, which gives the Jacobi solver the zero matrix
+    cases["all_zero"] = (np.zeros((SEGMENTS, TAPS, ANTENNAS, 2), dtype=np.int64), [], [DEFAULT])
+
     # Sums that reach both limits exactly, without saturating
     segments, paths = multipath(51, 180.4, -5.0, [(20.0, 1200.0, 35.0)])
     segments[:, 400, 0, 0] = [4096] * 7 + [4095]
@@ -214,6 +233,12 @@ def build_cases():
     segments, paths = multipath(52, 220.8, 25.0, [(16.0, 1400.0, -45.0)])
     segments[:, 450, 1, 0] = [10000] * 4 + [-10000] * 4
     cases["clip_recover"] = (segments, paths, [DEFAULT])
+
+    # The same frame with the sum that saturates on one other antenna
+    for antenna in (0, 2, 3):
+        segments, paths = multipath(52, 220.8, 25.0, [(16.0, 1400.0, -45.0)])
+        segments[:, 450, antenna, 0] = [10000] * 4 + [-10000] * 4
+        cases[f"clip_antenna{antenna}"] = (segments, paths, [DEFAULT])
 
     # Every antenna saturates by the third segment
     rng = np.random.default_rng(53)
@@ -233,7 +258,11 @@ def tap_word(segments, segment, tap):
     return word
 
 
-def describe(paths):
+def describe(segments, paths):
+    if not segments.any():
+        return "every tap zero"
+    if isinstance(paths, str):
+        return paths
     if not paths:
         return "noise only"
     first = min(paths, key=lambda path: path[0])
@@ -247,7 +276,7 @@ def write_case(name, segments, paths, settings_list, folder):
     clipped = saturates(segments)
     lines = [f"// tests/gen_cases.py generated this file; run it again to change it",
              f"// expected words for {LANES} Jacobi lane{'s' if LANES > 1 else ''}",
-             f"// case {name}: {describe(paths)}"]
+             f"// case {name}: {describe(segments, paths)}"]
     entries = []
     mask = jialing_model.mask()
     for detect_register, floor_register, music_register in settings_list:
