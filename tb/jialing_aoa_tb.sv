@@ -50,7 +50,7 @@ module jialing_aoa_tb;
   localparam int          FRAME_TAPS    = TAPS * SEGMENTS;
   localparam int          ENTRIES       = 8;
   localparam int          CASE_WORDS    = FRAME_TAPS + 2 * ENTRIES;
-  localparam int          SLOTS         = 7;
+  localparam int          SLOTS         = 9;
 
   localparam int          LATENCY_LIMIT   = 2000;
   localparam int          CORE_RESET_MIN  = 4;
@@ -1519,9 +1519,13 @@ module jialing_aoa_tb;
   // ==========================================================================
   task automatic run_clipping();
     logic [31:0] status;
+    int antenna_case [4] = '{3, 1, 4, 5};
     load_case(0, "clip_boundary");
     load_case(1, "clip_recover");
     load_case(2, "clip_hard");
+    load_case(3, "clip_antenna0");
+    load_case(4, "clip_antenna2");
+    load_case(5, "clip_antenna3");
     start_up();
     counters_baseline();
     ready_mode  = READY_RANDOM;
@@ -1563,6 +1567,19 @@ module jialing_aoa_tb;
     reg_write(ADDR_STATUS, 32'h1 << BIT_CLIP);
     axi_wait(3);
     if (irq !== 1'b0) fail("irq stayed high after STATUS CLIP was cleared");
+
+    // One antenna saturating alone, twice, so that it clips in each bank.
+    // Two clean frames then show that every flag of both banks was cleared.
+    foreach (antenna_case[k]) begin
+      send_frame(antenna_case[k]);
+      send_frame(antenna_case[k]);
+    end
+    send_frame(0);
+    send_frame(0);
+    wait_words("one antenna clipping");
+    core_wait(20);
+    axi_align();
+    counters_expect("one antenna clipping");
   endtask
 
   // ==========================================================================
@@ -1577,6 +1594,8 @@ module jialing_aoa_tb;
     load_case(4, "short_noise");
     load_case(5, "threshold_tie");
     load_case(6, "edge_margin");
+    load_case(7, "all_zero");
+    load_case(8, "edge_full_scale");
     start_up();
     counters_baseline();
     ready_mode  = READY_HIGH;
@@ -1586,6 +1605,9 @@ module jialing_aoa_tb;
       send_frame(f);
     end
     send_frame(5);
+
+    // The zero matrix, which the Jacobi solver must not normalise
+    send_frame(7);
 
     // A programmed floor for the short noise region
     fork
@@ -1602,6 +1624,18 @@ module jialing_aoa_tb;
     info = case_memory[6 * CASE_WORDS + FRAME_TAPS];
     fork
       send_frame(6);
+      begin
+        core_wait(300);
+        axi_align();
+        reg_write(ADDR_FLOOR, info[95:64]);
+      end
+    join
+
+    // Full scale on every component, one above the threshold, so that any
+    // partial product lost from a square drops the path
+    info = case_memory[8 * CASE_WORDS + FRAME_TAPS];
+    fork
+      send_frame(8);
       begin
         core_wait(300);
         axi_align();
