@@ -51,4 +51,4 @@ A second draw (seed 2) caught 26 of 30 and 17 of 20, exactly on the first
 bar. Its survivors (a squarer partial product in the detector, the segment
 test of the port-1 read enable, the queue's unread clip bit, a bit of the
 solver's all-zero test, two MUSIC issue controls and an antenna's clip-flag
-enable) have not been worked through yet and are listed as open.
+enable) are worked through in run r11, where new frames catch three of them.
