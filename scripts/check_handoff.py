@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_handoff.py
+# Hand-off views held to the routed block's ports
+# ============================================================================
+"""Usage: check_handoff.py --def DEF --views DIR [--self-test]
+
+Every view must exist, be non-empty and name exactly the ports of the DEF.
+With --self-test each view is also emptied, and has one port renamed, in
+memory, and both changes must be caught.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+DESIGN = "jialing_aoa"
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
+GDS_METALS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
+GDS_LABEL, GDS_PIN, GDS_DRAWING = 5, 16, 20
+
+TEXT_VIEWS = {
+    "lef": [f"{DESIGN}.lef"],
+    "liberty": [f"{DESIGN}_ss_100C_1v60.lib", f"{DESIGN}_tt_025C_1v80.lib",
+                f"{DESIGN}_ff_n40C_1v95.lib"],
+    "verilog": [f"{DESIGN}.v", f"{DESIGN}_power.v"],
+    "spef": [f"{DESIGN}_max.spef", f"{DESIGN}_nom.spef", f"{DESIGN}_min.spef"],
+    "sdc": [f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc"],
+}
+GDS_VIEW = f"{DESIGN}.gds"
+
+
+class ViewError(Exception):
+    pass
+
+
+# ============================================================================
+# Ports of the routed block
+# ============================================================================
+def read_def_ports(path):
+    """Name to (direction, layer) for every pin of the DEF."""
+    ports = {}
+    name = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("PINS"):
+                break
+        else:
+            raise ViewError(f"{path}: no PINS section")
+        for line in stream:
+            if line.startswith("END PINS"):
+                break
+            match = re.match(r"\s*- (\S+) .*\+ DIRECTION (\w+)", line)
+            if match:
+                name = match.group(1)
+                ports[name] = [match.group(2), None]
+                continue
+            match = re.match(r"\s*\+ LAYER (\w+)", line)
+            if match and name and ports[name][1] is None:
+                ports[name][1] = match.group(1)
+        else:
+            raise ViewError(f"{path}: PINS section does not end")
+    if not ports:
+        raise ViewError(f"{path}: no pins")
+    return {name: tuple(value) for name, value in ports.items()}
+
+
+def compare(view, found, ports):
+    missing = sorted(set(ports) - set(found))
+    unknown = sorted(set(found) - set(ports))
+    problems = []
+    if missing:
+        problems.append(f"{len(missing)} ports missing ({', '.join(missing[:5])})")
+    if unknown:
+        problems.append(f"{len(unknown)} unknown ports ({', '.join(unknown[:5])})")
+    if problems:
+        raise ViewError(f"{view}: " + "; ".join(problems))
+
+
+# ============================================================================
+# Text views
+# ============================================================================
+def check_lef(text, ports):
+    macro = re.search(rf"^MACRO {DESIGN}\n(.*?)^END {DESIGN}$", text, re.S | re.M)
+    if not macro:
+        raise ViewError(f"no MACRO {DESIGN}")
+    body = macro.group(1)
+    found = {}
+    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", body, re.S | re.M):
+        name, block = pin.groups()
+        direction = re.search(r"DIRECTION (\w+)", block)
+        use = re.search(r"USE (\w+)", block)
+        layers = set(re.findall(r"^\s+LAYER (\w+) ;", block, re.M))
+        found[name] = (direction.group(1) if direction else None,
+                       use.group(1) if use else None, layers)
+    compare("pins", found, ports)
+    for name, (direction, use, layers) in found.items():
+        if direction != ports[name][0]:
+            raise ViewError(f"pin {name} is {direction}, the layout has {ports[name][0]}")
+        if ports[name][1] not in layers:
+            raise ViewError(f"pin {name} is not on {ports[name][1]}")
+        expected = SUPPLIES.get(name, "SIGNAL")
+        if use not in (expected, "CLOCK" if expected == "SIGNAL" else expected):
+            raise ViewError(f"pin {name} has USE {use}, not {expected}")
+    obstruction = re.search(r"^  OBS\n(.*?)^  END$", body, re.S | re.M)
+    blocked = set(re.findall(r"LAYER (\w+) ;", obstruction.group(1))) if obstruction else set()
+    if not SIGNAL_LAYERS <= blocked:
+        raise ViewError(f"no obstruction on {', '.join(sorted(SIGNAL_LAYERS - blocked))}")
+
+
+def check_liberty(text, ports):
+    cell = re.search(r'^\s*cell\s*\(\s*"?' + DESIGN + r'"?\s*\)', text, re.M)
+    if not cell:
+        raise ViewError(f"no cell {DESIGN}")
+    found = {}
+    for pin in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{\s*\n\s*direction\s*:\s*(\w+)',
+                           text, re.M):
+        found[pin.group(1)] = pin.group(2).upper()
+    for supply in re.findall(r'^\s*pg_pin\s*\(\s*"?([^")]+)"?\s*\)', text, re.M):
+        found[supply] = "INOUT"
+    compare("pins", found, ports)
+    for name, direction in found.items():
+        if direction != ports[name][0]:
+            raise ViewError(f"pin {name} is {direction}, the layout has {ports[name][0]}")
+    if "timing ()" not in text and "timing()" not in text:
+        raise ViewError("no timing arcs")
+
+
+def check_verilog(text, ports, powered):
+    module = re.search(rf"^module {DESIGN}\s*\((.*?)\);", text, re.S | re.M)
+    if not module:
+        raise ViewError(f"no module {DESIGN}")
+    found = {}
+    for direction, width, names in re.findall(
+            r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+        for name in (item.strip() for item in names.split(",")):
+            if width:
+                high, low = (int(bound) for bound in width[1:-1].split(":"))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    found[f"{name}[{bit}]"] = direction.upper()
+            else:
+                found[name] = direction.upper()
+    expected = ports if powered else {name: value for name, value in ports.items()
+                                      if name not in SUPPLIES}
+    compare("ports", found, expected)
+    for name, direction in found.items():
+        if direction != expected[name][0]:
+            raise ViewError(f"port {name} is {direction}, the layout has {expected[name][0]}")
+
+
+def check_spef(text, ports):
+    names = dict(re.findall(r"^(\*\d+) (\S+)$", text.split("*PORTS", 1)[0], re.M))
+    section = re.search(r"^\*PORTS\n(.*?)\n\s*\n", text, re.S | re.M)
+    if not section:
+        raise ViewError("no *PORTS section")
+    found = {}
+    for line in section.group(1).splitlines():
+        fields = line.split()
+        if len(fields) < 2:
+            raise ViewError(f"unread port line: {line}")
+        found[names.get(fields[0], fields[0]).replace("\\", "")] = fields[1]
+    compare("ports", found, {name: value for name, value in ports.items() if name not in SUPPLIES})
+    if "*D_NET" not in text:
+        raise ViewError("no nets")
+
+
+def check_sdc(text, ports):
+    found = {}
+    for group in re.findall(r"get_ports\s+(\{[^}]*\}|\S+?)\]", text):
+        for name in group.strip("{}").split():
+            found[name.replace("\\", "")] = True
+    compare("ports", found, {name: value for name, value in ports.items() if name not in SUPPLIES})
+    if not re.search(r"^create_clock ", text, re.M):
+        raise ViewError("no clock")
+
+
+def check_text(kind, name, text, ports):
+    if not text.strip():
+        raise ViewError("empty")
+    if kind == "lef":
+        check_lef(text, ports)
+    elif kind == "liberty":
+        check_liberty(text, ports)
+    elif kind == "verilog":
+        check_verilog(text, ports, powered=name.endswith("_power.v"))
+    elif kind == "spef":
+        check_spef(text, ports)
+    elif kind == "sdc":
+        check_sdc(text, ports)
+
+
+# ============================================================================
+# GDS
+# ============================================================================
+def read_gds(path):
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.read(path)
+    return layout
+
+
+def check_gds(layout, ports, renamed=None):
+    import klayout.db as kdb
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [DESIGN]:
+        raise ViewError(f"top cells {tops}, not {DESIGN}")
+    top = layout.top_cell()
+    found = {}
+    for metal, number in GDS_METALS.items():
+        index = layout.find_layer(number, GDS_LABEL)
+        if index is None:
+            continue
+        for shape in top.shapes(index).each(kdb.Shapes.STexts):
+            text = shape.text
+            name = renamed.get(text.string, text.string) if renamed else text.string
+            found[name] = (metal, text.x, text.y)
+    compare("labels", found, ports)
+    for name, (metal, x, y) in found.items():
+        if metal != ports[name][1]:
+            raise ViewError(f"label {name} is on {metal}, the layout has {ports[name][1]}")
+        point = kdb.Box(x - 1, y - 1, x + 1, y + 1)
+        for datatype in (GDS_PIN, GDS_DRAWING):
+            index = layout.find_layer(GDS_METALS[metal], datatype)
+            if index is None or not any(True for _ in top.shapes(index).each_touching(point)):
+                raise ViewError(f"no {metal} shape of datatype {datatype} under label {name}")
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+def check_views(views, ports, self_test):
+    failures = []
+    # A scalar port, because a netlist declares a bus by its name alone.
+    victim = sorted(name for name in ports if name not in SUPPLIES and "[" not in name)[0]
+    stand_in = victim + "_renamed"
+
+    for kind, names in TEXT_VIEWS.items():
+        for name in names:
+            path = os.path.join(views, name)
+            try:
+                if not os.path.isfile(path):
+                    raise ViewError("missing")
+                with open(path, errors="replace") as stream:
+                    text = stream.read()
+                check_text(kind, name, text, ports)
+                print(f"HANDOFF PASS: {name} ({os.path.getsize(path)} bytes)")
+            except ViewError as error:
+                failures.append(f"{name}: {error}")
+                continue
+            if self_test:
+                for change, bad in (("emptied", ""), ("one port renamed", text.replace(victim, stand_in))):
+                    try:
+                        check_text(kind, name, bad, ports)
+                        failures.append(f"{name}: self-test, {change}, was not caught")
+                    except ViewError as error:
+                        print(f"HANDOFF SELF-TEST: {name} {change}: caught ({error})")
+
+    path = os.path.join(views, GDS_VIEW)
+    try:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            raise ViewError("missing or empty")
+        layout = read_gds(path)
+        check_gds(layout, ports)
+        print(f"HANDOFF PASS: {GDS_VIEW} ({os.path.getsize(path)} bytes)")
+        if self_test:
+            try:
+                check_gds(layout, ports, renamed={victim: stand_in})
+                failures.append(f"{GDS_VIEW}: self-test, one label renamed, was not caught")
+            except ViewError as error:
+                print(f"HANDOFF SELF-TEST: {GDS_VIEW} one label renamed: caught ({error})")
+    except ViewError as error:
+        failures.append(f"{GDS_VIEW}: {error}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--self-test", action="store_true")
+    args = parser.parse_args()
+
+    try:
+        ports = read_def_ports(args.def_file)
+    except (OSError, ViewError) as error:
+        print(f"HANDOFF FAIL: cannot read the ports: {error}")
+        return 1
+    try:
+        failures = check_views(args.views, ports, args.self_test)
+    except Exception as error:
+        print(f"HANDOFF FAIL: the check stopped: {type(error).__name__}: {error}")
+        return 1
+    for failure in failures:
+        print(f"HANDOFF FAIL: {failure}")
+    if failures:
+        return 1
+    print(f"HANDOFF PASS: every view names the {len(ports)} ports of {DESIGN}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
