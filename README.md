@@ -106,5 +106,7 @@ ImageMagick (picture scaling), and the sky130A kit in `$PDK_ROOT`
 - `doc/interface.rst`: the Jialing-AOA Interface (ports, registers, result
   word, resets, frame rules and collisions).
 - `doc/design_review.rst`: the design review record.
+- `doc/integration.rst`: the Jialing-AOA Integration Notes (the hand-off
+  views, their corners and how they are made).
 - `runs/`: the table of runs, the sign-off figures and a record of each run
   that decided something.
