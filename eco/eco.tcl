@@ -90,7 +90,8 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # The sign-off configuration includes this list, so that its frozen check
-# allows exactly the pins and the cells that this script moved.
+# allows exactly the pins and the cells that this script moved. The check
+# counts antenna diodes with the fill, so they are left out.
 set channel [open $out/frozen_except.toml w]
 puts $channel "# Written by eco/eco.tcl: the pins and cells that the ECO moved"
 puts $channel "\[frozen\]"
@@ -98,6 +99,7 @@ puts $channel "except = \["
 puts $channel "  \"adc_out*\","
 set changed {}
 dict for {inst start} $::eco_start {
+    if {[string match {*__diode_*} [[$inst getMaster] getName]]} continue
     if {[list {*}[$inst getLocation] [$inst getOrient]] ne $start} { lappend changed [$inst getName] }
 }
 foreach name [lsort -dictionary $changed] {
