@@ -312,3 +312,28 @@ filler cells.
 
 .. image:: images/routed_layout_r03c.png
    :width: 100%
+
+11.11 ECO Revision
+------------------
+
+The revised top floorplan moves the correlator north, so the ECO revision
+takes the ``adc_out`` pins from the east edge to the east half of the north
+edge. They stand on met2 over the east strip, directly above the east
+pass-through stage, in index order from west to east. Every other pin stays
+where section 11.5 places it. The table below gives the moved pins.
+
+.. table::
+
+   ======  ===========  =====  ======================  =========
+   Edge    Ports        Pins   Stretch (um)            Pitch (um)
+   ======  ===========  =====  ======================  =========
+   North   ``adc_out``  192    3,360.76 to 3,580.76    1.146
+   ======  ===========  =====  ======================  =========
+
+The ECO adds no cell. The east-stage flip-flops, their clock leaves and the
+scan order stay as they are. Each bit's buffers and inverter pairs, which the
+base layout runs south along the east edge, are spread on the line from its
+flip-flop to its new pin, with the flip-flop's own segment half as long as
+the others because the flip-flop also drives its scan successor. Only those
+cells are legalized, and only their nets are routed again. Section 12.3 gives
+the ECO's port budgets.
