@@ -13,7 +13,7 @@ ECO_SDC     := constraints/eco/func.sdc
 KIT_GDS     := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
                $(KIT_REF)/sky130_sram_macros/gds/$(SRAM).gds
 
-.PHONY: eco eco-signoff
+.PHONY: eco eco-signoff eco-own
 
 # The finish stage writes the base database, its SPEF and the KLayout
 # technology files, so the final GDS stands for all of them.
@@ -53,3 +53,20 @@ eco: $(ECO_WORK)/6_final.gds
 # ============================================================================
 eco-signoff: eco
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/jialing_aoa_eco
+
+# ============================================================================
+# Own checks of the ECO revision
+# ============================================================================
+# The scan shift and the clock-tree report read the ECO's netlist and DEF.
+# The floorplan check holds the base pin sides, which the ECO changes, so it
+# is not run here.
+eco-own: eco
+	@failed=""; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan \
+	  CHECK_WORK=$(ECO_WORK)/checks SCAN_NETLIST=$(ECO_WORK)/6_final.v || failed="$$failed check-scan"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-x \
+	  CHECK_WORK=$(ECO_WORK)/checks RESET_X_NETLIST=$(ECO_WORK)/6_final.v || failed="$$failed check-reset-x"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-clock-tree \
+	  CHECK_WORK=$(ECO_WORK)/checks CLOCK_TREE_DEF=$(ECO_WORK)/6_final.def || failed="$$failed report-clock-tree"; \
+	if [ -n "$$failed" ]; then echo "ECO-OWN FAIL:$$failed"; exit 1; fi; \
+	echo "ECO-OWN PASS: check-scan check-reset-x report-clock-tree"
