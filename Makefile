@@ -40,6 +40,8 @@ accuracy:
 include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/handoff.mk
+include tools/eco.mk
 
 # ---------------------------------------------------------------- checks
 check-function:
@@ -54,12 +56,16 @@ check-floorplan: place
 ci: lint check-function place check-floorplan check-early equiv-place
 
 # ---------------------------------------------------------------- sign-off
-# The whole sign-off on the final layout, then the project's own checks.
-# Both always run; either one failing fails the target.
-signoff: final
+# The whole sign-off of the base layout and of the ECO revision, the
+# project's own checks of both, and the hand-off views. Every step runs,
+# also after a failure, and any failure fails the target.
+signoff: final eco
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/jialing_aoa || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 --out $(BUILD)/signoff/jialing_aoa_eco || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory eco-own || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 pictures: final
