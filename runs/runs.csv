@@ -17,5 +17,5 @@ r07a,2026-12-23,2a81346,1,signoff,60586,8822,0.624,0,0.066,,0,709528,whole sign-
 r07b,2026-12-23,5237d91,1,signoff,60586,8822,0.751,0,0.089,,0,709528,whole sign-off: SIGNOFF PASS; own clock report fails insertion 4.061 and skew 0.893 ns at ss
 r08,2026-12-23,74bae9a,1,signoff,60358,8822,0.697,0,0.075,,0,720251,whole sign-off: SIGNOFF PASS; placed netlist proved equal register by register; own clock report fails insertion 4.488 and skew 1.107 ns at ss
 r10a,2026-12-23,5237d91,1,eco,,8822,0.751,0,0.089,,0,,base layout of r07b at the ECO budgets with the pins unmoved; adc_out +2.512 and cir +3.075 ns setup at ss; slack electrical clocks pass
-r10b,2026-12-23,,1,eco,,8822,0.757,0,0.089,,0,,ECO with chain cells spread evenly (scripts before 392d8ae); electrical fails 0.7545 ns slew at u_adc_east.q[189] Q; frozen lists 568 moved cells
-r10c,2026-12-23,d3b5e3a,1,eco,,8822,0.757,0,0.089,,0,,ECO: adc_out on the north edge; 0 cells added 568 moved 0 resized 762 nets rerouted; adc_out +2.833 ns at ss; slack electrical clocks frozen sdc pass
+r10b,2026-12-23,,1,eco,,8822,0.757,0,0.089,,0,,ECO with chain cells spread evenly (scripts before 7bbc235); electrical fails 0.7545 ns slew at u_adc_east.q[189] Q; frozen lists 568 moved cells
+r10c,2026-12-23,7934dcc,1,eco,,8822,0.757,0,0.089,,0,,ECO: adc_out on the north edge; 0 cells added 568 moved 0 resized 762 nets rerouted; adc_out +2.833 ns at ss; slack electrical clocks frozen sdc pass
