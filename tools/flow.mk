@@ -47,7 +47,10 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     CTS_ARGS='$(TREE_ARGS)'
 
 # laypnr's tree builder trades skew for slack unless -max_skew bounds it.
-TREE_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.2
+# The bound must clear the builder's own reserve for legalizing and routing
+# (CTS-0911, about 0.35 to 0.42 ns here). Under it, at 0.2 ns, the builder
+# made leaves of five to eight registers and a tree two levels deeper.
+TREE_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.45
 
 WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -no_init -threads $(THREADS) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
