@@ -27,6 +27,33 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+# Placement leaves a gate beside its enable logic, up to 600 um from the
+# registers it clocks, and the gated tree then starts with that wire. Each
+# gate moves to the centre of its registers before the trees are built.
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set loads 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr loads
+    }
+    if {!$loads} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / $loads - [$master getWidth] / 2.0)}] \
+        [expr {round($sum_y / $loads - [$master getHeight] / 2.0)}]
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# ============================================================================
 # Trunk
 # ============================================================================
 # A root buffer at the pin drives the spine up to the bus lane, just north of
@@ -58,6 +85,19 @@ foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $lane_net
 }
+
+# The pin lies in the registers region, and a root buffer outside its group
+# was legalized 210 um west of the pin. The root joins the group of the
+# region it stands in, and both trunk buffers are kept as placed.
+set root [$block findInst clk_core_root]
+lassign [$root getLocation] root_x root_y
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    if {$root_x >= [$box xMin] && $root_x < [$box xMax] && $root_y >= [$box yMin] && $root_y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $root
+    }
+}
+set_dont_touch [get_cells {clk_core_root clk_core_centre}]
 puts [format "Clock trunk: root at x = %.0f um, centre at (%.0f, %.0f) um, %d sinks" \
           $pin_x $middle $lane_y [llength $sinks]]
 

@@ -115,8 +115,11 @@ foreach gate $gates {
     set clock [expr {[string match u_axi_regs.* [$gate getName]] ? "clk_axi" : "clk_core"}]
     set late [expr {$gated_mean - [dict get $free_mean $clock]}]
 
+    # A branch left early gets delay buffers below, and one left late stays
+    # so, which is why lateness counts twice.
     set best [$clock_iterm getNet]
-    set best_error [expr {abs($late)}]
+    set best_error [expr {$late > 0 ? 2 * $late : -$late}]
+    set best_residual $late
     set net $best
     set inverted 0
     while {[llength [set parent [clock_parent $net]]]} {
@@ -127,9 +130,12 @@ foreach gate $gates {
         if {$inverted} continue
         set input_pin "[$driver getName]/A"
         set saving [expr {$gate_arrival - [latest_arrival $input_pin $slow_corner]}]
-        if {abs($late - $saving) < $best_error} {
+        set residual [expr {$late - $saving}]
+        set error [expr {$residual > 0 ? 2 * $residual : -$residual}]
+        if {$error < $best_error} {
             set best $net
-            set best_error [expr {abs($late - $saving)}]
+            set best_error $error
+            set best_residual $residual
         }
     }
     if {$best ne [$clock_iterm getNet]} {
@@ -138,10 +144,59 @@ foreach gate $gates {
         dict set hung_nets [$best getName] 1
         incr moved
     }
-    puts [format "Clock gate %s: %d registers %.3f ns late, on %s, %.3f ns left" \
-              [$gate getName] [llength $pins] $late [$best getName] $best_error]
+    puts [format "Clock gate %s: %d registers %.3f ns late, on %s, %+.3f ns left" \
+              [$gate getName] [llength $pins] $late [$best getName] $best_residual]
 }
 puts "Clock gates moved up the tree: $moved of [llength $gates]"
+
+# ============================================================================
+# Gate feeds
+# ============================================================================
+# Gates hung on the centre net or on the two levels below it loaded those
+# nets with a wire to every gate, which slowed the centre buffer by 0.5 ns
+# for every sink (0.77 ns of slew). These gates are fed instead by one buffer
+# for each region, driven from the root net and placed among its gates. Their
+# clock then comes early, and the delay buffers below make up for it.
+set root_net   [$block findNet clk_core_root_net]
+set centre_net [$block findNet clk_core_centre_net]
+set feeds [dict create]
+foreach gate $gates {
+    set net [[$gate findITerm CLK] getNet]
+    if {![regexp {^(clk_core_centre_net|clknet_[12]_\d+_\d+_clk_core_centre_net)$} [$net getName]]} continue
+    set group [$gate getGroup]
+    dict lappend feeds [expr {$group eq "NULL" ? "" : [$group getName]}] $gate
+}
+dict for {group_name members} $feeds {
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads {}
+    foreach gate $members {
+        set iterm [$gate findITerm CLK]
+        $iterm disconnect
+        $iterm connect $centre_net
+        lassign [$gate getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend loads "[$gate getName]/CLK"
+    }
+    set x [expr {$sum_x / [llength $members] / $dbu}]
+    set y [expr {$sum_y / [llength $members] / $dbu}]
+    set feed [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $loads] \
+                  -location [list $x $y] -buffer_name clk_core_feed -net_name clk_core_feed]
+    set feed_inst [$block findInst [get_full_name $feed]]
+    set input [$feed_inst findITerm A]
+    $input disconnect
+    $input connect $root_net
+    if {$group_name ne ""} { [$block findGroup $group_name] addInst $feed_inst }
+    set_dont_touch $feed
+    puts [format "Gate feed %s: %d gates at (%.0f, %.0f) um" [get_full_name $feed] [llength $members] $x $y]
+}
+set taken [dict create]
+foreach gate $gates {
+    set name [[[$gate findITerm CLK] getNet] getName]
+    if {[dict exists $hung_nets $name]} { dict set taken $name 1 }
+}
+set hung_nets $taken
 
 # A branch that takes gates also takes their wire, which its cell was not
 # sized for. One inv_8 branch gave gates 500 um away 0.83 ns of slew at ss,
@@ -228,10 +283,10 @@ foreach gate $gates {
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# Each SRAM clock pin hangs, behind one buffer, on the nearest free-running
-# leaf net that arrives no earlier than about its latest capture register, so
-# that the macro is clocked after every register that captures its read
-# data. The buffer stands at the leaf's driver and drives the long wire.
+# Each SRAM clock pin hangs, behind one buffer, on a free-running leaf net
+# chosen so that the macro is clocked just after every register that
+# captures its read data. The buffer stands at the leaf's driver and drives
+# the long wire.
 # The read data is held only until the macro's next rising edge, and the
 # macro's model cannot show that hold.
 
@@ -260,7 +315,30 @@ foreach inst [$block getInsts] {
     dict set leaves [$net getName] [list $net $x $y [latest_arrival "[$inst getName]/CLK" $slow_corner]]
 }
 
+# The buffer and its wire take about 0.28 ns and 0.25 ns/mm at ss on these
+# estimates (0.31 ns at 110 um, 0.50 ns at 874 um). The leaf is picked for
+# the macro to come 0.2 ns after its latest capture register, with a small
+# charge on distance, because a long wire is foretold less well. Extracted,
+# the macros came about 0.1 ns nearer their registers than these estimates.
+proc pick_leaf {leaves x0 y0 earliest dbu} {
+    set best {}
+    set best_cost 1e12
+    dict for {name record} $leaves {
+        lassign $record net x y arrival
+        set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu) / 1000.0}]
+        set macro [expr {$arrival + 0.28 + 0.25 * $distance}]
+        if {$macro < $earliest} continue
+        set cost [expr {$macro - $earliest + 0.1 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net $x $y $arrival [expr {$distance * 1000}] $macro]
+        }
+    }
+    return $best
+}
+
 set hung 0
+set hangs {}
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin original_net
     set inst [$block findInst $inst_name]
@@ -276,31 +354,65 @@ foreach entry $::sram_clock_pins {
     set box [$clock_iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set leaf NULL
-    set nearest 1e12
-    dict for {name record} $leaves {
-        lassign $record net x y arrival
-        if {$arrival < $latest - 0.12} continue
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set leaf $net
-            set leaf_arrival $arrival
-            set leaf_x $x
-            set leaf_y $y
-        }
-    }
-    if {$leaf eq "NULL"} { error "post_cts.tcl: no leaf net late enough for $inst_name/$pin" }
+    set choice [pick_leaf $leaves $pin_x $pin_y [expr {$latest + 0.2}] $dbu]
+    if {![llength $choice]} { error "post_cts.tcl: no leaf net late enough for $inst_name/$pin" }
+    lassign $choice leaf leaf_x leaf_y leaf_arrival distance
 
     $clock_iterm connect $leaf
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins "$inst_name/$pin"] \
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins "$inst_name/$pin"] \
                     -location [list [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]] \
                     -buffer_name sram_clock -net_name sram_clock]
-    set_dont_touch $buffer
     puts [format "SRAM clock: %s/%s on %s at %.0f um, leaf %.3f ns, capture latest %.3f ns" \
-              $inst_name $pin [$leaf getName] [expr {$nearest / double($dbu)}] $leaf_arrival $latest]
+              $inst_name $pin [$leaf getName] $distance $leaf_arrival $latest]
+    lappend hangs [list "$inst_name/$pin" [get_full_name $buffer] $latest $choice $pin_x $pin_y]
     incr hung
 }
+
+# Buffer input to a leaf net, buffer at its driver
+proc hang_buffer {block buffer_name choice} {
+    lassign $choice net x y
+    set buffer [$block findInst $buffer_name]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    $buffer setLocation $x $y
+}
+
+# A macro that comes more than 0.1 ns from its aim takes a second leaf, with
+# the aim moved by that error, and keeps whichever leaf comes nearer the aim
+# without coming less than 0.1 ns after its capture registers.
+estimate_parasitics -placement
+set moves {}
+for {set index 0} {$index < [llength $hangs]} {incr index} {
+    lassign [lindex $hangs $index] macro_pin buffer_name latest choice pin_x pin_y
+    set before [latest_arrival $macro_pin $slow_corner]
+    set error [expr {$before - $latest - 0.2}]
+    if {abs($error) < 0.1} continue
+    set second [pick_leaf $leaves $pin_x $pin_y [expr {$latest + 0.2 - $error}] $dbu]
+    if {![llength $second] || [lindex $second 0] eq [lindex $choice 0]} continue
+    hang_buffer $block $buffer_name $second
+    lappend moves [list $index $second $before]
+}
+estimate_parasitics -placement
+set kept 0
+foreach move $moves {
+    lassign $move index second before
+    lassign [lindex $hangs $index] macro_pin buffer_name latest choice
+    set after [latest_arrival $macro_pin $slow_corner]
+    set aim [expr {$latest + 0.2}]
+    if {$after < $latest + 0.1 || abs($after - $aim) >= abs($before - $aim)} {
+        hang_buffer $block $buffer_name $choice
+        set after $before
+    } else {
+        lset hangs $index 3 $second
+        incr kept
+    }
+    puts [format "SRAM clock: %s %.3f ns after its capture registers, %.3f ns on the first leaf" \
+              $macro_pin [expr {$after - $latest}] [expr {$before - $latest}]]
+}
+estimate_parasitics -placement
+puts "SRAM clocks on a second leaf: $kept of [llength $moves]"
+foreach hang $hangs { set_dont_touch [get_cells [lindex $hang 1]] }
 if {$hung != 16} { error "post_cts.tcl: $hung SRAM clock pins hung, not 16" }
 detailed_placement
 
