@@ -75,7 +75,10 @@ export PRE_CTS_TCL            = $(FLOW_SETTINGS)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_SETTINGS)/post_cts.tcl
 export FUNCTIONAL_SDC         = $(FLOW_SETTINGS)/../constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.10
+
+# At 0.10 ns one CIR input path came 3 ps short of hold at ff in sign-off,
+# whose extraction gives more wire than the flow's estimates.
+export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.05
 
 # ============================================================================
