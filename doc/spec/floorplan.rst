@@ -165,51 +165,58 @@ The SRAM supplies connect to ``VDD`` and ``VSS``.
 
 The ``clk_core`` and ``clk_axi`` pins stand side by side on the south edge,
 near the middle of the spine. A ``clk_core`` root buffer (``clk_core_root``,
-``clkbuf_16``) stands at the pin and drives the trunk up the spine to a
-second buffer (``clk_core_centre``) in the bus lane, 20 um north of the
-channel's middle, at the die's centre line. The tree builder grows the tree
-from there east and west along the channel, balanced and bounded to 0.2 ns
-of skew of its own. The trees behind the 27 clock gates are built first.
-Each gate then hangs on the ancestor net of the same polarity whose earlier
-arrival makes up for the gate and the tree behind it, and a gate whose branch
-comes early gets delay buffers ahead of it. The ``clk_axi`` tree serves 202
-registers in the registers region. Its six gates hang on the root, and its
-free registers get four buffers at the root to meet them.
+``clkbuf_16``) stands at the pin, in the registers region, and drives the
+trunk up the spine to a second buffer (``clk_core_centre``) in the bus lane,
+20 um north of the channel's middle, at the die's centre line. Both are kept
+as placed. The tree builder grows the tree from there east and west along
+the channel, balanced and bounded to 0.45 ns of skew of its own. A tighter
+bound falls under the builder's own reserve for legalizing and routing and
+gives a deeper tree of smaller leaves.
 
-The SRAM clock pins are taken off the clock before the tree is built. Each is
-then driven by its own ``clkbuf_8`` from the nearest free-running leaf net
-that arrives no earlier than the latest register that captures that port's
-read data, so that the capture registers are clocked ahead of their macro.
-The read data is held only until the macro's next rising edge, and the
-macro's model gives no hold time after it, so the lag of the capture clock
-behind the macro clock must be at most 0 ns.
+Each of the 27 clock gates is moved to the centre of its registers, and the
+trees behind the gates are built before the gates are hung. Each gate then
+hangs on the ancestor net of the same polarity whose earlier arrival makes
+up for the gate and the tree behind it, and a branch left late counts twice
+against one left early. Gates that would hang on the centre net or the two
+levels below it are driven instead by one feed buffer (``clkbuf_16``) for
+each region, from the root net, so that the centre net drives only the
+tree. A gate whose branch comes early gets delay buffers ahead of it. The
+``clk_axi`` tree serves 202 registers in the registers region. Its six
+gates hang on the root, and its free registers get buffers at the root to
+meet them.
+
+The SRAM clock pins are taken off the clock before the tree is built. Each
+is then driven by its own ``clkbuf_16`` from a free-running leaf net chosen
+to bring the macro 0.2 ns after the latest register that captures that
+port's read data, taking the buffer and its wire as 0.28 ns and 0.25 ns/mm
+at ss. The read data is held only until the macro's next rising edge, and
+the macro's model gives no hold time after it, so the lag of the capture
+clock behind the macro clock must be at most 0 ns.
 
 The project's clock script measures the trees on the routed layout with
 extracted parasitics. Each arrival is the mean of the early and late arrival
 of the rising edge, which is how the port budgets count it. The table below
-gives the figures of run r03c against the targets of section 12.6.
+gives the figures of run r09f against the targets of section 12.6.
 
 .. table::
 
    ==============================  ================  ================  =======
    Figure (ns)                     ss                ff                Limit
    ==============================  ================  ================  =======
-   ``clk_core`` insertion          3.081 to 4.214    1.250 to 1.688    3.5
-   ``clk_core`` skew, every sink   1.133             0.438             0.6
-   ``clk_axi`` insertion           2.340 to 3.064    0.858 to 1.180    3.5
-   ``clk_axi`` skew                0.725             0.321             0.6
-   ``clk_core`` port registers     -0.448 to +0.293  -0.165 to +0.105  0.4
-   ``clk_axi`` port registers      -0.410 to +0.315  -0.175 to +0.147  0.4
-   SRAM capture lag, worst         -0.091            -0.031            0.0
+   ``clk_core`` insertion          2.566 to 3.117    0.972 to 1.295    3.5
+   ``clk_core`` skew, every sink   0.551             0.323             0.6
+   ``clk_axi`` insertion           1.237 to 1.580    0.488 to 0.612    3.5
+   ``clk_axi`` skew                0.343             0.123             0.6
+   ``clk_core`` port registers     -0.147 to +0.312  -0.127 to +0.152  0.4
+   ``clk_axi`` port registers      -0.213 to +0.130  -0.069 to +0.055  0.4
+   SRAM capture lag, worst         -0.137            -0.064            0.0
    ==============================  ================  ================  =======
 
-At ss the ``clk_core`` insertion and skew, the ``clk_axi`` skew and both port
-register windows miss their limits, and at ff every figure is met.
-
-The latest ``clk_core`` sinks are the SRAM clock pins of the long ``clk1``
-runs to the north and south strips (up to 4.21 ns) and the ``covariance``
-tag registers (4.05 ns). The capture registers of every port are clocked
-0.09 to 0.78 ns ahead of their macro at ss and 0.03 to 0.32 ns at ff.
+Every figure is met at both corners. The latest ``clk_core`` sinks are the
+SRAM clock pins of the long ``clk1`` runs to the south strip (up to
+3.117 ns). The registers alone span 2.566 ns (Jacobi solver) to 3.037 ns
+(result queue, whose branch crosses between the channel and the registers
+region three times).
 
 11.8 Scan Chains
 ----------------
