@@ -20,8 +20,8 @@ r09a,2026-12-23,4fc46e1,1,route,,8822,0.27,,0.100,12,,,r07b flow on four threads
 r09b,2026-12-23,4fc46e1,1,route,,8822,0.62,,0.100,11,,,root kept at the pin; gates at their registers; skew bound 0.45 ns; registers 2.92 to 3.84 ns; two macros ahead of their captures; rejected
 r09c,2026-12-23,4fc46e1,1,route,,8822,0.55,,0.100,14,,,r09b with gate feeds from the root and late branches counted twice; clk_core 2.56 to 3.30 ns and skew 0.735 ns at ss extracted
 r09d,2026-12-23,4fc46e1,1,route,,8822,0.55,,0.100,10,,,r09c with clkbuf_16 SRAM clocks moved to earlier leaves; skew 0.664 ns at ss extracted
-r09e,2026-12-23,c1b8c7b,1,final,77951,8822,0.854,0,-0.003,11,0,3059135,SRAM clocks aimed 0.2 ns after their captures; clock script passes (2.57 to 3.14 ns and skew 0.563 ns at ss); sign-off hold at ff misses by 3 ps on cir_data[3]
-r09f,2026-12-23,6b2abc2,1,final,77915,8822,0.993,0,0.123,13,0,3055112,r09e with hold margin 0.15 ns; clock script passes (2.57 to 3.12 ns and skew 0.551 ns at ss and 0.323 ns at ff); slack electrical and clocks pass
+r09e,2026-12-23,3470479,1,final,77951,8822,0.854,0,-0.003,11,0,3059135,SRAM clocks aimed 0.2 ns after their captures; clock script passes (2.57 to 3.14 ns and skew 0.563 ns at ss); sign-off hold at ff misses by 3 ps on cir_data[3]
+r09f,2026-12-23,598beb4,1,final,77915,8822,0.993,0,0.123,13,0,3055112,r09e with hold margin 0.15 ns; clock script passes (2.57 to 3.12 ns and skew 0.551 ns at ss and 0.323 ns at ff); slack electrical and clocks pass
 r10a,2026-12-23,5237d91,1,eco,,8822,0.751,0,0.089,,0,,base layout of r07b at the ECO budgets with the pins unmoved; adc_out +2.512 and cir +3.075 ns setup at ss; slack electrical clocks pass
 r10b,2026-12-23,,1,eco,,8822,0.757,0,0.089,,0,,ECO with chain cells spread evenly (scripts before 7bbc235); electrical fails 0.7545 ns slew at u_adc_east.q[189] Q; frozen lists 568 moved cells
 r10c,2026-12-23,7934dcc,1,eco,,8822,0.757,0,0.089,,0,,ECO: adc_out on the north edge; 0 cells added 568 moved 0 resized 762 nets rerouted; adc_out +2.833 ns at ss; slack electrical clocks frozen sdc pass
