@@ -7,11 +7,12 @@
 
 EQUIV_WORK := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/jialing_aoa/equiv
 EQUIV_IN   := $(EQUIV_WORK)/in
+EQUIV_THREADS := 8
 EQUIV_LIBS := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 
 $(EQUIV_IN)/net.v: $(FLOW_RESULTS)/3_place.odb tools/write_netlist.tcl
 	mkdir -p $(EQUIV_IN)
-	ODB=$< OUT=$@ $(LAYPNR) -no_init -threads $(THREADS) -exit tools/write_netlist.tcl > $(EQUIV_WORK)/write_netlist.log 2>&1
+	ODB=$< OUT=$@ $(LAYPNR) -no_init -threads $(EQUIV_THREADS) -exit tools/write_netlist.tcl > $(EQUIV_WORK)/write_netlist.log 2>&1
 
 $(EQUIV_IN)/ref.v: $(RTL) $(SRAM_LIB) tools/equiv.mk
 	mkdir -p $(EQUIV_IN)
@@ -35,7 +36,7 @@ $(EQUIV_WORK)/job.yaml: tools/equiv.mk
 	  "constants: {scan_en: 0}" \
 	  "hints: ['$(shell realpath $(FLOW_WORK)/objects/synth_stages)']" \
 	  "budget_wall_s: 900" \
-	  "threads: $(THREADS)" > $@
+	  "threads: $(EQUIV_THREADS)" > $@
 	sed -i "s/,]/]/" $@
 
 # Only exit 0 is a proof; 2 (no answer) fails like 1.

@@ -25,7 +25,9 @@ FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 
 GATESYN := $(shell command -v gatesyn)
 LAYPNR  := $(shell command -v laypnr)
-THREADS := 8
+# Placement differs with the thread count, so the flow is pinned to four
+# threads, the count of run r09f.
+THREADS := 4
 
 KIT_REF     := $(PDK_ROOT)/sky130A/libs.ref
 SRAM        := sky130_sram_2kbyte_1rw1r_32x512_8
