@@ -90,10 +90,10 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # The sign-off configuration includes this list, so that its frozen check
-# allows exactly the pins and the cells that this script moved. The check
-# counts antenna diodes with the fill, so they are left out.
+# allows exactly the pins and the cells that this script moved or resized.
+# The check counts antenna diodes with the fill, so they are left out.
 set channel [open $out/frozen_except.toml w]
-puts $channel "# Written by eco/eco.tcl: the pins and cells that the ECO moved"
+puts $channel "# Written by eco/eco.tcl: the pins and cells that the ECO moved or resized"
 puts $channel "\[frozen\]"
 puts $channel "except = \["
 puts $channel "  \"adc_out*\","
@@ -102,12 +102,14 @@ dict for {inst start} $::eco_start {
     if {[string match {*__diode_*} [[$inst getMaster] getName]]} continue
     if {[list {*}[$inst getLocation] [$inst getOrient]] ne $start} { lappend changed [$inst getName] }
 }
-foreach name [lsort -dictionary $changed] {
+foreach inst $::eco_resized { lappend changed [$inst getName] }
+set changed [lsort -unique -dictionary $changed]
+foreach name $changed {
     puts $channel "  \"[string map {\\ \\\\} $name]\","
 }
 puts $channel "\]"
 close $channel
-puts "Placement: [llength $changed] cells moved"
+puts "Placement: [llength $changed] cells moved or resized, [llength $::eco_resized] of them resized"
 
 # ============================================================================
 # Global route of the touched nets

@@ -34,10 +34,18 @@ set stage_group [lindex [$stage_region getGroups] 0]
 set stage_box   [lindex [$stage_region getBoundaries] 0]
 set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Drive of a chain cell, from the size in its name
+proc drive_weight {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_(\d+)$} $name -> size]} { error "repeaters.tcl: no drive size in $name" }
+    return [expr {double($size)}]
+}
+
 # ============================================================================
 # Chains
 # ============================================================================
 set ::eco_moved {}
+set ::eco_resized {}
 set ::eco_start [dict create]
 set ::eco_nets  {}
 set chains 0
@@ -62,18 +70,32 @@ foreach bterm [$block getBTerms] {
     }
     set flop $inst
 
-    # Spread over the line from flop to pin. The scan flop drives its scan
-    # successor as well and is the weakest driver of the chain, so its own
-    # segment is half as long as the others.
+    # Cells of drive 1 would now drive long segments and the port load, so
+    # they take drive 2 of the same function.
+    foreach inst $chain {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(sky130_fd_sc_hd__[a-z]+)_1$} $name -> function]} continue
+        set stronger [[ord::get_db] findMaster ${function}_2]
+        if {$stronger eq "NULL"} { error "repeaters.tcl: no ${function}_2 for [$inst getName]" }
+        $inst swapMaster $stronger
+        lappend ::eco_resized $inst
+    }
+
+    # Spread over the line from flop to pin, each segment as long as its
+    # driver is strong. The scan flop also drives its scan successor and
+    # counts as drive 1.
     set flop_box [$flop getBBox]
     set x0 [expr {([$flop_box xMin] + [$flop_box xMax]) / 2}]
     set y0 [expr {([$flop_box yMin] + [$flop_box yMax]) / 2}]
     lassign [pin_centre $bterm] x1 y1
-    set count [llength $chain]
+    set weights [list 1.0]
+    foreach inst $chain { lappend weights [drive_weight $inst] }
+    set total [tcl::mathop::+ {*}$weights]
+    set reached [lindex $weights 0]
     set step 1
     foreach inst $chain {
         set master [$inst getMaster]
-        set share  [expr {($step - 0.5) / ($count + 0.5)}]
+        set share  [expr {$reached / $total}]
         set x [expr {round($x0 + $share * ($x1 - $x0) - [$master getWidth] / 2.0)}]
         set y [expr {round($y0 + $share * ($y1 - $y0) - $row_height / 2.0)}]
         set x [expr {max([$stage_box xMin], min($x, [$stage_box xMax] - [$master getWidth]))}]
@@ -86,6 +108,7 @@ foreach bterm [$block getBTerms] {
             $stage_group addInst $inst
         }
         lappend ::eco_moved $inst
+        set reached [expr {$reached + [lindex $weights $step]}]
         incr step
     }
     incr chains
@@ -122,4 +145,4 @@ foreach net $::eco_nets {
     }
 }
 set ::eco_nets [lsort -unique $::eco_nets]
-puts "Repeaters: [llength $::eco_moved] cells of $chains chains moved, [llength $::eco_nets] nets to reroute"
+puts "Repeaters: [llength $::eco_moved] cells of $chains chains moved, [llength $::eco_resized] resized, [llength $::eco_nets] nets to reroute"
