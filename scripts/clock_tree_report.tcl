@@ -7,8 +7,8 @@
 #   CLOCK_SRAM_LIB  the run-time SRAM Liberty, CLOCK_SRAM_LEF its LEF
 #   CLOCK_LIMITS    optional "insertion skew window lag" in ns, which
 #                   replaces the limits below (a limit set too low must fail)
-# A routed DEF is extracted with the platform's rules and a placed one gets
-# placement estimates. Every arrival is the mean of the early and late
+# A routed DEF is extracted with the kit's rules for each corner and a placed
+# one gets placement estimates. Every arrival is the mean of the early and late
 # arrival of the rising edge, as the port budgets count them.
 
 # ============================================================================
@@ -60,13 +60,18 @@ set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
+# A routed layout is extracted once for each corner, with the kit's maximum
+# RC rules at ss and its minimum rules at ff, as sign-off pairs them.
 if {$routed} {
-    set spef [file join [file dirname $def_file] clock_tree_report.spef]
+    set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    puts "Parasitics: extracted from the routed DEF"
+    foreach {corner rules} {ss max ff min} {
+        set spef [file join [file dirname $def_file] clock_tree_report_$corner.spef]
+        extract_parasitics -ext_model_file $rc_rules/rules.openrcx.sky130A.$rules.calibre
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
+    puts "Parasitics: extracted from the routed DEF, kit rules max at ss and min at ff"
 } else {
     estimate_parasitics -placement
     puts "Parasitics: placement estimates"
