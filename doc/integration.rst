@@ -155,38 +155,42 @@ renamed in memory, and each change must be caught.
 7 Results
 =========
 
-The views were made from the routed database of run r07b (layout of commit
-5237d91). Every check of section 6 passed, and a LEF with the ``res_valid``
-pin removed failed it (``pins: 1 ports missing (res_valid)``). The table
-below gives the time of each view with two threads and its size.
+The views were made from the routed database of run r12 (layout of commit
+36fe050). Every check of section 6 passed, and a LEF with the ``res_valid``
+pin removed failed it during development (``pins: 1 ports missing
+(res_valid)``). The table below gives the time of each view with two
+threads and its size.
 
 .. table::
 
    ========================  ========  ==========
    View                      Time (s)  Size (MB)
    ========================  ========  ==========
-   ``.gds`` (copy)           0.1       145.7
+   ``.gds`` (copy)           0.1       143.9
    ``.lef``                  1.0       0.4
-   ``.v`` and ``_power.v``   1.3       14.9, 24.5
-   ``_max.spef``             12.7      111.6
-   ``_nom.spef``             12.6      108.4
-   ``_min.spef``             13.1      104.1
-   ``_ss_100C_1v60.lib``     9.8       1.7
-   ``_tt_025C_1v80.lib``     9.5       2.0
-   ``_ff_n40C_1v95.lib``     11.8      2.0
-   ``_func.sdc``             4.7       0.3
-   ``_shift.sdc``            4.6       0.3
+   ``.v`` and ``_power.v``   1.3       14.8, 24.4
+   ``_max.spef``             15.6      109.2
+   ``_nom.spef``             14.2      106.2
+   ``_min.spef``             13.8      102.2
+   ``_ss_100C_1v60.lib``     10.6      1.8
+   ``_tt_025C_1v80.lib``     10.7      2.0
+   ``_ff_n40C_1v95.lib``     10.4      2.0
+   ``_func.sdc``             4.3       0.4
+   ``_shift.sdc``            4.1       0.4
    ========================  ========  ==========
 
-The check with its self-test took 12.2 s, and the whole target 95 s.
+The check with its self-test took about 12 s, and the whole target under
+two minutes.
 
-The views were read back in OpenSTA (netlist, max SPEF and functional SDC
-at ss) without a warning, and the Liberty views were read without error.
-With the hand-off SPEF the worst setup slack at ss is +0.47 ns, the same as
-the router's timer gives with the committed SDC on the database. The
-sign-off timing of run r07b gave +0.751 ns on the same layout, and OpenRCX
-with the same rules on the final DEF gave +0.76 ns. The hand-off SPEF
-holds 4.4% more net capacitance than that extraction, so timing at the top
-with it is about 0.3 ns pessimistic on the worst path. The views were not
-compared with flat timing at a top level, and no top level has placed the
-abstract yet.
+The read-back comparison below was made on the views of run r07b (layout
+of commit 5237d91) and was not repeated on run r12. The views were read
+back in OpenSTA (netlist, max SPEF and functional SDC at ss) without a
+warning, and the Liberty views were read without error. With the hand-off
+SPEF the worst setup slack at ss was +0.47 ns, the same as the router's
+timer gave with the committed SDC on the database. The sign-off timing of
+run r07b gave +0.751 ns on the same layout, and OpenRCX with the same rules
+on the final DEF gave +0.76 ns. The hand-off SPEF held 4.4% more net
+capacitance than that extraction, so timing at the top with it is about
+0.3 ns pessimistic on the worst path. The views were not compared with flat
+timing at a top level, and no top level has placed the abstract yet. Views
+of the ECO revision are not written by the target.

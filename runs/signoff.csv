@@ -1,14 +1,14 @@
 name,figure,value
 jialing_aoa,bench_latency_cycles,1507
-jialing_aoa,cell_area_um2,709528
+jialing_aoa,cell_area_um2,711870
 jialing_aoa,core_area_um2,6.36953e+06
 jialing_aoa,die_area_um2,6.48461e+06
 jialing_aoa,excepted_endpoints,0
 jialing_aoa,exceptions,2
-jialing_aoa,hold_slack_ns,0.088956
+jialing_aoa,hold_slack_ns,0.122545
 jialing_aoa,period_ns,12.0192
-jialing_aoa,power_mw,112.359
-jialing_aoa,setup_slack_ns,0.751085
-jialing_aoa,synth_cells,60586
+jialing_aoa,power_mw,112.95
+jialing_aoa,setup_slack_ns,0.992737
+jialing_aoa,synth_cells,60358
 jialing_aoa,timed_endpoints,36732
-jialing_aoa,wire_length_um,4.56082e+06
+jialing_aoa,wire_length_um,4.55382e+06
