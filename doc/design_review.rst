@@ -134,7 +134,7 @@ The findings on the architecture are listed below, serious ones (R) first.
        still applies.
      - Clock-tree script in the sign-off build, seen to fail once on a bad
        input.
-     - passing (clock-tree script: insertion 3.117 ns and skew 0.551 ns at ss, run r12)
+     - open (clock-tree script, kit maximum RC rules: skew 0.622 ns and insertion 3.314 ns at ss, run r12)
    * - m1
      - The rows, strips and channel stacked to 1,713 um in a 1,710 um core,
        the west end was 38 um, and taps were left out of the 46%.
