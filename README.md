@@ -12,11 +12,12 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 
 ![Routed layout](doc/images/routed_small.png)
 
-The sign-off command gives **SIGNOFF PASS** on the routed layout in both
-modes at every corner (run r07b, layout of commit 5237d91, RTL frozen at
-01067b7), but the design is **not signed off**: the project's own
-clock-tree report still fails on insertion delay and skew at ss, and the
-cell count is far above the plan. Both stand below and in `signoff/pending`.
+The sign-off command gives **SIGNOFF PASS** on the routed base layout in
+both modes at every corner (run r12, layout of commit 36fe050, RTL frozen
+at 74bae9a). The ECO revision's own sign-off is recorded in run r10e. The
+design is **not signed off** as a whole: the project's clock-tree report
+misses the skew target by 22 ps at ss, and the cell count is far above the
+plan. Both stand below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,48 +27,59 @@ commit of the layout or RTL it was measured on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Standard cells (plan) | about 37,000 | 60,586 synthesized | r07b, 5237d91 (open) |
-| Synthesized cells (ceiling) | 111,000 (1.5 x 74,000) | 60,586 | r07b, 5237d91 |
+| Standard cells (plan) | about 37,000 | 60,358 synthesized | r12, 36fe050 (open) |
+| Synthesized cells (ceiling) | 74,000 | 60,358 | r12, 36fe050 |
 | `LANES` | 1 or 2, nearest 37,000 | 1 (74,927 against 114,860) | r01, 8a16c86 |
 | Placed setup slack at ss | -0.60 ns or better | +0.805 ns (ideal clocks) | r02b, af40c18 |
-| Setup slack, routed, func, ss | no negative slack | +0.751 ns | r07b, 5237d91 |
-| Hold slack, routed, func, ff | no negative slack | +0.089 ns | r07b, 5237d91 |
-| Shift mode, setup and hold | no negative slack | met at every corner | r07b, 5237d91 |
-| Result latency | at most 2,000 cycles | 1,507 cycles | r07b, 01067b7 |
-| Jacobi loop | at most 21 cycles | 20 cycles | bench assertion, 01067b7 |
-| Clock insertion delay, every sink | at most 3.5 ns | 4.061 ns at ss (clk_core) | r07b, 5237d91 (open) |
-| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.893 ns at ss, 0.389 at ff | r07b, 5237d91 (open) |
-| Port registers about the mean | within 0.4 ns | -0.209 / +0.218 ns at ss | r07b, 5237d91 |
-| SRAM capture register against its macro | no later | 0.126 ns or more ahead at ss | r07b, 5237d91 |
-| Static IR drop | at most 3% per rail | 0.43% (fed at both ends of every met5 strap) | r07b, 5237d91 |
-| Utilization at the floorplan | 46% | 45.9% (47.9% routed) | r07b, 5237d91 |
-| Die | 2:1, long side east-west | 3,601.28 x 1,800.64 um | r07b, 5237d91 |
-| DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna and router violations | r07b, 5237d91 |
-| Coverage | 90% of lines and branches | 98.97% and 97.95% | r07b, 01067b7 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | r07b, 01067b7 |
+| Setup slack, routed, func, ss | no negative slack | +0.993 ns | r12, 36fe050 |
+| Hold slack, routed, func, ff | no negative slack | +0.123 ns | r12, 36fe050 |
+| Shift mode, setup and hold | no negative slack | +16.447 ns setup at ss, +0.123 ns hold at ff | r12, 36fe050 |
+| Result latency | at most 2,000 cycles | 1,507 cycles | r12, 74bae9a |
+| Jacobi loop | at most 21 cycles | 20 cycles | bench assertion, 74bae9a |
+| Clock insertion delay, every sink | at most 3.5 ns | 3.314 ns at ss (clk_core) | r12, 36fe050 |
+| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.622 ns at ss, 0.307 ns at ff | r12, 36fe050 (open) |
+| Port registers about the mean | within 0.4 ns | -0.178 / +0.392 ns at ss | r12, 36fe050 |
+| SRAM capture register against its macro | no later | 0.134 ns or more ahead at ss | r12, 36fe050 |
+| Static IR drop | at most 3% per rail | 0.43% (fed at both ends of every met5 strap) | r12, 36fe050 |
+| Utilization at the floorplan | 46% | 45.9% (47.4% placed, 48.0% routed) | r12, 36fe050 |
+| Die | 2:1, long side east-west | 3,601.28 x 1,800.64 um | r12, 36fe050 |
+| DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna and router violations | r12, 36fe050 |
+| Coverage | 90% of lines and branches | 98.97% and 98.11% | r12, 74bae9a |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | r12, 74bae9a |
+| ECO: CIR input delay 6.0 ns | no negative slack | +3.191 ns setup at ss | r10e, 2c04604 |
+| ECO: adc_out on the north edge, 6.6 ns out | no negative slack | +2.928 ns setup at ss | r10e, 2c04604 |
+| ECO: cells added, moved or resized | 400, 1,500 | 0 added, 540 moved or resized | r10e, 2c04604 |
+
+Clock figures come from the project's clock-tree report with the kit's
+maximum RC rules at ss and minimum rules at ff. The ECO rows come from the
+ECO script's report on its extraction, and its sign-off is in run r10e.
 
 ## What is closed and what is open
 
-Closed: the full-size RTL of every unit (frozen at 01067b7), the interface
+Closed: the full-size RTL of every unit (frozen at 74bae9a), the interface
 and the specification, the reference model and its accuracy study, the
 testbench of eleven runs, the `LANES` decision, the constraints of both
 modes, the floorplan, power grid, scan (ten chains), clock trees, routing
-and GDS, and the project's own checks: the four-state reset check, the
-scan shift through every chain, the floorplan check and the clock-tree
-report.
+and GDS, the ECO revision as a script on the routed base database, the
+hand-off views, and the project's own checks: the four-state reset check,
+the scan shift through every chain, the floorplan check, the hand-off view
+check and the clock-tree report. CI passes: the equivalence checker proves
+the placed netlist equal to the RTL register by register (run r08).
 
 Open:
 
-- Clock insertion delay and skew at ss, measured by the clock-tree report
-  over every sink with the SRAM clock pins. The SRAM clock pins are hung
-  late on purpose, so that no capture register is clocked after its macro,
-  and they set both figures.
-- The cell count, 64% above the plan, because the Jacobi solver's unrolled
-  CORDIC rotators take 36,848 cells against a plan of 10,000.
-- The equivalence proof of the placed netlist against the RTL in CI ends
-  without an answer within its 30-minute budget, so CI fails at that step.
-  Sign-off's own equivalence and RTL checks pass.
-- The ECO revision has not been started.
+- Clock skew at ss, 0.622 ns over every sink against 0.6 ns, with the
+  kit's maximum RC rules. The result queue's gated entry registers set the
+  early end and the SRAM clock pins, hung after their capture registers on
+  purpose, the late end. Three reworks of the tree (runs r04, r06 and r09)
+  brought it from 1.55 ns down to this figure.
+- The cell count, 63% above the plan, because the Jacobi solver's unrolled
+  CORDIC rotators take most of the cells. The locked ceiling of 74,000
+  holds.
+- Eleven mutant survivors of the two draws are argued to be invisible at
+  the ports, by reading, not by proof (runs r05 and r11).
+- The hand-off views were not read in a top-level timing run, and the ECO
+  revision has no hand-off views of its own.
 
 ## Using the repository
 
@@ -80,12 +92,15 @@ synthesizes and places the design, holds the placed design to the
 floorplan and scan targets, runs `signoff run --early` on the placed DEF
 and proves the placed netlist equal to the RTL.
 
-`make signoff` rebuilds the layout to GDS from a clean checkout, runs the
-whole sign-off and then the project's own checks (`make signoff-own`).
-Other targets: `make unit` (the unit benches), `make bench` (the top-level
-testbench in Verilator), `make synth`, `make floorplan`, `make place`,
-`make cts`, `make route`, `make final`, `make accuracy` (the reference
-model's accuracy study) and `make cases` (regenerates `tests/cases/`).
+`make signoff` rebuilds the base layout and the ECO revision to GDS from a
+clean checkout, runs the whole sign-off of both, the project's own checks
+of both (`make signoff-own`, `make eco-own`) and writes the hand-off views
+(`make handoff`). Other targets: `make unit` (the unit benches), `make
+bench` (the top-level testbench in Verilator), `make synth`, `make
+floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco`
+(the ECO revision on the final base database), `make accuracy` (the
+reference model's accuracy study) and `make cases` (regenerates
+`tests/cases/`).
 
 ## Tools
 
