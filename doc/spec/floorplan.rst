@@ -194,29 +194,33 @@ the macro's model gives no hold time after it, so the lag of the capture
 clock behind the macro clock must be at most 0 ns.
 
 The project's clock script measures the trees on the routed layout with
-extracted parasitics. Each arrival is the mean of the early and late arrival
+parasitics that it extracts with the kit's maximum RC rules at ss and its
+minimum rules at ff. Each arrival is the mean of the early and late arrival
 of the rising edge, which is how the port budgets count it. The table below
-gives the figures of run r09f against the targets of section 12.6.
+gives the figures of run r12 against the targets of section 12.6.
 
 .. table::
 
    ==============================  ================  ================  =======
    Figure (ns)                     ss                ff                Limit
    ==============================  ================  ================  =======
-   ``clk_core`` insertion          2.566 to 3.117    0.972 to 1.295    3.5
-   ``clk_core`` skew, every sink   0.551             0.323             0.6
-   ``clk_axi`` insertion           1.237 to 1.580    0.488 to 0.612    3.5
-   ``clk_axi`` skew                0.343             0.123             0.6
-   ``clk_core`` port registers     -0.147 to +0.312  -0.127 to +0.152  0.4
-   ``clk_axi`` port registers      -0.213 to +0.130  -0.069 to +0.055  0.4
-   SRAM capture lag, worst         -0.137            -0.064            0.0
+   ``clk_core`` insertion          2.693 to 3.314    0.957 to 1.264    3.5
+   ``clk_core`` skew, every sink   0.622             0.307             0.6
+   ``clk_axi`` insertion           1.299 to 1.643    0.477 to 0.608    3.5
+   ``clk_axi`` skew                0.344             0.131             0.6
+   ``clk_core`` port registers     -0.178 to +0.392  -0.116 to +0.132  0.4
+   ``clk_axi`` port registers      -0.215 to +0.129  -0.078 to +0.054  0.4
+   SRAM capture lag, worst         -0.134            -0.065            0.0
    ==============================  ================  ================  =======
 
-Every figure is met at both corners. The latest ``clk_core`` sinks are the
-SRAM clock pins of the long ``clk1`` runs to the south strip (up to
-3.117 ns). The registers alone span 2.566 ns (Jacobi solver) to 3.037 ns
-(result queue, whose branch crosses between the channel and the registers
-region three times).
+Every figure is met at both corners except the ``clk_core`` skew at ss,
+which is 22 ps over. The latest ``clk_core`` sinks are the SRAM clock pins
+of the long ``clk1`` runs to the south strip (up to 3.314 ns) and the
+result queue's ``res_valid`` branch, which crosses between the channel and
+the registers region three times (3.29 ns). The earliest are the queue's
+gated entry registers (2.693 ns). With the platform's nominal extraction
+rules, which the script used up to run r09, the same layout reads 2.566 to
+3.117 ns (0.551 ns of skew) at ss.
 
 11.8 Scan Chains
 ----------------
