@@ -174,7 +174,7 @@ The findings on the architecture are listed below, serious ones (R) first.
      - minor
      - About 4.8 ns, derived in the Jialing-AOA Specification, section 12.3.
      - Port budgets in the ECO's sign-off run.
-     - open
+     - passing (run r10e: CIR inputs +3.191 ns setup at ss at 6.0 ns)
    * - m6
      - Saturating I and Q separately turns the phase of a clipped tap.
      - minor

@@ -193,3 +193,43 @@ The clock-tree report gave the base's figures, 2.566 to 3.117 ns of
 at least 0.134 ns ahead of its macro at ss and 0.062 ns at ff, and the port
 registers within -0.147 and +0.312 ns of the mean arrival at ss.
 
+
+The whole sign-off of the ECO revision (``signoff run
+signoff/jialing_aoa_eco.toml -j 8 --record``, 64 minutes) then passed on
+this layout::
+
+   SIGNOFF PASS jialing_aoa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: bench_latency_cycles=1507 synth_cells=60358 cell_area_um2=7.1188e+05
+            wire_length_um=4.5426e+06 power_mw=112.76 period_ns=12.019
+            setup_slack_ns=0.99274 hold_slack_ns=0.12255
+   PASS  frozen       8 of 8 items passed
+         note: netlist: frozen.except allows 102 changes
+         note: pins: frozen.except allows 192 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+
+The table below gives the ECO's figures against the base layout of run r12
+timed at the ECO budgets (sign-off's slack, electrical and clocks checks on
+the base, with the pins unmoved, passed as well).
+
+.. table::
+
+   ==================================  ==============  ==============
+   Figure                              Before (r12)    After (r10e)
+   ==================================  ==============  ==============
+   Setup slack, func, ss (ns)          +0.993          +0.993
+   Hold slack, func, ff (ns)           +0.123          +0.123
+   Setup slack, shift, ss (ns)         +16.447         +16.447
+   ``adc_out`` setup, ss (ns)          +2.419          +2.928
+   ``adc_out`` hold, ff (ns)           +0.213          +0.201
+   ``cir_*`` setup, ss (ns)            +3.191          +3.191
+   ``cir_*`` hold, ff (ns)             +0.165          +0.165
+   Cells added, removed                ..              0, 0
+   Cells moved, resized                ..              540, 102
+   Nets rerouted                       ..              733
+   Power (mW)                          112.95          112.76
+   DRC, router violations              0, 0            0, 0
+   ==================================  ==============  ==============
+
+The port rows come from the ECO script's report on the flow's extraction,
+the rest from sign-off.

@@ -26,4 +26,5 @@ r10a,2026-12-23,5237d91,1,eco,,8822,0.751,0,0.089,,0,,base layout of r07b at the
 r10b,2026-12-23,,1,eco,,8822,0.757,0,0.089,,0,,ECO with chain cells spread evenly (scripts before 7bbc235); electrical fails 0.7545 ns slew at u_adc_east.q[189] Q; frozen lists 568 moved cells
 r10c,2026-12-23,7934dcc,1,eco,,8822,0.757,0,0.089,,0,,ECO: adc_out on the north edge; 0 cells added 568 moved 0 resized 762 nets rerouted; adc_out +2.833 ns at ss; slack electrical clocks frozen sdc pass
 r10d,2026-12-23,0cbbbc4,1,eco,,8822,0.697,0,0.075,,0,,ECO on the base of r08: whole sign-off stopped after electrical failed on 22 adc_out pins (worst 1.017 ns slew at ss behind buf_1 hold buffers)
+r10e,2026-12-23,2c04604,1,eco,,8822,0.993,0,0.123,,0,711875,ECO on the base of r12: whole sign-off SIGNOFF PASS; 0 cells added 540 moved 102 resized 733 nets rerouted; adc_out +2.928 ns at ss
 r12,2026-12-23,36fe050,1,signoff,60358,8822,0.993,0,0.123,,0,711870,whole sign-off: SIGNOFF PASS; own clock report with the kit's max RC rules fails skew 0.622 ns at ss (insertion 3.314 ns)

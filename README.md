@@ -14,8 +14,8 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 
 The sign-off command gives **SIGNOFF PASS** on the routed base layout in
 both modes at every corner (run r12, layout of commit 36fe050, RTL frozen
-at 74bae9a). The ECO revision's own sign-off is recorded in run r10e. The
-design is **not signed off** as a whole: the project's clock-tree report
+at 74bae9a), and so does the ECO revision's own sign-off at its tightened
+budgets (run r10e, ECO scripts of commit 2c04604 on that base). The design is **not signed off** as a whole: the project's clock-tree report
 misses the skew target by 22 ps at ss, and the cell count is far above the
 plan. Both stand below and in `signoff/pending`.
 
@@ -52,7 +52,8 @@ commit of the layout or RTL it was measured on.
 
 Clock figures come from the project's clock-tree report with the kit's
 maximum RC rules at ss and minimum rules at ff. The ECO rows come from the
-ECO script's report on its extraction, and its sign-off is in run r10e.
+ECO script's report on its extraction, and the rest of the ECO's figures
+from its sign-off in run r10e.
 
 ## What is closed and what is open
 
