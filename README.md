@@ -15,9 +15,10 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 The sign-off command gives **SIGNOFF PASS** on the routed base layout in
 both modes at every corner (run r12, layout of commit 36fe050, RTL frozen
 at 74bae9a), and so does the ECO revision's own sign-off at its tightened
-budgets (run r10e, ECO scripts of commit 2c04604 on that base). The design is **not signed off** as a whole: the project's clock-tree report
-misses the skew target by 22 ps at ss, and the cell count is far above the
-plan. Both stand below and in `signoff/pending`.
+budgets (run r10e, ECO scripts of commit 2c04604 on that base). The design
+is **not signed off** as a whole: the project's clock-tree report misses
+the skew target by 22 ps at ss, and the cell count is far above the plan.
+Both stand below and in `signoff/pending`.
 
 ## Targets and results
 
