@@ -13,10 +13,10 @@
 # ============================================================================
 # The tree builder keeps its cells out of the placement regions, so a leaf
 # lands on the region's edge, up to 300 um from its registers. A leaf whose
-# loads are all clock pins (CLK) of one region moves to the centre of those
-# loads and joins that region's group. Branch cells stay where the builder
-# put them, because a branch that serves loads on both sides of an SRAM
-# would land on the macro.
+# loads are all clock pins (CLK), most of them in one region and the rest in
+# none, moves to the centre of those loads and joins that region's group.
+# Branch cells stay where the builder put them, because a branch that serves
+# loads on both sides of an SRAM would land on the macro.
 proc ::place_clock_leaves {} {
     set block [ord::get_db_block]
     set moved 0
@@ -32,24 +32,29 @@ proc ::place_clock_leaves {} {
         if {$net eq "NULL" || [llength [$net getBTerms]]} continue
 
         set group ""
+        set grouped 0
         set loads 0
         set sum_x 0.0
         set sum_y 0.0
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set load [$iterm getInst]
-            if {[[$iterm getMTerm] getName] ne "CLK" || [$load getGroup] eq "NULL"
-                || ($group ne "" && [$load getGroup] ne $group)} {
+            set load_group [$load getGroup]
+            if {[[$iterm getMTerm] getName] ne "CLK" || ($load_group ne "NULL" && $group ne "" && $load_group ne $group)} {
                 set group ""
+                set grouped 0
                 break
             }
-            set group [$load getGroup]
+            if {$load_group ne "NULL"} {
+                set group $load_group
+                incr grouped
+            }
             set box [$load getBBox]
             set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
             set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
             incr loads
         }
-        if {$group eq ""} continue
+        if {$group eq "" || 2 * $grouped <= $loads} continue
 
         set x [expr {round($sum_x / $loads - [$master getWidth] / 2.0)}]
         set y [expr {round($sum_y / $loads - [$master getHeight] / 2.0)}]
