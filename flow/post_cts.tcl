@@ -157,16 +157,23 @@ puts "Clock gates moved up the tree: $moved of [llength $gates]"
 # for every sink (0.77 ns of slew). These gates are fed instead by one buffer
 # for each region, driven from the root net and placed among its gates. Their
 # clock then comes early, and the delay buffers below make up for it.
+# Deeper branches fare the same: two covariance gates on a fourth-level net
+# gave it 0.5 ns of slew and made the registers region below it the latest
+# of the clock. Every gate hung on a branch net above the leaves is fed. The
+# deeper ones get a feed of their own, because their wires on the region's
+# feed made its 14 gates 0.04 ns later.
 set root_net   [$block findNet clk_core_root_net]
 set centre_net [$block findNet clk_core_centre_net]
 set feeds [dict create]
 foreach gate $gates {
     set net [[$gate findITerm CLK] getNet]
-    if {![regexp {^(clk_core_centre_net|clknet_[12]_\d+_\d+_clk_core_centre_net)$} [$net getName]]} continue
+    if {![regexp {^(clk_core_centre_net|clknet_(\d+)_\d+_\S*clk_core_centre_net)$} [$net getName]]} continue
+    set deep [regexp {^clknet_([3-9]|\d\d)_} [$net getName]]
     set group [$gate getGroup]
-    dict lappend feeds [expr {$group eq "NULL" ? "" : [$group getName]}] $gate
+    dict lappend feeds [list [expr {$group eq "NULL" ? "" : [$group getName]}] $deep] $gate
 }
-dict for {group_name members} $feeds {
+dict for {feed_key members} $feeds {
+    set group_name [lindex $feed_key 0]
     set sum_x 0.0
     set sum_y 0.0
     set loads {}
@@ -302,6 +309,7 @@ foreach inst [$block getInsts] {
 # Leaf nets of clk_core outside every gated branch, with the place of their
 # driver and the arrival at their registers
 set leaves [dict create]
+set branches [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {__s(e?df)} [[$inst getMaster] getName]]} continue
     if {[dict exists $all_gated [string map {\\ ""} "[$inst getName]/CLK"]]} continue
@@ -313,6 +321,28 @@ foreach inst [$block getInsts] {
     if {[string match u_axi_regs.* [$inst getName]] || [string match *clk_axi* [$net getName]]} continue
     lassign [$driver getLocation] x y
     dict set leaves [$net getName] [list $net $x $y [latest_arrival "[$inst getName]/CLK" $slow_corner]]
+
+    # The leaves beside the far clock pins of the southern macros belong to
+    # the registers region and come 0.15 ns after the rest, so no leaf there
+    # was early enough, and a leaf 800 um away brought the macro 0.4 ns
+    # after its captures. The nearest branch net above each leaf with the
+    # leaves' polarity is kept as well, taken at the input of the cell it
+    # feeds, for a macro that no leaf brings within 0.1 ns of its aim.
+    set branch $net
+    set inverted 0
+    while {[llength [set parent [clock_parent $branch]]]} {
+        lassign $parent branch_driver branch_input inverts
+        if {[string match clk_core_* [$branch_driver getName]]} break
+        set inverted [expr {$inverted ^ $inverts}]
+        set branch $branch_input
+        if {$inverted} continue
+        set key [$branch_driver getName]
+        if {![dict exists $branches $key]} {
+            lassign [$branch_driver getLocation] x y
+            dict set branches $key [list $branch $x $y [latest_arrival "$key/A" $slow_corner]]
+        }
+        break
+    }
 }
 
 # The buffer and its wire take about 0.28 ns and 0.25 ns/mm at ss on these
@@ -356,6 +386,10 @@ foreach entry $::sram_clock_pins {
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set choice [pick_leaf $leaves $pin_x $pin_y [expr {$latest + 0.2}] $dbu]
     if {![llength $choice]} { error "post_cts.tcl: no leaf net late enough for $inst_name/$pin" }
+    if {[lindex $choice 5] > $latest + 0.3} {
+        set branch_choice [pick_leaf $branches $pin_x $pin_y [expr {$latest + 0.2}] $dbu]
+        if {[llength $branch_choice] && [lindex $branch_choice 5] < [lindex $choice 5]} { set choice $branch_choice }
+    }
     lassign $choice leaf leaf_x leaf_y leaf_arrival distance
 
     $clock_iterm connect $leaf
@@ -387,6 +421,7 @@ for {set index 0} {$index < [llength $hangs]} {incr index} {
     lassign [lindex $hangs $index] macro_pin buffer_name latest choice pin_x pin_y
     set before [latest_arrival $macro_pin $slow_corner]
     set error [expr {$before - $latest - 0.2}]
+    puts [format "SRAM clock: %s %+.3f ns from its aim, %.3f ns foretold" $macro_pin $error [expr {[lindex $choice 5] - $latest - 0.2}]]
     if {abs($error) < 0.1} continue
     set second [pick_leaf $leaves $pin_x $pin_y [expr {$latest + 0.2 - $error}] $dbu]
     if {![llength $second] || [lindex $second 0] eq [lindex $choice 0]} continue
