@@ -30,4 +30,4 @@ r10e,2026-12-23,2c04604,1,eco,,8822,0.993,0,0.123,,0,711875,ECO on the base of r
 r12,2026-12-23,36fe050,1,signoff,60358,8822,0.993,0,0.123,,0,711870,whole sign-off: SIGNOFF PASS; own clock report with the kit's max RC rules fails skew 0.622 ns at ss (insertion 3.314 ns)
 r13c,2026-12-23,,1,final,,8822,0.68,,,,,,r12 placement; deeper clock gates fed from the root; mixed clock leaves moved; SRAM model with a wire term; skew 0.704 ns at ss max RC (SRAM clk1 3.484 ns); port window +0.303 ns; rejected
 r13e,2026-12-23,,1,final,,8822,0.63,,,13,,,r13c with SRAM clocks on branch nets where no leaf serves; skew 0.541 ns at ss; g_antenna[2] bank 1 clk1 3 ps before its capture; rejected
-r13f,2026-12-23,f340a3f,1,final,,8822,0.939,0,0.040,4,0,3058534,r13e without the wire term; clock script passes (2.78 to 3.33 ns and skew 0.545 ns at ss max RC; 0.257 ns at ff); port window +0.356 ns; SRAM lead 0.073 ns ss 0.043 ns ff; slack electrical and clocks pass
+r13f,2026-12-23,36dddb8,1,final,,8822,0.939,0,0.040,4,0,3058534,r13e without the wire term; clock script passes (2.78 to 3.33 ns and skew 0.545 ns at ss max RC; 0.257 ns at ff); port window +0.356 ns; SRAM lead 0.073 ns ss 0.043 ns ff; slack electrical and clocks pass
