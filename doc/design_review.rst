@@ -134,7 +134,7 @@ The findings on the architecture are listed below, serious ones (R) first.
        still applies.
      - Clock-tree script in the sign-off build, seen to fail once on a bad
        input.
-     - open (clock-tree script, kit maximum RC rules: skew 0.622 ns and insertion 3.314 ns at ss, run r12)
+     - passing (clock-tree script, kit maximum RC rules: skew 0.545 ns and insertion 3.328 ns at ss, run r13f)
    * - m1
      - The rows, strips and channel stacked to 1,713 um in a 1,710 um core,
        the west end was 38 um, and taps were left out of the 46%.
@@ -174,7 +174,7 @@ The findings on the architecture are listed below, serious ones (R) first.
      - minor
      - About 4.8 ns, derived in the Jialing-AOA Specification, section 12.3.
      - Port budgets in the ECO's sign-off run.
-     - passing (run r10e: CIR inputs +3.191 ns setup at ss at 6.0 ns)
+     - passing (run r10f: CIR inputs +3.135 ns setup at ss at 6.0 ns)
    * - m6
      - Saturating I and Q separately turns the phase of a clipped tap.
      - minor

@@ -27,7 +27,9 @@ r10b,2026-12-23,,1,eco,,8822,0.757,0,0.089,,0,,ECO with chain cells spread evenl
 r10c,2026-12-23,7934dcc,1,eco,,8822,0.757,0,0.089,,0,,ECO: adc_out on the north edge; 0 cells added 568 moved 0 resized 762 nets rerouted; adc_out +2.833 ns at ss; slack electrical clocks frozen sdc pass
 r10d,2026-12-23,0cbbbc4,1,eco,,8822,0.697,0,0.075,,0,,ECO on the base of r08: whole sign-off stopped after electrical failed on 22 adc_out pins (worst 1.017 ns slew at ss behind buf_1 hold buffers)
 r10e,2026-12-23,2c04604,1,eco,,8822,0.993,0,0.123,,0,711875,ECO on the base of r12: whole sign-off SIGNOFF PASS; 0 cells added 540 moved 102 resized 733 nets rerouted; adc_out +2.928 ns at ss
+r10f,2026-12-23,2c04604,1,eco,,8822,0.939,0,0.040,,0,715300,ECO on the base of r14: whole sign-off SIGNOFF PASS; 0 cells added 543 moved 102 resized 738 nets rerouted; adc_out +2.840 ns at ss
 r12,2026-12-23,36fe050,1,signoff,60358,8822,0.993,0,0.123,,0,711870,whole sign-off: SIGNOFF PASS; own clock report with the kit's max RC rules fails skew 0.622 ns at ss (insertion 3.314 ns)
 r13c,2026-12-23,,1,final,,8822,0.68,,,,,,r12 placement; deeper clock gates fed from the root; mixed clock leaves moved; SRAM model with a wire term; skew 0.704 ns at ss max RC (SRAM clk1 3.484 ns); port window +0.303 ns; rejected
 r13e,2026-12-23,,1,final,,8822,0.63,,,13,,,r13c with SRAM clocks on branch nets where no leaf serves; skew 0.541 ns at ss; g_antenna[2] bank 1 clk1 3 ps before its capture; rejected
 r13f,2026-12-23,36dddb8,1,final,,8822,0.939,0,0.040,4,0,3058534,r13e without the wire term; clock script passes (2.78 to 3.33 ns and skew 0.545 ns at ss max RC; 0.257 ns at ff); port window +0.356 ns; SRAM lead 0.073 ns ss 0.043 ns ff; slack electrical and clocks pass
+r14,2026-12-23,36dddb8,1,signoff,60358,8822,0.939,0,0.040,,0,715292,whole sign-off: SIGNOFF PASS; own checks pass, clock skew 0.545 ns at ss with the kit's max RC rules

@@ -197,30 +197,28 @@ The project's clock script measures the trees on the routed layout with
 parasitics that it extracts with the kit's maximum RC rules at ss and its
 minimum rules at ff. Each arrival is the mean of the early and late arrival
 of the rising edge, which is how the port budgets count it. The table below
-gives the figures of run r12 against the targets of section 12.6.
+gives the figures of run r13f against the targets of section 12.6.
 
 .. table::
 
    ==============================  ================  ================  =======
    Figure (ns)                     ss                ff                Limit
    ==============================  ================  ================  =======
-   ``clk_core`` insertion          2.693 to 3.314    0.957 to 1.264    3.5
-   ``clk_core`` skew, every sink   0.622             0.307             0.6
-   ``clk_axi`` insertion           1.299 to 1.643    0.477 to 0.608    3.5
-   ``clk_axi`` skew                0.344             0.131             0.6
-   ``clk_core`` port registers     -0.178 to +0.392  -0.116 to +0.132  0.4
-   ``clk_axi`` port registers      -0.215 to +0.129  -0.078 to +0.054  0.4
-   SRAM capture lag, worst         -0.134            -0.065            0.0
+   ``clk_core`` insertion          2.783 to 3.328    0.984 to 1.241    3.5
+   ``clk_core`` skew, every sink   0.545             0.257             0.6
+   ``clk_axi`` insertion           1.317 to 1.649    0.482 to 0.610    3.5
+   ``clk_axi`` skew                0.332             0.128             0.6
+   ``clk_core`` port registers     -0.169 to +0.356  -0.112 to +0.115  0.4
+   ``clk_axi`` port registers      -0.202 to +0.131  -0.074 to +0.055  0.4
+   SRAM capture lag, worst         -0.073            -0.043            0.0
    ==============================  ================  ================  =======
 
-Every figure is met at both corners except the ``clk_core`` skew at ss,
-which is 22 ps over. The latest ``clk_core`` sinks are the SRAM clock pins
-of the long ``clk1`` runs to the south strip (up to 3.314 ns) and the
-result queue's ``res_valid`` branch, which crosses between the channel and
-the registers region three times (3.29 ns). The earliest are the queue's
-gated entry registers (2.693 ns). With the platform's nominal extraction
-rules, which the script used up to run r09, the same layout reads 2.566 to
-3.117 ns (0.551 ns of skew) at ss.
+Every figure is met at both corners. The latest ``clk_core`` sinks are the
+result queue's ``res_valid`` registers (3.328 ns), and the earliest the
+queue's gated entry registers (2.783 ns). Gates that the hoisting hangs on
+a branch net take a feed of their own from the root, and an SRAM clock pin
+that no leaf brings within 0.1 ns of its aim hangs on the nearest branch net
+of the right polarity, so eight macros hang on wires of 0.7 to 1.5 mm.
 
 11.8 Scan Chains
 ----------------

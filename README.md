@@ -13,12 +13,12 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 ![Routed layout](doc/images/routed_small.png)
 
 The sign-off command gives **SIGNOFF PASS** on the routed base layout in
-both modes at every corner (run r12, layout of commit 36fe050, RTL frozen
-at 74bae9a), and so does the ECO revision's own sign-off at its tightened
-budgets (run r10e, ECO scripts of commit 2c04604 on that base). The design
-is **not signed off** as a whole: the project's clock-tree report misses
-the skew target by 22 ps at ss, and the cell count is far above the plan.
-Both stand below and in `signoff/pending`.
+both modes at every corner (run r14, layout of commit 36dddb8, RTL frozen at
+74bae9a), and so does the ECO revision's own sign-off at its tightened
+budgets (run r10f, ECO scripts of commit 2c04604 on that base). Every target
+of the specification is met except the cell count, which is 63% above the
+plan's estimate and stands in `signoff/pending`; for that reason alone the
+design is **not signed off** as planned.
 
 ## Targets and results
 
@@ -28,33 +28,33 @@ commit of the layout or RTL it was measured on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Standard cells (plan) | about 37,000 | 60,358 synthesized | r12, 36fe050 (open) |
-| Synthesized cells (ceiling) | 74,000 | 60,358 | r12, 36fe050 |
+| Standard cells (plan) | about 37,000 | 60,358 synthesized | r14, 36dddb8 (open) |
+| Synthesized cells (ceiling) | 74,000 | 60,358 | r14, 36dddb8 |
 | `LANES` | 1 or 2, nearest 37,000 | 1 (74,927 against 114,860) | r01, 8a16c86 |
 | Placed setup slack at ss | -0.60 ns or better | +0.805 ns (ideal clocks) | r02b, af40c18 |
-| Setup slack, routed, func, ss | no negative slack | +0.993 ns | r12, 36fe050 |
-| Hold slack, routed, func, ff | no negative slack | +0.123 ns | r12, 36fe050 |
-| Shift mode, setup and hold | no negative slack | +16.447 ns setup at ss, +0.123 ns hold at ff | r12, 36fe050 |
-| Result latency | at most 2,000 cycles | 1,507 cycles | r12, 74bae9a |
+| Setup slack, routed, func, ss | no negative slack | +0.939 ns | r14, 36dddb8 |
+| Hold slack, routed, func, ff | no negative slack | +0.040 ns | r14, 36dddb8 |
+| Shift mode, setup and hold | no negative slack | +16.634 ns setup at ss, +0.040 ns hold at ff | r14, 36dddb8 |
+| Result latency | at most 2,000 cycles | 1,507 cycles | r14, 74bae9a |
 | Jacobi loop | at most 21 cycles | 20 cycles | bench assertion, 74bae9a |
-| Clock insertion delay, every sink | at most 3.5 ns | 3.314 ns at ss (clk_core) | r12, 36fe050 |
-| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.622 ns at ss, 0.307 ns at ff | r12, 36fe050 (open) |
-| Port registers about the mean | within 0.4 ns | -0.178 / +0.392 ns at ss | r12, 36fe050 |
-| SRAM capture register against its macro | no later | 0.134 ns or more ahead at ss | r12, 36fe050 |
-| Static IR drop | at most 3% per rail | 0.43% (fed at both ends of every met5 strap) | r12, 36fe050 |
-| Utilization at the floorplan | 46% | 45.9% (47.4% placed, 48.0% routed) | r12, 36fe050 |
-| Die | 2:1, long side east-west | 3,601.28 x 1,800.64 um | r12, 36fe050 |
-| DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna and router violations | r12, 36fe050 |
-| Coverage | 90% of lines and branches | 98.97% and 98.11% | r12, 74bae9a |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | r12, 74bae9a |
-| ECO: CIR input delay 6.0 ns | no negative slack | +3.191 ns setup at ss | r10e, 2c04604 |
-| ECO: adc_out on the north edge, 6.6 ns out | no negative slack | +2.928 ns setup at ss | r10e, 2c04604 |
-| ECO: cells added, moved or resized | 400, 1,500 | 0 added, 540 moved or resized | r10e, 2c04604 |
+| Clock insertion delay, every sink | at most 3.5 ns | 3.328 ns at ss (clk_core) | r13f, 36dddb8 |
+| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.545 ns at ss, 0.257 ns at ff | r13f, 36dddb8 |
+| Port registers about the mean | within 0.4 ns | -0.169 / +0.356 ns at ss | r13f, 36dddb8 |
+| SRAM capture register against its macro | no later | 0.073 ns or more ahead at ss, 0.043 ns at ff | r13f, 36dddb8 |
+| Static IR drop | at most 3% per rail | 0.43% (fed at both ends of every met5 strap) | r14, 36dddb8 |
+| Utilization at the floorplan | 46% | 45.9% (47.4% placed, 48.0% routed) | r14, 36dddb8 |
+| Die | 2:1, long side east-west | 3,601.28 x 1,800.64 um | r14, 36dddb8 |
+| DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna and router violations | r14, 36dddb8 |
+| Coverage | 90% of lines and branches | 98.97% and 98.11% | r14, 74bae9a |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | r14, 74bae9a |
+| ECO: CIR input delay 6.0 ns | no negative slack | +3.135 ns setup at ss | r10f, 2c04604 |
+| ECO: adc_out on the north edge, 6.6 ns out | no negative slack | +2.840 ns setup at ss | r10f, 2c04604 |
+| ECO: cells added, moved or resized | 400, 1,500 | 0 added, 543 moved or resized (102 resized) | r10f, 2c04604 |
 
 Clock figures come from the project's clock-tree report with the kit's
 maximum RC rules at ss and minimum rules at ff. The ECO rows come from the
 ECO script's report on its extraction, and the rest of the ECO's figures
-from its sign-off in run r10e.
+from its sign-off in run r10f.
 
 ## What is closed and what is open
 
@@ -70,14 +70,12 @@ the placed netlist equal to the RTL register by register (run r08).
 
 Open:
 
-- Clock skew at ss, 0.622 ns over every sink against 0.6 ns, with the
-  kit's maximum RC rules. The result queue's gated entry registers set the
-  early end and the SRAM clock pins, hung after their capture registers on
-  purpose, the late end. Three reworks of the tree (runs r04, r06 and r09)
-  brought it from 1.55 ns down to this figure.
 - The cell count, 63% above the plan, because the Jacobi solver's unrolled
   CORDIC rotators take most of the cells. The locked ceiling of 74,000
   holds.
+- Hold at ff has +0.040 ns on an ADC input register since the clock changes
+  of run r13, and its cause was not traced. The SRAM capture lead fell to
+  0.073 ns at ss and 0.043 ns at ff.
 - Eleven mutant survivors of the two draws are argued to be invisible at
   the ports, by reading, not by proof (runs r05 and r11).
 - The hand-off views were not read in a top-level timing run, and the ECO
