@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 74000                 # ceiling: twice the planned 37,000 standard cells
+cells = 74000                 # ceiling: twice the first estimate of 37,000 standard cells
 
 [limits]
 ir_drop_pct = 3               # static drop on each rail, each SRAM drawing 3 mW
@@ -84,4 +84,9 @@ load_ff = 20
 # ---------------------------------------------------------------- throughput
 [[goal]]
 figure = "bench_latency_cycles"   # from the workload's 'FIGURE latency_cycles N'
-max = 2000
+max = 2600                        # one Jacobi lane (LANES = 1); 2,000 with two
+
+# ---------------------------------------------------------------- outline
+[[goal]]
+figure = "die_area_um2"           # 2:1 die at 46% starting utilization of the frozen RTL
+max = 6490000                     # 3,601.28 x 1,800.64 um
