@@ -33,3 +33,5 @@ r13c,2026-12-23,,1,final,,8822,0.68,,,,,,r12 placement; deeper clock gates fed f
 r13e,2026-12-23,,1,final,,8822,0.63,,,13,,,r13c with SRAM clocks on branch nets where no leaf serves; skew 0.541 ns at ss; g_antenna[2] bank 1 clk1 3 ps before its capture; rejected
 r13f,2026-12-23,36dddb8,1,final,,8822,0.939,0,0.040,4,0,3058534,r13e without the wire term; clock script passes (2.78 to 3.33 ns and skew 0.545 ns at ss max RC; 0.257 ns at ff); port window +0.356 ns; SRAM lead 0.073 ns ss 0.043 ns ff; slack electrical and clocks pass
 r14,2026-12-23,36dddb8,1,signoff,60358,8822,0.939,0,0.040,,0,715292,whole sign-off: SIGNOFF PASS; own checks pass, clock skew 0.545 ns at ss with the kit's max RC rules
+r18a,2026-12-23,b04225c,1,final,,8822,0.939,0,0.040,,0,,layout of r14 rebuilt; hook after global route sizes adc_in[51] hold delay cell back to buf_2 (flow 0.147 to 0.014 ns); flow final report +0.019 ns
+r18b,2026-12-23,b6010dd,1,final,,8822,0.934,0,0.122,,0,,hold repaired again after the hook's design-rule repair; flow final +0.104 ns; flow on sign-off parasitics within 29 ps per endpoint (reference pin); slack electrical pass
