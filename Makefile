@@ -42,6 +42,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/area.mk
 
 # ---------------------------------------------------------------- checks
 check-function:
