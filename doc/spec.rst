@@ -22,8 +22,11 @@ block. A 192-bit ADC sample bus from the RF interface to the correlator crosses
 the block in two register stages.
 
 The block is one flat level, ``jialing_aoa``, in sky130hd, clocked at 83.2 MHz.
-It contains about 37,000 standard cells and eight
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros of 683.1 x 416.54 um. One
+It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros of
+683.1 x 416.54 um and, by the corrected plan, 60,358 standard cells. The first
+estimate was 37,000 cells. The plan was corrected to the synthesized count of
+the frozen RTL once ``LANES`` was set (section 1.3), and the locked ceiling
+is 74,000 cells, twice the first estimate. One
 accumulation bank and one solved bank for each antenna let a frame accumulate
 while the previous one is solved. The ports, registers, result word and
 transfer rules are given in the Jialing-AOA Interface and are not repeated
@@ -32,32 +35,43 @@ here.
 1.1 Block Diagram
 -----------------
 
-The units are listed below in data-flow order, with the cell counts planned
-before synthesis. Each unit is one module in its own file.
+The units are listed below in data-flow order. Each unit is one module in
+its own file. The first estimate of each unit was made before synthesis. The
+plan is the count of standard cells that synthesis gives for the frozen RTL
+with ``LANES`` = 1 (run r15).
 
 .. table::
 
-   ====================  ======================  ==============================================  ======
-   Unit                  Module                  Function                                        Cells
-   ====================  ======================  ==============================================  ======
-   Pass-through          ``adc_stage`` x2        west and east register stages, 192 bits each    600
-   CIR input             ``cir_input``           pin registers, segment order and length         400
-   Frame control         ``frame_control``       bank ownership, frame done, abort, overrun      300
-   Antenna buffer        ``antenna_buffer`` x4   saturating accumulator, two SRAMs, read port    2,800
-   First-path detector   ``first_path``          power, peak, floor, threshold, leading edge     4,500
-   Covariance            ``covariance``          16-snapshot Hermitian matrix, phases            5,000
-   Jacobi solver         ``jacobi_solver``,      matrix and eigenvector registers, cyclic        18,000
-                         ``jacobi_lane``         sweeps (10,000 with one lane)
-   MUSIC scan            ``music_scan``          64 azimuth bins, peak interpolation             5,000
-   Sequencer and queue   ``solver_sequencer``,   runs the solve, forms and queues result words   1,200
+   ====================  ======================  ==============================================  ========  ======
+   Unit                  Module                  Function                                        First     Plan
+                                                                                                 estimate
+   ====================  ======================  ==============================================  ========  ======
+   Pass-through          ``adc_stage`` x2        west and east register stages, 192 bits each    600       384
+   CIR input             ``cir_input``           pin registers, segment order and length         400       366
+   Frame control         ``frame_control``       bank ownership, frame done, abort, overrun      300       351
+   Antenna buffer        ``antenna_buffer`` x4   saturating accumulator, two SRAMs, read port    2,800     2,596
+   First-path detector   ``first_path``          power, peak, floor, threshold, leading edge     4,500     7,106
+   Covariance            ``covariance``          16-snapshot Hermitian matrix, phases            5,000     6,668
+   Jacobi solver         ``jacobi_solver``,      matrix and eigenvector registers, cyclic        10,000    36,871
+                         ``jacobi_lane``         sweeps (18,000 estimated with two lanes)
+   MUSIC scan            ``music_scan``          64 azimuth bins, peak interpolation             5,000     4,299
+   Sequencer and queue   ``solver_sequencer``,   runs the solve, forms and queues result words   1,200     816
                          ``result_queue``
-   Registers             ``axi_regs``,           AXI4-Lite slave, settings, status, interrupt,   2,000
+   Registers             ``axi_regs``,           AXI4-Lite slave, settings, status, interrupt,   2,000     849
                          ``event_crossing``      crossings from ``clk_core``
-   ====================  ======================  ==============================================  ======
+   Top level             ``jialing_aoa``         reset registers, reset and ``scan_en``          --        52
+                                                 buffers, tie cell
+   Total                                                                                         31,800    60,358
+   ====================  ======================  ==============================================  ========  ======
 
-``jacobi_lane`` is instantiated ``LANES`` times. The planned counts add up
-to about 39,800 cells with two lanes and 31,800 with one. Repeaters on the
-pass-through and the read buses come on top (section 12.4).
+``jacobi_lane`` is instantiated ``LANES`` times. The first estimates add up
+to about 39,800 cells with two lanes and 31,800 with one. A unit's plan holds
+every cell whose instance path lies under the unit, with the CORDIC units of
+the lane and the SRAM wrappers included, and the 27 clock gates are counted in
+the units that instantiate them. The eight macros are not counted. The
+top-level row holds the cells outside every unit instance, and the rows add
+up exactly to the synthesized total. Repeaters on the pass-through and the
+read buses come on top (section 12.4).
 
 The counts of the first synthesis run at both settings of ``LANES`` are given
 below.
@@ -72,9 +86,9 @@ below.
    =========  ====================================================
 
 ``LANES`` is set to the value whose count comes nearer 37,000, which is 1.
-Both counts are far above the plan because the first Jacobi lane missed the
-clock by 3.2 ns and synthesis upsized the design to chase it. The run record
-r01 gives the counts per unit and the fix to the lane.
+Both counts were far above the first estimate because the first Jacobi lane
+missed the clock by 3.2 ns and synthesis upsized the design to chase it. The
+run record r01 gives the counts per unit and the fix to the lane.
 
 1.2 Pipeline
 ------------
@@ -107,6 +121,49 @@ listed below. Each unit's section gives its own cycle counts.
 Steps 6 and 7 read the held bank on port 0, and no other unit uses the read
 buses meanwhile. The bank is released when the word enters the queue, which with a
 full queue waits for room (Jialing-AOA Interface, section 6).
+
+1.3 Size Against the First Estimate
+-----------------------------------
+
+The plan differs from the first estimate by more than a quarter in six
+units. The reasons are given below, and the figures come from run r15.
+
+Synthesis builds every unit for the clock against its own estimate of the
+wires, made before placement. Timed with wires by fan-out alone, the netlist
+of run r02 read -2.24 ns on its worst path, where the placed design read
++0.81 ns, and the netlist of the frozen RTL reads -2.90 ns (run r15). To meet
+its estimate synthesis builds wide adds from simple gates in faster forms in
+place of chains of full-adder cells, upsizes gates and buffers their fan-out.
+An area-mapped synthesis of the same RTL, with the same library, register
+policy and design rules, gives 38,722 cells. The timing-driven mapping
+therefore adds 21,636 cells (36% of the plan) and 72,143 um2 (13.7% of the
+standard-cell area). The area-mapped netlist misses the clock by 44.3 ns in
+the same timing, so the layout keeps the timing-driven netlist.
+
+The Jacobi solver (36,871 against 10,000) is built from adders. The
+rotator must accept a new pass in any cycle to fit the matrix and
+eigenvector passes into the 20-cycle step of section 6, so it is unrolled
+into 14 micro-rotations of four 25-bit values, which are 56 add-subtractors
+in seven pipeline stages. The two vectoring units add 28 add-subtractors of
+25 bits for the phase and 52 of 26 bits for the 13 double micro-rotations of
+the angle. Eight gain adders, four at the rotator outputs and four in the
+lane, each sum eight or nine shifted terms. With the 3,398 registers of the
+matrix, the eigenvectors, the work values and the pipeline stages, the
+solver takes 19,267 cells when mapped for area, and timing-driven mapping
+adds 17,604 to them.
+
+The first-path detector (7,106 against 4,500) and the covariance engine
+(6,668 against 5,000) take 5,563 and 5,328 cells when mapped for area, so
+they lie within a quarter of the first estimate there. The rest of their
+excess is the timing-driven mapping, 1,543 and 1,340 cells, of units whose
+arithmetic is the split 16-bit products and sums of the detector's tap
+power and of the covariance terms.
+
+The other three units come out smaller, because their first estimates
+allowed for more logic than the RTL holds. The pass-through (384 against
+600) is exactly its 2 x 192 flip-flops. The sequencer and queue (816 against
+1,200) hold 496 flip-flops and 320 other cells, and the registers and
+crossings (849 against 2,000) hold 209 flip-flops and 640 other cells.
 
 2 Memories
 ==========
@@ -299,7 +356,7 @@ exists.
 -----------------
 
 The core is sized for 46% utilization, counting standard cells, tap cells and
-macros. The area adds up as follows.
+macros. The first cut below takes the first estimate of 37,000 cells.
 
 .. table::
 
@@ -307,21 +364,28 @@ macros. The area adds up as follows.
    Item             Area (mm2)     Basis
    ===============  =============  ==============================================
    SRAM macros      2.276          8 x 683.1 x 416.54 um
-   Standard cells   0.400          37,000 cells at about 10.8 um2 (estimate)
+   Standard cells   0.400          37,000 cells at about 10.8 um2 (first
+                                   estimate)
    Tap cells        0.061          about 48,700 cells of 1.25 um2, one every
                                    28 um of row outside the macros
    Total            2.737
    Core at 46%      5.950          a 2:1 rectangle of 3,450 x 1,725 um
    ===============  =============  ==============================================
 
-This first cut, at the planned 37,000 cells, gave a core of 3,460 x 1,730 um.
-The floorplan sizes the die from the synthesized netlist instead (section 11).
+This first cut gave a core of 3,460 x 1,730 um. The floorplan sizes the die
+from the synthesized netlist instead (section 11).
 For the 60,347 cells of run r02a (0.528 mm2 of standard cells) it gives a core
 of 3,580.6 x 1,778.9 um and a die of 3,601.3 x 1,800.6 um at 45.9%. The height
 holds two macro rows (833.1 um), the strips between the rows and the core
 edge (43.3 and 42.6 um) and a channel of 860 um. The width holds four macro
 columns (2,732.4 um), two 60 um gaps, the 488 um spine and the 240 um east
 strip, with column 0 flush with the west core edge.
+
+The corrected plan of 60,358 cells (section 1.1) takes 0.526 mm2 of standard
+cells (run r15), 0.4% less than the netlist of run r02a, whose count of
+60,347 includes the eight macros, so the die stands. The plan lies 63% above
+the first estimate of 37,000 cells and 18% below the locked ceiling of
+74,000.
 
 12.2 SRAM Read Path
 -------------------
@@ -541,3 +605,6 @@ fixed.
    SRAM area                   2.276 mm2
    Utilization                 48.1% (cells, taps and macros over the core)
    ==========================  ============================================
+
+The synthesized count at freeze is the corrected plan of section 1.1. The
+first estimate was 37,000 cells, and the locked ceiling is 74,000.
