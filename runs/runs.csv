@@ -34,7 +34,7 @@ r13e,2026-12-23,,1,final,,8822,0.63,,,13,,,r13c with SRAM clocks on branch nets 
 r13f,2026-12-23,36dddb8,1,final,,8822,0.939,0,0.040,4,0,3058534,r13e without the wire term; clock script passes (2.78 to 3.33 ns and skew 0.545 ns at ss max RC; 0.257 ns at ff); port window +0.356 ns; SRAM lead 0.073 ns ss 0.043 ns ff; slack electrical and clocks pass
 r14,2026-12-23,36dddb8,1,signoff,60358,8822,0.939,0,0.040,,0,715292,whole sign-off: SIGNOFF PASS; own checks pass; clock skew 0.545 ns at ss with the kit's max RC rules
 r15a,2026-12-23,74bae9a,1,synthesis,60358,8822,-2.903,-1814.8,,,,526193,frozen RTL timing-driven as the layout builds it; standard cells only (60366 with the 8 macros); Jacobi solver 36871; per-unit sum is the corrected plan
-r15b,2026-12-23,7856474,1,synthesis,38722,8822,-44.328,-47294.6,,,,454050,frozen RTL area-mapped at a 1 us period; standard cells only; timing-driven mapping adds 21636 cells (35.8%) and 72143 um2 (13.7%); Jacobi solver 19267; not placed
+r15b,2026-12-23,558bd42,1,synthesis,38722,8822,-44.328,-47294.6,,,,454050,frozen RTL area-mapped at a 1 us period; standard cells only; timing-driven mapping adds 21636 cells (35.8%) and 72143 um2 (13.7%); Jacobi solver 19267; not placed
 r15c,2026-12-23,e63d6ff,1,synthesis,60339,8822,-2.236,-1404.3,,,,528106,RTL of run r02 with the script of r15a; standard cells only; reproduces r02a (60347 with the macros) and its Jacobi solver count of 36848
 r18a,2026-12-23,b04225c,1,final,,8822,0.939,0,0.040,,0,,layout of r14 rebuilt; hook after global route sizes adc_in[51] hold delay cell back to buf_2 (flow 0.147 to 0.014 ns); flow final report +0.019 ns
 r18b,2026-12-23,b6010dd,1,final,,8822,0.934,0,0.122,,0,,hold repaired again after the hook's design-rule repair; flow final +0.104 ns; flow on sign-off parasitics within 29 ps per endpoint (reference pin); slack electrical pass
