@@ -58,12 +58,23 @@ ci: lint check-function place check-floorplan check-early equiv-place
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of the base layout and of the ECO revision, the
-# project's own checks of both, and the hand-off views. Every step runs,
-# also after a failure, and any failure fails the target.
+# project's own checks of both, and the hand-off views. The two sign-off
+# runs go side by side at four jobs each, which fits the machine's memory.
+# Every step runs, also after a failure, and any failure fails the target.
+# SIGNOFF_FLAGS holds the release bars and records the figures in runs/ by
+# default.
+SIGNOFF_FLAGS ?= --release --record
+
 signoff: final eco
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/jialing_aoa || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j 8 --out $(BUILD)/signoff/jialing_aoa_eco || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jialing_aoa \
+	  > $(BUILD)/signoff/jialing_aoa.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jialing_aoa_eco \
+	  > $(BUILD)/signoff/jialing_aoa_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff/jialing_aoa.log $(BUILD)/signoff/jialing_aoa_eco.log; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
