@@ -80,12 +80,56 @@ signoff: final eco
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
+# ---------------------------------------------------------------- pictures
+# The wiring, the cells and the power grid are saved as separate passes and
+# blended, so that the power straps stay visible over the signal wiring. The
+# inset is the middle of the solver region, where the global route is
+# tightest. The route guides are written before the hook after global
+# routing reroutes a few nets, and the last congestion report after it, so a
+# gcell of that report may differ from the map by a track.
+PICTURES      := $(BUILD)/pictures
+INSET         := 1720 700 1840 780
+LAYER_LEGEND  := -font DejaVu-Sans -pointsize 14 -gravity southwest \
+                 -fill '\#5c84ff' -annotate +12+6 met1 -fill '\#ff5050' -annotate +60+6 met2 \
+                 -fill '\#50f050' -annotate +108+6 met3 -fill '\#ffc828' -annotate +156+6 met4 \
+                 -fill white -annotate +204+6 'signal wiring' \
+                 -fill white -annotate +330+6 'met4 and' -fill '\#c8a0ff' -annotate +404+6 met5 \
+                 -fill white -annotate +450+6 'power straps'
+
 pictures: final
-	QT_QPA_PLATFORM=offscreen PICTURE_SRAM_LEF=$(abspath $(SRAM_LEF)) \
-	  PICTURE_DEF=$(abspath $(FLOW_RESULTS))/6_final.def PICTURE_RESOLUTION=2.0 \
-	  PICTURE_PNG=$(abspath $(BUILD))/routed.png openroad -no_init -exit scripts/layout_picture.tcl
-	convert $(BUILD)/routed.png -resize 1200x -colors 64 doc/images/routed.png
-	convert $(BUILD)/routed.png -resize 600x -colors 48 doc/images/routed_small.png
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_SRAM_LEF=$(abspath $(SRAM_LEF)) PICTURE_DEF=$(FINAL_DEF) \
+	  PICTURE_DIR=$(abspath $(PICTURES)) PICTURE_RESOLUTION=0.75 \
+	  PICTURE_INSET="$(INSET)" PICTURE_INSET_RESOLUTION=0.1 \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(PICTURES)/layout_picture.log 2>&1 \
+	  || (tail -20 $(PICTURES)/layout_picture.log; exit 1)
+	convert $(PICTURES)/signal.png \( $(PICTURES)/cells.png -evaluate multiply 0.3 \) -compose lighten -composite \
+	  \( $(PICTURES)/power.png -evaluate multiply 0.8 \) -compose screen -composite $(PICTURES)/routed.png
+	convert $(PICTURES)/inset_signal.png \( $(PICTURES)/inset_cells.png -evaluate multiply 0.3 \) -compose lighten -composite \
+	  \( $(PICTURES)/inset_power.png -evaluate multiply 0.8 \) -compose screen -composite $(PICTURES)/inset.png
+	convert $(PICTURES)/routed.png -fill none -stroke white -strokewidth 6 \
+	  -draw "rectangle $$(cat $(PICTURES)/inset_frame.txt)" +stroke -filter Box -resize 1184x \
+	  -bordercolor black -border 8 -background black -gravity south -splice 0x24 $(LAYER_LEGEND) \
+	  -colors 192 doc/images/routed.png
+	convert $(PICTURES)/routed.png -filter Box -resize 592x -bordercolor black -border 4 -colors 128 \
+	  doc/images/routed_small.png
+	convert $(PICTURES)/inset.png -background black -gravity south -splice 0x24 $(LAYER_LEGEND) \
+	  -gravity southeast -fill white -annotate +12+6 'solver region, x $(word 1,$(INSET)) to $(word 3,$(INSET)) um, y $(word 2,$(INSET)) to $(word 4,$(INSET)) um' \
+	  -colors 192 doc/images/routed_solver.png
+	set -o pipefail; $(PYTHON) scripts/congestion_map.py --guide $(FLOW_RESULTS)/route.guide --def $(GRT_DEF) \
+	  --tech-lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --macro-lef $(SRAM_LEF) \
+	  --settings flow/global_route.tcl --config flow/config.mk \
+	  --report $(FLOW_WORK)/reports/congestion_post_recover_power.rpt \
+	  --ppm $(PICTURES)/congestion.ppm | tee $(PICTURES)/congestion.txt
+	convert $(PICTURES)/congestion_legend.ppm -scale 384x14\! $(PICTURES)/congestion_legend.png
+	convert $(PICTURES)/congestion.ppm -bordercolor black -border 24x0 -background black \
+	  -gravity north -splice 0x34 -font DejaVu-Sans -fill white -pointsize 17 \
+	  -annotate +0+8 'Global route usage over estimated track capacity, worst of met1 to met4 in each gcell' \
+	  -gravity south -splice 0x58 $(PICTURES)/congestion_legend.png -gravity southwest -geometry +40+30 -composite \
+	  -pointsize 13 -annotate +36+10 '0%' -annotate +188+10 '50%' -annotate +346+10 '100%' -annotate +404+10 '120%' \
+	  -annotate +560+30 'grey: SRAM, no tracks in the estimate' \
+	  -annotate +560+10 "cyan squares: gcells over capacity in the router's own report" \
+	  doc/images/congestion.png
 
 clean:
 	rm -rf $(BUILD)/*
