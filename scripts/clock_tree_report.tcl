@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_tree_report.tcl
-# Insertion, skew, port spread and SRAM capture clocks
+# Insertion, skew, port spread and SRAM read capture hold
 # ============================================================================
 # Run in openroad: openroad -exit scripts/clock_tree_report.tcl, with
 #   CLOCK_DEF       the layout (post-CTS or routed DEF), required
@@ -14,8 +14,9 @@
 # ============================================================================
 # Limits
 # ============================================================================
-# The capture lag limit is the read data's hold after the macro's rising
-# edge. The macro's model gives none, so it is taken as zero.
+# The capture lag limit is the clock tree's aim for the SRAM clocks, every
+# capture register at or ahead of its macro at mean arrivals. The read
+# capture hold section checks the margin itself.
 set limits {insertion 3.5 skew 0.6 window 0.4 lag 0.0}
 if {[info exists ::env(CLOCK_LIMITS)]} {
     lassign $::env(CLOCK_LIMITS) insertion skew window lag
@@ -230,6 +231,205 @@ foreach cell $sram_cells {
                                       $name $port $lag $corner [dict get $limits lag]]
             }
         }
+    }
+}
+
+# ============================================================================
+# SRAM read capture hold
+# ============================================================================
+# The read data of a port changes soon after the macro's rising edge, while
+# its capture registers take it on the same edge. The SRAM view times dout
+# from the falling edge only, so sign-off never sees this race. The change is
+# taken as the view's least clock-to-dout, derated for each corner, and the
+# clock paths carry 5% OCV from the last pin they share.
+set change_derate {ss 0.90 ff 0.65}
+set hold_bar 0.050
+
+# Least clock-to-dout of each port in the SRAM view
+set channel [open $sram_lib]
+set view [read $channel]
+close $channel
+set clock_to_dout [dict create]
+foreach port {0 1} {
+    set start [string first "bus(dout$port)" $view]
+    set end [string first "bus(" $view [expr {$start + 1}]]
+    if {$start < 0 || $end < 0} {
+        lappend failures "SRAM view has no dout$port bus"
+        continue
+    }
+    set bus [string range $view $start $end]
+    if {![regexp {related_pin\s*:\s*"(\w+)"} $bus -> related] || ![regexp {timing_type\s*:\s*(\w+)} $bus -> edge]} {
+        lappend failures "dout$port arc of the SRAM view not parsed"
+        continue
+    }
+    set values {}
+    foreach {-> table} [regexp -all -inline {cell_(?:rise|fall)\s*\(\w+\)\s*\{\s*values\s*\(([^;]*)\)} $bus] {
+        lappend values {*}[regexp -all -inline {[0-9]+\.[0-9]+} $table]
+    }
+    if {$related ne "clk$port" || ![llength $values]} {
+        lappend failures "dout$port arc of the SRAM view not parsed"
+        continue
+    }
+    dict set clock_to_dout $port [tcl::mathfunc::min {*}$values]
+    puts [format "\nSRAM view: dout%s from the %s of %s, least %.3f ns" $port [string map {_ " "} $edge] \
+              $related [dict get $clock_to_dout $port]]
+}
+
+# Early and late arrival of the clock's rising edge at a pin, either polarity
+proc clock_window {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 5 $pin]
+    if {![regexp {\(clk_core \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+        error "no clk_core arrival at [get_full_name $pin] in $corner"
+    }
+    if {[string is double -strict $rise_early] && ![string is double -strict $fall_early]} {
+        return [list $rise_early $rise_late]
+    }
+    if {[string is double -strict $fall_early] && ![string is double -strict $rise_early]} {
+        return [list $fall_early $fall_late]
+    }
+    error "clk_core arrival at [get_full_name $pin] in $corner not parsed"
+}
+
+# Earliest arrival of the read data at a pin, either transition
+proc data_early {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 5 $pin]
+    if {![regexp {\(clk_core v\) r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):[-0-9.]+} $text -> rise fall]} {
+        error "no read data arrival at [get_full_name $pin] in $corner"
+    }
+    return [list $rise $fall]
+}
+
+# Library hold time of a register's D pin, the larger of both transitions
+proc hold_time {pin corner} {
+    set times {}
+    foreach transition {-rise_to -fall_to} {
+        with_output_to_variable text [list report_checks -path_delay min -scene $corner -digits 5 $transition $pin]
+        if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+library hold time} $text -> time]} {
+            error "no hold check at [get_full_name $pin] in $corner"
+        }
+        lappend times $time
+    }
+    return [tcl::mathfunc::max {*}$times]
+}
+
+# Clock pins from the clock port to a sink, the sink last
+proc clock_path {pin} {
+    set path [list $pin]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_ports -quiet -of_objects $net]]} { return [lreverse $path] }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} { error "[get_full_name $net] has [llength $drivers] drivers" }
+        set cell [$drivers instance]
+        set inputs [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {![llength $inputs]} { set inputs [get_pins -of_objects $cell -filter "direction == input"] }
+        if {[llength $inputs] != 1} { error "clock cell [get_full_name $cell] has no single clock input" }
+        lappend path $drivers $inputs
+        set pin $inputs
+    }
+    error "clock path of [get_full_name [lindex $path 0]] deeper than 64 cells"
+}
+
+# Last pin that two clock paths share
+proc shared_pin {first second} {
+    set shared ""
+    foreach a $first b $second {
+        if {$a eq "" || $b eq "" || [get_full_name $a] ne [get_full_name $b]} break
+        set shared $a
+    }
+    if {$shared eq ""} {
+        error "clock paths of [get_full_name [lindex $first end]] and [get_full_name [lindex $second end]] share no pin"
+    }
+    return $shared
+}
+
+puts "\nSRAM read capture hold (ns): margin = lead + change + path - hold, at least $hold_bar"
+puts "Lead: macro clock early less capture clock late, OCV from the shared pin"
+puts [format "%-46s %-4s %-6s %5s %7s %7s %7s %7s %8s  %s" SRAM Pin Corner Bits Lead Change Path Hold Margin "Worst register"]
+set worst [dict create]
+foreach cell $sram_cells {
+    set name [get_full_name $cell]
+    foreach port {0 1} {
+        if {![dict exists $clock_to_dout $port]} continue
+        set pins [dict create]
+        foreach pin [get_pins -of_objects $cell] { dict set pins [get_name $pin] $pin }
+        set macro_pin [dict get $pins clk$port]
+
+        # Capture registers from the dout fan-out
+        set captures {}
+        set unmatched 0
+        for {set bit 0} {$bit < 32} {incr bit} {
+            set dout [dict get $pins "dout$port\[$bit\]"]
+            set ends {}
+            foreach end [get_fanout -from $dout -endpoints_only -flat] {
+                if {![string match *__diode_* [get_property [$end instance] ref_name]]} { lappend ends $end }
+            }
+            set data_pins {}
+            foreach end $ends {
+                set owner [$end instance]
+                if {[get_property $owner is_macro] || [get_name $end] ne "D"} continue
+                lappend data_pins $end
+            }
+            if {[llength $data_pins] != 1 || [llength $ends] != 1} {
+                lappend failures "$name/dout$port\[$bit\] reaches [llength $ends] endpoints besides diodes, not one register D pin"
+                set unmatched 1
+                continue
+            }
+            lappend captures $bit $dout [lindex $data_pins 0]
+        }
+        if {$unmatched || [llength $captures] != 96} continue
+
+        if {[catch {
+            set macro_path [clock_path $macro_pin]
+            set register_paths [dict create]
+            foreach {bit dout data} $captures {
+                set clock [get_pins -of_objects [$data instance] -filter "name == CLK"]
+                dict set register_paths $bit [list $clock [clock_path $clock]]
+            }
+        } message]} {
+            lappend failures $message
+            continue
+        }
+
+        foreach corner $corners {
+            set least ""
+            if {[catch {
+                lassign [clock_window $macro_pin $corner] macro_early
+                set change [expr {[dict get $clock_to_dout $port] * [dict get $change_derate $corner]}]
+                foreach {bit dout data} $captures {
+                    lassign [dict get $register_paths $bit] clock path
+                    set shared [shared_pin $macro_path $path]
+                    lassign [clock_window $shared $corner] shared_early shared_late
+                    lassign [clock_window $clock $corner] register_early register_late
+                    set lead [expr {$macro_early - $register_late + ($shared_late - $shared_early)}]
+                    set wire [expr {[tcl::mathfunc::min {*}[data_early $data $corner]] \
+                                        - [tcl::mathfunc::max {*}[data_early $dout $corner]]}]
+                    set hold [hold_time $data $corner]
+                    set margin [expr {$lead + $change + $wire - $hold}]
+                    if {$least eq "" || $margin < [lindex $least 0]} {
+                        set least [list $margin $lead $wire $hold [get_full_name [$data instance]]]
+                    }
+                }
+            } message]} {
+                lappend failures $message
+                continue
+            }
+            lassign $least margin lead wire hold register
+            puts [format "%-46s clk%s %-6s %5d %+7.3f %7.3f %7.3f %+7.3f %+8.3f  %s" [string range $name 0 45] $port \
+                      $corner [expr {[llength $captures] / 3}] $lead $change $wire $hold $margin $register]
+            if {![dict exists $worst $corner] || $margin < [dict get $worst $corner]} { dict set worst $corner $margin }
+            if {$margin < $hold_bar} {
+                lappend failures [format "%s clk%s: read capture margin %.3f ns at %s, under %.3f ns (%s)" \
+                                      $name $port $margin $corner $hold_bar $register]
+            }
+        }
+    }
+}
+foreach corner $corners {
+    if {[dict exists $worst $corner]} {
+        puts [format "Worst read capture margin at %s: %+.3f ns" $corner [dict get $worst $corner]]
+    } else {
+        lappend failures "no read capture margin at $corner"
     }
 }
 
