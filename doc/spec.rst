@@ -210,10 +210,10 @@ hold analysis sees more than half a cycle of margin and misses the real
 hazard. The data changes soon after the macro's next rising edge, and a
 capture register whose clock lags the macro's clock can take the new value.
 The capture register's clock must not lag the macro's clock by more than the
-read data's hold after the rising edge. The model gives no figure for that
-hold, so it is taken as zero, and the clock tree keeps each capture register
-on the same leaf as its macro or ahead of it. The clock-tree script measures
-the difference from extracted arrivals at the slow and the fast corner.
+read data's hold after the rising edge. The clock tree keeps each capture
+register at or ahead of its macro at mean arrivals. Section 12.7 derives the
+hold margin of every capture register, and the clock-tree script checks it
+from extracted arrivals at the slow and the fast corner.
 
 3 CIR Input, Frame Control and Accumulation
 ===========================================
@@ -491,10 +491,82 @@ difference between the corners. A ``clk_core`` tree from the south edge of the
 spine has a trunk of about 2.6 mm to the far ends of the channel, about 1.6 ns
 at the slow corner, and about five levels of branching and a clock gate to
 some 9,000 flip-flops add about 1.4 ns, which gives about 3.0 ns (estimate).
-The clock-tree script measures insertion, skew, the port-register window and
-the SRAM capture rule of section 2.2 at both corners.
+The clock-tree script measures insertion, skew, the port-register window,
+the SRAM capture rule of section 2.2 and the read capture margin of section
+12.7 at both corners.
 
-12.7 Static IR Drop
+12.7 SRAM Read Capture Hold
+---------------------------
+
+The read data of a port changes soon after the macro's rising edge (section
+2.2), at the edge on which its capture register takes the previous word. The
+register keeps that word only while the change reaches its D pin after the
+register's hold time. With the clock arrivals taken as a hold check takes
+them, the margin of a capture register is m = L + C + P - H, and it must be
+at least the specification's hold uncertainty of 0.05 ns. The terms are
+listed below.
+
+.. table::
+
+   ====  =========================================  ==============================
+   Term  Meaning                                    Source
+   ====  =========================================  ==============================
+   L     early clock arrival at the macro pin less  extracted arrivals, with the
+         the late clock arrival at the register,    SDC's 5% OCV, less the common
+         both counted from the last clock pin       path pessimism
+         that they share
+   C     earliest change of ``dout`` after the      SRAM timing view (estimate)
+         macro's rising edge
+   P     early delay from the ``dout`` pin to the   extracted wires and repair
+         register's D pin                           buffers, 5% OCV
+   H     library hold time of the capture           ss and ff libraries of
+         register at its clock and data slews       sky130_fd_sc_hd, through STA
+   ====  =========================================  ==============================
+
+The SRAM timing view gives ``dout0`` and ``dout1`` only as arcs from the
+falling edge of ``clk0`` and ``clk1``, of 0.383 to 0.529 ns at typical
+conditions, and has no arc from the rising edge. A hold check of a capture
+register against the view therefore starts at the falling edge, and one
+showed 7.43 ns of slack at ss in run r16a. The kit's behavioural model drives ``dout`` unknown a fixed
+delay after the rising edge, which its own comment calls arbitrary. C is
+therefore an estimate. The least clock-to-``dout`` delay of the view, 0.383 ns,
+is taken as the delay from the rising edge as well. It is derated by 0.90 at
+ss, the SDC's early derate of the macro, where the macro is slower than
+typical, and by 0.65 at ff, the low end of the ff to typical delay ratio of
+the library's buffers (0.65 to 0.73). C is 0.345 ns at ss and 0.249 ns at ff.
+
+H is taken from STA for each register, never as one figure. For the worst
+register of each port it is -0.15 to -0.20 ns at ss and about -0.04 ns at
+ff, but the ss table of the scan flip-flop reaches +0.68 ns at a slow clock
+and a fast data slew. The OCV on the branches that a macro and its registers
+do not share costs up to about 0.18 ns at ss, because some macros share only
+the ``clk_core_centre`` output with their capture registers.
+
+The table below gives the terms of the worst port at each corner, in the
+base layout of run r16a. It is port 1 of antenna 2, bank 0, at both corners,
+and the ECO revision (run r16b) gives the same figures within 1 ps.
+
+.. table::
+
+   ======================  ==========  ==========
+   Term (ns)               ss          ff
+   ======================  ==========  ==========
+   L                       -0.022      -0.008
+   C (estimate)            0.345       0.249
+   P                       0.228       0.085
+   H                       -0.151      -0.038
+   m                       0.702       0.364
+   m with C taken as 0     0.357       0.115
+   Required                0.050       0.050
+   ======================  ==========  ==========
+
+Every port meets 0.05 ns at both corners, also with C taken as zero, so the
+result does not rest on the estimate of C. The clock-tree script computes m
+for each of the 512 capture registers (eight macros, ports 0 and 1, 32 bits)
+at both corners, finds the registers from the fan-out of the ``dout`` pins,
+and fails when a margin is under 0.05 ns or a term cannot be found.
+
+12.8 Static IR Drop
 -------------------
 
 The limit is 3% on each rail, 48 mV at 1.60 V, measured from the ends of the

@@ -189,9 +189,10 @@ The SRAM clock pins are taken off the clock before the tree is built. Each
 is then driven by its own ``clkbuf_16`` from a free-running leaf net chosen
 to bring the macro 0.2 ns after the latest register that captures that
 port's read data, taking the buffer and its wire as 0.28 ns and 0.25 ns/mm
-at ss. The read data is held only until the macro's next rising edge, and
-the macro's model gives no hold time after it, so the lag of the capture
-clock behind the macro clock must be at most 0 ns.
+at ss. The read data is held only until the macro's next rising edge, so
+the lag of the capture clock behind the macro clock must be at most 0 ns at
+mean arrivals. The hold margin of each capture register, with OCV and the
+read data's change after the edge, is derived in section 12.7.
 
 The project's clock script measures the trees on the routed layout with
 parasitics that it extracts with the kit's maximum RC rules at ss and its
