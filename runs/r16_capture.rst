@@ -9,7 +9,7 @@ Run r16: SRAM Read Capture Hold Margin
 
 The layout of commit b04225c (the flow files of run r13f, RTL frozen at
 74bae9a, four threads) was rebuilt with ``make final`` and ``make eco``. The
-clock-tree script of commit 247461f was run with ``make report-clock-tree``
+clock-tree script of commit 041a38b was run with ``make report-clock-tree``
 on the routed base DEF (run r16a) and, with ``CLOCK_TREE_DEF`` and
 ``CHECK_WORK`` set as ``make eco-own`` sets them, on the ECO's final DEF
 (run r16b). The rebuilt base gave the clock figures of run r13f to the

@@ -38,6 +38,6 @@ r15b,2026-12-23,558bd42,1,synthesis,38722,8822,-44.328,-47294.6,,,,454050,frozen
 r15c,2026-12-23,e63d6ff,1,synthesis,60339,8822,-2.236,-1404.3,,,,528106,RTL of run r02 with the script of r15a; standard cells only; reproduces r02a (60347 with the macros) and its Jacobi solver count of 36848
 r18a,2026-12-23,b04225c,1,final,,8822,0.939,0,0.040,,0,,layout of r14 rebuilt; hook after global route sizes adc_in[51] hold delay cell back to buf_2 (flow 0.147 to 0.014 ns); flow final report +0.019 ns
 r18b,2026-12-23,b6010dd,1,final,,8822,0.934,0,0.122,,0,,hold repaired again after the hook's design-rule repair; flow final +0.104 ns; flow on sign-off parasitics within 29 ps per endpoint (reference pin); slack electrical pass
-r16a,2026-12-23,247461f,1,final,,8822,,,,4,0,3058530,layout of b04225c rebuilt (r13f clock figures); SRAM read capture margin worst +0.702 ns ss +0.364 ns ff (bar 0.05; C estimated from the typical view); no port short; sign-off not run
-r16b,2026-12-23,247461f,1,eco,,8822,,,,,,,ECO on r16a; SRAM read capture margin worst +0.703 ns ss +0.364 ns ff; sign-off not run
-r16c,2026-12-23,247461f,1,final,,8822,,,,,,,failing input: antenna 2 bank 0 clk1 buffer moved to clk_core_centre_net in a copy of the r16a DEF; margin -0.568 ns ss -0.107 ns ff; clock script fails
+r16a,2026-12-23,041a38b,1,final,,8822,,,,4,0,3058530,layout of b04225c rebuilt (r13f clock figures); SRAM read capture margin worst +0.702 ns ss +0.364 ns ff (bar 0.05; C estimated from the typical view); no port short; sign-off not run
+r16b,2026-12-23,041a38b,1,eco,,8822,,,,,,,ECO on r16a; SRAM read capture margin worst +0.703 ns ss +0.364 ns ff; sign-off not run
+r16c,2026-12-23,041a38b,1,final,,8822,,,,,,,failing input: antenna 2 bank 0 clk1 buffer moved to clk_core_centre_net in a copy of the r16a DEF; margin -0.568 ns ss -0.107 ns ff; clock script fails
