@@ -11,7 +11,7 @@ CONFIG     := signoff/jialing_aoa.toml
 RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-.PHONY: all lint unit bench cases ci check-function check-flow check-early check-floorplan \
+.PHONY: all lint unit bench cases formal ci check-function check-flow check-early check-floorplan \
         accuracy signoff pictures clean
 
 all: lint bench
@@ -32,6 +32,9 @@ bench:
 
 cases:
 	$(PYTHON) tests/gen_cases.py
+
+formal:
+	tests/formal/run.sh
 
 accuracy:
 	$(PYTHON) model/accuracy.py

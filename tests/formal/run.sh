@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Sequential equivalence proofs of surviving mutants
+# ============================================================================
+# Usage: tests/formal/run.sh [MUTANT...]   (BUILD_DIR moves the work folders)
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/formal
+out=${BUILD_DIR:-$root/build}/formal
+cd "$root"
+
+# ---------------------------------------------------------------- mutants
+# draw:number  miter  module  line  text as the mutant check changes it
+declare -A MITER FILE LINE TEXT EXPECT
+MITER[seed1:5]=queue_miter
+FILE[seed1:5]=rtl/frame_control.sv
+LINE[seed1:5]=207
+TEXT[seed1:5]='    if (1'"'"'b0 && (tail_valid || !pop)) begin'
+
+MITER[seed1:110]=queue_miter
+FILE[seed1:110]=rtl/frame_control.sv
+LINE[seed1:110]=190
+TEXT[seed1:110]='      tail_valid <= push & head_valid & (tail_valid | ~pop) | tail_valid & pop;'
+
+MITER[seed2:13]=queue_miter
+FILE[seed2:13]=rtl/frame_control.sv
+LINE[seed2:13]=198
+TEXT[seed2:13]='      head_clipped <= ~tail_clipped;'
+
+# A change that reaches the queue's outputs, which must not be proved. A
+# frame takes 4,096 cycles, far beyond the base case, so it ends as a failed
+# induction step rather than as a trace.
+MITER[visible:clip]=queue_miter
+FILE[visible:clip]=rtl/frame_control.sv
+LINE[visible:clip]=202
+TEXT[visible:clip]='      head_clipped <= ~push_clipped;'
+EXPECT[visible:clip]=open
+
+ORDER=(seed1:5 seed1:110 seed2:13 visible:clip)
+if [ $# -gt 0 ]; then
+  ORDER=("$@")
+fi
+
+# ---------------------------------------------------------------- proofs
+RTL="rtl/jialing_pkg.sv rtl/clock_gate.sv rtl/cir_input.sv rtl/frame_control.sv rtl/solver_sequencer.sv"
+status=0
+
+for key in "${ORDER[@]}"; do
+  if [ -z "${MITER[$key]:-}" ]; then
+    echo "FAIL $key: no such mutant in this script"
+    status=1
+    continue
+  fi
+  name=${key/:/_}
+  work=$out/$name
+  rm -rf "$work"
+  mkdir -p "$work"
+
+  # Mutated copy, renamed so that it sits beside the reference
+  source=${FILE[$key]}
+  module=$(basename "$source" .sv)
+  awk -v line="${LINE[$key]}" -v text="${TEXT[$key]}" -v module="$module" '
+    NR == line { print text; next }
+    $0 == "module " module { print "module " module "_mutant"; next }
+    { print }' "$source" > "$work/mutant.sv"
+  changed=$(diff "$source" "$work/mutant.sv" | grep -c '^>')
+  if [ "$changed" -ne 2 ]; then
+    echo "FAIL $key: mutation changed $changed lines of $source, expected the module line and one more"
+    status=1
+    continue
+  fi
+
+  files=""
+  for file in $RTL tests/formal/gate_cell_formal.sv tests/formal/${MITER[$key]}.sv; do
+    files="$files $root/$file"
+  done
+
+  cat > "$work/proof.sby" <<SBY
+[options]
+mode prove
+depth 12
+multiclock off
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --top ${MITER[$key]} --timescale 1ns/1ps $files $work/mutant.sv
+chformal -remove t:\$check c:a_* %d
+prep -top ${MITER[$key]}
+setundef -zero -init
+SBY
+
+  start=$(date +%s)
+  timeout 900 sby -f -d "$work/proof" "$work/proof.sby" > "$work/sby.log" 2>&1
+  result=$(grep -o 'DONE ([A-Z]*' "$work/sby.log" | tail -1 | cut -d'(' -f2)
+  seconds=$(( $(date +%s) - start ))
+  expected=${EXPECT[$key]:-PASS}
+  if [ "$result" = "$expected" ] && [ "$expected" = "PASS" ]; then
+    echo "PROVED $key ${MITER[$key]} ${seconds} s"
+  elif [ "$expected" = "open" ] && [ -n "$result" ] && [ "$result" != "PASS" ] && [ "$result" != "ERROR" ]; then
+    echo "NOT PROVED $key ${MITER[$key]}: ${result}, as expected, ${seconds} s"
+  else
+    echo "FAIL $key ${MITER[$key]}: ${result:-no verdict} after ${seconds} s (see $work/sby.log)"
+    status=1
+  fi
+done
+
+exit $status
