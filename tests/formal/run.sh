@@ -7,7 +7,6 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-here=$root/tests/formal
 out=${BUILD_DIR:-$root/build}/formal
 cd "$root"
 
@@ -29,6 +28,12 @@ FILE[seed2:13]=rtl/frame_control.sv
 LINE[seed2:13]=198
 TEXT[seed2:13]='      head_clipped <= ~tail_clipped;'
 
+# Runs only when named: undecided within 900 s so far, and no proof
+MITER[seed1:96]=detector_miter
+FILE[seed1:96]=rtl/first_path.sv
+LINE[seed1:96]=514
+TEXT[seed1:96]='      done <= state == FINISH; short_noise <= short_flag;'
+
 # A change that reaches the queue's outputs, which must not be proved. A
 # frame takes 4,096 cycles, far beyond the base case, so it ends as a failed
 # induction step rather than as a trace.
@@ -44,7 +49,17 @@ if [ $# -gt 0 ]; then
 fi
 
 # ---------------------------------------------------------------- proofs
-RTL="rtl/jialing_pkg.sv rtl/clock_gate.sv rtl/cir_input.sv rtl/frame_control.sv rtl/solver_sequencer.sv"
+# Sources and clocking of each miter. Frame control's proofs take the
+# clock gate as open, the detector's model its latch on both clock edges.
+declare -A SOURCES MULTICLOCK ENGINE
+SOURCES[queue_miter]="rtl/jialing_pkg.sv rtl/clock_gate.sv rtl/cir_input.sv rtl/frame_control.sv
+  rtl/solver_sequencer.sv tests/formal/gate_cell_formal.sv tests/formal/queue_miter.sv"
+MULTICLOCK[queue_miter]=off
+ENGINE[queue_miter]="smtbmc yices"
+SOURCES[detector_miter]="rtl/jialing_pkg.sv rtl/clock_gate.sv rtl/solver_sequencer.sv rtl/first_path.sv
+  rtl/result_queue.sv tests/formal/latch_gate_formal.sv tests/formal/detector_slice.sv tests/formal/detector_miter.sv"
+MULTICLOCK[detector_miter]=on
+ENGINE[detector_miter]="abc pdr"
 status=0
 
 for key in "${ORDER[@]}"; do
@@ -73,7 +88,7 @@ for key in "${ORDER[@]}"; do
   fi
 
   files=""
-  for file in $RTL tests/formal/gate_cell_formal.sv tests/formal/${MITER[$key]}.sv; do
+  for file in ${SOURCES[${MITER[$key]}]}; do
     files="$files $root/$file"
   done
 
@@ -81,20 +96,22 @@ for key in "${ORDER[@]}"; do
 [options]
 mode prove
 depth 12
-multiclock off
+multiclock ${MULTICLOCK[${MITER[$key]}]}
 
 [engines]
-smtbmc yices
+${ENGINE[${MITER[$key]}]}
 
 [script]
 read_slang --top ${MITER[$key]} --timescale 1ns/1ps $files $work/mutant.sv
 chformal -remove t:\$check c:a_* %d
 prep -top ${MITER[$key]}
 setundef -zero -init
+opt_merge
+opt_clean
 SBY
 
   start=$(date +%s)
-  timeout 900 sby -f -d "$work/proof" "$work/proof.sby" > "$work/sby.log" 2>&1
+  timeout ${PROOF_SECONDS:-900} sby -f -d "$work/proof" "$work/proof.sby" > "$work/sby.log" 2>&1
   result=$(grep -o 'DONE ([A-Z]*' "$work/sby.log" | tail -1 | cut -d'(' -f2)
   seconds=$(( $(date +%s) - start ))
   expected=${EXPECT[$key]:-PASS}
