@@ -661,6 +661,11 @@ eleven runs, the mutant check passes both bars and coverage reaches
 need a reason from a report, a review or a failing test, stated in their
 commit.
 
+Three survivors of the mutant check, all in the solve queue's second entry,
+are proved by sequential miters to leave frame control's outputs unchanged
+(``make formal``, run r17). The proofs also show that the second entry is
+never written. Eight survivors remain open with the reasons of run r17.
+
 The table below gives the layout at freeze, from which the outline can be
 fixed.
 
