@@ -41,4 +41,4 @@ r18b,2026-12-23,b6010dd,1,final,,8822,0.934,0,0.122,,0,,hold repaired again afte
 r16a,2026-12-23,041a38b,1,final,,8822,,,,4,0,3058530,layout of b04225c rebuilt (r13f clock figures); SRAM read capture margin worst +0.702 ns ss +0.364 ns ff (bar 0.05; C estimated from the typical view); no port short; sign-off not run
 r16b,2026-12-23,041a38b,1,eco,,8822,,,,,,,ECO on r16a; SRAM read capture margin worst +0.703 ns ss +0.364 ns ff; sign-off not run
 r16c,2026-12-23,041a38b,1,final,,8822,,,,,,,failing input: antenna 2 bank 0 clk1 buffer moved to clk_core_centre_net in a copy of the r16a DEF; margin -0.568 ns ss -0.107 ns ff; clock script fails
-r17,2026-12-23,e8d914a,1,function,,,,,,,,,mutant survivors: 5 and 110 of the default draw and 13 of --seed 2 proved equal at frame control's outputs (make formal); 8 open; mutants 28/30 and 15/20 (default) and 28/30 and 18/20 (seed 2) before and after; bench 10.3 s of simulation
+r17,2026-12-23,8991db4,1,function,,,,,,,,,mutant survivors: 5 and 110 of the default draw and 13 of --seed 2 proved equal at frame control's outputs (make formal); 8 open; mutants 28/30 and 15/20 (default) and 28/30 and 18/20 (seed 2) before and after; bench 10.3 s of simulation
