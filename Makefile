@@ -57,7 +57,7 @@ check-early: place
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
 
-ci: lint check-function place check-floorplan check-early equiv-place
+ci: lint check-function formal place check-floorplan check-early equiv-place
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of the base layout and of the ECO revision, the
