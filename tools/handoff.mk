@@ -1,75 +1,128 @@
 # ============================================================================
 # handoff.mk
-# Hand-off views of the final database by laypnr
+# Hand-off views of both revisions, and their read-back
 # ============================================================================
 
 HANDOFF_DIR     := $(abspath $(BUILD))/handoff
-HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS := 2
 HANDOFF_SCRIPT  := scripts/handoff_views.tcl
-FINAL_ODB       := $(FLOW_RESULTS)/6_final.odb
-HANDOFF_DESIGN  := $(HANDOFF_DIR)/jialing_aoa
+HANDOFF_LEFS    := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+OPENROAD        := $(shell command -v openroad)
+STA             := $(shell command -v sta)
 
-# Every view is one laypnr session, timed into its own log.
-# Words: log name, view, further variables
-define handoff_view
-	@test -n "$(LAYPNR)" || { echo "laypnr is not on PATH"; exit 1; }
-	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_VIEW=$(2) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SRAM_LIB=$(SRAM_LIB) $(3) \
-	  /usr/bin/time -f "$(1): %e s, %M KB" -o $(HANDOFF_LOGS)/$(1).time \
-	  $(LAYPNR) -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SCRIPT) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
-	@cat $(HANDOFF_LOGS)/$(1).time
+# One session a view, timed into its own log.
+# Words: revision, log name, view, further variables, program
+define handoff_session
+	@test -n "$(5)" || { echo "$(3): the program for this view is not on PATH"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
+	HANDOFF_VIEW=$(3) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_SRAM_LIB=$(SRAM_LIB) $(4) \
+	  /usr/bin/time -f "$(1) $(2): %e s, %M KB" -o $(HANDOFF_DIR)/$(1)/logs/$(2).time \
+	  $(5) -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)/logs/$(2).log; exit 1; }
+	@cat $(HANDOFF_DIR)/$(1)/logs/$(2).time
 endef
 
-# ============================================================================
-# Layout views
-# ============================================================================
-$(HANDOFF_DESIGN).gds: $(FINAL_GDS)
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DESIGN).lef: $(FINAL_GDS) $(HANDOFF_SCRIPT)
-	$(call handoff_view,lef,lef)
+# laypnr's extract_parasitics read 4.4% more net capacitance than OpenRCX
+# with the same rules (842.1 against 806.9 pF at max RC), which made top
+# timing about 0.3 ns pessimistic. The SPEF is therefore extracted by
+# OpenROAD from the DEF, as the sign-off timing does.
+handoff_view = $(call handoff_session,$(1),$(2),$(3),$(4),$(LAYPNR))
+handoff_spef = $(call handoff_session,$(1),$(2),$(3),$(4),$(OPENROAD))
 
 # ============================================================================
-# Netlists
+# Views of one revision
 # ============================================================================
-$(HANDOFF_DESIGN).v $(HANDOFF_DESIGN)_power.v &: $(FINAL_GDS) $(HANDOFF_SCRIPT)
-	$(call handoff_view,netlist,netlist)
+# Words: revision, database, DEF, GDS, functional SDC
+define handoff_revision
+HANDOFF_$(1) := $(HANDOFF_DIR)/$(1)/jialing_aoa
 
-# ============================================================================
-# Parasitics
-# ============================================================================
-$(HANDOFF_DESIGN)_%.spef: $(FINAL_GDS) $(HANDOFF_SCRIPT)
-	$(call handoff_view,spef_$*,spef,HANDOFF_RC=$*)
+$$(HANDOFF_$(1)).gds: $(4)
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-# ============================================================================
-# Timing models
-# ============================================================================
+$$(HANDOFF_$(1)).lef: $(4) $(HANDOFF_SCRIPT)
+	$$(call handoff_view,$(1),lef,lef,HANDOFF_ODB=$(2))
+
+$$(HANDOFF_$(1)).v $$(HANDOFF_$(1))_power.v &: $(4) $(HANDOFF_SCRIPT)
+	$$(call handoff_view,$(1),netlist,netlist,HANDOFF_ODB=$(2))
+
+$$(HANDOFF_$(1))_%.spef: $(4) $(HANDOFF_SCRIPT)
+	$$(call handoff_spef,$(1),spef_$$*,spef,HANDOFF_DEF=$(3) HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_RC=$$*)
+
 # Each corner in a session of its own, with the parasitics that sign-off
 # pairs with it.
-$(HANDOFF_DESIGN)_ss_100C_1v60.lib: $(HANDOFF_DESIGN)_max.spef $(SRAM_LIB) constraints/func.sdc $(HANDOFF_SCRIPT)
-	$(call handoff_view,lib_ss_100C_1v60,liberty,HANDOFF_CORNER=ss_100C_1v60 HANDOFF_SPEF=$<)
+$$(HANDOFF_$(1))_ss_100C_1v60.lib: $$(HANDOFF_$(1))_max.spef $(SRAM_LIB) $(5) $(HANDOFF_SCRIPT)
+	$$(call handoff_view,$(1),lib_ss_100C_1v60,liberty,HANDOFF_ODB=$(2) HANDOFF_SDC=$(5) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_SPEF=$$<)
 
-$(HANDOFF_DESIGN)_tt_025C_1v80.lib: $(HANDOFF_DESIGN)_nom.spef $(SRAM_LIB) constraints/func.sdc $(HANDOFF_SCRIPT)
-	$(call handoff_view,lib_tt_025C_1v80,liberty,HANDOFF_CORNER=tt_025C_1v80 HANDOFF_SPEF=$<)
+$$(HANDOFF_$(1))_tt_025C_1v80.lib: $$(HANDOFF_$(1))_nom.spef $(SRAM_LIB) $(5) $(HANDOFF_SCRIPT)
+	$$(call handoff_view,$(1),lib_tt_025C_1v80,liberty,HANDOFF_ODB=$(2) HANDOFF_SDC=$(5) HANDOFF_CORNER=tt_025C_1v80 HANDOFF_SPEF=$$<)
 
-$(HANDOFF_DESIGN)_ff_n40C_1v95.lib: $(HANDOFF_DESIGN)_min.spef $(SRAM_LIB) constraints/func.sdc $(HANDOFF_SCRIPT)
-	$(call handoff_view,lib_ff_n40C_1v95,liberty,HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_SPEF=$<)
+$$(HANDOFF_$(1))_ff_n40C_1v95.lib: $$(HANDOFF_$(1))_min.spef $(SRAM_LIB) $(5) $(HANDOFF_SCRIPT)
+	$$(call handoff_view,$(1),lib_ff_n40C_1v95,liberty,HANDOFF_ODB=$(2) HANDOFF_SDC=$(5) HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_SPEF=$$<)
 
-# ============================================================================
-# Constraints
-# ============================================================================
-$(HANDOFF_DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_DESIGN)_max.spef $(SRAM_LIB) $(HANDOFF_SCRIPT)
-	$(call handoff_view,sdc_$*,sdc,HANDOFF_MODE=$* HANDOFF_SPEF=$(HANDOFF_DESIGN)_max.spef)
+# laypnr's write_sdc named reference pins about 0.1 to 0.3 ns off the mean
+# clock arrival that sign-off finds with the same SDC, so the constraints
+# are written by OpenROAD from the DEF as well.
+$$(HANDOFF_$(1))_func.sdc: $(5) $$(HANDOFF_$(1))_max.spef $(SRAM_LIB) $(HANDOFF_SCRIPT)
+	$$(call handoff_spef,$(1),sdc_func,sdc,HANDOFF_DEF=$(3) HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_SDC=$(5) HANDOFF_MODE=func HANDOFF_SPEF=$$(HANDOFF_$(1))_max.spef)
+
+$$(HANDOFF_$(1))_shift.sdc: constraints/shift.sdc $$(HANDOFF_$(1))_max.spef $(SRAM_LIB) $(HANDOFF_SCRIPT)
+	$$(call handoff_spef,$(1),sdc_shift,sdc,HANDOFF_DEF=$(3) HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_SDC=constraints/shift.sdc HANDOFF_MODE=shift HANDOFF_SPEF=$$(HANDOFF_$(1))_max.spef)
+
+HANDOFF_VIEWS_$(1) := $$(addprefix $$(HANDOFF_$(1)),.gds .lef .v _power.v _max.spef _nom.spef _min.spef \
+                        _ss_100C_1v60.lib _tt_025C_1v80.lib _ff_n40C_1v95.lib _func.sdc _shift.sdc)
+endef
+
+$(eval $(call handoff_revision,base,$(FLOW_RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_GDS),constraints/func.sdc))
+$(eval $(call handoff_revision,eco,$(ECO_WORK)/6_final.odb,$(ECO_WORK)/6_final.def,$(ECO_WORK)/6_final.gds,$(ECO_SDC)))
 
 # ============================================================================
 # Views and their check
 # ============================================================================
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DESIGN),.gds .lef .v _power.v _max.spef _nom.spef _min.spef \
-                   _ss_100C_1v60.lib _tt_025C_1v80.lib _ff_n40C_1v95.lib _func.sdc _shift.sdc)
+.PHONY: handoff handoff-read
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
-	$(PYTHON) scripts/check_handoff.py --def $(FINAL_DEF) --views $(HANDOFF_DIR) --self-test
+handoff: $(HANDOFF_VIEWS_base) $(HANDOFF_VIEWS_eco)
+	$(PYTHON) scripts/check_handoff.py --self-test --expect-moved 'adc_out\[[0-9]+\]' \
+	  --revision base $(FINAL_DEF) $(HANDOFF_DIR)/base \
+	  --revision eco $(ECO_WORK)/6_final.def $(HANDOFF_DIR)/eco
+
+# ============================================================================
+# Read-back at a one-instance top
+# ============================================================================
+# Each revision is timed at every corner from its Liberty view and from its
+# netlist with SPEF, one session each, and compared with its sign-off run.
+HANDOFF_READ        := $(HANDOFF_DIR)/read
+HANDOFF_READ_SCRIPT := scripts/top_read.tcl
+HANDOFF_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SIGNOFF_BASE        ?= $(BUILD)/signoff/slack
+SIGNOFF_ECO         ?= $(BUILD)/signoff/slack_eco
+
+# Words: revision, corner, view
+define top_read_session
+	@test -n "$(STA)" || { echo "sta is not on PATH"; exit 1; }
+	@mkdir -p $(HANDOFF_READ)
+	TOP_VIEWS=$(HANDOFF_DIR)/$(1) TOP_CORNER=$(2) TOP_VIEW=$(3) TOP_SRAM_LIB=$(SRAM_LIB) \
+	  TOP_OUT=$(HANDOFF_READ)/$(1)_$(2)_$(3).tsv \
+	  /usr/bin/time -f "read $(1) $(2) $(3): %e s, %M KB" -o $(HANDOFF_READ)/$(1)_$(2)_$(3).time \
+	  $(STA) -no_init -no_splash -threads 1 -exit $(HANDOFF_READ_SCRIPT) > $(HANDOFF_READ)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_READ)/$(1)_$(2)_$(3).log; exit 1; }
+	@cat $(HANDOFF_READ)/$(1)_$(2)_$(3).time
+endef
+
+define top_read_revision
+$(HANDOFF_READ)/$(1)_%_liberty.tsv: $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_READ_SCRIPT)
+	$$(call top_read_session,$(1),$$*,liberty)
+
+$(HANDOFF_READ)/$(1)_%_netlist.tsv: $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_READ_SCRIPT)
+	$$(call top_read_session,$(1),$$*,netlist)
+
+HANDOFF_READS_$(1) := $$(foreach corner,$(HANDOFF_CORNERS),$$(foreach view,liberty netlist,$(HANDOFF_READ)/$(1)_$$(corner)_$$(view).tsv))
+endef
+
+$(eval $(call top_read_revision,base))
+$(eval $(call top_read_revision,eco))
+
+handoff-read: $(HANDOFF_READS_base) $(HANDOFF_READS_eco)
+	$(PYTHON) scripts/compare_top.py --reads $(HANDOFF_READ) --table $(HANDOFF_READ)/comparison.txt \
+	  --revision base $(SIGNOFF_BASE) \
+	  --revision eco $(SIGNOFF_ECO)
