@@ -43,9 +43,9 @@ accuracy:
 include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
-include tools/handoff.mk
 include tools/eco.mk
 include tools/area.mk
+include tools/handoff.mk
 
 # ---------------------------------------------------------------- checks
 check-function:

@@ -3,9 +3,12 @@
 # check_handoff.py
 # Hand-off views held to the routed block's ports
 # ============================================================================
-"""Usage: check_handoff.py --def DEF --views DIR [--self-test]
+"""Usage: check_handoff.py --revision NAME DEF DIR [...] [--expect-moved REGEX] [--self-test]
 
-Every view must exist, be non-empty and name exactly the ports of the DEF.
+Every view of each revision must exist, be non-empty and name exactly the
+ports of its DEF, with the LEF pins where the DEF places them. Pins that
+differ in edge, layer or place from the first revision are listed, and with
+--expect-moved they must be exactly the ports that the pattern matches.
 With --self-test each view is also emptied, and has one port renamed, in
 memory, and both changes must be caught.
 """
@@ -39,32 +42,67 @@ class ViewError(Exception):
 # ============================================================================
 # Ports of the routed block
 # ============================================================================
+class Port(tuple):
+    """Direction, layer, edge and centre (um) of one DEF pin."""
+
+    direction = property(lambda self: self[0])
+    layer = property(lambda self: self[1])
+    edge = property(lambda self: self[2])
+    centre = property(lambda self: self[3])
+
+
+def edge_of(x, y, width, height):
+    distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+    return min(distances, key=distances.get)
+
+
 def read_def_ports(path):
-    """Name to (direction, layer) for every pin of the DEF."""
+    """Name to Port for every pin of the DEF."""
     ports = {}
+    shapes = {}
     name = None
+    units = die = None
     with open(path) as stream:
         for line in stream:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                die = [int(value) for value in match.groups()]
             if line.startswith("PINS"):
                 break
         else:
             raise ViewError(f"{path}: no PINS section")
+        if not units or not die:
+            raise ViewError(f"{path}: no units or die area ahead of PINS")
         for line in stream:
             if line.startswith("END PINS"):
                 break
             match = re.match(r"\s*- (\S+) .*\+ DIRECTION (\w+)", line)
             if match:
                 name = match.group(1)
-                ports[name] = [match.group(2), None]
+                ports[name] = [match.group(2), None, None, None]
                 continue
-            match = re.match(r"\s*\+ LAYER (\w+)", line)
+            match = re.match(r"\s*\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if match and name and ports[name][1] is None:
                 ports[name][1] = match.group(1)
+                shapes[name] = [int(value) for value in match.groups()[1:]]
+            match = re.match(r"\s*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
+            if match and name and ports[name][3] is None and name in shapes:
+                x0, y0, x1, y1 = shapes[name]
+                x = int(match.group(1)) + (x0 + x1) / 2
+                y = int(match.group(2)) + (y0 + y1) / 2
+                ports[name][2] = edge_of(x - die[0], y - die[1], die[2] - die[0], die[3] - die[1])
+                ports[name][3] = (round(x / units, 3), round(y / units, 3))
         else:
             raise ViewError(f"{path}: PINS section does not end")
     if not ports:
         raise ViewError(f"{path}: no pins")
-    return {name: tuple(value) for name, value in ports.items()}
+    for name, value in ports.items():
+        if name not in SUPPLIES and value[3] is None:
+            raise ViewError(f"{path}: pin {name} has no place")
+    return {name: Port(value) for name, value in ports.items()}
 
 
 def compare(view, found, ports):
@@ -93,14 +131,25 @@ def check_lef(text, ports):
         direction = re.search(r"DIRECTION (\w+)", block)
         use = re.search(r"USE (\w+)", block)
         layers = set(re.findall(r"^\s+LAYER (\w+) ;", block, re.M))
+        rect = re.search(r"^\s+RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", block, re.M)
+        centre = None
+        if rect:
+            x0, y0, x1, y1 = (float(value) for value in rect.groups())
+            centre = ((x0 + x1) / 2, (y0 + y1) / 2)
         found[name] = (direction.group(1) if direction else None,
-                       use.group(1) if use else None, layers)
+                       use.group(1) if use else None, layers, centre)
     compare("pins", found, ports)
-    for name, (direction, use, layers) in found.items():
+    for name, (direction, use, layers, centre) in found.items():
         if direction != ports[name][0]:
             raise ViewError(f"pin {name} is {direction}, the layout has {ports[name][0]}")
         if ports[name][1] not in layers:
             raise ViewError(f"pin {name} is not on {ports[name][1]}")
+        if name not in SUPPLIES:
+            if centre is None:
+                raise ViewError(f"pin {name} has no RECT")
+            if max(abs(centre[0] - ports[name].centre[0]), abs(centre[1] - ports[name].centre[1])) > 0.01:
+                raise ViewError(f"pin {name} stands at {centre[0]:.3f} {centre[1]:.3f} um, "
+                                f"the layout has it at {ports[name].centre[0]:.3f} {ports[name].centre[1]:.3f} um")
         expected = SUPPLIES.get(name, "SIGNAL")
         if use not in (expected, "CLOCK" if expected == "SIGNAL" else expected):
             raise ViewError(f"pin {name} has USE {use}, not {expected}")
@@ -174,6 +223,14 @@ def check_sdc(text, ports):
     compare("ports", found, {name: value for name, value in ports.items() if name not in SUPPLIES})
     if not re.search(r"^create_clock ", text, re.M):
         raise ViewError("no clock")
+    if not re.search(r"^set_timing_derate -early -cell_delay 0\.90* \$sram_cell", text, re.M) or \
+            not re.search(r"^set_timing_derate -late\s+-cell_delay 1\.10* \$sram_cell", text, re.M):
+        raise ViewError("no SRAM derate of 0.90 and 1.10")
+    # A driver bound to one corner's library would drive the top at that
+    # corner's speed at every other corner too.
+    bound = re.search(r"^set_driving_cell .*-library", text, re.M)
+    if bound:
+        raise ViewError(f"a driving cell names its library ({bound.group(0)[:60]})")
 
 
 def check_text(kind, name, text, ports):
@@ -275,28 +332,104 @@ def check_views(views, ports, self_test):
     return failures
 
 
+# ============================================================================
+# Pins moved between revisions
+# ============================================================================
+def bus_ranges(names):
+    """adc_out[0] ... adc_out[191] as adc_out[0:191]."""
+    buses = {}
+    for name in names:
+        match = re.match(r"(.*)\[(\d+)\]$", name)
+        if match:
+            buses.setdefault(match.group(1), []).append(int(match.group(2)))
+        else:
+            buses.setdefault(name, [])
+    parts = []
+    for bus, bits in sorted(buses.items()):
+        bits.sort()
+        if not bits:
+            parts.append(bus)
+            continue
+        start = previous = bits[0]
+        for bit in bits[1:] + [None]:
+            if bit is not None and bit == previous + 1:
+                previous = bit
+                continue
+            parts.append(f"{bus}[{start}]" if start == previous else f"{bus}[{start}:{previous}]")
+            if bit is not None:
+                start = previous = bit
+    return ", ".join(parts)
+
+
+def moved_pins(first, second):
+    """Signal pins of both revisions that changed edge, layer or place."""
+    changed = {}
+    for name in sorted(set(first) & set(second)):
+        if name in SUPPLIES:
+            continue
+        before, after = first[name], second[name]
+        if (before.edge, before.layer, before.centre) != (after.edge, after.layer, after.centre):
+            changed[name] = (before, after)
+    return changed
+
+
+def report_moves(names, revisions, expected):
+    failures = []
+    base_name, base_ports = names[0], revisions[0]
+    for other_name, other_ports in zip(names[1:], revisions[1:]):
+        changed = moved_pins(base_ports, other_ports)
+        groups = {}
+        for name, (before, after) in changed.items():
+            groups.setdefault((before.edge, before.layer, after.edge, after.layer), []).append(name)
+        for (edge0, layer0, edge1, layer1), group in sorted(groups.items()):
+            xs = [changed[name][1].centre[0] for name in group]
+            print(f"HANDOFF MOVED {base_name} -> {other_name}: {bus_ranges(group)} ({len(group)} pins), "
+                  f"{edge0} {layer0} -> {edge1} {layer1}, x {min(xs):.2f} to {max(xs):.2f} um")
+        if not changed:
+            print(f"HANDOFF MOVED {base_name} -> {other_name}: none")
+        if expected is not None:
+            wanted = {name for name in base_ports if name not in SUPPLIES and re.fullmatch(expected, name)}
+            if set(changed) != wanted:
+                unexpected = sorted(set(changed) - wanted)
+                stayed = sorted(wanted - set(changed))
+                failures.append(f"{other_name}: moved pins differ from '{expected}': "
+                                f"{len(unexpected)} moved unexpectedly ({bus_ranges(unexpected)}), "
+                                f"{len(stayed)} expected moves missing ({bus_ranges(stayed)})")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--views", required=True)
+    parser.add_argument("--revision", nargs=3, action="append", required=True,
+                        metavar=("NAME", "DEF", "DIR"))
+    parser.add_argument("--expect-moved", metavar="REGEX")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
-    try:
-        ports = read_def_ports(args.def_file)
-    except (OSError, ViewError) as error:
-        print(f"HANDOFF FAIL: cannot read the ports: {error}")
-        return 1
-    try:
-        failures = check_views(args.views, ports, args.self_test)
-    except Exception as error:
-        print(f"HANDOFF FAIL: the check stopped: {type(error).__name__}: {error}")
-        return 1
+    failures = []
+    names, revisions = [], []
+    for name, def_file, views in args.revision:
+        try:
+            ports = read_def_ports(def_file)
+        except (OSError, ViewError) as error:
+            print(f"HANDOFF FAIL: {name}: cannot read the ports: {error}")
+            return 1
+        print(f"HANDOFF REVISION {name}: {def_file}, views in {views}")
+        try:
+            failures += [f"{name}: {failure}" for failure in check_views(views, ports, args.self_test)]
+        except Exception as error:
+            print(f"HANDOFF FAIL: {name}: the check stopped: {type(error).__name__}: {error}")
+            return 1
+        names.append(name)
+        revisions.append(ports)
+
+    failures += report_moves(names, revisions, args.expect_moved)
     for failure in failures:
         print(f"HANDOFF FAIL: {failure}")
     if failures:
         return 1
-    print(f"HANDOFF PASS: every view names the {len(ports)} ports of {DESIGN}")
+    counts = ", ".join(f"{name} {len(ports)}" for name, ports in zip(names, revisions))
+    print(f"HANDOFF PASS: every view names the ports of {DESIGN} ({counts})")
     return 0
 
 

@@ -25,7 +25,6 @@ set view    [require HANDOFF_VIEW]
 set out_dir [require HANDOFF_OUT]
 file mkdir $out_dir
 
-set script_dir [file dirname [file normalize [info script]]]
 set cell_libs  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set rc_rules   $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
@@ -33,6 +32,7 @@ set rc_rules   $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 # registers' mean clock arrival on the extracted tree.
 proc read_mode {sdc spef} {
     set ::clock_tree_built 1
+    set_operating_conditions -analysis_type on_chip_variation
     read_spef $spef
     read_sdc $sdc
     set_propagated_clock [all_clocks]
@@ -55,7 +55,21 @@ if {$view in {sdc liberty}} {
     read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
     read_liberty [require_file HANDOFF_SRAM_LIB]
 }
-read_db [require_file HANDOFF_ODB]
+
+# The parasitics and constraints are written from the DEF, as the sign-off
+# timing reads the layout. The other views are written from the database.
+if {$view in {spef sdc}} {
+    foreach lef [require HANDOFF_LEFS] {
+        if {![file exists $lef]} {
+            puts "handoff_views: cannot run: no LEF $lef"
+            exit 2
+        }
+        read_lef $lef
+    }
+    read_def [require_file HANDOFF_DEF]
+} else {
+    read_db [require_file HANDOFF_ODB]
+}
 
 # ============================================================================
 # Abstract LEF
@@ -118,8 +132,33 @@ if {$view eq "netlist"} {
 # ============================================================================
 # Parasitics
 # ============================================================================
+# The router's technology LEF has no via resistance, so each cut layer takes
+# the one of the kit's nominal technology LEF, at every RC corner.
 if {$view eq "spef"} {
+    set kit_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+    set source [open $kit_lef]
+    set layer ""
+    set cuts 0
+    foreach line [split [read $source] \n] {
+        if {[regexp {^LAYER (\S+)\s*$} $line -> name]} { set layer $name }
+        if {[regexp {^\s+TYPE CUT ;} $line]} { set cut($layer) 1 }
+        if {[info exists cut($layer)] && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            if {$tech_layer ne "NULL"} {
+                $tech_layer setResistance $ohms
+                puts [format "Cut %-6s %6.2f ohm" $layer $ohms]
+                incr cuts
+            }
+        }
+    }
+    close $source
+    if {$cuts != 5} {
+        puts "handoff_views: cannot run: $cuts cut resistances read from $kit_lef, not 5"
+        exit 2
+    }
+
     set rc [require HANDOFF_RC]
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rc_rules/rules.openrcx.sky130A.$rc.calibre
     write_spef $out_dir/${design}_$rc.spef
 }
@@ -131,8 +170,23 @@ if {$view eq "spef"} {
 # budget names its reference pin and the file needs no sourced procedures.
 if {$view eq "sdc"} {
     set mode [require HANDOFF_MODE]
-    read_mode $script_dir/../constraints/$mode.sdc [require_file HANDOFF_SPEF]
+    set sdc [require_file HANDOFF_SDC]
+    read_mode $sdc [require_file HANDOFF_SPEF]
     write_sdc $out_dir/${design}_$mode.sdc
+
+    # write_sdc leaves out derates on library cells, so the SRAM's own
+    # derate is carried over from the source file as written there.
+    set source [open $sdc]
+    set carried [lsearch -all -inline -glob [split [read $source] \n] {*sram_cell*}]
+    close $source
+    if {[llength $carried] < 3} {
+        puts "handoff_views: cannot run: no SRAM derate found in $sdc"
+        exit 2
+    }
+    set target [open $out_dir/${design}_$mode.sdc a]
+    puts $target "# SRAM derate of the typical-only view, carried over from the source SDC"
+    puts $target [join $carried \n]
+    close $target
 }
 
 # ============================================================================
@@ -141,7 +195,7 @@ if {$view eq "sdc"} {
 # The model counts an input's driving cell into every arc, the clock ports'
 # too, so the functional SDC is read without set_driving_cell.
 if {$view eq "liberty"} {
-    set source [open $script_dir/../constraints/func.sdc]
+    set source [open [require_file HANDOFF_SDC]]
     set sdc $out_dir/work/func_undriven_$corner.sdc
     file mkdir [file dirname $sdc]
     set target [open $sdc w]

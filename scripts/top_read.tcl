@@ -1,0 +1,290 @@
+# ============================================================================
+# top_read.tcl
+# Hand-off views timed at a one-instance top
+# ============================================================================
+
+proc require {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "top_read: cannot run: $name is not set"
+        exit 2
+    }
+    return $::env($name)
+}
+
+proc require_file {path} {
+    if {![file exists $path]} {
+        puts "top_read: cannot run: no file $path"
+        exit 2
+    }
+    return $path
+}
+
+set design   jialing_aoa
+set views    [require TOP_VIEWS]
+set corner   [require TOP_CORNER]
+set view     [require TOP_VIEW]
+set out_file [require TOP_OUT]
+set work     [file rootname $out_file]
+file mkdir $work
+
+if {$view ni {liberty netlist}} {
+    puts "top_read: cannot run: unknown view $view"
+    exit 2
+}
+set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+
+# ============================================================================
+# One-instance top
+# ============================================================================
+# The top has the block's ports under the same names and joins each to the
+# pin of the one instance u_block.
+set source [open [require_file $views/$design.v]]
+set declarations {}
+set names {}
+foreach line [split [read $source] \n] {
+    if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;} $line -> direction range name]} {
+        lappend declarations "  $direction $range$name;"
+        lappend names $name
+    }
+    if {[regexp {^\s*(wire|endmodule)\M} $line]} break
+}
+close $source
+if {![llength $names]} {
+    puts "top_read: cannot run: no ports found in $views/$design.v"
+    exit 2
+}
+
+set top_file $work/${design}_top.v
+set target [open $top_file w]
+puts $target "module ${design}_top ([join $names {, }]);"
+puts $target [join $declarations \n]
+puts $target "  $design u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+puts $target "endmodule"
+close $target
+
+# ============================================================================
+# Libraries and netlists
+# ============================================================================
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
+read_liberty [require_file [require TOP_SRAM_LIB]]
+if {$view eq "liberty"} {
+    read_liberty [require_file $views/${design}_$corner.lib]
+} else {
+    read_verilog [require_file $views/$design.v]
+}
+read_verilog $top_file
+link_design ${design}_top
+
+# ============================================================================
+# Top-level parasitics
+# ============================================================================
+# With read_spef -path, a port net's parasitics stay on the block's side of
+# the pin, while the timer looks them up from the top's driver: 703 drivers
+# were partly unannotated and input paths read up to 0.4 ns short. The
+# block's SPEF is therefore read as the top's own, with every name but the
+# ports' moved under u_block. It is read once, after the SDC, because a load
+# set after it is timed wrongly and a second read of the -path form doubled
+# the capacitance of the block's nets.
+if {$view eq "netlist"} {
+    set source [open [require_file $views/${design}_$rc.spef]]
+    set header {}
+    while {[gets $source line] >= 0 && ![string match {[*]D_NET *} $line]} { lappend header $line }
+    set ports_at [lsearch -exact $header {*PORTS}]
+    if {$ports_at < 0 || ![string match {[*]D_NET *} $line]} {
+        puts "top_read: cannot run: no *PORTS or *D_NET in the SPEF"
+        exit 2
+    }
+    foreach entry [lrange $header $ports_at+1 end] {
+        if {[llength $entry]} { set port([lindex $entry 0]) 1 }
+    }
+
+    set spef_top $work/${design}_top_$rc.spef
+    set target [open $spef_top w]
+    set in_map 0
+    foreach entry [lrange $header 0 $ports_at-1] {
+        if {$entry eq {*NAME_MAP}} { set in_map 1 }
+        if {$in_map && [regexp {^(\*\d+) (.*)$} $entry -> id name] && ![info exists port($name)]} {
+            set entry "$id u_block/$name"
+        }
+        puts $target $entry
+    }
+    puts $target [join [lrange $header $ports_at end] \n]
+    puts $target $line
+    fcopy $source $target
+    close $source
+    close $target
+    unset header
+}
+
+# ============================================================================
+# Clock insertion of the timing model
+# ============================================================================
+# The model folds the block's tree into its arcs, and gives the earliest and
+# latest register arrival as min and max clock-tree paths of each clock pin.
+# The insertion that it implies is their midpoint at the pin's slew, plus the
+# top's own delay to the pin.
+proc table_index {text template} {
+    set pattern [string map [list @ $template] {lu_table_template\(@\) \{[^\}]*index_1\("([^"]*)"\)}]
+    if {![regexp $pattern $text -> index]} {
+        error "no template $template in the timing model"
+    }
+    return [split $index ,]
+}
+
+proc interpolate {index values at} {
+    if {[llength $index] != [llength $values] || [llength $index] < 2} { error "table of [llength $values] values" }
+    set last [expr {[llength $index] - 2}]
+    for {set step 0} {$step < $last && $at > [lindex $index $step+1]} {incr step} {}
+    lassign [lrange $index $step $step+1] x0 x1
+    lassign [lrange $values $step $step+1] y0 y1
+    expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}
+}
+
+proc tree_path {text pin kind slew} {
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} { error "no pin $pin in the timing model" }
+    set ends {}
+    foreach word {"pin(" "bus("} {
+        set next [string first $word $text [expr {$start + 1}]]
+        if {$next > 0} { lappend ends $next }
+    }
+    set group [string range $text $start [expr {[llength $ends] ? [tcl::mathfunc::min {*}$ends] : "end"}]]
+    set pattern [string map [list @ $kind] {timing_type : @_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)}]
+    if {![regexp $pattern $group -> template values]} { error "no ${kind}_clock_tree_path on $pin" }
+    interpolate [table_index $text $template] [split $values ,] $slew
+}
+
+proc top_arrival {pin} {
+    with_output_to_variable text [list report_arrival [get_pins $pin]]
+    if {![regexp {\(clk_\w+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# The hand-off SDC names the block's own pins. At the top they lie under
+# u_block. The timing model has no register pins, so there each input budget
+# counts from the clock port plus the implied insertion, and each output
+# budget from the clock port minus it. Sign-off derates the reference pin's
+# arrival like any clock path, so the insertion takes the late derate where
+# it makes a path longer and the early one where it makes it shorter.
+set sdc_in  [require_file $views/${design}_func.sdc]
+set sdc_text [read [open $sdc_in]]
+foreach kind {early late} {
+    if {![regexp -line "^set_timing_derate -$kind (\[0-9.\]+)\$" $sdc_text -> derate($kind)]} {
+        puts "top_read: cannot run: no design-wide $kind derate in $sdc_in"
+        exit 2
+    }
+}
+set sdc_out $work/${design}_top_func.sdc
+set source [open $sdc_in]
+set target [open $sdc_out w]
+set references 0
+foreach line [split [read $source] \n] {
+    if {[regexp {^current_design } $line]} continue
+    if {$view eq "netlist"} {
+        set line [string map {"get_pins \{" "get_pins \{u_block/" "get_cells \{" "get_cells \{u_block/"
+                              "get_nets \{" "get_nets \{u_block/"} $line]
+    } elseif {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\w+)\}\] (.*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
+                   $line -> kind delay clock middle ports]} {
+        set late [expr {($kind eq "input") == [string match "*-max*" $middle]}]
+        set factor $derate([expr {$late ? "late" : "early"}])
+        set sign [expr {$kind eq "input" ? "+" : "-"}]
+        set line "set_${kind}_delay \[expr {$delay $sign $factor * \$::insertion($clock)}\] -clock \[get_clocks {$clock}\] $middle$ports"
+        incr references
+    }
+    puts $target $line
+}
+close $source
+close $target
+if {$view eq "liberty" && !$references} {
+    puts "top_read: cannot run: no port budget with a reference pin in $sdc_in"
+    exit 2
+}
+
+set out [open $out_file w]
+if {$view eq "liberty"} {
+    set model [open $views/${design}_$corner.lib]
+    set model_text [read $model]
+    close $model
+
+    # The clocks and drivers come first, so that the pins' slews are known.
+    foreach line [split [read [open $sdc_in]] \n] {
+        if {[regexp {^(create_clock|set_propagated_clock|set_driving_cell|set_operating_conditions) } $line]} {
+            eval $line
+        }
+    }
+    puts $out [format "derate early %s" $derate(early)]
+    puts $out [format "derate late %s" $derate(late)]
+    foreach clock {clk_core clk_axi} {
+        set slew [get_property [get_pins u_block/$clock] slew_max]
+        set early [tree_path $model_text $clock min $slew]
+        set late  [tree_path $model_text $clock max $slew]
+        set ::insertion($clock) [expr {[top_arrival u_block/$clock] + ($early + $late) / 2.0}]
+        puts $out [format "insertion %s %.6f" $clock $::insertion($clock)]
+        puts $out [format "note %s tree %.4f to %.4f ns at slew %.4f ns" $clock $early $late $slew]
+    }
+}
+read_sdc $sdc_out
+if {$view eq "netlist"} {
+    read_spef $spef_top
+    file delete $spef_top
+}
+
+# The model's arcs were written with the block's derates in them. Left to
+# the SDC's design-wide derate, they would be derated a second time.
+if {$view eq "liberty"} {
+    set block_cell [get_lib_cells */$design]
+    set_timing_derate -early -cell_delay 1.0 $block_cell
+    set_timing_derate -late  -cell_delay 1.0 $block_cell
+}
+
+# ============================================================================
+# Slacks
+# ============================================================================
+proc worst {paths} {
+    set slacks [lmap path $paths { get_property $path slack }]
+    if {![llength $slacks]} { return "" }
+    tcl::mathfunc::min {*}$slacks
+}
+
+set groups {
+    cir     in  {cir_*}
+    adc_in  in  {adc_in[*]}
+    adc_out out {adc_out[*]}
+    res     in  {res_ready}
+    res     out {res_valid res_data[*]}
+    axi     in  {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}
+    axi     out {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] irq}
+    rst_core in {rst_core_n}
+    rst_axi in  {rst_axi_n}
+    scan    in  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}
+    scan    out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}
+    scan_axi in  {scan_in[9]}
+    scan_axi out {scan_out[9]}
+}
+foreach {side word} {max setup min hold} {
+    set slack [worst [find_timing_paths -path_delay $side -group_path_count 1]]
+    if {$slack eq ""} {
+        puts "top_read: no $word path"
+        exit 1
+    }
+    puts $out [format "worst %s %.6f" $word $slack]
+    foreach {group direction patterns} $groups {
+        set ports [get_ports $patterns]
+        set paths [expr {$direction eq "in" ? [find_timing_paths -path_delay $side -from $ports -group_path_count 1] \
+                                           : [find_timing_paths -path_delay $side -to $ports -group_path_count 1]}]
+        set slack [worst $paths]
+        if {$slack ne ""} { puts $out [format "port %s %s %s %.6f %d" $group $direction $word $slack [llength $ports]] }
+    }
+}
+puts $out "end"
+close $out
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 4 > $work/setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 4 > $work/hold.rpt
+report_parasitic_annotation > $work/annotation.rpt
