@@ -14,46 +14,86 @@ The block contains eight SRAM macros (sky130_sram_2kbyte_1rw1r_32x512_8),
 whose supplies are joined to VDD and VSS inside it. The ports and their
 clocks are given in the Jialing-AOA Interface, section 1.
 
-``make handoff`` writes the views below into ``build/handoff/`` from the
-final database, and then checks them (section 6).
+Two revisions are handed off. The base revision has the pin plan of the
+Jialing-AOA Specification. The ECO revision moves the pass-through exit
+(``adc_out``) to the east half of the north edge and tightens two input and
+output budgets (section 4). Everything else is common to both. Unless a
+section says otherwise, its figures hold for both revisions.
 
 1 Views
 =======
 
-The views, their files and the source of each are listed in the table
+``make handoff`` writes one set of views for each revision, the base set
+into ``build/handoff/base`` and the ECO set into ``build/handoff/eco``, and
+then checks both (section 9). The views of one set are listed in the table
 below. Every file name begins with ``jialing_aoa``.
 
 .. table::
 
-   ================  =============================  ===================================
-   View              File                           Made from
-   ================  =============================  ===================================
-   Layout            ``.gds``                       the final GDS, with pin shapes on
-                                                    datatypes 16 and 20
-   Abstract          ``.lef``                       the final database
-   Netlist           ``.v``                         the final database, logical cells
-   Powered netlist   ``_power.v``                   the final database, with supplies
-   Parasitics        ``_max.spef``                  extraction, max RC
-   Parasitics        ``_nom.spef``                  extraction, nominal RC
-   Parasitics        ``_min.spef``                  extraction, min RC
-   Timing model      ``_ss_100C_1v60.lib``          one session per corner (section 3)
-   Timing model      ``_tt_025C_1v80.lib``          one session per corner (section 3)
-   Timing model      ``_ff_n40C_1v95.lib``          one session per corner (section 3)
-   Constraints       ``_func.sdc``                  functional mode (section 5)
-   Constraints       ``_shift.sdc``                 scan shift mode (section 5)
-   ================  =============================  ===================================
+   ================  =====================  ===============================
+   View              File                   Corners
+   ================  =====================  ===============================
+   Layout            ``.gds``               --
+   Abstract          ``.lef``               --
+   Netlist           ``.v``                 --
+   Powered netlist   ``_power.v``           --
+   Parasitics        ``_max.spef``          max RC (with ss)
+   Parasitics        ``_nom.spef``          nominal RC (with tt)
+   Parasitics        ``_min.spef``          min RC (with ff)
+   Timing model      ``_ss_100C_1v60.lib``  ss, 1.60 V, 100 C, max RC
+   Timing model      ``_tt_025C_1v80.lib``  tt, 1.80 V, 25 C, nominal RC
+   Timing model      ``_ff_n40C_1v95.lib``  ff, 1.95 V, -40 C, min RC
+   Constraints       ``_func.sdc``          written at ss with max RC
+   Constraints       ``_shift.sdc``         written at ss with max RC
+   ================  =====================  ===============================
 
-2 Abstract
-==========
+The GDS is the revision's final GDS, with every pin shape on datatypes 16
+and 20. The abstract and netlists are written from the final database.
+The parasitics and constraints are written by OpenROAD from the final DEF
+in the way the sign-off timing reads the layout (section 6).
 
-The abstract holds 709 pins. The signal pins are placed on the die edge,
-on met3 along the west and east edges (``adc_in`` and ``adc_out``, 384 pins
-of 0.8 x 0.3 um) and on met2 along the north and south edges (all other
-ports, 323 pins of 0.14 x 0.49 um). Each signal pin carries the antenna
-figures of its net.
+2 Placement
+===========
 
-The supply pins are the met5 straps, which span the full width of the block.
-The table below gives their geometry.
+2.1 Pins
+--------
+
+The signal pins lie on the die edge. The table below gives them by edge and
+layer. Coordinates are pin centres from the block's lower left corner.
+
+.. table::
+
+   ============================  ======  =====  =====  ==========================
+   Ports                         Edge    Layer  Count  Span (um)
+   ============================  ======  =====  =====  ==========================
+   ``adc_in``                    west    met3   192    y 482.46 to 1,317.50
+   ``adc_out`` (base)            east    met3   192    y 482.46 to 1,317.50
+   ``adc_out`` (ECO)             north   met2   192    x 3,361.45 to 3,580.41
+   ``cir_valid``, ``cir_first``,  north   met2   133    x 1,447.39 to 1,789.17
+   ``cir_segment``, ``cir_data``
+   results, AXI4-Lite, ``irq``,  south   met2   190    x 1,447.39 to 1,913.37
+   clocks, resets, scan
+   ============================  ======  =====  =====  ==========================
+
+The met3 pins are 0.8 x 0.3 um and the met2 pins 0.14 x 0.49 um. Each
+signal pin carries the antenna figures of its net. The ECO revision moves
+exactly the 192 ``adc_out`` pins, in bit order from west to east, and keeps
+every other pin where the base revision has it. The hand-off check names
+the moved pins (section 9).
+
+2.2 Obstructions
+----------------
+
+An obstruction covers the whole block on met1 to met4, on li1 and on the
+wells. There is no obstruction on met5, so the top level must place its own
+met5 straps exactly over the block's straps and must not route other met5
+wires across the block.
+
+3 Power
+=======
+
+The supply pins are the met5 straps, which span the full width of the
+block. The table below gives their geometry.
 
 .. table::
 
@@ -64,52 +104,123 @@ The table below gives their geometry.
    VSS     65     1.6 um    27.2 um    23.68 um to 25.28 um
    ======  =====  ========  =========  ===========================
 
-An obstruction covers the whole block on met1 to met4, on li1 and on the
-wells. There is no obstruction on met5, so the top level must place its own
-met5 straps exactly over the block's straps and must not route other met5
-wires across the block.
+The top grid connects by met5 straps laid over the block's straps, with the
+same width and pitch, so that every block strap is fed along its length.
+The block's supply pins are the only connection to its grid, and both
+supplies must be joined on every strap.
 
-3 Timing Models
-===============
+The specification's limit on static IR drop is 3% of the supply for each
+rail, and the drops of the levels add. The block's own worst drop is 0.43%
+(run r14, each SRAM drawing 3 mW, fed over all its met5 pins), which leaves
+2.57% of the supply for the grid above the block pins and the package.
+The top must therefore keep its own drop at the block's straps to at most
+2.57%, or the block's share must be revised with the top's real feeds.
 
-Each Liberty view models the block as one cell in functional mode, with the
-clock tree's latency inside its arcs. Each is written in a session that
-loads only its own corner, because with several corners loaded the fast
-view takes the slow corner's clock-to-output and hides hold misses at the
-top. The table below gives the cell library and the parasitics of each
-corner.
+4 Timing
+========
+
+4.1 Clocks
+----------
+
+Both clocks are rising-edge, with clk_axi the synchronous half of clk_core.
+The table below gives the block's register clock arrival from its clock
+pin, from the sign-off timing of run r19 (the same layout as run r14). The
+mean is the arrival from which the port budgets count. The top should
+balance its own clock tree to the mean, and allow for the spread as skew.
+Both revisions have the same figures within 1 ps.
 
 .. table::
 
-   ==================  ==================================  ============
-   Timing view         Standard cells                      Parasitics
-   ==================  ==================================  ============
-   ``ss_100C_1v60``    sky130_fd_sc_hd__ss_100C_1v60       ``_max.spef``
-   ``tt_025C_1v80``    sky130_fd_sc_hd__tt_025C_1v80       ``_nom.spef``
-   ``ff_n40C_1v95``    sky130_fd_sc_hd__ff_n40C_1v95       ``_min.spef``
-   ==================  ==================================  ============
+   ========  ====================  ===========  ========  ========  ==========
+   Clock     Corner                Mean (ns)    Earliest  Latest    Spread
+   ========  ====================  ===========  ========  ========  ==========
+   clk_core  ss_100C_1v60          2.976        2.783     3.337     0.554
+   clk_core  tt_025C_1v80          1.661        1.508     1.846     0.338
+   clk_core  ff_n40C_1v95          1.101        0.984     1.220     0.236
+   clk_axi   ss_100C_1v60          1.527        1.317     1.650     0.333
+   clk_axi   tt_025C_1v80          0.832        0.730     0.908     0.178
+   clk_axi   ff_n40C_1v95          0.557        0.482     0.611     0.129
+   ========  ====================  ===========  ========  ========  ==========
 
-The functional SDC is read without its ``set_driving_cell`` lines, because
-the model would otherwise count the driver into every arc, the clock
-ports' too. The top level must therefore give each input its own driver.
-The SRAM macros have a typical Liberty view only, which is used at every
-corner with the SDC's 10% derate. Arcs through an SRAM are estimates at the
-ss and ff corners for that reason.
+The arrivals include the delay of a sky130_fd_sc_hd__buf_2 driving the
+clock pin. Each timing model gives the earliest and latest arrival as the
+min and max clock-tree paths of its clock pins. Their midpoint is later
+than the mean (3.066 ns for clk_core at ss), because more registers sit
+early in the tree than late.
 
-The scan inputs and outputs keep their setup, hold and clock-to-output arcs
-in the models. ``scan_en`` has no arcs, because both modes hold it constant
-by case analysis, so its paths to the scan flip-flops must be timed at the
-top with the netlist and SPEF.
+4.2 Port Budgets
+----------------
 
-4 Parasitics and Netlists
-=========================
+The port budgets count from the mean register arrival of the port's
+clock. The table below gives them for the functional mode. All minimum
+delays are 0.0 ns.
 
-The SPEF files are extracted from the routed database with the OpenRCX
-rules of the sky130A kit (``rules.openrcx.sky130A.*.calibre`` in
-``libs.tech/openlane``), at the max, nominal and min corners. These are the
-rules that the sign-off timing uses. Note that the flow's own
-``6_final.spef`` is extracted at one nominal corner with the platform's
-rules and is not a hand-off view.
+.. table::
+
+   ====================================  =========  =========  ==========
+   Ports                                 Clock      Base (ns)  ECO (ns)
+   ====================================  =========  =========  ==========
+   ``cir_*`` in                          clk_core   4.8        6.0
+   ``adc_in`` in                         clk_core   5.4        5.4
+   ``adc_out`` out                       clk_core   4.2        6.6
+   ``res_ready`` in                      clk_core   5.4        5.4
+   ``res_valid``, ``res_data`` out       clk_core   5.4        5.4
+   AXI4-Lite in and out, ``irq`` out     clk_axi    10.8       10.8
+   ``rst_core_n``, ``scan_in[8:0]`` in,  clk_core   6.0096     6.0096
+   ``scan_out[8:0]`` out
+   ``rst_axi_n``, ``scan_in[9]`` in,     clk_axi    12.0192    12.0192
+   ``scan_out[9]`` out
+   ====================================  =========  =========  ==========
+
+In scan shift mode every port has 16.0 ns each way at 25 MHz in both
+revisions. Each input is driven by a sky130_fd_sc_hd__buf_2 and each
+output loaded with 20 fF. The setup uncertainty is 0.36 ns and the hold
+uncertainty 0.05 ns, with 5% early and late derates on cells and nets.
+
+The hand-off SDC of each mode holds these budgets as written by the timer
+once the tree is built. Each budget names a register clock pin at the mean
+arrival as its ``-reference_pin``, the pin that sign-off chooses at ss
+(``u_music_scan.sum_imag[11]$_DFF_P_/CLK`` in the base revision,
+``u_jacobi_solver.g_lane[0].g_used.u_lane.u_rotate.value_stage[2][0][5]$_DFF_P_/CLK``
+in the ECO revision, ``u_axi_regs.g_counter[0].total[9]$_DFF_P_/CLK`` for
+clk_axi in both). At the top these pins lie under the block's instance.
+With the timing model, which has no register pins, an input budget counts
+from the clock port plus the mean arrival derated late for maximum delays
+and early for minimum delays, and an output budget from the clock port
+minus it, derated the other way.
+
+4.3 Timing Models
+-----------------
+
+Each Liberty view models the block as one cell in functional mode, with
+the clock tree's latency inside its arcs. Each is written in a session that
+loads only its own corner, because with several corners loaded the fast
+view takes the slow corner's clock-to-output and hides hold misses at the
+top. The functional SDC is read without its ``set_driving_cell`` lines,
+because the model would otherwise count the driver into every arc, the
+clock pins' too. The top must give each input its own driver.
+
+The arcs already carry the block's 5% early and late derates. The top must
+exempt the model from its own design-wide derate
+(``set_timing_derate -cell_delay 1.0`` on the block's library cell, early
+and late), or the arcs are derated twice.
+
+``scan_en`` has no arcs, because both modes hold it constant by case
+analysis, so its paths to the scan flip-flops must be timed at the top with
+the netlist and SPEF.
+
+4.4 SRAM Derate
+---------------
+
+The SRAM macros have a typical Liberty view only (1.8 V, 25 C), which is
+used at every corner. To cover the slow and fast corners, every SRAM arc
+carries a derate of 0.90 early and 1.10 late in place of the design's 5%.
+The hand-off SDC keeps these two lines, since the timer's ``write_sdc``
+leaves out derates on library cells. Every figure of a path through an
+SRAM is an estimate for that reason, at the ss and ff corners above all.
+
+5 Netlists
+==========
 
 The logical netlist contains every cell with a signal pin. Fill, decap and
 tap cells are left out. The antenna diodes are kept, because the SPEF names
@@ -118,79 +229,133 @@ pins of every cell, and contains the tap, decap and diode cells too, so
 that a layout check at the top can compare it with the GDS. It leaves out
 only the fill cells, which contain no devices.
 
-5 Constraints
-=============
+6 Parasitics
+============
 
-The SDC of each mode is the committed file (``constraints/func.sdc`` and
-``constraints/shift.sdc``) as the sign-off reads it once the clock tree is
-built. Every port budget counts from the mean clock arrival at the
-registers, which the written file expresses as a ``-reference_pin`` on one
-register clock pin of each clock, so it needs no sourced procedures. The
-files are written at ss with max parasitics. The table below gives the
-reference pins chosen there.
+The SPEF files are extracted by OpenRCX from the final DEF, read with the
+platform's technology LEF, with the rules of the sky130A kit
+(``rules.openrcx.sky130A.*.calibre`` in ``libs.tech/openlane``) and with
+each via layer's resistance from the kit's nominal technology LEF (mcon
+9.30, via 4.50, via2 3.41, via3 3.41 and via4 0.38 ohm). This is how the
+sign-off timing extracts the layout, and in run r19 each of the six files
+was identical to the sign-off run's file of the same corner apart from its
+date line. Note that the flow's own ``6_final.spef`` is extracted at one
+nominal corner with the platform's rules and is not a hand-off view.
+
+Before run r19 the SPEF came from the router's own extraction, which read
+4.4% more net capacitance with the same rules (842.1 against 806.9 pF at
+max RC, run r07b) and made the worst setup path about 0.3 ns pessimistic.
+
+At the top, the block's SPEF must annotate the port nets from the top's
+own drivers. ``read_spef -path`` on a one-instance top left 703 drivers
+partly unannotated and read input paths up to 0.4 ns short in run r19.
+Reading the file as the top's own, with every name but the ports' under
+the block's instance, annotated all of them (section 8).
+
+7 Rebuilding the Views
+======================
+
+From a clean checkout, with the kit and tools of the Jialing-AOA Tools
+notes installed, the views of both revisions are rebuilt by the commands
+below. The read-back compares them with the two sign-off timing runs.
+
+.. code-block:: sh
+
+   make final
+   make eco
+   make handoff
+   signoff run signoff/jialing_aoa.toml --only slack -j 4 --out build/signoff/slack
+   signoff run signoff/jialing_aoa_eco.toml --only slack -j 4 --out build/signoff/slack_eco
+   make handoff-read
+
+``make handoff`` took 5 min 19 s with ``-j2`` (two sessions of two threads)
+in run r19, of which the six extractions took about 1 min each and the four
+constraint files 1.3 to 1.8 min each. ``make handoff-read`` took about
+3 min with ``-j2``. Every session leaves its log and time in the
+revision's ``logs`` folder and in ``build/handoff/read``.
+
+8 Read-Back at the Top
+======================
+
+``make handoff-read`` instantiates the block as ``u_block`` in a top of the
+same ports, and times each revision at each corner twice in OpenSTA, once
+from the timing model and once from the netlist with the SPEF, both with
+the hand-off functional SDC (section 4.2). It compares the worst slack of
+each port group, and from the netlist also the worst setup and hold of the
+block, with the revision's sign-off timing run, and the clock insertion
+that the model implies with sign-off's mean arrival. A slack must agree
+within 0.05 ns and the insertion within 0.1 ns. The model's port slacks are
+judged with the budgets moved to sign-off's mean arrival, so that the arcs
+and the insertion are judged apart. The figures of run r19 are given in
+the run record of run r19.
+
+The table below gives the agreement of run r19 for the worst path of each
+kind. For the netlist it is the block's worst path, and for the timing
+model, which holds only the boundary, the worst port path, against the
+worst port path of sign-off. Each figure is the top's slack less
+sign-off's, in ns.
 
 .. table::
 
-   =========  =============================================
-   Clock      Reference pin
-   =========  =============================================
-   clk_core   ``u_covariance.tag_last[2]$_DFF_P_/CLK``
-   clk_axi    ``u_axi_regs.noise_floor[21]$_DFFE_PP_/CLK``
-   =========  =============================================
+   ========  ====================  ===============  ===============  ===============  ===============
+   Revision  Corner                Netlist setup    Netlist hold     Model setup      Model hold
+   ========  ====================  ===============  ===============  ===============  ===============
+   base      ss_100C_1v60          +0.000           -0.001           +0.000           -0.001
+   base      tt_025C_1v80          +0.034           -0.031           +0.001           +0.000
+   base      ff_n40C_1v95          +0.000           -0.031           -0.001           +0.000
+   ECO       ss_100C_1v60          +0.000           +0.000           +0.000           -0.001
+   ECO       tt_025C_1v80          -0.002           +0.001           +0.001           +0.000
+   ECO       ff_n40C_1v95          +0.000           +0.003           -0.023           +0.000
+   ========  ====================  ===============  ===============  ===============  ===============
 
-The sign-off chooses the reference pin again at each corner, so at ff it
-can name another register of about the same clock arrival.
+The implied clk_core insertion was 0.090 ns later than sign-off's mean at
+ss, 0.025 ns at tt and 0.018 ns at ff, and the clk_axi insertion 0.044 ns
+earlier at ss. These are within the 0.1 ns tolerance.
 
-6 Checks
+The comparison still fails, so ``make handoff-read`` exits non-zero. Of
+the 312 port-group figures of both revisions, 40 differ from sign-off by
+more than 0.05 ns. The table below gives them by kind, with the largest
+difference and its sign at the top. Their causes have not been traced.
+
+.. table::
+
+   =====================================================  ==========  =========================
+   Figures                                                Largest     Sign at the top
+   =====================================================  ==========  =========================
+   Netlist, ``scan_out`` setup, every corner              +0.241      optimistic
+   Netlist, ``scan_out`` hold, every corner               -0.190      pessimistic
+   Netlist, ``rst_core_n`` and ``res_ready`` in, ff       +0.093      setup optimistic
+   Model, output hold (``adc_out``, ``res_*``,            -0.105      pessimistic
+   ``scan_out``), ss and tt
+   Model, output setup (``res_*``, ECO ``adc_out``), ss   -0.062      pessimistic
+   =====================================================  ==========  =========================
+
+The model's output differences make the top's slack smaller than the
+block's and cannot hide a miss. The netlist's ``scan_out`` setup and
+``rst_core_n`` setup read up to 0.24 ns better at the top than at sign-off,
+so those paths must be judged against the block's sign-off figures until
+the difference is explained. The worst of them still has 3.1 ns of setup
+slack at ss.
+
+9 Checks
 ========
 
-``scripts/check_handoff.py`` runs at the end of ``make handoff``. It fails
-when a view is missing or empty, or does not name exactly the ports of the
-final DEF. It also holds the LEF and GDS pins to the DEF's layers, requires
-a pin shape on datatypes 16 and 20 under every GDS label and checks the
-port directions in the LEF, Liberty and netlists. With ``--self-test``,
-which the target gives, every view is also emptied and has one port
-renamed in memory, and each change must be caught.
+``scripts/check_handoff.py`` runs at the end of ``make handoff`` on both
+sets. It fails when a view is missing or empty, or does not name exactly
+the ports of its revision's final DEF. It also holds the LEF pins to the
+DEF's layer and place (within 0.01 um), the GDS labels to the DEF's layers
+with a pin shape on datatypes 16 and 20 under each, and the port
+directions in the LEF, Liberty and netlists to the DEF's. An SDC must carry
+the SRAM derate and name no library in a ``set_driving_cell``. The check
+then lists the pins that differ in edge, layer or place between the
+revisions, and fails unless they are exactly the ``adc_out`` pins. With
+``--self-test``, which the target gives, every view is also emptied and has
+one port renamed in memory, and each change must be caught.
 
-7 Results
-=========
+10 Release Notes
+================
 
-The views were made from the routed database of run r12 (layout of commit
-36fe050). Every check of section 6 passed, and a LEF with the ``res_valid``
-pin removed failed it during development (``pins: 1 ports missing
-(res_valid)``). The table below gives the time of each view with two
-threads and its size.
+.. Filled at release: the release tag, the sign-off runs of both
+.. revisions, the views' checksums and any open items.
 
-.. table::
-
-   ========================  ========  ==========
-   View                      Time (s)  Size (MB)
-   ========================  ========  ==========
-   ``.gds`` (copy)           0.1       143.9
-   ``.lef``                  1.0       0.4
-   ``.v`` and ``_power.v``   1.3       14.8, 24.4
-   ``_max.spef``             15.6      109.2
-   ``_nom.spef``             14.2      106.2
-   ``_min.spef``             13.8      102.2
-   ``_ss_100C_1v60.lib``     10.6      1.8
-   ``_tt_025C_1v80.lib``     10.7      2.0
-   ``_ff_n40C_1v95.lib``     10.4      2.0
-   ``_func.sdc``             4.3       0.4
-   ``_shift.sdc``            4.1       0.4
-   ========================  ========  ==========
-
-The check with its self-test took about 12 s, and the whole target under
-two minutes.
-
-The read-back comparison below was made on the views of run r07b (layout
-of commit 5237d91) and was not repeated on run r12. The views were read
-back in OpenSTA (netlist, max SPEF and functional SDC at ss) without a
-warning, and the Liberty views were read without error. With the hand-off
-SPEF the worst setup slack at ss was +0.47 ns, the same as the router's
-timer gave with the committed SDC on the database. The sign-off timing of
-run r07b gave +0.751 ns on the same layout, and OpenRCX with the same rules
-on the final DEF gave +0.76 ns. The hand-off SPEF held 4.4% more net
-capacitance than that extraction, so timing at the top with it is about
-0.3 ns pessimistic on the worst path. The views were not compared with flat
-timing at a top level, and no top level has placed the abstract yet. Views
-of the ECO revision are not written by the target.
+This section is completed at release.
