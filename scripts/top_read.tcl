@@ -38,15 +38,19 @@ set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 # ============================================================================
 # The top has the block's ports under the same names and joins each to the
 # pin of the one instance u_block.
+# The block's outputs that the netlist joins to an inner net by an assign
+# are kept too, because the SPEF names those nets by the inner name.
 set source [open [require_file $views/$design.v]]
 set declarations {}
 set names {}
+set in_header 1
 foreach line [split [read $source] \n] {
-    if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;} $line -> direction range name]} {
+    if {[regexp {^\s*(wire|endmodule)\M} $line]} { set in_header 0 }
+    if {$in_header && [regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;} $line -> direction range name]} {
         lappend declarations "  $direction $range$name;"
         lappend names $name
     }
-    if {[regexp {^\s*(wire|endmodule)\M} $line]} break
+    if {[regexp {^\s*assign\s+(\S+)\s*=\s*\\?(\S+)\s*;} $line -> assigned inner]} { set alias($inner) $assigned }
 }
 close $source
 if {![llength $names]} {
@@ -83,7 +87,8 @@ link_design ${design}_top
 # the pin, while the timer looks them up from the top's driver: 703 drivers
 # were partly unannotated and input paths read up to 0.4 ns short. The
 # block's SPEF is therefore read as the top's own, with every name but the
-# ports' moved under u_block. It is read once, after the SDC, because a load
+# ports' moved under u_block, and an assigned output's inner net named as
+# its port. It is read once, after the SDC, because a load
 # set after it is timed wrongly and a second read of the -path form doubled
 # the capacitance of the block's nets.
 if {$view eq "netlist"} {
@@ -105,7 +110,8 @@ if {$view eq "netlist"} {
     foreach entry [lrange $header 0 $ports_at-1] {
         if {$entry eq {*NAME_MAP}} { set in_map 1 }
         if {$in_map && [regexp {^(\*\d+) (.*)$} $entry -> id name] && ![info exists port($name)]} {
-            set entry "$id u_block/$name"
+            set bare [string map {\\ {}} $name]
+            set entry [expr {[info exists alias($bare)] ? "$id $alias($bare)" : "$id u_block/$name"}]
         }
         puts $target $entry
     }
