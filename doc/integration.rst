@@ -250,7 +250,10 @@ At the top, the block's SPEF must annotate the port nets from the top's
 own drivers. ``read_spef -path`` on a one-instance top left 703 drivers
 partly unannotated and read input paths up to 0.4 ns short in run r19.
 Reading the file as the top's own, with every name but the ports' under
-the block's instance, annotated all of them (section 8).
+the block's instance, annotated the port nets (section 8). The ten
+``scan_out`` ports are joined to inner nets by ``assign`` in the netlist,
+and the SPEF names those nets by their inner names, which must be taken as
+the ports' own.
 
 7 Rebuilding the Views
 ======================
@@ -270,8 +273,8 @@ below. The read-back compares them with the two sign-off timing runs.
 
 ``make handoff`` took 5 min 19 s with ``-j2`` (two sessions of two threads)
 in run r19, of which the six extractions took about 1 min each and the four
-constraint files 1.3 to 1.8 min each. ``make handoff-read`` took about
-3 min with ``-j2``. Every session leaves its log and time in the
+constraint files 1.3 to 1.8 min each. ``make handoff-read`` took
+2 min 36 s with ``-j2``. Every session leaves its log and time in the
 revision's ``logs`` folder and in ``build/handoff/read``.
 
 8 Read-Back at the Top
@@ -300,10 +303,10 @@ sign-off's, in ns.
    ========  ====================  ===============  ===============  ===============  ===============
    Revision  Corner                Netlist setup    Netlist hold     Model setup      Model hold
    ========  ====================  ===============  ===============  ===============  ===============
-   base      ss_100C_1v60          +0.000           -0.001           +0.000           -0.001
+   base      ss_100C_1v60          +0.000           -0.000           +0.000           -0.001
    base      tt_025C_1v80          +0.034           -0.031           +0.001           +0.000
    base      ff_n40C_1v95          +0.000           -0.031           -0.001           +0.000
-   ECO       ss_100C_1v60          +0.000           +0.000           +0.000           -0.001
+   ECO       ss_100C_1v60          +0.000           -0.000           +0.000           -0.001
    ECO       tt_025C_1v80          -0.002           +0.001           +0.001           +0.000
    ECO       ff_n40C_1v95          +0.000           +0.003           -0.023           +0.000
    ========  ====================  ===============  ===============  ===============  ===============
@@ -312,30 +315,37 @@ The implied clk_core insertion was 0.090 ns later than sign-off's mean at
 ss, 0.025 ns at tt and 0.018 ns at ff, and the clk_axi insertion 0.044 ns
 earlier at ss. These are within the 0.1 ns tolerance.
 
+The base revision's differences at tt and ff come from the reference pin.
+The hand-off SDC names the pin at the mean arrival at ss, and sign-off
+chooses again at each corner. In the base revision that pin sits 0.033 ns
+before the mean at tt and at ff, so every budget at those corners counts
+from a launch 0.033 ns early, which makes setup optimistic and hold
+pessimistic by that much. The ECO revision's pin stays within 1 ps of the
+mean.
+
 The comparison still fails, so ``make handoff-read`` exits non-zero. Of
-the 312 port-group figures of both revisions, 40 differ from sign-off by
+the 312 port-group figures of both revisions, 17 differ from sign-off by
 more than 0.05 ns. The table below gives them by kind, with the largest
-difference and its sign at the top. Their causes have not been traced.
+difference and its sign at the top.
 
 .. table::
 
    =====================================================  ==========  =========================
    Figures                                                Largest     Sign at the top
    =====================================================  ==========  =========================
-   Netlist, ``scan_out`` setup, every corner              +0.241      optimistic
-   Netlist, ``scan_out`` hold, every corner               -0.190      pessimistic
-   Netlist, ``rst_core_n`` and ``res_ready`` in, ff       +0.093      setup optimistic
    Model, output hold (``adc_out``, ``res_*``,            -0.105      pessimistic
    ``scan_out``), ss and tt
    Model, output setup (``res_*``, ECO ``adc_out``), ss   -0.062      pessimistic
+   Netlist, ``rst_core_n`` in, ff                         +0.093      setup optimistic,
+                                                                      hold pessimistic
+   Netlist, ``res_ready`` in, base, ff                    +0.062      setup optimistic
    =====================================================  ==========  =========================
 
 The model's output differences make the top's slack smaller than the
-block's and cannot hide a miss. The netlist's ``scan_out`` setup and
-``rst_core_n`` setup read up to 0.24 ns better at the top than at sign-off,
-so those paths must be judged against the block's sign-off figures until
-the difference is explained. The worst of them still has 3.1 ns of setup
-slack at ss.
+block's and cannot hide a miss, and their cause has not been traced. The
+netlist's input differences at ff are 0.033 ns of reference pin in the base
+revision and 0.02 to 0.06 ns that has not been traced. The worst of those
+paths still has 4.6 ns of setup slack at ff.
 
 9 Checks
 ========

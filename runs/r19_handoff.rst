@@ -51,34 +51,55 @@ the block's worst paths, and the model figures the worst port paths.
    Revision  Corner         Netlist   Netlist   Model     Model
                             setup     hold      setup     hold
    ========  =============  ========  ========  ========  ========
-   base      ss_100C_1v60   +0.000    -0.001    +0.000    -0.001
+   base      ss_100C_1v60   +0.000    -0.000    +0.000    -0.001
    base      tt_025C_1v80   +0.034    -0.031    +0.001    +0.000
    base      ff_n40C_1v95   +0.000    -0.031    -0.001    +0.000
-   ECO       ss_100C_1v60   +0.000    +0.000    +0.000    -0.001
+   ECO       ss_100C_1v60   +0.000    -0.000    +0.000    -0.001
    ECO       tt_025C_1v80   -0.002    +0.001    +0.001    +0.000
    ECO       ff_n40C_1v95   +0.000    +0.003    -0.023    +0.000
    ========  =============  ========  ========  ========  ========
 
-Three faults of the first read-back were mended on the way. The model's
+Four faults of the first read-back were mended on the way. The model's
 arcs carry the block's derates, and were derated again by the SDC until
 the model was exempted. Sign-off derates the reference pin's arrival, so
 the insertion added to a budget takes the late or early derate, which
 moved every model port slack by 5% of the insertion (0.15 ns at ss). With
 ``read_spef -path``, 703 port nets were partly unannotated, and the input
 paths read up to 0.41 ns short (``axi_araddr[2]``, +7.987 against
-+7.580 ns). Read as the top's own SPEF, the same path gave +7.5805 ns.
++7.580 ns). Read as the top's own SPEF, the same path gave +7.5805 ns. The
+``scan_out`` nets then still had no wire, because the netlist joins them
+to inner nets by ``assign``, and read up to 0.241 ns optimistic until
+those nets took the ports' names.
 
-The comparison still fails on 40 of 312 port-group figures, at most
-+0.241 ns on ``scan_out`` setup from the netlist and -0.105 ns on output
-hold from the model::
+The table below gives the failing figures of the saved read-backs, before
+and after those fixes. The first read-back, without the model's exemption,
+was not kept.
 
-   TOP-READ FAIL: base ss_100C_1v60 netlist scan out setup: +3.387 against +3.146 ns (+0.241, tolerance 0.050)
+.. table::
+
+   ==============================================  ==========  ==========
+   Read-back                                       Failing     Largest
+   ==============================================  ==========  ==========
+   Insertion not derated, ``read_spef -path``      125         0.417
+   Insertion derated, top's own SPEF               40          0.241
+   ``scan_out`` nets named as their ports          17          0.105
+   ==============================================  ==========  ==========
+
+The comparison still fails on 17 of 312 port-group figures, at most
+-0.105 ns on output hold from the model and +0.093 ns on ``rst_core_n``
+setup at ff from the netlist::
+
    TOP-READ FAIL: eco ss_100C_1v60 liberty adc_out out hold: +0.701 against +0.806 ns (-0.105, tolerance 0.050)
+   TOP-READ FAIL: base ff_n40C_1v95 netlist rst_core in setup: +4.694 against +4.602 ns (+0.093, tolerance 0.050)
 
-Their causes were not traced. The Jialing-AOA Integration Notes, section 8,
-list them with their signs. The implied clk_core insertion was 3.066 ns at
-ss, 0.090 ns after sign-off's mean of 2.976 ns, within the tolerance of
-0.1 ns.
+The base revision's differences at tt and ff (0.031 to 0.034 ns on the
+worst paths) come from the SDC's reference pin, which sign-off's timing
+places at the mean at ss (2.976 ns) but 0.033 ns before it at tt
+(1.628 against 1.661 ns) and at ff (1.068 against 1.101 ns). The model's
+output differences and the rest of the ff input differences were not
+traced. The Jialing-AOA Integration Notes, section 8, list them with their
+signs. The implied clk_core insertion was 3.066 ns at ss, 0.090 ns after
+sign-off's mean of 2.976 ns, within the tolerance of 0.1 ns.
 
 3 Checks Seen to Fail
 =====================
@@ -97,21 +118,21 @@ Given the base DEF for the ECO views, it failed::
 The first version of the LEF check also failed on a correct LEF, whose
 ``RECT`` lines it did not read, before it was mended. The read-back
 comparison, given the ECO's reads with the base sign-off run, failed on
-32 figures, among them::
+20 figures, among them::
 
    TOP-READ FAIL: eco ss_100C_1v60 netlist adc_out out setup: +2.987 against +4.699 ns (-1.712, tolerance 0.050)
 
 4 Times and Open Items
 ======================
 
-``make -j2 handoff`` took 5 min 19 s, and ``make -j2 handoff-read`` about
-3.5 minutes. The six extractions take about 1 minute each and the four
+``make -j2 handoff`` took 5 min 19 s, and ``make -j2 handoff-read``
+2 min 36 s. The six extractions take about 1 minute each and the four
 constraint files 1.3 to 1.8 minutes each, so a serial run takes about
 17 minutes.
 
 Not done or not checked:
 
-- The 40 port-group differences above are open, and ``make handoff-read``
+- The 17 port-group differences above are open, and ``make handoff-read``
   exits non-zero.
 - The shift-mode views were checked for their ports only, and were not
   read back.
