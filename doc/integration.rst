@@ -63,17 +63,17 @@ layer. Coordinates are pin centres from the block's lower left corner.
 
 .. table::
 
-   ============================  ======  =====  =====  ==========================
-   Ports                         Edge    Layer  Count  Span (um)
-   ============================  ======  =====  =====  ==========================
-   ``adc_in``                    west    met3   192    y 482.46 to 1,317.50
-   ``adc_out`` (base)            east    met3   192    y 482.46 to 1,317.50
-   ``adc_out`` (ECO)             north   met2   192    x 3,361.45 to 3,580.41
-   ``cir_valid``, ``cir_first``,  north   met2   133    x 1,447.39 to 1,789.17
-   ``cir_segment``, ``cir_data``
-   results, AXI4-Lite, ``irq``,  south   met2   190    x 1,447.39 to 1,913.37
-   clocks, resets, scan
-   ============================  ======  =====  =====  ==========================
+   ======  =====  =====  ========================  ========================================
+   Edge    Layer  Count  Span (um)                 Ports
+   ======  =====  =====  ========================  ========================================
+   west    met3   192    y 482.46 to 1,317.50      ``adc_in``
+   east    met3   192    y 482.46 to 1,317.50      ``adc_out`` (base)
+   north   met2   192    x 3,361.45 to 3,580.41    ``adc_out`` (ECO)
+   north   met2   133    x 1,447.39 to 1,789.17    ``cir_valid``, ``cir_first``,
+                                                   ``cir_segment``, ``cir_data``
+   south   met2   190    x 1,447.39 to 1,913.37    results, AXI4-Lite, ``irq``, clocks,
+                                                   resets, scan
+   ======  =====  =====  ========================  ========================================
 
 The met3 pins are 0.8 x 0.3 um and the met2 pins 0.14 x 0.49 um. Each
 signal pin carries the antenna figures of its net. The ECO revision moves
@@ -157,20 +157,20 @@ delays are 0.0 ns.
 
 .. table::
 
-   ====================================  =========  =========  ==========
-   Ports                                 Clock      Base (ns)  ECO (ns)
-   ====================================  =========  =========  ==========
-   ``cir_*`` in                          clk_core   4.8        6.0
-   ``adc_in`` in                         clk_core   5.4        5.4
-   ``adc_out`` out                       clk_core   4.2        6.6
-   ``res_ready`` in                      clk_core   5.4        5.4
-   ``res_valid``, ``res_data`` out       clk_core   5.4        5.4
-   AXI4-Lite in and out, ``irq`` out     clk_axi    10.8       10.8
-   ``rst_core_n``, ``scan_in[8:0]`` in,  clk_core   6.0096     6.0096
-   ``scan_out[8:0]`` out
-   ``rst_axi_n``, ``scan_in[9]`` in,     clk_axi    12.0192    12.0192
-   ``scan_out[9]`` out
-   ====================================  =========  =========  ==========
+   =========  =========  ==========  ================================================
+   Clock      Base (ns)  ECO (ns)    Ports
+   =========  =========  ==========  ================================================
+   clk_core   4.8        6.0         ``cir_*`` in
+   clk_core   5.4        5.4         ``adc_in`` in
+   clk_core   4.2        6.6         ``adc_out`` out
+   clk_core   5.4        5.4         ``res_ready`` in, ``res_valid`` and ``res_data``
+                                     out
+   clk_axi    10.8       10.8        AXI4-Lite in and out, ``irq`` out
+   clk_core   6.0096     6.0096      ``rst_core_n`` and ``scan_in[8:0]`` in,
+                                     ``scan_out[8:0]`` out
+   clk_axi    12.0192    12.0192     ``rst_axi_n`` and ``scan_in[9]`` in,
+                                     ``scan_out[9]`` out
+   =========  =========  ==========  ================================================
 
 In scan shift mode every port has 16.0 ns each way at 25 MHz in both
 revisions. Each input is driven by a sky130_fd_sc_hd__buf_2 and each
@@ -330,16 +330,17 @@ difference and its sign at the top.
 
 .. table::
 
-   =====================================================  ==========  =========================
-   Figures                                                Largest     Sign at the top
-   =====================================================  ==========  =========================
-   Model, output hold (``adc_out``, ``res_*``,            -0.105      pessimistic
-   ``scan_out``), ss and tt
-   Model, output setup (``res_*``, ECO ``adc_out``), ss   -0.062      pessimistic
-   Netlist, ``rst_core_n`` in, ff                         +0.093      setup optimistic,
-                                                                      hold pessimistic
-   Netlist, ``res_ready`` in, base, ff                    +0.062      setup optimistic
-   =====================================================  ==========  =========================
+   ==========  ==========================  ===================================================
+   Largest     Sign at the top             Figures
+   ==========  ==========================  ===================================================
+   -0.105      pessimistic                 Model, output hold (``adc_out``, ``res_*``,
+                                           ``scan_out``), ss and tt
+   -0.062      pessimistic                 Model, output setup (``res_*``, ECO ``adc_out``),
+                                           ss
+   +0.093      setup optimistic, hold      Netlist, ``rst_core_n`` in, ff
+               pessimistic
+   +0.062      setup optimistic            Netlist, ``res_ready`` in, base, ff
+   ==========  ==========================  ===================================================
 
 The model's output differences make the top's slack smaller than the
 block's and cannot hide a miss, and their cause has not been traced. The
