@@ -60,14 +60,11 @@ $$(HANDOFF_$(1))_tt_025C_1v80.lib: $$(HANDOFF_$(1))_nom.spef $(SRAM_LIB) $(5) $(
 $$(HANDOFF_$(1))_ff_n40C_1v95.lib: $$(HANDOFF_$(1))_min.spef $(SRAM_LIB) $(5) $(HANDOFF_SCRIPT)
 	$$(call handoff_view,$(1),lib_ff_n40C_1v95,liberty,HANDOFF_ODB=$(2) HANDOFF_SDC=$(5) HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_SPEF=$$<)
 
-# laypnr's write_sdc named reference pins about 0.1 to 0.3 ns off the mean
-# clock arrival that sign-off finds with the same SDC, so the constraints
-# are written by OpenROAD from the DEF as well.
 $$(HANDOFF_$(1))_func.sdc: $(5) $$(HANDOFF_$(1))_max.spef $(SRAM_LIB) $(HANDOFF_SCRIPT)
-	$$(call handoff_spef,$(1),sdc_func,sdc,HANDOFF_DEF=$(3) HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_SDC=$(5) HANDOFF_MODE=func HANDOFF_SPEF=$$(HANDOFF_$(1))_max.spef)
+	$$(call handoff_view,$(1),sdc_func,sdc,HANDOFF_ODB=$(2) HANDOFF_SDC=$(5) HANDOFF_MODE=func HANDOFF_SPEF=$$(HANDOFF_$(1))_max.spef)
 
 $$(HANDOFF_$(1))_shift.sdc: constraints/shift.sdc $$(HANDOFF_$(1))_max.spef $(SRAM_LIB) $(HANDOFF_SCRIPT)
-	$$(call handoff_spef,$(1),sdc_shift,sdc,HANDOFF_DEF=$(3) HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_SDC=constraints/shift.sdc HANDOFF_MODE=shift HANDOFF_SPEF=$$(HANDOFF_$(1))_max.spef)
+	$$(call handoff_view,$(1),sdc_shift,sdc,HANDOFF_ODB=$(2) HANDOFF_SDC=constraints/shift.sdc HANDOFF_MODE=shift HANDOFF_SPEF=$$(HANDOFF_$(1))_max.spef)
 
 HANDOFF_VIEWS_$(1) := $$(addprefix $$(HANDOFF_$(1)),.gds .lef .v _power.v _max.spef _nom.spef _min.spef \
                         _ss_100C_1v60.lib _tt_025C_1v80.lib _ff_n40C_1v95.lib _func.sdc _shift.sdc)
