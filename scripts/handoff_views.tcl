@@ -56,9 +56,9 @@ if {$view in {sdc liberty}} {
     read_liberty [require_file HANDOFF_SRAM_LIB]
 }
 
-# The parasitics and constraints are written from the DEF, as the sign-off
-# timing reads the layout. The other views are written from the database.
-if {$view in {spef sdc}} {
+# The parasitics are extracted from the DEF, as the sign-off timing reads
+# the layout. Every other view is written from the database.
+if {$view eq "spef"} {
     foreach lef [require HANDOFF_LEFS] {
         if {![file exists $lef]} {
             puts "handoff_views: cannot run: no LEF $lef"
