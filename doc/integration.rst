@@ -48,9 +48,9 @@ below. Every file name begins with ``jialing_aoa``.
    ================  =====================  ===============================
 
 The GDS is the revision's final GDS, with every pin shape on datatypes 16
-and 20. The abstract and netlists are written from the final database.
-The parasitics and constraints are written by OpenROAD from the final DEF
-in the way the sign-off timing reads the layout (section 6).
+and 20. The abstract, netlists, timing models and constraints are written
+from the final database. The parasitics are extracted by OpenROAD from the
+final DEF in the way the sign-off timing reads the layout (section 6).
 
 2 Placement
 ===========
@@ -178,12 +178,15 @@ output loaded with 20 fF. The setup uncertainty is 0.36 ns and the hold
 uncertainty 0.05 ns, with 5% early and late derates on cells and nets.
 
 The hand-off SDC of each mode holds these budgets as written by the timer
-once the tree is built. Each budget names a register clock pin at the mean
-arrival as its ``-reference_pin``, the pin that sign-off chooses at ss
-(``u_music_scan.sum_imag[11]$_DFF_P_/CLK`` in the base revision,
-``u_jacobi_solver.g_lane[0].g_used.u_lane.u_rotate.value_stage[2][0][5]$_DFF_P_/CLK``
+once the tree is built, at ss with max RC. Each budget names a register
+clock pin at the mean arrival as its ``-reference_pin``
+(``g_antenna[3].u_antenna_buffer.capture1[0][5]$_DFF_P_/CLK`` in the base
+revision, ``u_jacobi_solver.g_lane[0].g_used.u_lane.u_angle.y_stage[1][16]$_DFF_P_/CLK``
 in the ECO revision, ``u_axi_regs.g_counter[0].total[9]$_DFF_P_/CLK`` for
-clk_axi in both). At the top these pins lie under the block's instance.
+clk_axi in both). At ss each lies within 1 ps of sign-off's mean. At tt
+and ff the base pin is 0.009 ns and the ECO pin 0.014 to 0.019 ns later
+than the mean, and sign-off chooses its pin again at each corner. At the
+top these pins lie under the block's instance.
 With the timing model, which has no register pins, an input budget counts
 from the clock port plus the mean arrival derated late for maximum delays
 and early for minimum delays, and an output budget from the clock port
@@ -271,10 +274,9 @@ below. The read-back compares them with the two sign-off timing runs.
    signoff run signoff/jialing_aoa_eco.toml --only slack -j 4 --out build/signoff/slack_eco
    make handoff-read
 
-``make handoff`` took 5 min 19 s with ``-j2`` (two sessions of two threads)
-in run r19, of which the six extractions took about 1 min each and the four
-constraint files 1.3 to 1.8 min each. ``make handoff-read`` took
-2 min 36 s with ``-j2``. Every session leaves its log and time in the
+``make handoff`` took 4 min 54 s with ``-j2`` (two sessions of two threads)
+in run r19, of which the six extractions took about 1 min each.
+``make handoff-read`` took 2 min 17 s with ``-j2``. Every session leaves its log and time in the
 revision's ``logs`` folder and in ``build/handoff/read``.
 
 8 Read-Back at the Top
@@ -303,29 +305,24 @@ sign-off's, in ns.
    ========  ====================  ===============  ===============  ===============  ===============
    Revision  Corner                Netlist setup    Netlist hold     Model setup      Model hold
    ========  ====================  ===============  ===============  ===============  ===============
-   base      ss_100C_1v60          +0.000           -0.000           +0.000           -0.001
-   base      tt_025C_1v80          +0.034           -0.031           +0.001           +0.000
-   base      ff_n40C_1v95          +0.000           -0.031           -0.001           +0.000
+   base      ss_100C_1v60          +0.000           -0.001           +0.000           -0.001
+   base      tt_025C_1v80          -0.009           +0.008           +0.001           +0.000
+   base      ff_n40C_1v95          +0.000           +0.009           -0.001           +0.000
    ECO       ss_100C_1v60          +0.000           -0.000           +0.000           -0.001
-   ECO       tt_025C_1v80          -0.002           +0.001           +0.001           +0.000
-   ECO       ff_n40C_1v95          +0.000           +0.003           -0.023           +0.000
+   ECO       tt_025C_1v80          -0.015           +0.014           +0.001           +0.000
+   ECO       ff_n40C_1v95          +0.000           +0.018           -0.023           +0.000
    ========  ====================  ===============  ===============  ===============  ===============
 
-The implied clk_core insertion was 0.090 ns later than sign-off's mean at
-ss, 0.025 ns at tt and 0.018 ns at ff, and the clk_axi insertion 0.044 ns
-earlier at ss. These are within the 0.1 ns tolerance.
+The differences at tt and ff follow from the reference pin, which lies
+0.009 to 0.019 ns after sign-off's mean there (section 4.2). The implied
+clk_core insertion was 0.090 ns later than sign-off's mean at ss, 0.025 ns
+at tt and 0.018 ns at ff, and the clk_axi insertion 0.044 ns earlier at
+ss. These are within the 0.1 ns tolerance.
 
-The base revision's differences at tt and ff come from the reference pin.
-The hand-off SDC names the pin at the mean arrival at ss, and sign-off
-chooses again at each corner. In the base revision that pin sits 0.033 ns
-before the mean at tt and at ff, so every budget at those corners counts
-from a launch 0.033 ns early, which makes setup optimistic and hold
-pessimistic by that much. The ECO revision's pin stays within 1 ps of the
-mean.
-
-The comparison still fails, so ``make handoff-read`` exits non-zero. Of
-the 312 port-group figures of both revisions, 17 differ from sign-off by
-more than 0.05 ns. The table below gives them by kind, with the largest
+Every figure from the netlist with SPEF agreed within 0.05 ns. The
+comparison still fails on 13 of the 312 port-group figures of both
+revisions, all of them from the timing model, so ``make handoff-read``
+exits non-zero. The table below gives them by kind, with the largest
 difference and its sign at the top.
 
 .. table::
@@ -337,16 +334,10 @@ difference and its sign at the top.
                                            ``scan_out``), ss and tt
    -0.062      pessimistic                 Model, output setup (``res_*``, ECO ``adc_out``),
                                            ss
-   +0.093      setup optimistic, hold      Netlist, ``rst_core_n`` in, ff
-               pessimistic
-   +0.062      setup optimistic            Netlist, ``res_ready`` in, base, ff
    ==========  ==========================  ===================================================
 
-The model's output differences make the top's slack smaller than the
-block's and cannot hide a miss, and their cause has not been traced. The
-netlist's input differences at ff are 0.033 ns of reference pin in the base
-revision and 0.02 to 0.06 ns that has not been traced. The worst of those
-paths still has 4.6 ns of setup slack at ff.
+These differences make the top's slack smaller than the block's, so they
+cannot hide a miss. Their cause has not been traced.
 
 9 Checks
 ========

@@ -42,4 +42,4 @@ r16a,2026-12-23,041a38b,1,final,,8822,,,,4,0,3058530,layout of b04225c rebuilt (
 r16b,2026-12-23,041a38b,1,eco,,8822,,,,,,,ECO on r16a; SRAM read capture margin worst +0.703 ns ss +0.364 ns ff; sign-off not run
 r16c,2026-12-23,041a38b,1,final,,8822,,,,,,,failing input: antenna 2 bank 0 clk1 buffer moved to clk_core_centre_net in a copy of the r16a DEF; margin -0.568 ns ss -0.107 ns ff; clock script fails
 r17,2026-12-23,8991db4,1,function,,,,,,,,,mutant survivors: 5 and 110 of the default draw and 13 of --seed 2 proved equal at frame control's outputs (make formal); 8 open; mutants 28/30 and 15/20 (default) and 28/30 and 18/20 (seed 2) before and after; bench 10.3 s of simulation
-r19,2026-12-23,a208939,1,handoff,,8822,0.939,0,0.040,,,,hand-off views of both revisions: SPEF identical to sign-off; top read-back worst setup and hold within 0.034 ns of sign-off at ss tt ff (netlist and Liberty); 17 of 312 port-group figures beyond 0.05 ns (output hold -0.105 Liberty; rst_core_n setup +0.093 netlist at ff); read-back fails
+r19,2026-12-23,ba478b1,1,handoff,,8822,0.939,0,0.040,,,,hand-off views of both revisions: SPEF identical to sign-off; top read-back worst setup and hold within 0.023 ns of sign-off at ss tt ff (netlist and Liberty); 13 of 312 port-group figures beyond 0.05 ns, all Liberty outputs (hold -0.105 at ss, pessimistic); read-back fails
