@@ -32,7 +32,7 @@ r12,2026-12-23,36fe050,1,signoff,60358,8822,0.993,0,0.123,,0,711870,whole sign-o
 r13c,2026-12-23,,1,final,,8822,0.68,,,,,,r12 placement; deeper clock gates fed from the root; mixed clock leaves moved; SRAM model with a wire term; skew 0.704 ns at ss max RC (SRAM clk1 3.484 ns); port window +0.303 ns; rejected
 r13e,2026-12-23,,1,final,,8822,0.63,,,13,,,r13c with SRAM clocks on branch nets where no leaf serves; skew 0.541 ns at ss; g_antenna[2] bank 1 clk1 3 ps before its capture; rejected
 r13f,2026-12-23,36dddb8,1,final,,8822,0.939,0,0.040,4,0,3058534,r13e without the wire term; clock script passes (2.78 to 3.33 ns and skew 0.545 ns at ss max RC; 0.257 ns at ff); port window +0.356 ns; SRAM lead 0.073 ns ss 0.043 ns ff; slack electrical and clocks pass
-r14,2026-12-23,36dddb8,1,signoff,60358,8822,0.939,0,0.040,,0,715292,whole sign-off: SIGNOFF PASS; own checks pass, clock skew 0.545 ns at ss with the kit's max RC rules
+r14,2026-12-23,36dddb8,1,signoff,60358,8822,0.939,0,0.040,,0,715292,whole sign-off: SIGNOFF PASS; own checks pass; clock skew 0.545 ns at ss with the kit's max RC rules
 r15a,2026-12-23,74bae9a,1,synthesis,60358,8822,-2.903,-1814.8,,,,526193,frozen RTL timing-driven as the layout builds it; standard cells only (60366 with the 8 macros); Jacobi solver 36871; per-unit sum is the corrected plan
 r15b,2026-12-23,558bd42,1,synthesis,38722,8822,-44.328,-47294.6,,,,454050,frozen RTL area-mapped at a 1 us period; standard cells only; timing-driven mapping adds 21636 cells (35.8%) and 72143 um2 (13.7%); Jacobi solver 19267; not placed
 r15c,2026-12-23,e63d6ff,1,synthesis,60339,8822,-2.236,-1404.3,,,,528106,RTL of run r02 with the script of r15a; standard cells only; reproduces r02a (60347 with the macros) and its Jacobi solver count of 36848
@@ -42,4 +42,4 @@ r16a,2026-12-23,041a38b,1,final,,8822,,,,4,0,3058530,layout of b04225c rebuilt (
 r16b,2026-12-23,041a38b,1,eco,,8822,,,,,,,ECO on r16a; SRAM read capture margin worst +0.703 ns ss +0.364 ns ff; sign-off not run
 r16c,2026-12-23,041a38b,1,final,,8822,,,,,,,failing input: antenna 2 bank 0 clk1 buffer moved to clk_core_centre_net in a copy of the r16a DEF; margin -0.568 ns ss -0.107 ns ff; clock script fails
 r17,2026-12-23,8991db4,1,function,,,,,,,,,mutant survivors: 5 and 110 of the default draw and 13 of --seed 2 proved equal at frame control's outputs (make formal); 8 open; mutants 28/30 and 15/20 (default) and 28/30 and 18/20 (seed 2) before and after; bench 10.3 s of simulation
-r19,2026-12-23,ba478b1,1,handoff,,8822,0.939,0,0.040,,,,hand-off views of both revisions: SPEF identical to sign-off; top read-back worst setup and hold within 0.023 ns of sign-off at ss tt ff (netlist and Liberty); 13 of 312 port-group figures beyond 0.05 ns, all Liberty outputs (hold -0.105 at ss, pessimistic); read-back fails
+r19,2026-12-23,4cb6020,1,handoff,,8822,0.939,0,0.040,,,,hand-off views of both revisions: SPEF identical to sign-off; top read-back worst setup and hold within 0.023 ns of sign-off at ss tt ff (netlist and Liberty); 13 of 312 port-group figures beyond 0.05 ns; all Liberty outputs (hold -0.105 at ss; pessimistic); read-back fails
