@@ -61,7 +61,8 @@ ci: lint check-function formal place check-floorplan check-early equiv-place
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of the base layout and of the ECO revision, the
-# project's own checks of both, and the hand-off views. The two sign-off
+# project's own checks of both, the hand-off views and their read-back at a
+# one-instance top. The two sign-off
 # runs go side by side at four jobs each, which fits the machine's memory.
 # Every step runs, also after a failure, and any failure fails the target.
 # SIGNOFF_FLAGS holds the release bars and records the figures in runs/ by
@@ -81,6 +82,8 @@ signoff: final eco
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-read SIGNOFF_BASE=$(BUILD)/signoff/jialing_aoa \
+	  SIGNOFF_ECO=$(BUILD)/signoff/jialing_aoa_eco || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- pictures
