@@ -48,9 +48,9 @@ def shift_sign(direction, word):
     return -1 if (direction, word) in (("in", "setup"), ("out", "hold")) else 1
 
 
-def shift_derate(direction, word):
+def shift_derate(word):
     """The derate that top_read.tcl gave the insertion of this budget."""
-    return "late" if (direction, word) in (("in", "setup"), ("out", "hold")) else "early"
+    return "late" if word == "setup" else "early"
 
 
 # ============================================================================
@@ -181,9 +181,9 @@ def compare(name, signoff, reads, tolerance, insertion_tolerance):
                         failures.append(f"{name} {corner} {view}: no insertion of {clock}")
                         continue
                     offset = top["insertion"][clock] - block["insertion"][clock]
-                    factor = top["derate"].get(shift_derate(direction, word))
+                    factor = top["derate"].get(shift_derate(word))
                     if factor is None:
-                        failures.append(f"{name} {corner} {view}: no {shift_derate(direction, word)} derate")
+                        failures.append(f"{name} {corner} {view}: no {shift_derate(word)} derate")
                         continue
                     slack -= shift_sign(direction, word) * factor * offset
                 judge(corner, view, f"{group} {direction} {word}", slack, block["ports"][key], tolerance)

@@ -175,9 +175,10 @@ proc top_arrival {pin} {
 # The hand-off SDC names the block's own pins. At the top they lie under
 # u_block. The timing model has no register pins, so there each input budget
 # counts from the clock port plus the implied insertion, and each output
-# budget from the clock port minus it. Sign-off derates the reference pin's
-# arrival like any clock path, so the insertion takes the late derate where
-# it makes a path longer and the early one where it makes it shorter.
+# budget from the clock port minus it. Sign-off takes the reference pin's
+# late arrival for every maximum delay and its early arrival for every
+# minimum delay, inputs and outputs alike, so the insertion is derated late
+# in -max budgets and early in -min budgets.
 set sdc_in  [require_file $views/${design}_func.sdc]
 set sdc_text [read [open $sdc_in]]
 foreach kind {early late} {
@@ -197,8 +198,7 @@ foreach line [split [read $source] \n] {
                               "get_nets \{" "get_nets \{u_block/"} $line]
     } elseif {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\w+)\}\] (.*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
                    $line -> kind delay clock middle ports]} {
-        set late [expr {($kind eq "input") == [string match "*-max*" $middle]}]
-        set factor $derate([expr {$late ? "late" : "early"}])
+        set factor $derate([expr {[string match "*-max*" $middle] ? "late" : "early"}])
         set sign [expr {$kind eq "input" ? "+" : "-"}]
         set line "set_${kind}_delay \[expr {$delay $sign $factor * \$::insertion($clock)}\] -clock \[get_clocks {$clock}\] $middle$ports"
         incr references
@@ -235,18 +235,13 @@ if {$view eq "liberty"} {
         puts $out [format "note %s tree %.4f to %.4f ns at slew %.4f ns" $clock $early $late $slew]
     }
 }
+# The model's clock-to-output arcs are written without the block's derates
+# (its early and late tables differ by at most 0.01 ns), so the design-wide
+# derate of the SDC is left on them, as sign-off derates the same path.
 read_sdc $sdc_out
 if {$view eq "netlist"} {
     read_spef $spef_top
     file delete $spef_top
-}
-
-# The model's arcs were written with the block's derates in them. Left to
-# the SDC's design-wide derate, they would be derated a second time.
-if {$view eq "liberty"} {
-    set block_cell [get_lib_cells */$design]
-    set_timing_derate -early -cell_delay 1.0 $block_cell
-    set_timing_derate -late  -cell_delay 1.0 $block_cell
 }
 
 # ============================================================================
