@@ -188,9 +188,12 @@ and ff the base pin is 0.009 ns and the ECO pin 0.014 to 0.019 ns later
 than the mean, and sign-off chooses its pin again at each corner. At the
 top these pins lie under the block's instance.
 With the timing model, which has no register pins, an input budget counts
-from the clock port plus the mean arrival derated late for maximum delays
-and early for minimum delays, and an output budget from the clock port
-minus it, derated the other way.
+from the clock port plus the mean arrival, and an output budget from the
+clock port minus it. The mean arrival is derated late in every maximum
+delay and early in every minimum delay, for outputs as for inputs, because
+sign-off times each budget from the reference pin's late arrival in a setup
+check and its early arrival in a hold check. At ss these were 3.125 and
+2.827 ns against a mean of 2.976 ns (run r20).
 
 4.3 Timing Models
 -----------------
@@ -203,10 +206,14 @@ top. The functional SDC is read without its ``set_driving_cell`` lines,
 because the model would otherwise count the driver into every arc, the
 clock pins' too. The top must give each input its own driver.
 
-The arcs already carry the block's 5% early and late derates. The top must
-exempt the model from its own design-wide derate
-(``set_timing_derate -cell_delay 1.0`` on the block's library cell, early
-and late), or the arcs are derated twice.
+The clock-to-output arcs are written without the block's 5% early and late
+derates. Their early and late tables differ by at most 0.01 ns, where the
+derates would set them about 10% apart. The top must therefore keep its
+own design-wide derate (0.95 early, 1.05 late) on the model's delay arcs,
+as on any cell, so that each output path is derated as a whole as sign-off
+derates it. The setup and hold arcs of the inputs need nothing further.
+With that derate in place they agreed with sign-off within 0.006 ns
+(run r20).
 
 ``scan_en`` has no arcs, because both modes hold it constant by case
 analysis, so its paths to the scan flip-flops must be timed at the top with
@@ -319,25 +326,34 @@ clk_core insertion was 0.090 ns later than sign-off's mean at ss, 0.025 ns
 at tt and 0.018 ns at ff, and the clk_axi insertion 0.044 ns earlier at
 ss. These are within the 0.1 ns tolerance.
 
-Every figure from the netlist with SPEF agreed within 0.05 ns. The
-comparison still fails on 13 of the 312 port-group figures of both
-revisions, all of them from the timing model, so ``make handoff-read``
-exits non-zero. The table below gives them by kind, with the largest
-difference and its sign at the top.
+Every figure from the netlist with SPEF agreed within 0.05 ns. In run r19
+the comparison failed on 13 of the 312 port-group figures, all of them
+model outputs and all pessimistic, at most by 0.105 ns (ECO ``adc_out``
+hold at ss). Two faults of the read-back made them, and they cancelled in
+part. The insertion in the output budgets was derated the wrong way round
+(early in setup, late in hold), which took 10% of the mean arrival off each
+output slack (0.298 ns at ss). The model was also exempted from the top's
+derate, so its underated clock-to-output arcs gave back 5% of the port's
+clock-to-output delay (0.19 to 0.21 ns at ss). The table below gives
+sign-off's slack for two output ports of the base revision at ss, and then
+the two terms and the whole difference of runs r19 and r20, each as the
+top's slack less sign-off's, in ns.
 
 .. table::
 
-   ==========  ==========================  ===================================================
-   Largest     Sign at the top             Figures
-   ==========  ==========================  ===================================================
-   -0.105      pessimistic                 Model, output hold (``adc_out``, ``res_*``,
-                                           ``scan_out``), ss and tt
-   -0.062      pessimistic                 Model, output setup (``res_*``, ECO ``adc_out``),
-                                           ss
-   ==========  ==========================  ===================================================
+   ========================  ========  =========  ========  ========  ========
+   Port and check            Sign-off  Insertion  Arc       r19       r20
+   ========================  ========  =========  ========  ========  ========
+   ``adc_out[153]`` hold     +0.862    -0.298     +0.197    -0.101    +0.003
+   ``adc_out[153]`` setup    +6.331    -0.298     +0.194    -0.104    -0.005
+   ``res_data[11]`` hold     +1.103    -0.298     +0.207    -0.090    +0.001
+   ========================  ========  =========  ========  ========  ========
 
-These differences make the top's slack smaller than the block's, so they
-cannot hide a miss. Their cause has not been traced.
+Since run r20 both are mended in the read-back, and every figure of both
+revisions agrees within 0.05 ns. The model's outputs lie within 0.010 ns
+of sign-off and its inputs within 0.006 ns. The worst model setup of the
+ECO revision at ff, the only figure of the first table that changed, is
+now -0.001 ns.
 
 9 Checks
 ========

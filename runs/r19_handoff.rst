@@ -92,7 +92,10 @@ from the timing model's outputs, at most -0.105 ns on output hold::
 
    TOP-READ FAIL: eco ss_100C_1v60 liberty adc_out out hold: +0.701 against +0.806 ns (-0.105, tolerance 0.050)
 
-Each of them makes the top pessimistic, and their cause was not traced.
+Each of them makes the top pessimistic, and their cause was not traced in
+this run. Run r20 traced them to the model's exemption from the derate,
+whose arcs turned out to carry none, and to the output budgets' insertion,
+which was derated the wrong way round.
 With OpenROAD's constraints, the base revision's pin sat 0.033 ns before
 sign-off's mean at tt and ff, and four more figures of the netlist at ff
 failed (``rst_core_n`` setup +0.093 ns). The netlist figures at tt and ff
@@ -132,8 +135,8 @@ takes about 9 minutes (not measured).
 
 Not done or not checked:
 
-- The 13 port-group differences above are open, and ``make handoff-read``
-  exits non-zero.
+- The 13 port-group differences above were open at the end of this run,
+  and ``make handoff-read`` exited non-zero (mended in run r20).
 - The shift-mode views were checked for their ports only, and were not
   read back.
 - No top level has placed the abstract or joined its grid. The IR-drop
