@@ -43,4 +43,4 @@ r16b,2026-12-23,041a38b,1,eco,,8822,,,,,,,ECO on r16a; SRAM read capture margin 
 r16c,2026-12-23,041a38b,1,final,,8822,,,,,,,failing input: antenna 2 bank 0 clk1 buffer moved to clk_core_centre_net in a copy of the r16a DEF; margin -0.568 ns ss -0.107 ns ff; clock script fails
 r17,2026-12-23,8991db4,1,function,,,,,,,,,mutant survivors: 5 and 110 of the default draw and 13 of --seed 2 proved equal at frame control's outputs (make formal); 8 open; mutants 28/30 and 15/20 (default) and 28/30 and 18/20 (seed 2) before and after; bench 10.3 s of simulation
 r19,2026-12-23,4cb6020,1,handoff,,8822,0.939,0,0.040,,,,hand-off views of both revisions: SPEF identical to sign-off; top read-back worst setup and hold within 0.023 ns of sign-off at ss tt ff (netlist and Liberty); 13 of 312 port-group figures beyond 0.05 ns; all Liberty outputs (hold -0.105 at ss; pessimistic); read-back fails
-r20,2026-12-23,3ab1edb,1,handoff,,8822,0.939,0,0.040,,,,views of r19 read again; model output budgets now derated late for max and early for min and model arcs derated at the top; 0 of 312 port-group figures beyond 0.05 ns (model outputs within 0.010); read-back passes
+r20,2026-12-23,ecf15c4,1,handoff,,8822,0.939,0,0.040,,,,views of r19 read again; model output budgets now derated late for max and early for min and model arcs derated at the top; 0 of 312 port-group figures beyond 0.05 ns (model outputs within 0.010); read-back passes
