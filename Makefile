@@ -65,9 +65,9 @@ ci: lint check-function formal place check-floorplan check-early equiv-place
 # one-instance top. The two sign-off
 # runs go side by side at four jobs each, which fits the machine's memory.
 # Every step runs, also after a failure, and any failure fails the target.
-# SIGNOFF_FLAGS holds the release bars and records the figures in runs/ by
-# default.
-SIGNOFF_FLAGS ?= --release --record
+# SIGNOFF_FLAGS holds the release bars by default. A release run compares
+# its figures with runs/signoff.csv and cannot record them.
+SIGNOFF_FLAGS ?= --release
 
 signoff: final eco
 	mkdir -p $(BUILD)/signoff
