@@ -121,10 +121,11 @@ The findings on the architecture are listed below, serious ones (R) first.
        up to 111,000 cells would pass the size check.
      - serious
      - None. The figure is a ceiling, because synthesis settings alone move
-       the count by half. The planned 37,000 is held by the first synthesis
-       count and the ``LANES`` choice, and the README reports the count.
-     - Record of the first synthesis run.
-     - passing (run r01)
+       the count by half. The first estimate of 37,000 was corrected to the
+       frozen RTL's 60,358 cells, unit by unit, once ``LANES`` was set
+       (finding C3), and the README reports the count against both.
+     - Records of the first synthesis run and of run r15.
+     - passing (runs r01 and r15)
    * - R9
      - The locked limits have no goal on clock skew.
      - serious
@@ -164,8 +165,8 @@ The findings on the architecture are listed below, serious ones (R) first.
    * - m4
      - The 2,000-cycle latency goal would bind with one lane too.
      - minor
-     - The plan's goal becomes 2,600 cycles with one lane. The Interface keeps
-       2,000, which one lane meets.
+     - The goal is 2,600 cycles with one lane, and the limits hold it since
+       RTL freeze. The Interface keeps 2,000, which one lane meets.
      - Latency figure of the bench run ``workload`` against the goal.
      - passing (bench, 1,507 cycles)
    * - m5
@@ -224,7 +225,8 @@ listed below.
        after the rising edge.
      - Clock-tree script, from extracted arrivals at the slow and the fast
        corner.
-     - passing (every capture register ahead of its macro at ss and ff, r07)
+     - passing (every capture register ahead of its macro at ss and ff, r07;
+       hold margin of every read port, finding C2)
    * - N2
      - A peak near tap 0 leaves no noise taps, so the floor was zero or was
        diluted by dividing by the full NOISE_TAPS.
@@ -255,3 +257,99 @@ listed below.
        solve, and ``rst_axi_n`` affects only later copies.
      - Bench run ``settings``.
      - passing (bench)
+
+3 Findings at Closure
+=====================
+
+The signed-off layout and its hand-off were read once more before release,
+against the same requirements and the limits set at RTL freeze. The cases
+below were found, each with a run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 26 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - C1
+     - Hold at ff fell to +0.040 ns on ``adc_in[51]`` to ``u_adc_west.q[51]``
+       while the flow repairs hold to 0.15 ns. The design-rule repair after
+       global routing sized that path's hold delay cell back to a buffer, and
+       no later step timed hold.
+     - serious
+     - Hold is repaired again after that design-rule repair, at the flow's
+       margin. The flow's worst hold at ff agrees with sign-off's within
+       18 ps.
+     - Run r18. Slack check of every sign-off run.
+     - passing (r18; +0.122 ns hold at ff in release run r21b)
+   * - C2
+     - The SRAM capture registers led their macros by 0.073 ns at ss and
+       0.043 ns at ff at mean arrivals, without OCV on the unshared clock
+       branches or the time at which the read data first changes. Sign-off
+       cannot see this race (finding N1).
+     - serious
+     - The hold margin of each read port is derived in the Jialing-AOA
+       Specification, section 12.7, and the clock-tree report gives it for
+       every port and fails below the 50 ps hold uncertainty. No port falls
+       short, so the layout is unchanged.
+     - Run r16, with a failing input. Clock-tree report in ``make signoff``.
+     - passing (r16; +0.705 ns at ss and +0.365 ns at ff in r21b, an
+       estimate on the typical-only view)
+   * - C3
+     - The design has 60,358 cells against the first estimate of 37,000, and
+       the Jacobi solver 36,871 against 10,000.
+     - minor
+     - The plan is corrected to the frozen RTL's count, unit by unit, with
+       the reason for each unit off by more than a quarter (Jialing-AOA
+       Specification, section 1.3). The design is neither padded nor cut.
+       An area-mapped synthesis gives the baseline of a later area recovery.
+     - Run r15. Size check of every sign-off run against the ceiling.
+     - passing (run r15)
+   * - C4
+     - Eleven mutants of the two draws survived, argued by reading only to be
+       invisible at the ports.
+     - minor
+     - Survivors 5 and 110 of the default draw and 13 of the second are
+       proved equal to the original RTL at frame control's outputs by
+       sequential equivalence (``make formal``, run in CI). No port-level test
+       reaches the other eight, and they stay listed as open weaknesses with
+       their reasons. A proof of survivor 96 was tried and left undecided.
+     - Run r17.
+     - 3 proved, 8 open (listed)
+   * - C5
+     - The hand-off SPEF was extracted with rules that read about 4.4% more
+       capacitance than sign-off's, so top-level timing from it was about
+       0.3 ns pessimistic, and no view had been read at a top level.
+     - serious
+     - The hand-off SPEF is extracted as sign-off extracts it, and a
+       one-instance top times each revision from its Liberty view and from
+       its netlist with SPEF against the block's sign-off.
+     - Run r19. ``make handoff``.
+     - passing (r19, r20; every read-back figure within 0.050 ns in r21b)
+   * - C6
+     - The ECO revision had no hand-off views of its own.
+     - serious
+     - ``make handoff`` writes the full set for both revisions, and the port
+       check names the pins that moved.
+     - Hand-off check in ``make signoff``. Run r19.
+     - passing (hand-off check, r21b)
+   * - C7
+     - A timing view written with several corners loaded gives the fast view
+       the slow corner's delays, which hides hold misses at the top.
+     - serious
+     - Each corner's view is written in a session of its own.
+     - Run r19.
+     - passing (r19; model figures within 0.008 ns in r21b)
+   * - C8
+     - The routed layout picture showed cells only, like the placed one, and
+       no congestion picture existed for the layout.
+     - minor
+     - ``make pictures`` draws the wiring by layer with the power grid, and a
+       congestion map from the global router's own guides over an estimated
+       track capacity.
+     - ``make pictures`` on the release layout.
+     - passing (pictures of the r21b layout)

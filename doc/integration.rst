@@ -373,7 +373,71 @@ one port renamed in memory, and each change must be caught.
 10 Release Notes
 ================
 
-.. Filled at release: the release tag, the sign-off runs of both
-.. revisions, the views' checksums and any open items.
+10.1 Release 1.0
+----------------
 
-This section is completed at release.
+Release 1.0 is commit c2c6d46. One ``make signoff`` from a clean checkout
+of that commit with an empty build folder (run r21b, 98 minutes) rebuilt
+both revisions from the RTL, gave SIGNOFF PASS with the release bars for
+each, and passed the project's own checks, the view check of section 9 and
+the read-back of section 8. Nothing stands in the pending list.
+
+Each revision contains the views of section 1, written by that run from
+its own layout:
+
+- Base: the layout of the specification's pin plan at the original
+  budgets.
+- ECO: the base layout with ``adc_out`` moved to the east half of the
+  north edge and the ``cir_*`` and ``adc_out`` budgets tightened to 6.0 ns
+  and 6.6 ns, by a script on the routed base database. It added no cell,
+  moved 543 and resized 102 of them, and rerouted 737 nets.
+
+10.2 Figures of the Release Run
+-------------------------------
+
+The table below gives the figures of run r21b that an integrator needs.
+They supersede the figures of runs r14, r19 and r20 quoted in sections 3
+to 8, which were measured on the layout before the hold repair of run r18
+and differ by a few picoseconds.
+
+.. table::
+
+   ==========================================  ===============  ===============
+   Figure                                      Base             ECO
+   ==========================================  ===============  ===============
+   Setup slack, func, ss (ns)                  +0.934           +0.934
+   Hold slack, func, ff (ns)                   +0.122           +0.122
+   ``clk_core`` mean arrival, ss (ns)          2.958            2.959
+   ``clk_core`` mean arrival, tt (ns)          1.650            1.651
+   ``clk_core`` mean arrival, ff (ns)          1.094            1.095
+   ``clk_axi`` mean arrival, ss (ns)           1.518            1.518
+   ``clk_axi`` mean arrival, tt (ns)           0.832            0.832
+   ``clk_axi`` mean arrival, ff (ns)           0.556            0.556
+   Register clock skew, ss (ns)                0.571            0.571
+   IR drop, worst rail                         0.43%            0.44%
+   Read-back, Liberty view                     within 0.008 ns  within 0.008 ns
+   Read-back, netlist and SPEF                 within 0.049 ns  within 0.049 ns
+   ==========================================  ===============  ===============
+
+10.3 Known Weaknesses and Unchecked Items
+-----------------------------------------
+
+The items below are open in release 1.0. Each is also listed in the design
+review record.
+
+- The SRAM macro has a typical view only. Every SRAM timing figure and the
+  read capture hold margin are estimates, with a 10% derate each way.
+- Hold at ff carries +0.122 ns at sign-off, below the 0.15 ns that the last
+  hold repair leaves on global-route estimates. No hold repair runs after
+  detailed routing.
+- The hand-off constraints name the reference pin that the flow chose over
+  both corners. At ff its arrival differs from the pin that sign-off
+  chooses at ff alone, which makes AXI input hold at ff 0.049 ns
+  pessimistic at the top.
+- The shift-mode views are checked for their ports only and were not read
+  back at a top. No top level has placed the abstract or joined its grid.
+- Eight mutant survivors rest on reading the RTL, not on a test or a
+  proof, and a proof of one of them (96) was left undecided.
+- The design has 60,358 cells against the first estimate of 37,000. An
+  area recovery against the area-mapped baseline of 38,722 cells has not
+  been tried.

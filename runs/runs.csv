@@ -44,3 +44,5 @@ r16c,2026-12-23,041a38b,1,final,,8822,,,,,,,failing input: antenna 2 bank 0 clk1
 r17,2026-12-23,8991db4,1,function,,,,,,,,,mutant survivors: 5 and 110 of the default draw and 13 of --seed 2 proved equal at frame control's outputs (make formal); 8 open; mutants 28/30 and 15/20 (default) and 28/30 and 18/20 (seed 2) before and after; bench 10.3 s of simulation
 r19,2026-12-23,4cb6020,1,handoff,,8822,0.939,0,0.040,,,,hand-off views of both revisions: SPEF identical to sign-off; top read-back worst setup and hold within 0.023 ns of sign-off at ss tt ff (netlist and Liberty); 13 of 312 port-group figures beyond 0.05 ns; all Liberty outputs (hold -0.105 at ss; pessimistic); read-back fails
 r20,2026-12-23,ecf15c4,1,handoff,,8822,0.939,0,0.040,,,,views of r19 read again; model output budgets now derated late for max and early for min and model arcs derated at the top; 0 of 312 port-group figures beyond 0.05 ns (model outputs within 0.010); read-back passes
+r21a,2026-12-23,272bfa7,1,signoff,60358,8822,,,,,,,release attempt: both sign-off runs refused --release with --record (SIGNOFF ERROR); own checks and views passed; read-back failed for want of the sign-off reports
+r21b,2026-12-23,c2c6d46,1,signoff,60358,8822,0.934,0,0.122,,0,715455,release 1.0 from a clean checkout: SIGNOFF PASS with --release for base and ECO; own checks; views and read-back pass (336 figures within 0.050 ns); 5879 s
