@@ -85,6 +85,9 @@ Open, and listed in the design review and the integration notes:
 - The cell count is 63% above the first estimate. The corrected plan takes
   it, and an area-mapped synthesis gives 38,722 cells as the baseline of a
   later area recovery, not yet tried (run r15).
+- The hand-off constraints name the reference pin that the flow chose over
+  both corners, so AXI input hold at ff reads 0.049 ns pessimistic at a top
+  (run r21b).
 - The shift-mode views are checked for their ports only and were not read
   back at the top. No top level has placed the block's abstract or joined
   its grid.
