@@ -90,3 +90,16 @@ max = 2600                        # one Jacobi lane (LANES = 1); 2,000 with two
 [[goal]]
 figure = "die_area_um2"           # 2:1 die at 46% starting utilization of the frozen RTL
 max = 6490000                     # 3,601.28 x 1,800.64 um
+
+# ---------------------------------------------------------------- area and power recovery, release 1.1
+[[goal]]
+figure = "synth_cells"            # 60,358 at release 1.0; 38,722 area-mapped
+max = 54000
+
+[[goal]]
+figure = "cell_area_um2"          # 715,292 um2 at release 1.0
+max = 680000
+
+[[goal]]
+figure = "power_mw"               # 113.2 mW at release 1.0, on the workload's activity at ss
+max = 108
