@@ -54,8 +54,8 @@ check-function:
 check-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-check-floorplan: place
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+check-floorplan: place floorplan
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOOR_DEF) --config flow/config.mk
 
 ci: lint check-function formal place check-floorplan check-early equiv-place
 

@@ -3,7 +3,11 @@
 # check_floorplan.py
 # Placed layout held to the floorplan and scan targets
 # ============================================================================
-"""Usage: check_floorplan.py --def DEF --config flow/config.mk [--self-test]
+"""Usage: check_floorplan.py --def DEF --config flow/config.mk [--floorplan FLOORPLAN_DEF] [--self-test]
+
+With --floorplan the starting utilization of the floorplan (the netlist's
+cells after the scan swap, taps and macros over the core) must lie within
+half a percent of CORE_UTILIZATION.
 
 With --self-test the DEF is also changed in memory in ways that break the
 floorplan (a macro flipped, a pin moved to the edge kept free, a plain
@@ -29,6 +33,7 @@ GRID_STEP_UM = 6.9
 GRID_LIFT_UM = 0.8
 REGION_DENSITY_LIMIT = 0.60
 UTILIZATION_GROWTH = 7.0
+STARTING_TOLERANCE = 0.5
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 SUPPLY_LAYERS = {"met1", "met4", "met5"}
 REGION_UNITS = {
@@ -510,9 +515,56 @@ def check_chains(layout, masters, driver_of, scan, pin_net, notes=None):
 
 
 # ============================================================================
+# Starting utilization
+# ============================================================================
+def read_floorplan(path):
+    """Die, core and component masters of the floorplan DEF."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no DEF {path}")
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        raise CheckError(f"{path} has no UNITS or DIEAREA")
+    dbu = float(units.group(1))
+    rows = [(int(x) / dbu, int(y) / dbu, (int(x) + int(count) * int(step)) / dbu)
+            for x, y, count, step in re.findall(
+                r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+ ;", text, re.M)]
+    if not rows:
+        raise CheckError(f"{path} has no rows")
+    masters = []
+    for entry in section(text, "COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+)", entry)
+        if not match:
+            raise CheckError(f"unread component: {entry[:80]}")
+        masters.append(match.group(2))
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + 2.72)
+    return {"die": [int(value) / dbu for value in die.groups()], "core": core, "masters": masters}
+
+
+def check_starting(floorplan, masters, settings, scale=1.0):
+    """Cells, taps and macros of the floorplan over its core, against the target."""
+    missing = {master for master in floorplan["masters"] if master not in masters}
+    if missing:
+        raise CheckError(f"no LEF for {sorted(missing)[0]}")
+    area = scale * sum(masters[master][0] * masters[master][1] for master in floorplan["masters"])
+    core = floorplan["core"]
+    utilization = 100 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+    target = float(settings["CORE_UTILIZATION"])
+    die = floorplan["die"]
+    note = (f"starting utilization {utilization:.2f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um"
+            f" core, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+    failures = []
+    if abs(utilization - target) > STARTING_TOLERANCE:
+        failures.append(f"starting utilization {utilization:.2f}% is not within {STARTING_TOLERANCE}% of {target:.0f}%")
+    return failures, note
+
+
+# ============================================================================
 # Self-test
 # ============================================================================
-def self_test(layout, masters, settings):
+def self_test(layout, masters, settings, floorplan=None):
     """Each broken copy of the layout must fail the check."""
     broken = []
 
@@ -546,6 +598,13 @@ def self_test(layout, masters, settings):
 
     known, _ = check(layout, masters, settings)
     caught = True
+    if floorplan is not None:
+        start_known, _ = check_starting(floorplan, masters, settings)
+        start_new, _ = check_starting(floorplan, masters, settings, scale=1.02)
+        start_new = [failure for failure in start_new if failure not in start_known]
+        print("self-test: a netlist 2% larger than the core was sized for: "
+              + (f"caught ({start_new[0]})" if start_new else "NOT CAUGHT"))
+        caught &= bool(start_new)
     for text, variant in broken:
         failures, _ = check(variant, masters, settings)
         new = [failure for failure in failures if failure not in known]
@@ -561,6 +620,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--floorplan", dest="floorplan_def")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
@@ -575,7 +635,13 @@ def main():
         ])
         layout = read_def(args.def_file)
         failures, notes = check(layout, masters, settings)
-        if args.self_test and not self_test(layout, masters, settings):
+        floorplan = None
+        if args.floorplan_def:
+            floorplan = read_floorplan(args.floorplan_def)
+            start_failures, start_note = check_starting(floorplan, masters, settings)
+            failures += start_failures
+            notes.append(start_note)
+        if args.self_test and not self_test(layout, masters, settings, floorplan):
             failures.append("the self-test let a broken layout pass")
     except CheckError as error:
         print(f"check_floorplan: cannot run: {error}")
