@@ -12,7 +12,7 @@ RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 .PHONY: all lint unit bench cases formal ci check-function check-flow check-early check-floorplan \
-        accuracy signoff pictures clean
+        accuracy signoff pictures power-breakdown clean
 
 all: lint bench
 
@@ -136,6 +136,27 @@ pictures: final
 	  -annotate +560+30 'grey: SRAM, no tracks in the estimate' \
 	  -annotate +560+10 "cyan squares: gcells over capacity in the router's own report" \
 	  doc/images/congestion.png
+
+# ---------------------------------------------------------------- power
+# The breakdown reads a sign-off run that holds the power check, and the
+# layout that the run read, so both must come from the same build.
+POWER_RUN      ?= $(BUILD)/signoff/jialing_aoa
+POWER_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
+POWER_DEF      ?= $(FINAL_DEF)
+POWER_SRAM_LEF ?= $(SRAM_LEF)
+POWER_TABLES   ?= $(BUILD)/power/tables.rst
+
+power-breakdown:
+	mkdir -p $(dir $(POWER_TABLES))
+	BUILD_DIR=$(BUILD)/activity tests/power/run_activity.sh
+	$(PYTHON) scripts/power_breakdown.py --report $(POWER_RUN)/report.json \
+	  --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
+	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
+	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef --lef $(POWER_SRAM_LEF) \
+	  --sram-liberty $(KIT_REF)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib \
+	  --limits signoff/jialing_aoa.limits.toml \
+	  --counters $(BUILD)/activity/run.workload.log --dump $(BUILD)/activity/workload.vcd \
+	  --out $(POWER_TABLES)
 
 clean:
 	rm -rf $(BUILD)/*
