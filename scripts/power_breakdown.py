@@ -741,7 +741,7 @@ out += table(["SRAM", "Port 0 (%)", "Writes (%)", "Port 1 (%)", "Netlist 0 (%)",
              ["``{}``", "{:.1f}", "{:.1f}", "{:.1f}", "{:.1f}", "{:.1f}", "{:.1f}", "{:.3f}", "{:.3f}"])
 out.append(f"The eight macros would save {sum(row[8] for row in sram_rows):.2f} mW in all.")
 
-text = [textwrap.fill(line, 78) if line and not line.startswith((" ", "..")) else line for line in out]
+text = [textwrap.fill(line, 78, break_on_hyphens=False) if line and not line.startswith((" ", "..")) else line for line in out]
 open(args.out, "w").write("\n".join(text) + "\n")
 print(f"power_breakdown: {grand.count} cells, {grand.total:.3f} mW, {len(gate_rows)} gates, "
       f"{len(bank_rows)} ungated banks, {len(net_rows)} rebuffer nets, {len(sram_rows)} SRAMs, "
