@@ -46,3 +46,4 @@ r19,2026-12-23,4cb6020,1,handoff,,8822,0.939,0,0.040,,,,hand-off views of both r
 r20,2026-12-23,ecf15c4,1,handoff,,8822,0.939,0,0.040,,,,views of r19 read again; model output budgets now derated late for max and early for min and model arcs derated at the top; 0 of 312 port-group figures beyond 0.05 ns (model outputs within 0.010); read-back passes
 r21a,2026-12-23,272bfa7,1,signoff,60358,8822,,,,,,,release attempt: both sign-off runs refused --release with --record (SIGNOFF ERROR); own checks and views passed; read-back failed for want of the sign-off reports
 r21b,2026-12-23,c2c6d46,1,signoff,60358,8822,0.934,0,0.122,,0,715455,release 1.0 from a clean checkout: SIGNOFF PASS with --release for base and ECO; own checks; views and read-back pass (336 figures within 0.050 ns); 5879 s
+r22,2026-12-23,d110dd9,1,power,77767,8822,,,,,,715455,release 1.0 base power at ss on the workload 113.22 mW: SRAMs 61.04 (24.00 of it the specification's allowance); ungated flops 18.47; clock tree 12.68; rebuffers 12.29; IR 6.93 mV; gating idle SRAM clocks would save 18.7 mW (typical view estimate)
