@@ -570,27 +570,34 @@ and fails when a margin is under 0.05 ns or a term cannot be found.
 -------------------
 
 The limit is 3% on each rail, 48 mV at 1.60 V, measured from the ends of the
-met5 straps where the chip feeds the block. Each SRAM is taken at 3 mW. The
-estimate below takes 60 mW for the whole block, of which 24 mW is the SRAMs,
-until the workload run gives the activity. It uses the met5 straps of
-section 11, 1.6 um wide at a pitch of 27.2 um.
+met5 straps where the chip feeds the block. The sign-off power run of the
+release 1.0 base layout (run r22) gave 113.2 mW at ss on the workload. Of
+this, 61.0 mW is the SRAMs, which is 36.8 mW of clock-pin energy from their
+Liberty view and 3 mW added for each macro. The SRAM view is typical only,
+so the power and the drops below are estimates. The derivation uses the met5
+straps of the layout (section 11), 1.6 um wide at a pitch of 27.2 um, each
+running the width of the die.
 
 .. table::
 
    ======================================  ==============  =====================
    Item                                    Value           Basis
    ======================================  ==============  =====================
-   Current on each rail                    37.5 mA         60 mW at 1.60 V
-   Straps of each net across 1,730 um      64              pitch 27.2 um
-   Current of each strap                   0.59 mA
-   Resistance of one strap                 61.6 ohm        3,460 um at 17.8 ohm/mm
-   Drop at the centre, fed at both ends    4.5 mV          I R / 8
+   Current on each rail                    70.8 mA         113.2 mW at 1.60 V
+                                                           (run r22)
+   Straps of each net across 1,779 um      65              pitch 27.2 um
+   Current of each strap                   1.09 mA
+   Resistance of one strap                 64.1 ohm        3,600 um at 17.8 ohm/mm
+   Drop at the centre, fed at both ends    8.7 mV          I R / 8
+   Drop measured on the grid               6.93 mV         VSS, run r22
    Limit                                   48 mV           3% of 1.60 V
    ======================================  ==============  =====================
 
-The met5 straps take about a tenth of the limit. The rest is left for the
-met4 straps, the vias down to the met1 rails and local peaks near the SRAMs,
-which the sign-off run measures.
+The met5 straps take about a fifth of the limit when each carries its share
+of the current evenly along its length. The sign-off run solves the whole
+grid down to the cell pins and measured 6.93 mV (0.43%) on VSS and 6.71 mV
+on VDD, both at the SRAMs of antenna 2 near x = 2,266 um. The estimate
+takes each met5 strap alone, so it lies above the drop of the whole grid.
 
 13 Accuracy
 ===========
