@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. r22_power.rst
-.. Power and area of the release 1.0 base by group
+.. Power and area of release 1.0 by group
 .. ===========================================================================
 
 ==================================

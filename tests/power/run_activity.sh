@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run_activity.sh
-# Workload run with the gate and SRAM counters bound in
+# Workload run with activity counters and a register dump
 # ============================================================================
 
 set -u
