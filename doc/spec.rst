@@ -572,8 +572,9 @@ and fails when a margin is under 0.05 ns or a term cannot be found.
 The limit is 3% on each rail, 48 mV at 1.60 V, measured from the ends of the
 met5 straps where the chip feeds the block. The sign-off power run of the
 release 1.0 base layout (run r22) gave 113.2 mW at ss on the workload. Of
-this, 61.0 mW is the SRAMs, which is 36.8 mW of clock-pin energy from their
-Liberty view and 3 mW added for each macro. The SRAM view is typical only,
+this, 61.0 mW is the SRAMs. It holds 36.8 mW of clock-pin energy and 0.3 mW
+of leakage and output switching from their Liberty view, and the 3 mW added
+for each macro. The SRAM view is typical only,
 so the power and the drops below are estimates. The derivation uses the met5
 straps of the layout (section 11), 1.6 um wide at a pitch of 27.2 um, each
 running the width of the die.
