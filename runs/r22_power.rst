@@ -10,14 +10,13 @@ Run r22: Power of Release 1.0
 The base layout of release 1.0 was rebuilt and signed off for power and IR
 drop alone. The 28 source files that the sign-off report lists match commit
 41d2639, and the DEF that it read is the one that the breakdown below reads
-(the same SHA-256). The run changes nothing in the
-design, so its figures are the starting point of area and power recovery,
-and there is no after column. The sign-off run printed::
+(the same SHA-256). The run changes nothing in the design, so its figures
+are the starting point of area and power recovery, and there is no after
+column. The sign-off run printed::
 
    PASS  power        4 of 4 items passed, 164 s
            note: activity comes from a run without cell delays, so glitch power is left out
-           note: the power of sky130_sram_2kbyte_1rw1r_32x512_8 is only what Liberty and
-                 power.macro_mw state, if anything, so power and IR drop are estimates
+           note: the power of sky130_sram_2kbyte_1rw1r_32x512_8 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
    PASS  ir           2 of 2 items passed, 267 s
    figures: power_mw=113.22
 
@@ -39,11 +38,11 @@ netlist and DEF of the layout, and the tables of section 3 were written by::
 The target first runs ``tests/power/run_activity.sh``. It builds the
 testbench in Verilator with the bench's own options and binds counters into
 every clock gate and SRAM wrapper. It then runs the workload on the RTL and
-dumps the design's registers. That run took 22,415 clk_core cycles, as
-long as the sign-off's run on the netlist, which counted 22,414 clk_core
-periods. The open share of all 27 gates agrees with the toggles of their gated
-clocks in the sign-off run to within 0.01%, and the SRAM port shares agree
-with the duty of the chip selects. ``scripts/power_breakdown.py`` then sorts
+dumps the design's registers. That run took 22,415 clk_core cycles, as long
+as the sign-off's run on the netlist, which counted 22,414 clk_core periods.
+The open share of all 27 gates agrees with the toggles of their gated clocks
+in the sign-off run to within 0.01%, and the SRAM port shares agree with the
+duty of the chip selects. ``scripts/power_breakdown.py`` then sorts
 every placed instance into a group and a unit. It traces each clock from its
 port through buffers, inverters and gates to the flip-flops and SRAMs, and
 checks that the instance powers and the SRAM allowance add up to the
@@ -52,8 +51,8 @@ report's total. Area is the LEF size of each master.
 2 Results
 =========
 
-The main figures are given below. Areas exclude filler cells, tap cells
-and the SRAMs unless stated.
+The main figures are given below. The standard-cell area leaves out the
+filler cells, the tap cells and the SRAMs.
 
 .. table::
 
@@ -81,13 +80,13 @@ A gate that stops a macro's clock while both its ports are idle would save
 18.7 mW for the eight macros. This rests on the typical view, so it is an
 estimate.
 
-The ungated flip-flops draw 2.98 uW each and the gated ones 0.12 uW. Of
-the 6,195 ungated flip-flops, 5,246 are loaded on every edge. The largest
-such banks whose contents change in few cycles are listed below, from the
-bank table of section 3. The CORDIC stages are the ``u_rotate``,
-``u_angle`` and ``u_phase`` pipelines of the Jacobi lane. The pass-through stages (``u_adc_west.q``,
-``u_adc_east.q``) and the CIR input and accumulator data change in 92% to
-100% of the cycles, so gating them would save nothing.
+The ungated flip-flops draw 2.98 uW each and the gated ones 0.12 uW. Of the
+6,195 ungated flip-flops, 5,246 are loaded on every edge. The largest such
+banks whose contents change in few cycles are listed below, from the bank
+table of section 3. The CORDIC stages are the ``u_rotate``, ``u_angle`` and
+``u_phase`` pipelines of the Jacobi lane. The pass-through stages
+(``u_adc_west.q``, ``u_adc_east.q``) and the CIR input and accumulator data
+change in 92% to 100% of the cycles, so gating them would save nothing.
 
 .. table::
 
@@ -102,11 +101,10 @@ bank table of section 3. The CORDIC stages are the ``u_rotate``,
 
 The clock tree draws 12.68 mW, of which 10.49 mW is switching on the clock
 nets with the flip-flops' clock pins. The rebuffer cells draw 12.29 mW, and
-6.26 mW of it is on nets driven from ``u_adc_west``, the pass-through bus
-to the east edge. Of the 20 rebuffer nets with the most switching power, 18
-are on that bus. The testbench drives
-random data on ``adc_in`` in every cycle, so each bit of the bus changes in
-half of the cycles.
+6.26 mW of it is on nets driven from ``u_adc_west``, the pass-through bus to
+the east edge. Of the 20 rebuffer nets with the most switching power, 18 are
+on that bus. The testbench drives random data on ``adc_in`` in every cycle,
+so each bit of the bus changes in half of the cycles.
 
 The clock gates are open in at most 8.9% of the cycles
 (``u_music_scan.u_datapath_gate``), and the three result queue entry gates
