@@ -6,11 +6,13 @@
 """Usage: check_handoff.py --revision NAME DEF DIR [...] [--expect-moved REGEX] [--self-test]
 
 Every view of each revision must exist, be non-empty and name exactly the
-ports of its DEF, with the LEF pins where the DEF places them. Pins that
-differ in edge, layer or place from the first revision are listed, and with
---expect-moved they must be exactly the ports that the pattern matches.
-With --self-test each view is also emptied, and has one port renamed, in
-memory, and both changes must be caught.
+ports of its DEF, with the LEF pins where the DEF places them. The SDC
+files of one mode must hold the same port budgets at every corner, each
+with a reference pin. Pins that differ in edge, layer or place from the
+first revision are listed, and with --expect-moved they must be exactly the
+ports that the pattern matches. With --self-test each view is also
+emptied, and has one port renamed, in memory, and both changes must be
+caught, as must one budget changed at one corner.
 """
 
 import argparse
@@ -24,13 +26,15 @@ SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 GDS_METALS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 GDS_LABEL, GDS_PIN, GDS_DRAWING = 5, 16, 20
 
+CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+MODES = ["func", "shift"]
 TEXT_VIEWS = {
     "lef": [f"{DESIGN}.lef"],
     "liberty": [f"{DESIGN}_ss_100C_1v60.lib", f"{DESIGN}_tt_025C_1v80.lib",
                 f"{DESIGN}_ff_n40C_1v95.lib"],
     "verilog": [f"{DESIGN}.v", f"{DESIGN}_power.v"],
     "spef": [f"{DESIGN}_max.spef", f"{DESIGN}_nom.spef", f"{DESIGN}_min.spef"],
-    "sdc": [f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc"],
+    "sdc": [f"{DESIGN}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS],
 }
 GDS_VIEW = f"{DESIGN}.gds"
 
@@ -231,6 +235,30 @@ def check_sdc(text, ports):
     bound = re.search(r"^set_driving_cell .*-library", text, re.M)
     if bound:
         raise ViewError(f"a driving cell names its library ({bound.group(0)[:60]})")
+    port_budgets(text)
+
+
+def port_budgets(text):
+    """The port delays of an SDC, each without its reference pin."""
+    budgets = []
+    for line in re.findall(r"^set_(?:input|output)_delay .*$", text, re.M):
+        if "-reference_pin" not in line:
+            raise ViewError(f"a port budget names no reference pin ({line[:60]})")
+        budgets.append(re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", line))
+    if not budgets:
+        raise ViewError("no port budgets")
+    return sorted(budgets)
+
+
+def same_budgets(texts):
+    """The corners' SDC files of one mode may differ in reference pins only."""
+    first_corner, first = texts[0][0], port_budgets(texts[0][1])
+    for corner, text in texts[1:]:
+        budgets = port_budgets(text)
+        if budgets != first:
+            differing = sorted(set(budgets) ^ set(first))
+            raise ViewError(f"{corner} and {first_corner} differ in {len(differing)} port budgets "
+                            f"({differing[0][:80]})")
 
 
 def check_text(kind, name, text, ports):
@@ -293,6 +321,7 @@ def check_views(views, ports, self_test):
     victim = sorted(name for name in ports if name not in SUPPLIES and "[" not in name)[0]
     stand_in = victim + "_renamed"
 
+    constraints = {}
     for kind, names in TEXT_VIEWS.items():
         for name in names:
             path = os.path.join(views, name)
@@ -303,6 +332,8 @@ def check_views(views, ports, self_test):
                     text = stream.read()
                 check_text(kind, name, text, ports)
                 print(f"HANDOFF PASS: {name} ({os.path.getsize(path)} bytes)")
+                if kind == "sdc":
+                    constraints[name] = text
             except ViewError as error:
                 failures.append(f"{name}: {error}")
                 continue
@@ -313,6 +344,27 @@ def check_views(views, ports, self_test):
                         failures.append(f"{name}: self-test, {change}, was not caught")
                     except ViewError as error:
                         print(f"HANDOFF SELF-TEST: {name} {change}: caught ({error})")
+
+    # Budgets of one mode at every corner
+    for mode in MODES:
+        texts = [(corner, constraints.get(f"{DESIGN}_{mode}_{corner}.sdc")) for corner in CORNERS]
+        if any(text is None for _, text in texts):
+            continue
+        try:
+            same_budgets(texts)
+            print(f"HANDOFF PASS: {mode} port budgets alike at {', '.join(CORNERS)}")
+        except ViewError as error:
+            failures.append(f"{mode} SDC: {error}")
+            continue
+        if self_test:
+            corner, text = texts[-1]
+            line = re.search(r"^(set_(?:input|output)_delay) ([-0-9.]+) (.*)$", text, re.M)
+            changed = f"{line.group(1)} {float(line.group(2)) + 0.01:.6f} {line.group(3)}"
+            try:
+                same_budgets(texts[:-1] + [(corner, text.replace(line.group(0), changed, 1))])
+                failures.append(f"{mode} SDC: self-test, one budget changed at {corner}, was not caught")
+            except ViewError as error:
+                print(f"HANDOFF SELF-TEST: {mode} SDC one budget changed at {corner}: caught ({error})")
 
     path = os.path.join(views, GDS_VIEW)
     try:

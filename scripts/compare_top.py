@@ -8,7 +8,9 @@
 Reads the figures that top_read.tcl wrote for each revision, corner and view
 (DIR/NAME_CORNER_VIEW.tsv) and the sign-off run of that revision
 (SIGNOFF_DIR/report.json and its timing/func/CORNER/sta.tsv), and fails when
-a figure is missing or differs by more than its tolerance.
+a figure is missing or differs by more than its tolerance. The reference
+pin that a corner's SDC names is judged by its arrival in sign-off's run at
+that corner, against the arrival of the pin that sign-off chose there.
 """
 
 import argparse
@@ -57,7 +59,7 @@ def shift_derate(word):
 # Sign-off figures
 # ============================================================================
 def read_signoff(folder):
-    """Worst slacks, port groups and mean clock arrival of each corner."""
+    """Worst slacks, port groups, mean clock arrival and reference pin of each corner."""
     path = os.path.join(folder, "report.json")
     try:
         with open(path) as stream:
@@ -69,7 +71,7 @@ def read_signoff(folder):
     figures = report.get("figures", {})
     result = {}
     for corner in CORNERS:
-        entry = {"worst": {}, "ports": {}, "insertion": {}}
+        entry = {"worst": {}, "ports": {}, "insertion": {}, "reference": {}, "sinks": {}}
         for side, word in SIDES.items():
             key = f"{word}_slack_func_{corner}_ns"
             if key not in figures:
@@ -99,10 +101,15 @@ def read_signoff(folder):
                         entry["ports"][key] = slack
                 elif fields[0] == "reference" and len(fields) == 4:
                     entry["insertion"][fields[1]] = float(fields[3])
+                    entry["reference"][fields[1]] = fields[2]
+                elif fields[0] == "sink" and len(fields) == 4:
+                    entry["sinks"].setdefault(fields[1], {})[fields[2]] = float(fields[3])
         if not entry["ports"]:
             raise ReadError(f"{table}: no port paths")
         if set(entry["insertion"]) != {"clk_core", "clk_axi"}:
             raise ReadError(f"{table}: no mean arrival of both clocks")
+        if set(entry["sinks"]) != {"clk_core", "clk_axi"}:
+            raise ReadError(f"{table}: no register arrivals of both clocks")
         result[corner] = entry
     return result
 
@@ -111,7 +118,7 @@ def read_signoff(folder):
 # Top-level reads
 # ============================================================================
 def read_top(path):
-    entry = {"worst": {}, "ports": {}, "insertion": {}, "derate": {}}
+    entry = {"worst": {}, "ports": {}, "insertion": {}, "derate": {}, "reference": {}}
     try:
         stream = open(path)
     except OSError as error:
@@ -130,6 +137,8 @@ def read_top(path):
                 entry["insertion"][fields[1]] = float(fields[2])
             elif fields[0] == "derate" and len(fields) == 3:
                 entry["derate"][fields[1]] = float(fields[2])
+            elif fields[0] == "reference" and len(fields) == 3:
+                entry["reference"].setdefault(fields[1], set()).add(fields[2])
             elif fields[0] == "end":
                 ended = True
             elif fields[0] not in ("note",):
@@ -138,14 +147,16 @@ def read_top(path):
         raise ReadError(f"{path}: no end line, the session did not finish")
     if set(entry["worst"]) != {"setup", "hold"}:
         raise ReadError(f"{path}: no worst setup and hold")
+    if not entry["reference"]:
+        raise ReadError(f"{path}: no reference pin")
     return entry
 
 
 # ============================================================================
 # Comparison
 # ============================================================================
-def compare(name, signoff, reads, tolerance, insertion_tolerance):
-    rows, failures = [], []
+def compare(name, signoff, reads, tolerance, insertion_tolerance, reference_tolerance):
+    rows, failures, pins = [], [], []
 
     def judge(corner, view, figure, top, block, limit):
         if top is None or block is None:
@@ -191,7 +202,19 @@ def compare(name, signoff, reads, tolerance, insertion_tolerance):
                 for clock in sorted(block["insertion"]):
                     judge(corner, view, f"insertion {clock}", top["insertion"].get(clock),
                           block["insertion"][clock], insertion_tolerance)
-    return rows, failures
+            # Registers within a picosecond of the mean are common, so the
+            # pin's name may differ from sign-off's where its arrival agrees.
+            for clock in sorted(block["reference"]):
+                named = sorted(top["reference"].get(clock, ()))
+                if len(named) != 1:
+                    failures.append(f"{name} {corner} {view} reference {clock}: "
+                                    f"{len(named)} reference pins in the SDC")
+                    continue
+                arrival = block["sinks"][clock].get(named[0])
+                judge(corner, view, f"reference {clock}", arrival, block["insertion"][clock], reference_tolerance)
+                offset = None if arrival is None else arrival - block["insertion"][clock]
+                pins.append((name, corner, view, clock, named[0], block["reference"][clock], offset))
+    return rows, failures, pins
 
 
 def main():
@@ -202,10 +225,11 @@ def main():
     # The model gives only the earliest and latest register arrival, and
     # their midpoint stands in for the mean that the budgets count from.
     parser.add_argument("--insertion-tolerance-ns", type=float, default=0.1)
+    parser.add_argument("--reference-tolerance-ns", type=float, default=0.001)
     parser.add_argument("--table", help="write every compared figure to this file")
     args = parser.parse_args()
 
-    rows, failures = [], []
+    rows, failures, pins = [], [], []
     for name, folder in args.revision:
         try:
             signoff = read_signoff(folder)
@@ -214,9 +238,11 @@ def main():
         except ReadError as error:
             print(f"TOP-READ FAIL: {name}: {error}")
             return 1
-        more_rows, more_failures = compare(name, signoff, reads, args.tolerance_ns, args.insertion_tolerance_ns)
+        more_rows, more_failures, more_pins = compare(name, signoff, reads, args.tolerance_ns,
+                                                      args.insertion_tolerance_ns, args.reference_tolerance_ns)
         rows += more_rows
         failures += more_failures
+        pins += more_pins
 
     lines = [f"{'revision':8} {'corner':13} {'view':8} {'figure':22} {'top':>8} {'sign-off':>8} {'diff':>7}  verdict"]
     for name, corner, view, figure, top, block, difference, verdict in rows:
@@ -225,6 +251,13 @@ def main():
         difference_text = "-" if difference is None else f"{difference:+.3f}"
         lines.append(f"{name:8} {corner:13} {view:8} {figure:22} {top_text:>8} {block_text:>8} "
                      f"{difference_text:>7}  {verdict}")
+    lines.append("")
+    lines.append(f"{'revision':8} {'corner':13} {'view':8} {'clock':8} {'diff':>8}  "
+                 f"reference pin of the SDC, and of sign-off")
+    for name, corner, view, clock, named, chosen, offset in pins:
+        offset_text = "-" if offset is None else f"{offset:+.4f}"
+        lines.append(f"{name:8} {corner:13} {view:8} {clock:8} {offset_text:>8}  "
+                     f"{named}, {'the same' if named == chosen else chosen}")
     print("\n".join(lines))
     if args.table:
         with open(args.table, "w") as stream:
@@ -235,7 +268,7 @@ def main():
     if failures:
         return 1
     print(f"TOP-READ PASS: {len(rows)} figures within {args.tolerance_ns:.3f} ns of sign-off "
-          f"(insertion {args.insertion_tolerance_ns:.3f} ns)")
+          f"(insertion {args.insertion_tolerance_ns:.3f} ns, reference pin {args.reference_tolerance_ns:.3f} ns)")
     return 0
 
 

@@ -49,9 +49,10 @@ if {$view ni {lef netlist spef sdc liberty}} {
 # Design
 # ============================================================================
 # Only one corner is loaded in a session. With several, the fast view takes
-# the slow corner's clock-to-output and hides hold misses at the top.
+# the slow corner's clock-to-output and hides hold misses at the top, and the
+# port budgets name a reference pin chosen over all of them.
 if {$view in {sdc liberty}} {
-    set corner [expr {$view eq "sdc" ? "ss_100C_1v60" : [require HANDOFF_CORNER]}]
+    set corner [require HANDOFF_CORNER]
     read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
     read_liberty [require_file HANDOFF_SRAM_LIB]
 }
@@ -166,13 +167,16 @@ if {$view eq "spef"} {
 # ============================================================================
 # Constraints
 # ============================================================================
-# Written as read after the tree, at ss with max RC, so that every port
-# budget names its reference pin and the file needs no sourced procedures.
+# Written as read after the tree, one file for each corner with that
+# corner's parasitics, so that every port budget names the reference pin
+# that sign-off chooses at that corner and the file needs no sourced
+# procedures.
 if {$view eq "sdc"} {
     set mode [require HANDOFF_MODE]
     set sdc [require_file HANDOFF_SDC]
+    set written $out_dir/${design}_${mode}_$corner.sdc
     read_mode $sdc [require_file HANDOFF_SPEF]
-    write_sdc $out_dir/${design}_$mode.sdc
+    write_sdc $written
 
     # write_sdc leaves out derates on library cells, so the SRAM's own
     # derate is carried over from the source file as written there.
@@ -183,7 +187,7 @@ if {$view eq "sdc"} {
         puts "handoff_views: cannot run: no SRAM derate found in $sdc"
         exit 2
     }
-    set target [open $out_dir/${design}_$mode.sdc a]
+    set target [open $written a]
     puts $target "# SRAM derate of the typical-only view, carried over from the source SDC"
     puts $target [join $carried \n]
     close $target

@@ -105,6 +105,7 @@ if {$view eq "netlist"} {
     }
 
     set spef_top $work/${design}_top_$rc.spef
+    set grounded 0
     set target [open $spef_top w]
     set in_map 0
     foreach entry [lrange $header 0 $ports_at-1] {
@@ -116,11 +117,38 @@ if {$view eq "netlist"} {
         puts $target $entry
     }
     puts $target [join [lrange $header $ports_at end] \n]
-    puts $target $line
-    fcopy $source $target
+
+    # A coupling capacitor on a pin node of a port net is dropped at the top,
+    # because the pin's net is the block's net and the D_NET the top's. Every
+    # coupling capacitor is therefore written as a grounded one on the net's
+    # own node, which is how the timer reduces it in a flat read.
+    set section ""
+    while 1 {
+        if {[regexp {^\*D_NET (\S+)} $line -> net]} {
+            set own [dict create]
+        } elseif {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
+        } elseif {$section eq "CONN" && [regexp {^\*[PI] (\S+)} $line -> node]} {
+            dict set own $node 1
+        } elseif {$section eq "CAP" && [regexp {^(\d+) (\S+) (\S+) (\S+)$} $line -> index first second value]} {
+            foreach node [list $first $second] {
+                if {[dict exists $own $node] || [string first "$net:" $node] == 0} {
+                    set line "$index $node $value"
+                    incr grounded
+                    break
+                }
+            }
+            if {[regexp {^\d+ \S+ \S+ \S+$} $line]} {
+                puts "top_read: cannot run: no node of [lindex $line 0] on its own net in the SPEF: $line"
+                exit 2
+            }
+        }
+        puts $target $line
+        if {[gets $source line] < 0} break
+    }
     close $source
     close $target
     unset header
+    puts "top_read: $grounded coupling capacitors grounded"
 }
 
 # ============================================================================
@@ -172,14 +200,14 @@ proc top_arrival {pin} {
 # ============================================================================
 # Constraints
 # ============================================================================
-# The hand-off SDC names the block's own pins. At the top they lie under
-# u_block. The timing model has no register pins, so there each input budget
-# counts from the clock port plus the implied insertion, and each output
-# budget from the clock port minus it. Sign-off takes the reference pin's
-# late arrival for every maximum delay and its early arrival for every
-# minimum delay, inputs and outputs alike, so the insertion is derated late
-# in -max budgets and early in -min budgets.
-set sdc_in  [require_file $views/${design}_func.sdc]
+# The hand-off SDC of the corner names the block's own pins. At the top
+# they lie under u_block. The timing model has no register pins, so there
+# each input budget counts from the clock port plus the implied insertion,
+# and each output budget from the clock port minus it. Sign-off takes the
+# reference pin's late arrival for every maximum delay and its early arrival
+# for every minimum delay, inputs and outputs alike, so the insertion is
+# derated late in -max budgets and early in -min budgets.
+set sdc_in  [require_file $views/${design}_func_$corner.sdc]
 set sdc_text [read [open $sdc_in]]
 foreach kind {early late} {
     if {![regexp -line "^set_timing_derate -$kind (\[0-9.\]+)\$" $sdc_text -> derate($kind)]} {
@@ -191,8 +219,13 @@ set sdc_out $work/${design}_top_func.sdc
 set source [open $sdc_in]
 set target [open $sdc_out w]
 set references 0
+set reference_pins {}
 foreach line [split [read $source] \n] {
     if {[regexp {^current_design } $line]} continue
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\] .*-reference_pin \[get_pins \{([^\}]*)\}\]} \
+             $line -> kind clock pin]} {
+        dict set reference_pins $clock $pin 1
+    }
     if {$view eq "netlist"} {
         set line [string map {"get_pins \{" "get_pins \{u_block/" "get_cells \{" "get_cells \{u_block/"
                               "get_nets \{" "get_nets \{u_block/"} $line]
@@ -207,12 +240,17 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
-if {$view eq "liberty" && !$references} {
+if {![dict size $reference_pins] || ($view eq "liberty" && !$references)} {
     puts "top_read: cannot run: no port budget with a reference pin in $sdc_in"
     exit 2
 }
 
 set out [open $out_file w]
+foreach clock [lsort [dict keys $reference_pins]] {
+    foreach pin [lsort [dict keys [dict get $reference_pins $clock]]] {
+        puts $out [format "reference %s %s" $clock $pin]
+    }
+}
 if {$view eq "liberty"} {
     set model [open $views/${design}_$corner.lib]
     set model_text [read $model]
