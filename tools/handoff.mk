@@ -6,6 +6,8 @@
 HANDOFF_DIR     := $(abspath $(BUILD))/handoff
 HANDOFF_THREADS := 2
 HANDOFF_SCRIPT  := scripts/handoff_views.tcl
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_RC      := max nom min
 HANDOFF_LEFS    := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 OPENROAD        := $(shell command -v openroad)
 STA             := $(shell command -v sta)
@@ -49,29 +51,33 @@ $$(HANDOFF_$(1)).v $$(HANDOFF_$(1))_power.v &: $(4) $(HANDOFF_SCRIPT)
 $$(HANDOFF_$(1))_%.spef: $(4) $(HANDOFF_SCRIPT)
 	$$(call handoff_spef,$(1),spef_$$*,spef,HANDOFF_DEF=$(3) HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_RC=$$*)
 
+HANDOFF_VIEWS_$(1) := $$(addprefix $$(HANDOFF_$(1)),.gds .lef .v _power.v _max.spef _nom.spef _min.spef) \
+                      $$(foreach corner,$(HANDOFF_CORNERS),$$(addprefix $$(HANDOFF_$(1))_,$$(corner).lib \
+                        func_$$(corner).sdc shift_$$(corner).sdc))
+endef
+
+# ============================================================================
+# Views of one corner
+# ============================================================================
 # Each corner in a session of its own, with the parasitics that sign-off
-# pairs with it.
-$$(HANDOFF_$(1))_ss_100C_1v60.lib: $$(HANDOFF_$(1))_max.spef $(SRAM_LIB) $(5) $(HANDOFF_SCRIPT)
-	$$(call handoff_view,$(1),lib_ss_100C_1v60,liberty,HANDOFF_ODB=$(2) HANDOFF_SDC=$(5) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_SPEF=$$<)
+# pairs with it. The constraints of both modes are written at every corner,
+# so that each port budget names the reference pin of that corner.
+# Words: revision, corner, RC corner, database, functional SDC
+define handoff_corner
+$$(HANDOFF_$(1))_$(2).lib: $$(HANDOFF_$(1))_$(3).spef $(SRAM_LIB) $(5) $(HANDOFF_SCRIPT)
+	$$(call handoff_view,$(1),lib_$(2),liberty,HANDOFF_ODB=$(4) HANDOFF_SDC=$(5) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$$<)
 
-$$(HANDOFF_$(1))_tt_025C_1v80.lib: $$(HANDOFF_$(1))_nom.spef $(SRAM_LIB) $(5) $(HANDOFF_SCRIPT)
-	$$(call handoff_view,$(1),lib_tt_025C_1v80,liberty,HANDOFF_ODB=$(2) HANDOFF_SDC=$(5) HANDOFF_CORNER=tt_025C_1v80 HANDOFF_SPEF=$$<)
+$$(HANDOFF_$(1))_func_$(2).sdc: $$(HANDOFF_$(1))_$(3).spef $(5) $(SRAM_LIB) $(HANDOFF_SCRIPT)
+	$$(call handoff_view,$(1),sdc_func_$(2),sdc,HANDOFF_ODB=$(4) HANDOFF_SDC=$(5) HANDOFF_MODE=func HANDOFF_CORNER=$(2) HANDOFF_SPEF=$$<)
 
-$$(HANDOFF_$(1))_ff_n40C_1v95.lib: $$(HANDOFF_$(1))_min.spef $(SRAM_LIB) $(5) $(HANDOFF_SCRIPT)
-	$$(call handoff_view,$(1),lib_ff_n40C_1v95,liberty,HANDOFF_ODB=$(2) HANDOFF_SDC=$(5) HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_SPEF=$$<)
-
-$$(HANDOFF_$(1))_func.sdc: $(5) $$(HANDOFF_$(1))_max.spef $(SRAM_LIB) $(HANDOFF_SCRIPT)
-	$$(call handoff_view,$(1),sdc_func,sdc,HANDOFF_ODB=$(2) HANDOFF_SDC=$(5) HANDOFF_MODE=func HANDOFF_SPEF=$$(HANDOFF_$(1))_max.spef)
-
-$$(HANDOFF_$(1))_shift.sdc: constraints/shift.sdc $$(HANDOFF_$(1))_max.spef $(SRAM_LIB) $(HANDOFF_SCRIPT)
-	$$(call handoff_view,$(1),sdc_shift,sdc,HANDOFF_ODB=$(2) HANDOFF_SDC=constraints/shift.sdc HANDOFF_MODE=shift HANDOFF_SPEF=$$(HANDOFF_$(1))_max.spef)
-
-HANDOFF_VIEWS_$(1) := $$(addprefix $$(HANDOFF_$(1)),.gds .lef .v _power.v _max.spef _nom.spef _min.spef \
-                        _ss_100C_1v60.lib _tt_025C_1v80.lib _ff_n40C_1v95.lib _func.sdc _shift.sdc)
+$$(HANDOFF_$(1))_shift_$(2).sdc: $$(HANDOFF_$(1))_$(3).spef constraints/shift.sdc $(SRAM_LIB) $(HANDOFF_SCRIPT)
+	$$(call handoff_view,$(1),sdc_shift_$(2),sdc,HANDOFF_ODB=$(4) HANDOFF_SDC=constraints/shift.sdc HANDOFF_MODE=shift HANDOFF_CORNER=$(2) HANDOFF_SPEF=$$<)
 endef
 
 $(eval $(call handoff_revision,base,$(FLOW_RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_GDS),constraints/func.sdc))
 $(eval $(call handoff_revision,eco,$(ECO_WORK)/6_final.odb,$(ECO_WORK)/6_final.def,$(ECO_WORK)/6_final.gds,$(ECO_SDC)))
+$(foreach index,1 2 3,$(eval $(call handoff_corner,base,$(word $(index),$(HANDOFF_CORNERS)),$(word $(index),$(HANDOFF_RC)),$(FLOW_RESULTS)/6_final.odb,constraints/func.sdc)))
+$(foreach index,1 2 3,$(eval $(call handoff_corner,eco,$(word $(index),$(HANDOFF_CORNERS)),$(word $(index),$(HANDOFF_RC)),$(ECO_WORK)/6_final.odb,$(ECO_SDC))))
 
 # ============================================================================
 # Views and their check
@@ -90,7 +96,6 @@ handoff: $(HANDOFF_VIEWS_base) $(HANDOFF_VIEWS_eco)
 # netlist with SPEF, one session each, and compared with its sign-off run.
 HANDOFF_READ        := $(HANDOFF_DIR)/read
 HANDOFF_READ_SCRIPT := scripts/top_read.tcl
-HANDOFF_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SIGNOFF_BASE        ?= $(BUILD)/signoff/slack
 SIGNOFF_ECO         ?= $(BUILD)/signoff/slack_eco
 
