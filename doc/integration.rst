@@ -30,27 +30,32 @@ below. Every file name begins with ``jialing_aoa``.
 
 .. table::
 
-   ================  =====================  ===============================
-   View              File                   Corners
-   ================  =====================  ===============================
-   Layout            ``.gds``               --
-   Abstract          ``.lef``               --
-   Netlist           ``.v``                 --
-   Powered netlist   ``_power.v``           --
-   Parasitics        ``_max.spef``          max RC (with ss)
-   Parasitics        ``_nom.spef``          nominal RC (with tt)
-   Parasitics        ``_min.spef``          min RC (with ff)
-   Timing model      ``_ss_100C_1v60.lib``  ss, 1.60 V, 100 C, max RC
-   Timing model      ``_tt_025C_1v80.lib``  tt, 1.80 V, 25 C, nominal RC
-   Timing model      ``_ff_n40C_1v95.lib``  ff, 1.95 V, -40 C, min RC
-   Constraints       ``_func.sdc``          written at ss with max RC
-   Constraints       ``_shift.sdc``         written at ss with max RC
-   ================  =====================  ===============================
+   ================  ===========================  ===============================
+   View              File                         Corners
+   ================  ===========================  ===============================
+   Layout            ``.gds``                     --
+   Abstract          ``.lef``                     --
+   Netlist           ``.v``                       --
+   Powered netlist   ``_power.v``                 --
+   Parasitics        ``_max.spef``                max RC (with ss)
+   Parasitics        ``_nom.spef``                nominal RC (with tt)
+   Parasitics        ``_min.spef``                min RC (with ff)
+   Timing model      ``_ss_100C_1v60.lib``        ss, 1.60 V, 100 C, max RC
+   Timing model      ``_tt_025C_1v80.lib``        tt, 1.80 V, 25 C, nominal RC
+   Timing model      ``_ff_n40C_1v95.lib``        ff, 1.95 V, -40 C, min RC
+   Constraints       ``_func_ss_100C_1v60.sdc``   functional, ss, max RC
+   Constraints       ``_func_tt_025C_1v80.sdc``   functional, tt, nominal RC
+   Constraints       ``_func_ff_n40C_1v95.sdc``   functional, ff, min RC
+   Constraints       ``_shift_ss_100C_1v60.sdc``  scan shift, ss, max RC
+   Constraints       ``_shift_tt_025C_1v80.sdc``  scan shift, tt, nominal RC
+   Constraints       ``_shift_ff_n40C_1v95.sdc``  scan shift, ff, min RC
+   ================  ===========================  ===============================
 
 The GDS is the revision's final GDS, with every pin shape on datatypes 16
 and 20. The abstract, netlists, timing models and constraints are written
 from the final database. The parasitics are extracted by OpenROAD from the
-final DEF in the way the sign-off timing reads the layout (section 6).
+final DEF in the way the sign-off timing reads the layout (section 6). The
+constraints of a corner must be read only at that corner (section 4.2).
 
 2 Placement
 ===========
@@ -177,16 +182,18 @@ revisions. Each input is driven by a sky130_fd_sc_hd__buf_2 and each
 output loaded with 20 fF. The setup uncertainty is 0.36 ns and the hold
 uncertainty 0.05 ns, with 5% early and late derates on cells and nets.
 
-The hand-off SDC of each mode holds these budgets as written by the timer
-once the tree is built, at ss with max RC. Each budget names a register
-clock pin at the mean arrival as its ``-reference_pin``
-(``g_antenna[3].u_antenna_buffer.capture1[0][5]$_DFF_P_/CLK`` in the base
-revision, ``u_jacobi_solver.g_lane[0].g_used.u_lane.u_angle.y_stage[1][16]$_DFF_P_/CLK``
-in the ECO revision, ``u_axi_regs.g_counter[0].total[9]$_DFF_P_/CLK`` for
-clk_axi in both). At ss each lies within 1 ps of sign-off's mean. At tt
-and ff the base pin is 0.009 ns and the ECO pin 0.014 to 0.019 ns later
-than the mean, and sign-off chooses its pin again at each corner. At the
-top these pins lie under the block's instance.
+Each mode has one hand-off SDC for each corner. It holds these budgets as
+written by the timer once the tree is built, in a session that loads only
+that corner's Liberty and SPEF. Each budget names as its
+``-reference_pin`` the register clock pin nearest the mean arrival at that
+corner, which is how sign-off chooses it. The pin therefore differs from
+corner to corner, and a top must read each corner's SDC at that corner
+alone. The budgets themselves are the same in every corner's file. In run
+r23 each pin's arrival lay within 1 ps of the pin that sign-off chose at the
+same corner. The ``clk_axi`` pins are sign-off's own. The ``clk_core`` pins
+are other registers within 0.7 ps of sign-off's pin, because many
+registers of that clock sit within a picosecond of the mean. At the top
+these pins lie under the block's instance.
 With the timing model, which has no register pins, an input budget counts
 from the clock port plus the mean arrival, and an output budget from the
 clock port minus it. The mean arrival is derated late in every maximum
@@ -265,6 +272,15 @@ the block's instance, annotated the port nets (section 8). The ten
 and the SPEF names those nets by their inner names, which must be taken as
 the ports' own.
 
+Read in this way, OpenSTA drops every coupling capacitor on a pin node of a
+port net, because the pin belongs to the block's net while the ``D_NET``
+names the top's. In run r23 this took up to 0.022 pF off 93 port nets at
+min RC and moved input paths at ff by up to 0.053 ns (``rst_core_n`` setup,
+optimistic). The read-back therefore writes every coupling capacitor as a
+grounded one on the node of its own net, which is how the timer reduces
+coupling in a flat read. A top that reads the SPEF in the same way must do
+the same.
+
 7 Rebuilding the Views
 ======================
 
@@ -281,10 +297,10 @@ below. The read-back compares them with the two sign-off timing runs.
    signoff run signoff/jialing_aoa_eco.toml --only slack -j 4 --out build/signoff/slack_eco
    make handoff-read
 
-``make handoff`` took 4 min 54 s with ``-j2`` (two sessions of two threads)
-in run r19, of which the six extractions took about 1 min each.
-``make handoff-read`` took 2 min 17 s with ``-j2``. Every session leaves its log and time in the
-revision's ``logs`` folder and in ``build/handoff/read``.
+``make handoff`` took 2 min 10 s with ``-j2`` (two sessions of two threads)
+in run r23, and ``make handoff-read`` 2 min 26 s with ``-j4``. Each sign-off
+timing run took about 3 min at ``-j 4``. Every session leaves its log and
+time in the revision's ``logs`` folder and in ``build/handoff/read``.
 
 8 Read-Back at the Top
 ======================
@@ -292,16 +308,17 @@ revision's ``logs`` folder and in ``build/handoff/read``.
 ``make handoff-read`` instantiates the block as ``u_block`` in a top of the
 same ports, and times each revision at each corner twice in OpenSTA, once
 from the timing model and once from the netlist with the SPEF, both with
-the hand-off functional SDC (section 4.2). It compares the worst slack of
-each port group, and from the netlist also the worst setup and hold of the
-block, with the revision's sign-off timing run, and the clock insertion
-that the model implies with sign-off's mean arrival. A slack must agree
-within 0.05 ns and the insertion within 0.1 ns. The model's port slacks are
-judged with the budgets moved to sign-off's mean arrival, so that the arcs
-and the insertion are judged apart. The figures of run r19 are given in
-the run record of run r19.
+the functional SDC of that corner (section 4.2). It compares the worst
+slack of each port group, and from the netlist also the worst setup and
+hold of the block, with the revision's sign-off timing run, and the clock
+insertion that the model implies with sign-off's mean arrival. A slack
+must agree within 0.05 ns and the insertion within 0.1 ns. The model's
+port slacks are judged with the budgets moved to sign-off's mean arrival,
+so that the arcs and the insertion are judged apart. The reference pin
+that each corner's SDC names must arrive within 0.001 ns of the pin that
+sign-off chose at that corner, by sign-off's own arrival of both pins.
 
-The table below gives the agreement of run r19 for the worst path of each
+The table below gives the agreement of run r23 for the worst path of each
 kind. For the netlist it is the block's worst path, and for the timing
 model, which holds only the boundary, the worst port path, against the
 worst port path of sign-off. Each figure is the top's slack less
@@ -312,22 +329,28 @@ sign-off's, in ns.
    ========  ====================  ===============  ===============  ===============  ===============
    Revision  Corner                Netlist setup    Netlist hold     Model setup      Model hold
    ========  ====================  ===============  ===============  ===============  ===============
-   base      ss_100C_1v60          +0.000           -0.001           +0.000           -0.001
-   base      tt_025C_1v80          -0.009           +0.008           +0.001           +0.000
-   base      ff_n40C_1v95          +0.000           +0.009           -0.001           +0.000
-   ECO       ss_100C_1v60          +0.000           -0.000           +0.000           -0.001
-   ECO       tt_025C_1v80          -0.015           +0.014           +0.001           +0.000
-   ECO       ff_n40C_1v95          +0.000           +0.018           -0.023           +0.000
+   base      ss_100C_1v60          +0.000           -0.001           -0.001           +0.000
+   base      tt_025C_1v80          +0.000           +0.000           -0.001           +0.000
+   base      ff_n40C_1v95          +0.000           +0.000           +0.000           +0.000
+   ECO       ss_100C_1v60          +0.000           +0.000           -0.001           +0.000
+   ECO       tt_025C_1v80          +0.000           +0.000           +0.000           +0.000
+   ECO       ff_n40C_1v95          +0.000           +0.000           +0.000           +0.000
    ========  ====================  ===============  ===============  ===============  ===============
 
-The differences at tt and ff follow from the reference pin, which lies
-0.009 to 0.019 ns after sign-off's mean there (section 4.2). The implied
-clk_core insertion was 0.090 ns later than sign-off's mean at ss, 0.025 ns
-at tt and 0.018 ns at ff, and the clk_axi insertion 0.044 ns earlier at
-ss. These are within the 0.1 ns tolerance.
+Every figure from the netlist with SPEF agreed within 0.001 ns in run r23,
+and every port-group figure of the model within 0.008 ns (outputs) and
+0.006 ns (inputs). The implied clk_core insertion was 0.095 ns later than
+sign-off's mean at ss, 0.027 ns at tt and 0.019 ns at ff, and the clk_axi
+insertion 0.041, 0.011 and 0.006 ns earlier. These are within the 0.1 ns
+tolerance.
 
-Every figure from the netlist with SPEF agreed within 0.05 ns. In run r19
-the comparison failed on 13 of the 312 port-group figures, all of them
+Up to release 1.0 the netlist figures differed by up to 0.049 ns (AXI
+input hold at ff). The reference pin of the ss SDC, read at every corner,
+made 0.006 ns of that difference, and the coupling capacitors that the top
+dropped (section 6) made the rest. Run r23 gives the figures before and
+after.
+
+In run r19 the comparison failed on 13 of the 312 port-group figures, all of them
 model outputs and all pessimistic, at most by 0.105 ns (ECO ``adc_out``
 hold at ss). Two faults of the read-back made them, and they cancelled in
 part. The insertion in the output budgets was derated the wrong way round
@@ -366,9 +389,12 @@ with a pin shape on datatypes 16 and 20 under each, and the port
 directions in the LEF, Liberty and netlists to the DEF's. An SDC must carry
 the SRAM derate and name no library in a ``set_driving_cell``. The check
 then lists the pins that differ in edge, layer or place between the
-revisions, and fails unless they are exactly the ``adc_out`` pins. With
-``--self-test``, which the target gives, every view is also emptied and has
-one port renamed in memory, and each change must be caught.
+revisions, and fails unless they are exactly the ``adc_out`` pins. Every
+port budget of an SDC must name a reference pin, and the three corners'
+files of one mode must hold the same budgets. With ``--self-test``, which
+the target gives, every view is also emptied and has one port renamed in
+memory, one budget of the ff file of each mode is changed by 0.01 ns, and
+each change must be caught.
 
 10 Release Notes
 ================
@@ -433,7 +459,9 @@ review record.
 - The hand-off constraints name the reference pin that the flow chose over
   both corners. At ff its arrival differs from the pin that sign-off
   chooses at ff alone, which makes AXI input hold at ff 0.049 ns
-  pessimistic at the top.
+  pessimistic at the top. Since run r23 this is known to be mostly the
+  top's dropped coupling capacitors, and both causes are mended after the
+  release (section 10.4).
 - The shift-mode views are checked for their ports only and were not read
   back at a top. No top level has placed the abstract or joined its grid.
 - Eight mutant survivors rest on reading the RTL, not on a test or a
@@ -441,3 +469,15 @@ review record.
 - The design has 60,358 cells against the first estimate of 37,000. An
   area recovery against the area-mapped baseline of 38,722 cells has not
   been tried.
+
+10.4 Changes after Release 1.0
+------------------------------
+
+The hand-off views of both revisions now contain one SDC for each mode and
+corner, each with the reference pins that sign-off chooses at that corner
+(section 4.2), in place of one SDC of each mode written at ss. The
+read-back reads each corner's SDC at its corner and grounds the block's
+coupling capacitors at the top (section 6). On the release 1.0 layout
+(run r23) every netlist figure agrees with sign-off within 0.001 ns, and
+AXI input hold at ff reads +0.171 ns at the top as at sign-off, against
++0.121 ns before. Release 1.0's views and figures are otherwise unchanged.

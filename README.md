@@ -64,8 +64,8 @@ testbench of eleven runs, the `LANES` decision and the corrected size plan
 (ten chains), clock trees, routing and GDS, hold at ff traced and repaired
 (run r18), the SRAM read capture margin (run r16), the ECO revision as a
 script on the routed base database, the hand-off views of both revisions
-with SPEF as sign-off extracts it and their read-back at a one-instance top
-(runs r19 and r20), and the project's own checks: the four-state reset
+with SPEF as sign-off extracts it and constraints for each corner, and
+their read-back at a one-instance top (runs r19, r20 and r23), and the project's own checks: the four-state reset
 check, the scan shift through every chain, the floorplan check, the
 clock-tree report with the SRAM capture margin, the hand-off view check and
 the read-back. CI passes in a clean clone of c2c6d46 (about 15 minutes).
@@ -85,9 +85,6 @@ Open, and listed in the design review and the integration notes:
 - The cell count is 63% above the first estimate. The corrected plan takes
   it, and an area-mapped synthesis gives 38,722 cells as the baseline of a
   later area recovery, not yet tried (run r15).
-- The hand-off constraints name the reference pin that the flow chose over
-  both corners, so AXI input hold at ff reads 0.049 ns pessimistic at a top
-  (run r21b).
 - The shift-mode views are checked for their ports only and were not read
   back at the top. No top level has placed the block's abstract or joined
   its grid.
