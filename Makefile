@@ -12,7 +12,7 @@ RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 .PHONY: all lint unit bench cases formal ci check-function check-flow check-early check-floorplan \
-        accuracy signoff pictures power-breakdown clean
+        accuracy power-sources signoff pictures power-breakdown clean
 
 all: lint bench
 
@@ -47,17 +47,31 @@ include tools/eco.mk
 include tools/area.mk
 include tools/handoff.mk
 
+# ---------------------------------------------------------------- feed points
+# Sign-off feeds the supply grid at the ends of the met5 straps, which move
+# with the die. Both configurations include this file, and sign-off stops
+# with an error when an included file is missing, so every target that runs
+# it depends on the file. The grid is fixed from the floorplan on.
+POWER_SOURCES := $(FLOW_WORK)/power_sources.toml
+
+$(POWER_SOURCES): $(FLOW_RESULTS)/2_floorplan.odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(FLOOR_DEF) --out $@
+
+power-sources: $(POWER_SOURCES)
+
+eco-signoff: $(POWER_SOURCES)
+
 # ---------------------------------------------------------------- checks
-check-function:
+check-function: $(POWER_SOURCES)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-check-early: place
+check-early: place $(POWER_SOURCES)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 check-floorplan: place floorplan
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOOR_DEF) --config flow/config.mk
 
-ci: lint check-function formal place check-floorplan check-early equiv-place
+ci: lint place check-function formal check-floorplan check-early equiv-place
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of the base layout and of the ECO revision, the
@@ -69,7 +83,7 @@ ci: lint check-function formal place check-floorplan check-early equiv-place
 # its figures with runs/signoff.csv and cannot record them.
 SIGNOFF_FLAGS ?= --release
 
-signoff: final eco
+signoff: final eco $(POWER_SOURCES)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jialing_aoa \

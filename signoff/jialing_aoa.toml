@@ -3,7 +3,9 @@
 # Sign-off configuration of the base revision
 # ============================================================================
 
-include = ["signoff/jialing_aoa.limits.toml", "signoff/power_sources.toml"]
+# The feed points at the met5 strap ends are written from the floorplan DEF
+# by make (make power-sources), so that they follow the die.
+include = ["signoff/jialing_aoa.limits.toml", "build/jialing_aoa/power_sources.toml"]
 design  = "design.json"
 patience = 3
 

@@ -5,11 +5,12 @@
 
 # The ECO's own port targets come first, so that they bind ahead of the
 # base entries for the same ports. The ECO script writes the frozen check's
-# exceptions, which are the pins and cells that it moved.
+# exceptions, which are the pins and cells that it moved. The feed points
+# are the base floorplan's, because the ECO keeps the base die.
 include = [
     "signoff/jialing_aoa_eco.limits.toml",
     "signoff/jialing_aoa.limits.toml",
-    "signoff/power_sources.toml",
+    "build/jialing_aoa/power_sources.toml",
     "build/jialing_aoa_eco/frozen_except.toml",
 ]
 design  = "design.json"
