@@ -292,11 +292,14 @@ below. The read-back compares them with the two sign-off timing runs.
 
    make final
    make eco
+   make power-sources
    make handoff
    signoff run signoff/jialing_aoa.toml --only slack -j 4 --out build/signoff/slack
    signoff run signoff/jialing_aoa_eco.toml --only slack -j 4 --out build/signoff/slack_eco
    make handoff-read
 
+Both sign-off configurations include the feed points that ``make
+power-sources`` writes from the floorplan, and sign-off stops without them.
 ``make handoff`` took 2 min 10 s with ``-j2`` (two sessions of two threads)
 in run r23, and ``make handoff-read`` 2 min 26 s with ``-j4``. Each sign-off
 timing run took about 3 min at ``-j 4``. Every session leaves its log and

@@ -108,7 +108,9 @@ the hand-off views of both revisions (`make handoff`) and reads them back
 at a one-instance top (`make handoff-read`). Other targets: `make unit`
 (the unit benches), `make bench` (the top-level testbench in Verilator),
 `make formal`, `make synth`, `make synth-area` (the area-mapped size
-baseline), `make floorplan`, `make place`, `make cts`, `make route`, `make
+baseline), `make floorplan`, `make power-sources` (the IR feed points at
+the met5 strap ends, written from the floorplan for both sign-off
+configurations), `make place`, `make cts`, `make route`, `make
 final`, `make eco` (the ECO revision on the final base database), `make
 pictures` (layout and congestion pictures), `make accuracy` (the reference
 model's accuracy study) and `make cases` (regenerates `tests/cases/`).
