@@ -19,6 +19,8 @@ FLOOR_DEF     := $(FLOW_RESULTS)/2_floorplan.def
 PLACED_DEF    := $(FLOW_RESULTS)/3_place.def
 CTS_DEF       := $(FLOW_RESULTS)/4_cts.def
 GRT_DEF       := $(FLOW_RESULTS)/5_1_grt.def
+ROUTER_ODB    := $(FLOW_RESULTS)/5_3_fillcell.odb
+ROUTER_DEF    := $(FLOW_RESULTS)/5_3_fillcell.def
 ROUTED_DEF    := $(FLOW_RESULTS)/5_route.def
 FINAL_DEF     := $(FLOW_RESULTS)/6_final.def
 FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
@@ -181,12 +183,65 @@ ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk
 $(FLOW_SUMS)/route.sha256: flow-always $(FLOW_RESULTS)/5_1_grt.odb
 	$(call input_sums,$(ROUTE_INPUTS))
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_SUMS)/route.sha256
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call WRITE_DEF,$@,$(ROUTED_DEF))
+$(ROUTER_ODB): $(FLOW_SUMS)/route.sha256
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 .PHONY: route
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(ROUTER_ODB)
+
+# ============================================================================
+# Hold repair on the routed layout
+# ============================================================================
+# The router's database stays as it is. The repair times it with the
+# parasitics that sign-off extracts from its DEF, by OpenROAD with the
+# hand-off script, and writes 5_4_hold.odb, which the finish stage reads as
+# 5_route.odb. ORFS runs the script, so that it reads the margins and the
+# seed from config.mk.
+#
+# Sign-off reads the SDC in one session per corner, so a port budget takes
+# its reference pin at ff alone. A session of both corners chose another pin,
+# and scan_in[4] came out 1.1 ps under the margin at sign-off. The repair
+# therefore reads the constraints as written by a session at ff.
+HOLD_WORK   := $(FLOW_WORK)/objects/hold
+HOLD_LEFS   := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+HOLD_INPUTS := $(ROUTER_ODB) flow/config.mk flow/hold.tcl flow/detail_place.tcl constraints/func.sdc tools/flow.mk \
+               scripts/handoff_views.tcl $(SRAM_LIB) $(SRAM_LEF)
+OPENROAD    := $(shell command -v openroad)
+
+# Without -hold_missed_only, laypnr's hold repair also pads ends that already
+# meet the margin: on the release layout it added 566 buffers and sized 415
+# cells for 50 ends under 0.15 ns, against 51 buffers with it.
+HOLD_REPAIR_ARGS := -hold_missed_only
+
+# One session of the hand-off script.
+# Words: log name, view, further variables, program
+define routed_view
+	HANDOFF_VIEW=$(2) HANDOFF_OUT=$(HOLD_WORK) $(3) \
+	  $(4) -no_init -threads $(THREADS) -exit scripts/handoff_views.tcl > $(FLOW_WORK)/logs/5_4_$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/logs/5_4_$(1).log; exit 1; }
+endef
+
+$(FLOW_SUMS)/hold.sha256: flow-always $(ROUTER_ODB)
+	$(call input_sums,$(HOLD_INPUTS))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_SUMS)/hold.sha256
+	@test -n "$(OPENROAD)" || { echo "openroad is not on PATH"; exit 1; }
+	rm -rf $(HOLD_WORK) $(FLOW_RESULTS)/5_4_hold.odb
+	mkdir -p $(HOLD_WORK)
+	$(call WRITE_DEF,$(ROUTER_ODB),$(ROUTER_DEF))
+	$(call routed_view,spef_max,spef,HANDOFF_DEF=$(ROUTER_DEF) HANDOFF_LEFS="$(HOLD_LEFS)" HANDOFF_RC=max,$(OPENROAD))
+	$(call routed_view,spef_min,spef,HANDOFF_DEF=$(ROUTER_DEF) HANDOFF_LEFS="$(HOLD_LEFS)" HANDOFF_RC=min,$(OPENROAD))
+	$(call routed_view,sdc_ff,sdc,HANDOFF_ODB=$(ROUTER_ODB) HANDOFF_SDC=constraints/func.sdc HANDOFF_MODE=func \
+	  HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_SPEF=$(HOLD_WORK)/jialing_aoa_min.spef HANDOFF_SRAM_LIB=$(SRAM_LIB),$(LAYPNR))
+	HOLD_SPEF_DIR=$(HOLD_WORK) HOLD_SDC=$(HOLD_WORK)/jialing_aoa_func.sdc HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl RUN_LOG_NAME_STEM=5_4_hold > /dev/null \
+	  || (tail -30 $(FLOW_WORK)/logs/5_4_hold.log; exit 1)
+	cp $(FLOW_RESULTS)/5_4_hold.odb $@
+	$(call WRITE_DEF,$@,$(ROUTED_DEF))
+	cat $(FLOW_WORK)/reports/5_4_hold.rpt
+
+.PHONY: hold
+hold: $(FLOW_RESULTS)/5_route.odb
 
 # ============================================================================
 # Final database and GDS

@@ -9,7 +9,6 @@ HANDOFF_SCRIPT  := scripts/handoff_views.tcl
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_RC      := max nom min
 HANDOFF_LEFS    := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
-OPENROAD        := $(shell command -v openroad)
 STA             := $(shell command -v sta)
 
 # One session a view, timed into its own log.
