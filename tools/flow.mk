@@ -233,7 +233,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_SUMS)/hold.sha256
 	$(call routed_view,spef_min,spef,HANDOFF_DEF=$(ROUTER_DEF) HANDOFF_LEFS="$(HOLD_LEFS)" HANDOFF_RC=min,$(OPENROAD))
 	$(call routed_view,sdc_ff,sdc,HANDOFF_ODB=$(ROUTER_ODB) HANDOFF_SDC=constraints/func.sdc HANDOFF_MODE=func \
 	  HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_SPEF=$(HOLD_WORK)/jialing_aoa_min.spef HANDOFF_SRAM_LIB=$(SRAM_LIB),$(LAYPNR))
-	HOLD_SPEF_DIR=$(HOLD_WORK) HOLD_SDC=$(HOLD_WORK)/jialing_aoa_func.sdc HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
+	HOLD_SPEF_DIR=$(HOLD_WORK) HOLD_SDC=$(HOLD_WORK)/jialing_aoa_func_ff_n40C_1v95.sdc HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl RUN_LOG_NAME_STEM=5_4_hold > /dev/null \
 	  || (tail -30 $(FLOW_WORK)/logs/5_4_hold.log; exit 1)
 	cp $(FLOW_RESULTS)/5_4_hold.odb $@
