@@ -353,3 +353,79 @@ below were found, each with a run that shows it.
        track capacity.
      - ``make pictures`` on the release layout.
      - passing (pictures of the r21b layout)
+
+4 Plan Changes of Release 1.1
+=============================
+
+Release 1.1 recovers area and power without changing the function, the pin
+edges, the budgets or any other target. Each change of the plan that this
+work made is listed below with the case that showed the need for it and
+its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 26 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - The IR feed points were committed from the placed DEF of the
+       3,601.28 x 1,800.64 um die. A die sized from a smaller netlist moves
+       every east strap end and drops the top straps, and the committed
+       file failed with 260 faults against a floorplan at 52%.
+     - serious
+     - The feed points are a build product: written from the floorplan DEF
+       ahead of every sign-off target, and checked against it, so that a
+       point off a strap end or a strap end without a point fails.
+     - Run r24. ``make power-sources`` ahead of every sign-off run.
+     - passing (r24)
+   * - P2
+     - The outline is derived again from the release 1.1 netlist at 46%
+       starting utilization. The floorplan check held only the placed
+       utilization, within 45 to 53%, so a die sized from another netlist or
+       another setting would still pass it. A netlist 2% larger than the one
+       the core was sized for reads 46.84% and must fail.
+     - serious
+     - The floorplan check also reads the floorplan DEF and holds its
+       starting utilization (cells after the scan swap, taps and macros over
+       the core) to 46% within half a percent. Its self-test gives the case
+       above.
+     - ``make check-floorplan`` in CI.
+     - passing (45.92% on release 1.0)
+   * - P3
+     - The read-back at the top passed release 1.0 by 1 ps (worst -0.049 ns
+       of AXI input hold at ff against 0.050 ns). The hand-off constraints
+       named reference pins chosen over both corners, and the read-back
+       dropped the coupling capacitors of the block's port nets. Every
+       clock change picks the reference pins afresh.
+     - serious
+     - The hand-off writes each mode's constraints for each corner in a
+       session of its own, the read-back uses each corner's file and grounds
+       every coupling capacitor of the block's SPEF on its own net, and each
+       reference pin is compared with sign-off's arrival.
+     - Run r23. ``make handoff-read`` in ``make signoff``.
+     - passing (r23, worst figure 0.001 ns on release 1.0)
+   * - P4
+     - Hold at ff was +0.122 ns at sign-off against the flow's 0.15 ns,
+       because no hold repair ran after detailed routing (finding C1).
+     - minor
+     - A stage on the routed database repairs hold at ff with the
+       parasitics that sign-off extracts, legalizes the new cells and routes
+       the touched nets again.
+     - Run r25. Slack check of every sign-off run.
+     - passing (r25, +0.150 ns at ff on release 1.0)
+   * - P5
+     - Synthesis built fast adders for an estimate about 0.6 ns more
+       pessimistic than the routed design, and placement then added 13,114
+       rebuffers. The specification's goals of 54,000 synthesized cells and
+       680,000 um2 of cell area pull the synthesis budget apart.
+     - minor
+     - Synthesis aims at 110% of the period at maximum effort and placement
+       closes the rest. The cell-area goal is not reached by this or by the
+       placement settings tried.
+     - Run r28.
+     - cells passing, area open (r28)
