@@ -9,6 +9,7 @@ module jacobi_lane #(
   parameter int TAG_BITS   = 12
 ) (
   input  logic                    clk,
+  input  logic                    scan_en,
 
   // Pair elements, taken at the first cycle of a step
   input  logic                    load,
@@ -58,14 +59,21 @@ module jacobi_lane #(
   logic signed [WIDTH-1:0] apq_im;
   logic                    negative;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      app              <= app_in;
-      aqq              <= aqq_in;
-      apq_re_magnitude <= apq_re_in[WIDTH-1] ? -apq_re_in : apq_re_in;
-      apq_im           <= apq_im_in;
-      negative         <= apq_re_in[WIDTH-1];
-    end
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    app              <= app_in;
+    aqq              <= aqq_in;
+    apq_re_magnitude <= apq_re_in[WIDTH-1] ? -apq_re_in : apq_re_in;
+    apq_im           <= apq_im_in;
+    negative         <= apq_re_in[WIDTH-1];
   end
 
   // ==========================================================================

@@ -363,6 +363,7 @@ module jacobi_solver
         .TAG_BITS   (TAG_BITS)
       ) u_lane (
         .clk              (clk),
+        .scan_en          (scan_en),
         .load             (gather),
         .app_in           (diag[lane_p[lane]]),
         .aqq_in           (diag[lane_q[lane]]),
@@ -536,89 +537,75 @@ module jacobi_solver
 
   // Eigenvector operands, read one cycle ahead of their pass
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
+    logic       operand_clk;
+    logic       operand_valid;
+    logic [1:0] operand_row;
+    logic       operand_write_b;
+    logic [2:0] operand_index_a;
+    logic [2:0] operand_index_b;
+
     always_ff @(posedge clk) begin
       if (reset || load) begin
-        eigen_tag[lane].valid <= 1'b0;
+        operand_valid <= 1'b0;
       end else begin
-        eigen_tag[lane].valid <= read[lane];
+        operand_valid <= read[lane];
       end
+    end
 
-      if (read[lane]) begin
-        eigen_theta[lane]       <= read_theta[lane];
-        eigen_tag[lane].target  <= TARGET_EIGEN;
-        eigen_tag[lane].row     <= read_row[lane];
-        eigen_tag[lane].write_b <= read_theta[lane];
-        eigen_tag[lane].index_b <= {1'b0, lane_q[lane]};
-        eigen_b_re[lane]        <= WIDTH'(eigen_re[read_row[lane]][lane_q[lane]]);
-        eigen_b_im[lane]        <= WIDTH'(eigen_im[read_row[lane]][lane_q[lane]]);
-        if (read_theta[lane]) begin
-          eigen_tag[lane].index_a <= {1'b0, lane_p[lane]};
-          eigen_a_re[lane]        <= WIDTH'(eigen_re[read_row[lane]][lane_p[lane]]);
-          eigen_a_im[lane]        <= WIDTH'(eigen_im[read_row[lane]][lane_p[lane]]);
-        end else begin
-          eigen_tag[lane].index_a <= {1'b0, lane_q[lane]};
-          eigen_a_re[lane]        <= WIDTH'(eigen_re[read_row[lane]][lane_q[lane]]);
-          eigen_a_im[lane]        <= WIDTH'(eigen_im[read_row[lane]][lane_q[lane]]);
-        end
-      end
+    clock_gate u_operand_gate (
+      .clk         (clk),
+      .enable      (read[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      eigen_theta[lane] <= read_theta[lane];
+      operand_row       <= read_row[lane];
+      operand_write_b   <= read_theta[lane];
+      operand_index_a   <= {1'b0, read_theta[lane] ? lane_p[lane] : lane_q[lane]};
+      operand_index_b   <= {1'b0, lane_q[lane]};
+      eigen_a_re[lane]  <= WIDTH'(eigen_re[read_row[lane]][read_theta[lane] ? lane_p[lane] : lane_q[lane]]);
+      eigen_a_im[lane]  <= WIDTH'(eigen_im[read_row[lane]][read_theta[lane] ? lane_p[lane] : lane_q[lane]]);
+      eigen_b_re[lane]  <= WIDTH'(eigen_re[read_row[lane]][lane_q[lane]]);
+      eigen_b_im[lane]  <= WIDTH'(eigen_im[read_row[lane]][lane_q[lane]]);
+    end
+
+    always_comb begin
+      eigen_tag[lane]         = '0;
+      eigen_tag[lane].valid   = operand_valid;
+      eigen_tag[lane].target  = TARGET_EIGEN;
+      eigen_tag[lane].index_a = operand_index_a;
+      eigen_tag[lane].index_b = operand_index_b;
+      eigen_tag[lane].write_b = operand_write_b;
+      eigen_tag[lane].row     = operand_row;
     end
   end
 
   // ==========================================================================
   // Register banks
   // ==========================================================================
+  // Every word has its own clock gate, opened exactly in the cycles that
+  // write it, so the words need no hold path.
   logic write_pair;
-  logic write_matrix;
-  logic write_work;
-  logic write_eigen;
+  logic normalise_shift;
+  logic matrix_open;
+
+  assign write_pair      = (state == RUN) && (step_cycle == STEP_BITS'(WRITE_PAIR));
+  assign normalise_shift = (state == NORMALISE) && shift_ok;
+  assign matrix_open     = !load && (state != NORMALISE);
+
+  logic                    to_matrix [2];
+  logic                    to_work   [2];
+  logic                    to_eigen  [2];
 
   always_comb begin
-    write_matrix = 1'b0;
-    write_work   = 1'b0;
-    write_eigen  = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (result_tag[lane].valid) begin
-        write_matrix = write_matrix | (result_tag[lane].target == TARGET_MATRIX);
-        write_work   = write_work   | (result_tag[lane].target == TARGET_WORK);
-        write_eigen  = write_eigen  | (result_tag[lane].target == TARGET_EIGEN);
-      end
+    for (int lane = 0; lane < 2; lane++) begin
+      to_matrix[lane] = (lane < LANES) && result_tag[lane].valid && (result_tag[lane].target == TARGET_MATRIX);
+      to_work[lane]   = (lane < LANES) && result_tag[lane].valid && (result_tag[lane].target == TARGET_WORK);
+      to_eigen[lane]  = (lane < LANES) && result_tag[lane].valid && (result_tag[lane].target == TARGET_EIGEN);
     end
   end
-
-  assign write_pair = (state == RUN) && (step_cycle == STEP_BITS'(WRITE_PAIR));
-
-  logic matrix_clk;
-  logic work_clk;
-  logic eigen_clk;
-  logic output_clk;
-
-  clock_gate u_matrix_gate (
-    .clk         (clk),
-    .enable      (load || (state == NORMALISE && shift_ok) || write_pair || write_matrix),
-    .test_enable (scan_en),
-    .gated_clk   (matrix_clk)
-  );
-
-  clock_gate u_work_gate (
-    .clk         (clk),
-    .enable      (gather || write_work),
-    .test_enable (scan_en),
-    .gated_clk   (work_clk)
-  );
-
-  clock_gate u_eigen_gate (
-    .clk         (clk),
-    .enable      (load || write_eigen),
-    .test_enable (scan_en),
-    .gated_clk   (eigen_clk)
-  );
-
-  clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (reset || state == FINISH),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
 
   // --------------------------------------------------------------------------
   // Matrix
@@ -627,43 +614,105 @@ module jacobi_solver
     return WIDTH'($signed(matrix[MATRIX_BITS*k +: MATRIX_BITS])) <<< WORD_GUARD;
   endfunction
 
-  always_ff @(posedge matrix_clk) begin
-    if (load) begin
-      for (int k = 0; k < 4; k++) begin
-        diag[k] <= input_word(k);
-      end
-      for (int k = 0; k < 6; k++) begin
-        off_re[k] <= input_word(4 + 2 * k);
-        off_im[k] <= input_word(5 + 2 * k);
-      end
-    end else if (state == NORMALISE) begin
-      if (shift_ok) begin
-        for (int k = 0; k < 4; k++) begin
-          diag[k] <= diag[k] <<< 1;
+  logic                    diag_write  [4];
+  logic signed [WIDTH-1:0] diag_next   [4];
+  logic                    off_write   [6];
+  logic signed [WIDTH-1:0] off_re_next [6];
+  logic signed [WIDTH-1:0] off_im_next [6];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      diag_write[k] = load || normalise_shift;
+      diag_next[k]  = pair_app[0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_p[lane] == 2'(k)) begin
+          diag_write[k] = diag_write[k] || write_pair;
+          diag_next[k]  = pair_app[lane];
         end
-        for (int k = 0; k < 6; k++) begin
-          off_re[k] <= off_re[k] <<< 1;
-          off_im[k] <= off_im[k] <<< 1;
+        if (lane_q[lane] == 2'(k)) begin
+          diag_write[k] = diag_write[k] || write_pair;
+          diag_next[k]  = pair_aqq[lane];
         end
       end
-    end else begin
-      if (write_pair) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          diag[lane_p[lane]] <= pair_app[lane];
-          diag[lane_q[lane]] <= pair_aqq[lane];
-          off_re[off_index(lane_p[lane], lane_q[lane])] <= pair_apq_re[lane];
-          off_im[off_index(lane_p[lane], lane_q[lane])] <= pair_apq_im[lane];
+      if (state == NORMALISE) begin
+        diag_next[k] = diag[k] <<< 1;
+      end
+      if (load) begin
+        diag_next[k] = input_word(k);
+      end
+    end
+
+    for (int k = 0; k < 6; k++) begin
+      off_write[k]   = load || normalise_shift;
+      off_re_next[k] = pair_apq_re[0];
+      off_im_next[k] = pair_apq_im[0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (off_index(lane_p[lane], lane_q[lane]) == 3'(k)) begin
+          off_write[k]   = off_write[k] || write_pair;
+          off_re_next[k] = pair_apq_re[lane];
+          off_im_next[k] = pair_apq_im[lane];
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (result_tag[lane].valid && result_tag[lane].target == TARGET_MATRIX) begin
-          off_re[result_tag[lane].index_a] <= result_a_re[lane];
-          off_im[result_tag[lane].index_a] <= result_a_im[lane];
-          off_re[result_tag[lane].index_b] <= result_b_re[lane];
-          off_im[result_tag[lane].index_b] <= result_b_im[lane];
+        if (to_matrix[lane] && result_tag[lane].index_a == 3'(k)) begin
+          off_write[k]   = off_write[k] || matrix_open;
+          off_re_next[k] = result_a_re[lane];
+          off_im_next[k] = result_a_im[lane];
+        end
+        if (to_matrix[lane] && result_tag[lane].index_b == 3'(k)) begin
+          off_write[k]   = off_write[k] || matrix_open;
+          off_re_next[k] = result_b_re[lane];
+          off_im_next[k] = result_b_im[lane];
         end
       end
+      if (state == NORMALISE) begin
+        off_re_next[k] = off_re[k] <<< 1;
+        off_im_next[k] = off_im[k] <<< 1;
+      end
+      if (load) begin
+        off_re_next[k] = input_word(4 + 2 * k);
+        off_im_next[k] = input_word(5 + 2 * k);
+      end
     end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_diag
+    logic                    diag_clk;
+    logic signed [WIDTH-1:0] diag_word;
+
+    clock_gate u_diag_gate (
+      .clk         (clk),
+      .enable      (diag_write[k]),
+      .test_enable (scan_en),
+      .gated_clk   (diag_clk)
+    );
+
+    always_ff @(posedge diag_clk) begin
+      diag_word <= diag_next[k];
+    end
+
+    assign diag[k] = diag_word;
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_off
+    logic                    off_clk;
+    logic signed [WIDTH-1:0] off_re_word;
+    logic signed [WIDTH-1:0] off_im_word;
+
+    clock_gate u_off_gate (
+      .clk         (clk),
+      .enable      (off_write[k]),
+      .test_enable (scan_en),
+      .gated_clk   (off_clk)
+    );
+
+    always_ff @(posedge off_clk) begin
+      off_re_word <= off_re_next[k];
+      off_im_word <= off_im_next[k];
+    end
+
+    assign off_re[k] = off_re_word;
+    assign off_im[k] = off_im_word;
   end
 
   // --------------------------------------------------------------------------
@@ -671,8 +720,11 @@ module jacobi_solver
   // --------------------------------------------------------------------------
   // Entry 2 * row + column holds A(row, column) for rows p, q and columns
   // r, s, conjugated where it is stored as A(column, row).
-  logic [1:0] work_row    [4];
-  logic [1:0] work_column [4];
+  logic [1:0]              work_row     [4];
+  logic [1:0]              work_column  [4];
+  logic                    work_write   [4];
+  logic signed [WIDTH-1:0] work_re_next [4];
+  logic signed [WIDTH-1:0] work_im_next [4];
 
   assign work_row[0]    = pair_p;
   assign work_row[1]    = pair_p;
@@ -683,54 +735,124 @@ module jacobi_solver
   assign work_column[2] = pair_r;
   assign work_column[3] = pair_s;
 
-  always_ff @(posedge work_clk) begin
-    if (gather) begin
-      for (int e = 0; e < 4; e++) begin
-        work_re[e] <= off_re[off_index(work_row[e], work_column[e])];
-        if (work_row[e] > work_column[e]) begin
-          work_im[e] <= -off_im[off_index(work_row[e], work_column[e])];
-        end else begin
-          work_im[e] <= off_im[off_index(work_row[e], work_column[e])];
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      work_write[e]   = gather;
+      work_re_next[e] = result_a_re[0];
+      work_im_next[e] = result_a_im[0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (to_work[lane] && result_tag[lane].index_a[1:0] == 2'(e)) begin
+          work_write[e]   = 1'b1;
+          work_re_next[e] = result_a_re[lane];
+          work_im_next[e] = result_a_im[lane];
+        end
+        if (to_work[lane] && result_tag[lane].write_b && result_tag[lane].index_b[1:0] == 2'(e)) begin
+          work_write[e]   = 1'b1;
+          work_re_next[e] = result_b_re[lane];
+          work_im_next[e] = result_b_im[lane];
         end
       end
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (result_tag[lane].valid && result_tag[lane].target == TARGET_WORK) begin
-          work_re[result_tag[lane].index_a[1:0]] <= result_a_re[lane];
-          work_im[result_tag[lane].index_a[1:0]] <= result_a_im[lane];
-          if (result_tag[lane].write_b) begin
-            work_re[result_tag[lane].index_b[1:0]] <= result_b_re[lane];
-            work_im[result_tag[lane].index_b[1:0]] <= result_b_im[lane];
-          end
+      if (gather) begin
+        work_re_next[e] = off_re[off_index(work_row[e], work_column[e])];
+        if (work_row[e] > work_column[e]) begin
+          work_im_next[e] = -off_im[off_index(work_row[e], work_column[e])];
+        end else begin
+          work_im_next[e] = off_im[off_index(work_row[e], work_column[e])];
         end
       end
     end
   end
 
+  for (genvar e = 0; e < 4; e++) begin : g_work
+    logic                    work_clk;
+    logic signed [WIDTH-1:0] work_re_word;
+    logic signed [WIDTH-1:0] work_im_word;
+
+    clock_gate u_work_gate (
+      .clk         (clk),
+      .enable      (work_write[e]),
+      .test_enable (scan_en),
+      .gated_clk   (work_clk)
+    );
+
+    always_ff @(posedge work_clk) begin
+      work_re_word <= work_re_next[e];
+      work_im_word <= work_im_next[e];
+    end
+
+    assign work_re[e] = work_re_word;
+    assign work_im[e] = work_im_word;
+  end
+
   // --------------------------------------------------------------------------
   // Eigenvectors
   // --------------------------------------------------------------------------
-  always_ff @(posedge eigen_clk) begin
-    if (load) begin
-      for (int row = 0; row < 4; row++) begin
-        for (int column = 0; column < 4; column++) begin
-          eigen_re[row][column] <= (row == column) ? EIGEN_WIDTH'(1 << EIGEN_FRACTION) : '0;
-          eigen_im[row][column] <= '0;
-        end
-      end
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (result_tag[lane].valid && result_tag[lane].target == TARGET_EIGEN) begin
-          eigen_re[result_tag[lane].row][result_tag[lane].index_a[1:0]] <= EIGEN_WIDTH'(result_a_re[lane]);
-          eigen_im[result_tag[lane].row][result_tag[lane].index_a[1:0]] <= EIGEN_WIDTH'(result_a_im[lane]);
-          if (result_tag[lane].write_b) begin
-            eigen_re[result_tag[lane].row][result_tag[lane].index_b[1:0]] <= EIGEN_WIDTH'(result_b_re[lane]);
-            eigen_im[result_tag[lane].row][result_tag[lane].index_b[1:0]] <= EIGEN_WIDTH'(result_b_im[lane]);
+  logic                          eigen_write   [4][4];
+  logic signed [EIGEN_WIDTH-1:0] eigen_re_next [4][4];
+  logic signed [EIGEN_WIDTH-1:0] eigen_im_next [4][4];
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < 4; column++) begin
+        eigen_write[row][column]   = load;
+        eigen_re_next[row][column] = EIGEN_WIDTH'(result_a_re[0]);
+        eigen_im_next[row][column] = EIGEN_WIDTH'(result_a_im[0]);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (to_eigen[lane] && result_tag[lane].row == 2'(row)) begin
+            if (result_tag[lane].index_a[1:0] == 2'(column)) begin
+              eigen_write[row][column]   = 1'b1;
+              eigen_re_next[row][column] = EIGEN_WIDTH'(result_a_re[lane]);
+              eigen_im_next[row][column] = EIGEN_WIDTH'(result_a_im[lane]);
+            end
+            if (result_tag[lane].write_b && result_tag[lane].index_b[1:0] == 2'(column)) begin
+              eigen_write[row][column]   = 1'b1;
+              eigen_re_next[row][column] = EIGEN_WIDTH'(result_b_re[lane]);
+              eigen_im_next[row][column] = EIGEN_WIDTH'(result_b_im[lane]);
+            end
           end
+        end
+        if (load) begin
+          eigen_re_next[row][column] = (row == column) ? EIGEN_WIDTH'(1 << EIGEN_FRACTION) : '0;
+          eigen_im_next[row][column] = '0;
         end
       end
     end
   end
+
+  for (genvar row = 0; row < 4; row++) begin : g_eigen_row
+    for (genvar column = 0; column < 4; column++) begin : g_eigen_column
+      logic                          eigen_clk;
+      logic signed [EIGEN_WIDTH-1:0] eigen_re_word;
+      logic signed [EIGEN_WIDTH-1:0] eigen_im_word;
+
+      clock_gate u_eigen_gate (
+        .clk         (clk),
+        .enable      (eigen_write[row][column]),
+        .test_enable (scan_en),
+        .gated_clk   (eigen_clk)
+      );
+
+      always_ff @(posedge eigen_clk) begin
+        eigen_re_word <= eigen_re_next[row][column];
+        eigen_im_word <= eigen_im_next[row][column];
+      end
+
+      assign eigen_re[row][column] = eigen_re_word;
+      assign eigen_im[row][column] = eigen_im_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output
+  // --------------------------------------------------------------------------
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (reset || state == FINISH),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
 
   // ==========================================================================
   // Signal eigenvector
