@@ -8,6 +8,7 @@ module first_path
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
 
   input  logic                 sum_valid,
   input  logic                 sum_bank,
@@ -193,20 +194,33 @@ module first_path
   // ==========================================================================
   state_t                state;
   logic                  bank_select;
-  logic [POWER_BITS-1:0] slot_power [2];
   logic [TAP_BITS-1:0]   slot_tap   [2];
   logic [1:0]            slot_valid;
   logic                  take_peak;
 
   assign take_peak = state == WAIT_PEAK && slot_valid[bank_select];
 
-  always_ff @(posedge clk) begin
-    if (power_stream) begin
-      if (power_first || power > slot_power[power_bank]) begin
-        slot_power[power_bank] <= power;
-        slot_tap[power_bank]   <= power_addr;
-      end
+  for (genvar b = 0; b < 2; b++) begin : g_slot
+    logic                  slot_clk;
+    logic                  slot_write;
+    logic [POWER_BITS-1:0] slot_power_word;
+    logic [TAP_BITS-1:0]   slot_tap_word;
+
+    assign slot_write = power_stream && power_bank == 1'(b) && (power_first || power > slot_power_word);
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_power_word <= power;
+      slot_tap_word   <= power_addr;
     end
+
+    assign slot_tap[b] = slot_tap_word;
   end
 
   // A stream that completes a slot wins over taking the old peak
@@ -374,49 +388,58 @@ module first_path
   // ==========================================================================
   // The noise sum is gathered in the quotient register and divided in place,
   // so the floor ends in its low bits.
-  always_ff @(posedge clk) begin
+  logic                      fits;
+  logic                      quotient_clk;
+  logic                      quotient_write;
+  logic [SUM_BITS-1:0]       quotient_next;
+  logic                      scaled_clk;
+
+  assign fits           = partial >= {1'b0, noise_count};
+  assign quotient_write = state == SETUP_NOISE || state == DIVIDE
+                       || (state == NOISE && (power_read || (reads_over && short_flag)));
+
+  always_comb begin
     case (state)
-      SETUP_NOISE: begin
-        quotient  <= '0;
-        remainder <= '0;
-      end
-      NOISE: begin
-        if (power_read) begin
-          quotient <= quotient + SUM_BITS'(power);
-        end
-        if (reads_over && short_flag) begin
-          quotient <= SUM_BITS'(settings.floor);
-        end
-      end
-      DIVIDE: begin
-        if (partial >= {1'b0, noise_count}) begin
-          remainder <= 8'(partial - {1'b0, noise_count});
-          quotient  <= {quotient[SUM_BITS-2:0], 1'b1};
-        end else begin
-          remainder <= partial[7:0];
-          quotient  <= {quotient[SUM_BITS-2:0], 1'b0};
-        end
-      end
-      default: begin
-      end
+      SETUP_NOISE: quotient_next = '0;
+      NOISE:       quotient_next = (reads_over && short_flag) ? SUM_BITS'(settings.floor)
+                                                              : quotient + SUM_BITS'(power);
+      default:     quotient_next = {quotient[SUM_BITS-2:0], fits};
     endcase
   end
 
+  clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (quotient_write),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge quotient_clk) begin
+    quotient <= quotient_next;
+  end
+
   always_ff @(posedge clk) begin
-    case (state)
-      NOISE: begin
-        scaled <= '0;
-      end
-      DIVIDE: begin
-        scaled <= '0;
-      end
-      SCALE: begin
-        scaled <= {scaled[SCALED_BITS-2:0], 1'b0}
-                + (settings.threshold[3'(step - 1'b1)] ? SCALED_BITS'(quotient[POWER_BITS-1:0]) : '0);
-      end
-      default: begin
-      end
-    endcase
+    if (state == SETUP_NOISE) begin
+      remainder <= '0;
+    end else if (state == DIVIDE) begin
+      remainder <= fits ? 8'(partial - {1'b0, noise_count}) : partial[7:0];
+    end
+  end
+
+  clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (state == NOISE || state == DIVIDE || state == SCALE),
+    .test_enable (scan_en),
+    .gated_clk   (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
+    if (state == SCALE) begin
+      scaled <= {scaled[SCALED_BITS-2:0], 1'b0}
+              + (settings.threshold[3'(step - 1'b1)] ? SCALED_BITS'(quotient[POWER_BITS-1:0]) : '0);
+    end else begin
+      scaled <= '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -464,30 +487,69 @@ module first_path
         if (power_read && !found) begin
           window_tap <= window_tap + 1'b1;
           if (state == WINDOW && above) begin
-            edge_power <= power;
-            edge_tap   <= window_tap;
-          end else begin
-            before_power <= {1'b0, power};
+            edge_tap <= window_tap;
           end
         end
       end
       EDGE: begin
-        before_power <= (POWER_BITS + 1)'(threshold - {4'b0, before_power[POWER_BITS-1:0]});
-        edge_power   <= edge_power - before_power[POWER_BITS-1:0];
-        fraction     <= '0;
+        fraction <= '0;
       end
       FRACTION: begin
-        if (doubled >= {1'b0, edge_power}) begin
-          before_power <= doubled - {1'b0, edge_power};
-          fraction     <= {fraction[4:0], 1'b1};
-        end else begin
-          before_power <= doubled;
-          fraction     <= {fraction[4:0], 1'b0};
-        end
+        fraction <= {fraction[4:0], doubled >= {1'b0, edge_power}};
       end
       default: begin
       end
     endcase
+  end
+
+  logic tap_taken;
+  logic before_clk;
+  logic before_write;
+  logic edge_clk;
+  logic edge_write;
+
+  assign tap_taken    = (state == NOISE || state == WINDOW) && power_read && !found;
+  assign before_write = (tap_taken && !(state == WINDOW && above)) || state == EDGE || state == FRACTION;
+  assign edge_write   = (tap_taken && state == WINDOW && above) || state == EDGE;
+
+  clock_gate u_before_gate (
+    .clk         (clk),
+    .enable      (before_write),
+    .test_enable (scan_en),
+    .gated_clk   (before_clk)
+  );
+
+  always_ff @(posedge before_clk) begin
+    case (state)
+      EDGE: begin
+        before_power <= (POWER_BITS + 1)'(threshold - {4'b0, before_power[POWER_BITS-1:0]});
+      end
+      FRACTION: begin
+        if (doubled >= {1'b0, edge_power}) begin
+          before_power <= doubled - {1'b0, edge_power};
+        end else begin
+          before_power <= doubled;
+        end
+      end
+      default: begin
+        before_power <= {1'b0, power};
+      end
+    endcase
+  end
+
+  clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (edge_write),
+    .test_enable (scan_en),
+    .gated_clk   (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
+    if (state == EDGE) begin
+      edge_power <= edge_power - before_power[POWER_BITS-1:0];
+    end else begin
+      edge_power <= power;
+    end
   end
 
   // ==========================================================================

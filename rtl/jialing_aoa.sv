@@ -292,6 +292,7 @@ module jialing_aoa
   first_path u_first_path (
     .clk         (clk_core),
     .reset       (core_reset),
+    .scan_en     (scan_en),
     .sum_valid   (sum_valid),
     .sum_bank    (sum_bank),
     .sum_addr    (sum_addr),

@@ -25,8 +25,8 @@ lint() {
   verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module "$1" "$rtl/jialing_pkg.sv" "${@:2}"
 }
 
-lint first_path "$rtl/first_path.sv"
-lint phase_cordic "$rtl/phase_cordic.sv"
+lint first_path "$rtl/clock_gate.sv" "$here/sky130_fd_sc_hd__sdlclkp_2.sv" "$rtl/first_path.sv"
+lint phase_cordic "$rtl/clock_gate.sv" "$here/sky130_fd_sc_hd__sdlclkp_2.sv" "$rtl/phase_cordic.sv"
 lint covariance "$rtl/clock_gate.sv" "$here/sky130_fd_sc_hd__sdlclkp_2.sv" \
   "$rtl/phase_cordic.sv" "$rtl/covariance.sv"
 
@@ -60,7 +60,8 @@ bench() {
 }
 
 bench tb_first_path "$detector_count" \
-  "$rtl/jialing_pkg.sv" "$rtl/first_path.sv" "$here/tb_first_path.sv"
+  "$rtl/jialing_pkg.sv" "$rtl/clock_gate.sv" "$here/sky130_fd_sc_hd__sdlclkp_2.sv" \
+  "$rtl/first_path.sv" "$here/tb_first_path.sv"
 
 bench tb_covariance "$covariance_count" \
   "$rtl/jialing_pkg.sv" "$rtl/clock_gate.sv" "$here/sky130_fd_sc_hd__sdlclkp_2.sv" \

@@ -35,6 +35,7 @@ module tb_first_path;
   first_path dut (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (1'b0),
     .sum_valid   (sum_valid),
     .sum_bank    (sum_bank),
     .sum_addr    (sum_addr),
