@@ -316,16 +316,35 @@ module covariance
   logic                       write_hold;
   logic [2:0]                 write_pass;
 
+  logic hold_clk;
+  logic result_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (complete && complete_pass == '0),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_real <= sum_real;
+    hold_imag <= sum_imag;
+  end
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (complete),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_real <= sum_real;
+    result_imag <= sum_imag;
+    result_pass <= complete_pass;
+  end
+
   always_ff @(posedge clk) begin
-    if (complete && complete_pass == '0) begin
-      hold_real <= sum_real;
-      hold_imag <= sum_imag;
-    end
-    if (complete) begin
-      result_real <= sum_real;
-      result_imag <= sum_imag;
-      result_pass <= complete_pass;
-    end
     if (result_valid && result_pass == 3'd1) begin
       shift <= normalising_shift(DIAGONAL_BITS'(hold_real | hold_imag | result_real | result_imag));
     end
@@ -393,6 +412,7 @@ module covariance
   phase_cordic u_phase_cordic (
     .clk       (clk),
     .reset     (reset),
+    .scan_en   (scan_en),
     .start     (cordic_start),
     .real_part (word_real),
     .imag_part (word_imag),

@@ -8,6 +8,7 @@ module phase_cordic
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
   input  logic                          start,
   input  logic signed [MATRIX_BITS-1:0] real_part,
   input  logic signed [MATRIX_BITS-1:0] imag_part,
@@ -82,13 +83,27 @@ module phase_cordic
     end
   end
 
+  logic rotate_clk;
+
+  clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (start || running),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
+  );
+
   always_ff @(posedge clk) begin
+    if (start) begin
+      zero <= real_part == '0 && imag_part == '0;
+    end
+  end
+
+  always_ff @(posedge rotate_clk) begin
     if (start) begin
       x     <= (turn ? -load_x : load_x) <<< GUARD_BITS;
       y     <= (turn ? -load_y : load_y) <<< GUARD_BITS;
       angle <= turn ? 16'h8000 : 16'h0000;
-      zero  <= real_part == '0 && imag_part == '0;
-    end else if (running) begin
+    end else begin
       if (!y[WIDTH-1]) begin
         x     <= x + x_step;
         y     <= y - y_step;
