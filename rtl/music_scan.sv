@@ -306,8 +306,9 @@ module music_scan
   logic signed [23:0]       square_high;
   logic                     square_valid;
   logic                     square_last;
-  logic [MAGNITUDE_BITS-1:0]    magnitude;
-  logic [MAGNITUDE_BITS-1:0]    magnitude_base;
+  logic [MAGNITUDE_BITS-1:0] magnitude;
+  logic [MAGNITUDE_BITS-1:0] magnitude_base;
+  logic                      magnitude_clk;
   logic [SPECTRUM_BITS-1:0] spectrum;
 
   always_ff @(posedge datapath_clk) begin
@@ -330,10 +331,15 @@ module music_scan
   assign magnitude_base = square_last ? magnitude : '0;
   assign spectrum   = magnitude[MAGNITUDE_BITS-1 -: SPECTRUM_BITS];
 
-  always_ff @(posedge datapath_clk) begin
-    if (square_valid) begin
-      magnitude <= magnitude_base + (MAGNITUDE_BITS'(square_high) << 8) + MAGNITUDE_BITS'(square_low);
-    end
+  clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (square_valid & (start | (state != IDLE))),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    magnitude <= magnitude_base + (MAGNITUDE_BITS'(square_high) << 8) + MAGNITUDE_BITS'(square_low);
   end
 
   // ==========================================================================
@@ -385,15 +391,35 @@ module music_scan
   assign spread     = (right >= left) ? right - left : left - right;
   assign difference = remainder - DIVIDE_BITS'(denominator);
 
-  always_ff @(posedge datapath_clk) begin
+  logic setup_clk;
+  logic divide_clk;
+
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (state == SETUP),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    denominator     <= (SPECTRUM_BITS + 1)'(best - left) + (SPECTRUM_BITS + 1)'(best - right);
+    offset_negative <= right < left;
+    spectrum_flat   <= (best - minimum) < SPECTRUM_BITS'(flat_limit);
+    edge_bin        <= (best_bin == 6'd0) || (best_bin == 6'd63);
+  end
+
+  clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (state == SETUP || state == DIVIDE),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (state == SETUP) begin
-      remainder       <= DIVIDE_BITS'(spread);
-      denominator     <= (SPECTRUM_BITS + 1)'(best - left) + (SPECTRUM_BITS + 1)'(best - right);
-      offset_negative <= right < left;
-      spectrum_flat   <= (best - minimum) < SPECTRUM_BITS'(flat_limit);
-      edge_bin        <= (best_bin == 6'd0) || (best_bin == 6'd63);
-      quotient        <= '0;
-    end else if (state == DIVIDE) begin
+      remainder <= DIVIDE_BITS'(spread);
+      quotient  <= '0;
+    end else begin
       remainder <= difference[DIVIDE_BITS-1] ? remainder << 1 : difference << 1;
       quotient  <= {quotient[QUOTIENT_BITS-2:0], ~difference[DIVIDE_BITS-1]};
     end
