@@ -121,6 +121,7 @@ module detector_slice
     first_path_mutant u_first_path (
       .clk         (clk),
       .reset       (reset),
+      .scan_en     (1'b0),
       .sum_valid   (sum_valid),
       .sum_bank    (sum_bank),
       .sum_addr    (sum_addr),
@@ -140,6 +141,7 @@ module detector_slice
     first_path u_first_path (
       .clk         (clk),
       .reset       (reset),
+      .scan_en     (1'b0),
       .sum_valid   (sum_valid),
       .sum_bank    (sum_bank),
       .sum_addr    (sum_addr),

@@ -31,7 +31,7 @@ TEXT[seed2:13]='      head_clipped <= ~tail_clipped;'
 # Runs only when named: undecided within 900 s so far, and no proof
 MITER[seed1:96]=detector_miter
 FILE[seed1:96]=rtl/first_path.sv
-LINE[seed1:96]=514
+LINE[seed1:96]=576
 TEXT[seed1:96]='      done <= state == FINISH; short_noise <= short_flag;'
 
 # A change that reaches the queue's outputs, which must not be proved. A
