@@ -198,6 +198,76 @@ dict for {feed_key members} $feeds {
     set_dont_touch $feed
     puts [format "Gate feed %s: %d gates at (%.0f, %.0f) um" [get_full_name $feed] [llength $members] $x $y]
 }
+# ============================================================================
+# Feed split
+# ============================================================================
+# With a gate for every word of the solver, two feeds took 27 and 31 gates
+# spread over their regions, and the gates at the far end of each wire came
+# 0.15 ns after the rest. A feed with more than 16 gates is split in two by
+# halving the larger side of their bounding box, each half fed at its centre.
+# Feeds of eight gates at most put eight more buffers on the root net, which
+# made the root 0.17 ns and the whole tree 0.23 ns later.
+proc split_gates {gates limit} {
+    if {[llength $gates] <= $limit} { return [list $gates] }
+    set xs {}
+    set ys {}
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach gate $gates x $xs y $ys { lappend keyed [list [expr {$wide ? $x : $y}] $gate] }
+    set sorted {}
+    foreach entry [lsort -integer -index 0 $keyed] { lappend sorted [lindex $entry 1] }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_gates [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_gates [lrange $sorted $half end] $limit]]
+}
+
+foreach feed_inst [$block getInsts] {
+    if {![string match clk_core_feed* [$feed_inst getName]]} continue
+    set feed_gates {}
+    foreach iterm [[[$feed_inst findITerm X] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { lappend feed_gates [$iterm getInst] }
+    }
+    set parts [split_gates $feed_gates 16]
+    if {[llength $parts] < 2} continue
+    set group [$feed_inst getGroup]
+    foreach part $parts {
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads {}
+        foreach gate $part {
+            set iterm [$gate findITerm CLK]
+            $iterm disconnect
+            $iterm connect $centre_net
+            lassign [$gate getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend loads "[$gate getName]/CLK"
+        }
+        set x [expr {$sum_x / [llength $part] / $dbu}]
+        set y [expr {$sum_y / [llength $part] / $dbu}]
+        set feed [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $loads] \
+                      -location [list $x $y] -buffer_name clk_core_feed -net_name clk_core_feed]
+        set part_inst [$block findInst [get_full_name $feed]]
+        set input [$part_inst findITerm A]
+        $input disconnect
+        $input connect $root_net
+        if {$group ne "NULL"} { $group addInst $part_inst }
+        set_dont_touch $feed
+        puts [format "Feed split %s: %d gates at (%.0f, %.0f) um" [get_full_name $feed] [llength $part] $x $y]
+    }
+    unset_dont_touch [get_cells [$feed_inst getName]]
+    set feed_net [[$feed_inst findITerm X] getNet]
+    odb::dbInst_destroy $feed_inst
+    odb::dbNet_destroy $feed_net
+}
+estimate_parasitics -placement
+
 set taken [dict create]
 foreach gate $gates {
     set name [[[$gate findITerm CLK] getNet] getName]
@@ -261,6 +331,9 @@ dict set free_mean clk_axi [mean_arrival [lrange $free_pins 0 63] $slow_corner]
 # counts against the mean of all registers of the clock, gated ones included,
 # because the port budgets count from that mean and the late gated branches
 # of the solver and the result queue lift it above the free registers.
+# Buffers go in until a branch is less than 0.05 ns early. At 0.15 ns the
+# result queue's entries stayed the earliest sinks, 0.33 ns ahead of the
+# median once extracted, with a gate for every solver word.
 foreach clock {clk_core clk_axi} {
     set sample {}
     set index 0
@@ -279,7 +352,7 @@ foreach gate $gates {
     set clock [expr {[string match u_axi_regs.* [$gate getName]] ? "clk_axi" : "clk_core"}]
     for {set step 0} {$step < 6} {incr step} {
         set early [expr {[dict get $clock_mean $clock] - [mean_arrival $pins $slow_corner]}]
-        if {$early < 0.15} break
+        if {$early < 0.05} break
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins "[$gate getName]/CLK"] \
             -buffer_name clock_gate_delay -net_name clock_gate_delay
         estimate_parasitics -placement
