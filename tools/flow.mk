@@ -131,7 +131,8 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 # ============================================================================
 # Placement
 # ============================================================================
-PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/detail_place.tcl
+PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/detail_place.tcl \
+                flow/scan_stitch.tcl
 
 $(FLOW_SUMS)/place.sha256: flow-always $(FLOW_RESULTS)/2_floorplan.odb
 	$(call input_sums,$(PLACE_INPUTS))
