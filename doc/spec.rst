@@ -67,7 +67,7 @@ with ``LANES`` = 1 (run r15).
 ``jacobi_lane`` is instantiated ``LANES`` times. The first estimates add up
 to about 39,800 cells with two lanes and 31,800 with one. A unit's plan holds
 every cell whose instance path lies under the unit, with the CORDIC units of
-the lane and the SRAM wrappers included, and the 27 clock gates are counted in
+the lane and the SRAM wrappers included, and the clock gates are counted in
 the units that instantiate them. The eight macros are not counted. The
 top-level row holds the cells outside every unit instance, and the rows add
 up exactly to the synthesized total. Repeaters on the pass-through and the
@@ -334,7 +334,29 @@ domain, so no lockup latch is needed. The chains are listed below.
 
 Register banks are clock-gated through the ``clock_gate`` wrapper of
 ``sky130_fd_sc_hd__sdlclkp``, whose test enable is tied to ``scan_en``, so
-every gate is open during shift. The SRAMs are not in the chains. The shift
+every gate is open during shift. A word of 16 bits or more that is written
+as a whole gets a gate of its own, opened exactly in the cycles that write
+it, so that it needs no hold multiplexer. Narrower registers keep a load
+enable. The gates by unit are listed below. Each unit's section gives its
+gated banks and their enables.
+
+.. table::
+
+   ======================  ==========  =====
+   Unit                    Clock       Gates
+   ======================  ==========  =====
+   ``jacobi_solver``       clk_core    33
+   ``covariance``          clk_core    12
+   ``first_path``          clk_core    6
+   ``music_scan``          clk_core    6
+   ``result_queue``        clk_core    4
+   ``solver_sequencer``    clk_core    1
+   ``axi_regs``            clk_axi     6
+   Total                               68
+   ======================  ==========  =====
+
+The byte lanes of DETECT and FLOOR are written by their own strobes, so
+those registers keep their load enables under the configuration gate. The SRAMs are not in the chains. The shift
 mode itself is given in the Jialing-AOA Interface, section 2.3. The chain
 lengths come from the first scan insertion, and a shift simulation runs
 through every chain.

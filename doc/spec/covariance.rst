@@ -132,5 +132,8 @@ The pipeline from ``bus_q`` is listed below.
    ======  ===============================================================
 
 ``done`` follows ``start`` by 156 cycles, whatever the centre. The
-accumulator and each pair of matrix words are clock-gated banks. None has a
-reset value, and ``matrix`` is unknown until the first solve ends.
+accumulator, each pair of matrix words, the hold and result sums (74 bits
+each) and the phase CORDIC's x, y and angle registers (64 bits) are
+clock-gated banks. The sums open on a completed pass, the hold sums only on
+pass 0, and the CORDIC registers from its start to its last micro-rotation.
+None has a reset value, and ``matrix`` is unknown until the first solve ends.

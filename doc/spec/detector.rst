@@ -23,6 +23,7 @@ The ports are listed below. Every signal is sampled on the rising edge of
    ===============  =====  =====  ================================================
    Port             Dir    Width  Function
    ===============  =====  =====  ================================================
+   ``scan_en``      in     1      test enable of the clock gates
    ``sum_valid``    in     1      a final segment-7 sum is on ``bus_q``
    ``sum_bank``     in     1      bank of that sum
    ``sum_addr``     in     9      tap of that sum
@@ -142,6 +143,25 @@ cycle counts assume the read data arrives as stated.
 With the default settings (N = W = 64) and P >= 127 a solve ends at most 210
 cycles after it finds its slot valid. With N = W = 255 it ends within 590.
 The testbench measures the latency of each case.
+
+The peak slots and the wide registers of the solve have clock gates of their
+own, each opened only in the cycles that write it. None of them has a reset
+value. They are listed below, and the narrower registers keep a load enable.
+
+.. table::
+
+   ======================  =====  =====================================================
+   Gate                    Bits   Opens on
+   ======================  =====  =====================================================
+   ``g_slot[b]``           43     a streamed tap of bank b at address 0 or of greater
+                                  power than the slot
+   ``u_quotient_gate``     41     SETUP_NOISE, DIVIDE, or a noise read or the short
+                                  floor in NOISE
+   ``u_scaled_gate``       42     NOISE, DIVIDE, SCALE
+   ``u_before_gate``       35     a noise tap, or a window tap not above the threshold
+                                  before the edge is found, EDGE, FRACTION
+   ``u_edge_gate``         34     the first window tap above the threshold, EDGE
+   ======================  =====  =====================================================
 
 5 Edge Cases
 ~~~~~~~~~~~~

@@ -173,15 +173,17 @@ the channel, balanced and bounded to 0.45 ns of skew of its own. A tighter
 bound falls under the builder's own reserve for legalizing and routing and
 gives a deeper tree of smaller leaves.
 
-Each of the 27 clock gates is moved to the centre of its registers, and the
+Each of the 68 clock gates is moved to the centre of its registers, and the
 trees behind the gates are built before the gates are hung. Each gate then
 hangs on the ancestor net of the same polarity whose earlier arrival makes
 up for the gate and the tree behind it, and a branch left late counts twice
 against one left early. Gates that would hang on the centre net or the two
 levels below it are driven instead by one feed buffer (``clkbuf_16``) for
 each region, from the root net, so that the centre net drives only the
-tree. A gate whose branch comes early gets delay buffers ahead of it. The
-``clk_axi`` tree serves 202 registers in the registers region. Its six
+tree. The gates of a feed are halved by location until each part has at
+most 16, and each part gets its own feed at the centre of its gates. A gate
+whose branch comes more than 0.05 ns early gets delay buffers ahead of it.
+The ``clk_axi`` tree serves 202 registers in the registers region. Its six
 gates hang on the root, and its free registers get buffers at the root to
 meet them.
 

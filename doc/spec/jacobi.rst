@@ -285,3 +285,34 @@ for both cycle charts.
 Rounding the exact eigenvector to Q1.14 alone gives 4.0e-5 rad RMS on the same
 matrices, so the solver's own arithmetic adds a little more than the output
 format does. The worst error is about 1/300 of a 2.8125 degree MUSIC bin.
+
+8 Clock Gates
+~~~~~~~~~~~~~
+
+Every word of the matrix, work and eigenvector registers has a clock gate of
+its own, opened in exactly the cycles that write the word, so no word needs
+a hold path. None of these registers has a reset value. ``signal_vector``
+is cleared by the reset, so its gate also opens during reset. The gates of
+the built configuration (one lane) are listed below.
+
+.. table::
+
+   =============================================  =====  ===  ==================================================
+   Gate                                           Bits   Of   Opens on
+   =============================================  =====  ===  ==================================================
+   ``g_diag[k].u_diag_gate``                      22     4    ``start``, a normalising shift, or the pair write
+                                                              of a step whose pair holds k
+   ``g_off[k].u_off_gate``                        44     6    ``start``, a normalising shift, the pair write of
+                                                              its element, or a write-back to it outside
+                                                              NORMALISE
+   ``g_work[e].u_work_gate``                      44     4    the gather, or a write-back to entry e
+   ``g_eigen_row[r].g_eigen_column[c]``           38     16   ``start``, or a write-back to element (r, c)
+   ``.u_eigen_gate``
+   ``g_operand[l].u_operand_gate``                98     1    an eigenvector row read of lane l
+   ``u_lane.u_pair_gate``                         89     1    the gather
+   ``u_output_gate``                              128    1    reset, or FINISH
+   =============================================  =====  ===  ==================================================
+
+The operand gate holds both operands of the pass, its row, indices and
+direction, while the valid bit of the operand tag stays on the free clock
+because it is cleared by the reset.
