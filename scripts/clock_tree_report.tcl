@@ -343,6 +343,19 @@ proc shared_pin {first second} {
     return $shared
 }
 
+# The router's antenna repair can hang a gate with an open output on a read
+# data net in place of a diode. Its output pin ends the fan-out there, with
+# nothing behind it, so it is skipped like a diode and only counted.
+proc open_output {end} {
+    if {[get_property $end direction] ne "output"} { return 0 }
+    foreach net [get_nets -quiet -of_objects $end] {
+        if {[llength [get_pins -quiet -of_objects $net]] > 1} { return 0 }
+        if {[llength [get_ports -quiet -of_objects $net]]} { return 0 }
+    }
+    return 1
+}
+set antenna_loads 0
+
 puts "\nSRAM read capture hold (ns): margin = lead + change + path - hold, at least $hold_bar"
 puts "Lead: macro clock early less capture clock late, OCV from the shared pin"
 puts [format "%-46s %-4s %-6s %5s %7s %7s %7s %7s %8s  %s" SRAM Pin Corner Bits Lead Change Path Hold Margin "Worst register"]
@@ -362,7 +375,9 @@ foreach cell $sram_cells {
             set dout [dict get $pins "dout$port\[$bit\]"]
             set ends {}
             foreach end [get_fanout -from $dout -endpoints_only -flat] {
-                if {![string match *__diode_* [get_property [$end instance] ref_name]]} { lappend ends $end }
+                if {[string match *__diode_* [get_property [$end instance] ref_name]]} continue
+                if {[open_output $end]} { incr antenna_loads; continue }
+                lappend ends $end
             }
             set data_pins {}
             foreach end $ends {
@@ -425,6 +440,7 @@ foreach cell $sram_cells {
         }
     }
 }
+puts "Read data fan-out: $antenna_loads antenna gates with an open output skipped"
 foreach corner $corners {
     if {[dict exists $worst $corner]} {
         puts [format "Worst read capture margin at %s: %+.3f ns" $corner [dict get $worst $corner]]
