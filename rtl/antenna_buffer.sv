@@ -8,6 +8,7 @@ module antenna_buffer
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   input  logic                acc_valid,
   input  logic                acc_bank,
@@ -110,6 +111,7 @@ module antenna_buffer
 
     sram_512x32 u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .port0_enable (port0_write | port0_read),
       .port0_write  (port0_write),
       .port0_addr   (port0_write ? write_addr : read_addr),

@@ -181,6 +181,7 @@ module jialing_aoa
     antenna_buffer u_antenna_buffer (
       .clk         (clk_core),
       .reset       (core_reset),
+      .scan_en     (scan_en),
       .acc_valid   (acc_valid),
       .acc_bank    (acc_bank),
       .acc_addr    (acc_addr),

@@ -11,6 +11,7 @@ work=${WORK:-$root/build/unit/front}
 rtl=${RTL:-$root/rtl}
 seed=${SEED:-1}
 model=$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 status=0
 
 mkdir -p "$work"
@@ -47,11 +48,12 @@ check_log "$work/sram_iverilog.log" "sram model, Icarus"
 python3 "$bench/make_vectors.py" "$work/vectors" --seed "$seed"
 
 verilator --binary --timing --assert --no-sched-zero-delay -j 2 --x-assign unique --x-initial unique \
-  -Wno-fatal --timescale 1ns/1ps --Mdir "$work/obj_front" --top-module tb_front \
+  -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$work/obj_front" --top-module tb_front \
   "$model" \
-  "$rtl/jialing_pkg.sv" "$rtl/sram_512x32.sv" "$rtl/antenna_buffer.sv" \
+  "$rtl/jialing_pkg.sv" "$rtl/clock_gate.sv" "$rtl/sram_512x32.sv" "$rtl/antenna_buffer.sv" \
   "$rtl/cir_input.sv" "$rtl/frame_control.sv" \
-  "$bench/tb_front.sv" > "$work/front_build.log" 2>&1 \
+  "$bench/tb_front.sv" -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
+  > "$work/front_build.log" 2>&1 \
   || { echo "FAIL front bench build (see $work/front_build.log)"; exit 1; }
 "$work/obj_front/Vtb_front" +vectors="$work/vectors" +seed="$seed" \
   +verilator+rand+reset+2 +verilator+seed+"$seed" > "$work/front.log" 2>&1 || true

@@ -124,6 +124,7 @@ module tb_front;
     antenna_buffer u_antenna_buffer (
       .clk         (clk),
       .reset       (core_reset),
+      .scan_en     (1'b0),
       .acc_valid   (acc_valid),
       .acc_bank    (acc_bank),
       .acc_addr    (acc_addr),
