@@ -13,16 +13,25 @@ set trunk_master [$db findMaster $trunk_cell]
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# The SRAM clock pins are taken off the clock before the tree is built and
-# hung on the leaf of their capture registers afterwards, so that no capture
-# register is clocked later than its macro.
+# Each SRAM clock pin is driven by a clock gate of its own. The gate's clock
+# input is taken off the clock before the tree is built and hung on the leaf
+# of the macro's capture registers afterwards, so that no capture register
+# is clocked later than its macro.
 set ::sram_clock_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {clk0 clk1} {
-        set iterm [$inst findITerm $pin]
-        lappend ::sram_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
-        $iterm disconnect
+        set gate ""
+        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set gate [$iterm getInst] }
+        }
+        if {$gate eq "" || ![string match *sdlclkp* [[$gate getMaster] getName]]} {
+            error "cts.tcl: [$inst getName]/$pin is not driven by a clock gate"
+        }
+        lappend ::sram_clock_pins [list [$inst getName] $pin [$gate getName]]
+        lappend sram_gates [$gate getName]
+        [$gate findITerm CLK] disconnect
     }
 }
 
@@ -34,6 +43,7 @@ foreach inst [$block getInsts] {
 # gate moves to the centre of its registers before the trees are built.
 foreach inst [$block getInsts] {
     if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    if {[$inst getName] in $sram_gates} continue
     set loads 0
     set sum_x 0.0
     set sum_y 0.0
@@ -104,13 +114,14 @@ puts [format "Clock trunk: root at x = %.0f um, centre at (%.0f, %.0f) um, %d si
 # ============================================================================
 # Nets for the tree builder
 # ============================================================================
-# The centre net, the gated nets behind every clock gate and the clk_axi
-# root get trees, and the trunk stays as placed. With the nets named, the
+# The centre net, the gated nets behind every register clock gate and the
+# clk_axi root get trees, and the trunk stays as placed. With the nets named, the
 # tree builder does not balance a gated tree against the tree above it, so
 # the gates are hung at the right height after the tree is built.
 set tree_nets {}
 foreach inst [$block getInsts] {
     if {![string match {*sdlclkp*} [[$inst getMaster] getName]]} continue
+    if {[$inst getName] in $sram_gates} continue
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 lappend tree_nets [$lane_net getName] [[[$block findBTerm clk_axi] getNet] getName]

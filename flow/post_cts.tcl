@@ -167,6 +167,7 @@ set centre_net [$block findNet clk_core_centre_net]
 set feeds [dict create]
 foreach gate $gates {
     set net [[$gate findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
     if {![regexp {^(clk_core_centre_net|clknet_(\d+)_\d+_\S*clk_core_centre_net)$} [$net getName]]} continue
     set deep [regexp {^clknet_([3-9]|\d\d)_} [$net getName]]
     set group [$gate getGroup]
@@ -270,8 +271,8 @@ estimate_parasitics -placement
 
 set taken [dict create]
 foreach gate $gates {
-    set name [[[$gate findITerm CLK] getNet] getName]
-    if {[dict exists $hung_nets $name]} { dict set taken $name 1 }
+    set net [[$gate findITerm CLK] getNet]
+    if {$net ne "NULL" && [dict exists $hung_nets [$net getName]]} { dict set taken [$net getName] 1 }
 }
 set hung_nets $taken
 
@@ -363,10 +364,10 @@ foreach gate $gates {
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# Each SRAM clock pin hangs, behind one buffer, on a free-running leaf net
-# chosen so that the macro is clocked just after every register that
-# captures its read data. The buffer stands at the leaf's driver and drives
-# the long wire.
+# Each SRAM clock pin hangs, behind its clock gate and one buffer, on a
+# free-running leaf net chosen so that the macro is clocked just after every
+# register that captures its read data. The gate and the buffer stand at the
+# leaf's driver, and the buffer drives the long wire.
 # The read data is held only until the macro's next rising edge, and the
 # macro's model cannot show that hold.
 
@@ -419,17 +420,18 @@ foreach inst [$block getInsts] {
 }
 
 # The buffer and its wire take about 0.28 ns and 0.25 ns/mm at ss on these
-# estimates (0.31 ns at 110 um, 0.50 ns at 874 um). The leaf is picked for
-# the macro to come 0.2 ns after its latest capture register, with a small
-# charge on distance, because a long wire is foretold less well. Extracted,
-# the macros came about 0.1 ns nearer their registers than these estimates.
+# estimates (0.31 ns at 110 um, 0.50 ns at 874 um), and the gate ahead of the
+# buffer about 0.3 ns by the library's table. The leaf is picked for the
+# macro to come 0.2 ns after its latest capture register, with a small charge
+# on distance, because a long wire is foretold less well. Extracted, the
+# macros came about 0.1 ns nearer their registers than these estimates.
 proc pick_leaf {leaves x0 y0 earliest dbu} {
     set best {}
     set best_cost 1e12
     dict for {name record} $leaves {
         lassign $record net x y arrival
         set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu) / 1000.0}]
-        set macro [expr {$arrival + 0.28 + 0.25 * $distance}]
+        set macro [expr {$arrival + 0.30 + 0.28 + 0.25 * $distance}]
         if {$macro < $earliest} continue
         set cost [expr {$macro - $earliest + 0.1 * $distance}]
         if {$cost < $best_cost} {
@@ -443,8 +445,9 @@ proc pick_leaf {leaves x0 y0 earliest dbu} {
 set hung 0
 set hangs {}
 foreach entry $::sram_clock_pins {
-    lassign $entry inst_name pin original_net
+    lassign $entry inst_name pin gate_name
     set inst [$block findInst $inst_name]
+    set gate [$block findInst $gate_name]
     regexp {^g_antenna\[(\d)\]\..*g_bank\[(\d)\]} [string map {\\ ""} $inst_name] -> antenna bank
     set port [string index $pin end]
     if {![dict exists $captures "$antenna $bank $port"]} { error "post_cts.tcl: no capture registers for $inst_name/$pin" }
@@ -453,8 +456,7 @@ foreach entry $::sram_clock_pins {
         set latest [expr {max($latest, [latest_arrival "[$cell getName]/CLK" $slow_corner])}]
     }
 
-    set clock_iterm [$inst findITerm $pin]
-    set box [$clock_iterm getBBox]
+    set box [[$inst findITerm $pin] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set choice [pick_leaf $leaves $pin_x $pin_y [expr {$latest + 0.2}] $dbu]
@@ -465,24 +467,26 @@ foreach entry $::sram_clock_pins {
     }
     lassign $choice leaf leaf_x leaf_y leaf_arrival distance
 
-    $clock_iterm connect $leaf
+    [$gate findITerm CLK] connect $leaf
+    $gate setLocation $leaf_x $leaf_y
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins "$inst_name/$pin"] \
                     -location [list [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]] \
                     -buffer_name sram_clock -net_name sram_clock]
     puts [format "SRAM clock: %s/%s on %s at %.0f um, leaf %.3f ns, capture latest %.3f ns" \
               $inst_name $pin [$leaf getName] $distance $leaf_arrival $latest]
-    lappend hangs [list "$inst_name/$pin" [get_full_name $buffer] $latest $choice $pin_x $pin_y]
+    lappend hangs [list "$inst_name/$pin" [get_full_name $buffer] $latest $choice $pin_x $pin_y $gate_name]
     incr hung
 }
 
-# Buffer input to a leaf net, buffer at its driver
-proc hang_buffer {block buffer_name choice} {
+# Gate input to a leaf net, gate and buffer at its driver
+proc hang_gate {block gate_name buffer_name choice} {
     lassign $choice net x y
-    set buffer [$block findInst $buffer_name]
-    set input [$buffer findITerm A]
+    set gate [$block findInst $gate_name]
+    set input [$gate findITerm CLK]
     $input disconnect
     $input connect $net
-    $buffer setLocation $x $y
+    $gate setLocation $x $y
+    [$block findInst $buffer_name] setLocation $x $y
 }
 
 # A macro that comes more than 0.1 ns from its aim takes a second leaf, with
@@ -491,25 +495,25 @@ proc hang_buffer {block buffer_name choice} {
 estimate_parasitics -placement
 set moves {}
 for {set index 0} {$index < [llength $hangs]} {incr index} {
-    lassign [lindex $hangs $index] macro_pin buffer_name latest choice pin_x pin_y
+    lassign [lindex $hangs $index] macro_pin buffer_name latest choice pin_x pin_y gate_name
     set before [latest_arrival $macro_pin $slow_corner]
     set error [expr {$before - $latest - 0.2}]
     puts [format "SRAM clock: %s %+.3f ns from its aim, %.3f ns foretold" $macro_pin $error [expr {[lindex $choice 5] - $latest - 0.2}]]
     if {abs($error) < 0.1} continue
     set second [pick_leaf $leaves $pin_x $pin_y [expr {$latest + 0.2 - $error}] $dbu]
     if {![llength $second] || [lindex $second 0] eq [lindex $choice 0]} continue
-    hang_buffer $block $buffer_name $second
+    hang_gate $block $gate_name $buffer_name $second
     lappend moves [list $index $second $before]
 }
 estimate_parasitics -placement
 set kept 0
 foreach move $moves {
     lassign $move index second before
-    lassign [lindex $hangs $index] macro_pin buffer_name latest choice
+    lassign [lindex $hangs $index] macro_pin buffer_name latest choice pin_x pin_y gate_name
     set after [latest_arrival $macro_pin $slow_corner]
     set aim [expr {$latest + 0.2}]
     if {$after < $latest + 0.1 || abs($after - $aim) >= abs($before - $aim)} {
-        hang_buffer $block $buffer_name $choice
+        hang_gate $block $gate_name $buffer_name $choice
         set after $before
     } else {
         lset hangs $index 3 $second
