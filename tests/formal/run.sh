@@ -28,6 +28,14 @@ FILE[seed2:13]=rtl/frame_control.sv
 LINE[seed2:13]=198
 TEXT[seed2:13]='      head_clipped <= ~tail_clipped;'
 
+# The SRAM clock gate's enable stuck open. The macro then also sees the
+# idle edges, after which its read data is unknown, so the proof compares
+# the buffer's outputs only where they are used.
+MITER[seed1:17]=buffer_miter
+FILE[seed1:17]=rtl/sram_512x32.sv
+LINE[seed1:17]=34
+TEXT[seed1:17]='  assign access = port0_enable | 1'"'"'b1;'
+
 # Runs only when named: undecided within 900 s so far, and no proof
 MITER[seed1:96]=detector_miter
 FILE[seed1:96]=rtl/first_path.sv
@@ -43,15 +51,25 @@ LINE[visible:clip]=202
 TEXT[visible:clip]='      head_clipped <= ~push_clipped;'
 EXPECT[visible:clip]=open
 
-ORDER=(seed1:5 seed1:110 seed2:13 visible:clip)
+# A port 1 read alone that the gate does not pass, which must not be proved
+MITER[visible:access]=buffer_miter
+FILE[visible:access]=rtl/sram_512x32.sv
+LINE[visible:access]=34
+TEXT[visible:access]='  assign access = port0_enable | 1'"'"'b0;'
+EXPECT[visible:access]=open
+
+ORDER=(seed1:5 seed1:110 seed2:13 seed1:17 visible:clip visible:access)
 if [ $# -gt 0 ]; then
   ORDER=("$@")
 fi
 
 # ---------------------------------------------------------------- proofs
 # Sources and clocking of each miter. Frame control's proofs take the
-# clock gate as open, the detector's model its latch on both clock edges.
-declare -A SOURCES MULTICLOCK ENGINE
+# clock gate as open, the detector's and the buffer's model its latch on
+# both clock edges. The buffer's mutant sits one level down, so the buffer
+# is copied to instantiate it, and its macro model has undriven words that
+# are made free.
+declare -A SOURCES MULTICLOCK ENGINE PARENT FREE
 SOURCES[queue_miter]="rtl/jialing_pkg.sv rtl/clock_gate.sv rtl/cir_input.sv rtl/frame_control.sv
   rtl/solver_sequencer.sv tests/formal/gate_cell_formal.sv tests/formal/queue_miter.sv"
 MULTICLOCK[queue_miter]=off
@@ -60,6 +78,12 @@ SOURCES[detector_miter]="rtl/jialing_pkg.sv rtl/clock_gate.sv rtl/solver_sequenc
   rtl/result_queue.sv tests/formal/latch_gate_formal.sv tests/formal/detector_slice.sv tests/formal/detector_miter.sv"
 MULTICLOCK[detector_miter]=on
 ENGINE[detector_miter]="abc pdr"
+SOURCES[buffer_miter]="rtl/jialing_pkg.sv rtl/clock_gate.sv rtl/sram_512x32.sv rtl/antenna_buffer.sv
+  tests/formal/latch_gate_formal.sv tests/formal/sram_formal.sv tests/formal/buffer_miter.sv"
+MULTICLOCK[buffer_miter]=on
+ENGINE[buffer_miter]="abc pdr"
+PARENT[buffer_miter]=rtl/antenna_buffer.sv
+FREE[buffer_miter]="setundef -undriven -anyseq"
 status=0
 
 for key in "${ORDER[@]}"; do
@@ -78,7 +102,7 @@ for key in "${ORDER[@]}"; do
   module=$(basename "$source" .sv)
   awk -v line="${LINE[$key]}" -v text="${TEXT[$key]}" -v module="$module" '
     NR == line { print text; next }
-    $0 == "module " module { print "module " module "_mutant"; next }
+    $1 == "module" && $2 == module { sub(module, module "_mutant"); print; next }
     { print }' "$source" > "$work/mutant.sv"
   changed=$(diff "$source" "$work/mutant.sv" | grep -c '^>')
   if [ "$changed" -ne 2 ]; then
@@ -91,6 +115,22 @@ for key in "${ORDER[@]}"; do
   for file in ${SOURCES[${MITER[$key]}]}; do
     files="$files $root/$file"
   done
+
+  # Copy of the parent that instantiates the mutant
+  parent=${PARENT[${MITER[$key]}]:-}
+  if [ -n "$parent" ]; then
+    awk -v module="$module" -v parent="$(basename "$parent" .sv)" '
+      $1 == "module" && $2 == parent { sub(parent, parent "_mutant"); print; next }
+      $1 == module { sub(module, module "_mutant") }
+      { print }' "$parent" > "$work/parent.sv"
+    changed=$(diff "$parent" "$work/parent.sv" | grep -c '^>')
+    if [ "$changed" -ne 2 ]; then
+      echo "FAIL $key: copy of $parent changed $changed lines, expected the module line and one instance"
+      status=1
+      continue
+    fi
+    files="$files $work/parent.sv"
+  fi
 
   cat > "$work/proof.sby" <<SBY
 [options]
@@ -106,6 +146,7 @@ read_slang --top ${MITER[$key]} --timescale 1ns/1ps $files $work/mutant.sv
 chformal -remove t:\$check c:a_* %d
 prep -top ${MITER[$key]}
 setundef -zero -init
+${FREE[${MITER[$key]}]:-}
 opt_merge
 opt_clean
 SBY
