@@ -364,10 +364,10 @@ foreach gate $gates {
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# Each SRAM clock pin hangs, behind its clock gate and one buffer, on a
-# free-running leaf net chosen so that the macro is clocked just after every
-# register that captures its read data. The gate and the buffer stand at the
-# leaf's driver, and the buffer drives the long wire.
+# Each SRAM clock pin hangs, behind its clock gate and mostly one buffer, on
+# a free-running leaf net chosen so that the macro is clocked just after
+# every register that captures its read data. The gate and the buffer stand
+# at the leaf's driver, and the buffer drives the long wire.
 # The read data is held only until the macro's next rising edge, and the
 # macro's model cannot show that hold.
 
@@ -399,9 +399,11 @@ foreach inst [$block getInsts] {
     # The leaves beside the far clock pins of the southern macros belong to
     # the registers region and come 0.15 ns after the rest, so no leaf there
     # was early enough, and a leaf 800 um away brought the macro 0.4 ns
-    # after its captures. The nearest branch net above each leaf with the
-    # leaves' polarity is kept as well, taken at the input of the cell it
-    # feeds, for a macro that no leaf brings within 0.1 ns of its aim.
+    # after its captures. The branch nets above each leaf with the leaves'
+    # polarity are kept as well, taken at the input of the cell that they
+    # feed on the way down, and a branch net is taken where it costs less
+    # than the best leaf. The clock gate ahead of each macro's buffer makes
+    # the leaves too late for more macros.
     set branch $net
     set inverted 0
     while {[llength [set parent [clock_parent $branch]]]} {
@@ -411,35 +413,51 @@ foreach inst [$block getInsts] {
         set branch $branch_input
         if {$inverted} continue
         set key [$branch_driver getName]
-        if {![dict exists $branches $key]} {
-            lassign [$branch_driver getLocation] x y
-            dict set branches $key [list $branch $x $y [latest_arrival "$key/A" $slow_corner]]
-        }
-        break
+        if {[dict exists $branches $key]} break
+        lassign [$branch_driver getLocation] x y
+        dict set branches $key [list $branch $x $y [latest_arrival "$key/A" $slow_corner]]
     }
 }
 
 # The buffer and its wire take about 0.28 ns and 0.25 ns/mm at ss on these
 # estimates (0.31 ns at 110 um, 0.50 ns at 874 um), and the gate ahead of the
-# buffer about 0.3 ns by the library's table. The leaf is picked for the
-# macro to come 0.2 ns after its latest capture register, with a small charge
-# on distance, because a long wire is foretold less well. Extracted, the
-# macros came about 0.1 ns nearer their registers than these estimates.
-proc pick_leaf {leaves x0 y0 earliest dbu} {
+# buffer about 0.35 ns (0.3 ns by the library's table, 0.05 ns more in the
+# first layout with the gates). The leaf is picked for the macro to come
+# 0.15 ns after its latest capture register, with a small charge on
+# distance, because a long wire is foretold less well. Extracted, the macros
+# came 0.05 to 0.11 ns nearer their registers than these estimates. The aim
+# was 0.2 ns until the gates came, and it then put the latest macro 0.637 ns
+# after the earliest sink.
+# A macro within 0.2 mm of a leaf's driver may instead take its gate alone,
+# without the buffer, at about 0.35 ns and 1.2 ns/mm (library table, with
+# the wire's capacitance as the gate's load), where that comes nearer the
+# aim than every buffered choice.
+set sram_aim 0.15
+proc pick_leaf {leaves x0 y0 earliest dbu {direct 0}} {
     set best {}
     set best_cost 1e12
     dict for {name record} $leaves {
         lassign $record net x y arrival
         set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu) / 1000.0}]
-        set macro [expr {$arrival + 0.30 + 0.28 + 0.25 * $distance}]
+        if {$direct} {
+            if {$distance > 0.2} continue
+            set macro [expr {$arrival + 0.35 + 1.2 * $distance}]
+        } else {
+            set macro [expr {$arrival + 0.35 + 0.28 + 0.25 * $distance}]
+        }
         if {$macro < $earliest} continue
         set cost [expr {$macro - $earliest + 0.1 * $distance}]
         if {$cost < $best_cost} {
             set best_cost $cost
-            set best [list $net $x $y $arrival [expr {$distance * 1000}] $macro]
+            set best [list $net $x $y $arrival [expr {$distance * 1000}] $macro $direct]
         }
     }
     return $best
+}
+
+# Cost of a choice as pick_leaf counts it
+proc leaf_cost {choice earliest} {
+    return [expr {[lindex $choice 5] - $earliest + 0.1 * [lindex $choice 4] / 1000.0}]
 }
 
 set hung 0
@@ -459,22 +477,29 @@ foreach entry $::sram_clock_pins {
     set box [[$inst findITerm $pin] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set choice [pick_leaf $leaves $pin_x $pin_y [expr {$latest + 0.2}] $dbu]
+    set earliest [expr {$latest + $sram_aim}]
+    set choice [pick_leaf $leaves $pin_x $pin_y $earliest $dbu]
     if {![llength $choice]} { error "post_cts.tcl: no leaf net late enough for $inst_name/$pin" }
-    if {[lindex $choice 5] > $latest + 0.3} {
-        set branch_choice [pick_leaf $branches $pin_x $pin_y [expr {$latest + 0.2}] $dbu]
-        if {[llength $branch_choice] && [lindex $branch_choice 5] < [lindex $choice 5]} { set choice $branch_choice }
+    foreach option [list [pick_leaf $leaves $pin_x $pin_y $earliest $dbu 1] \
+                         [pick_leaf $branches $pin_x $pin_y $earliest $dbu]] {
+        if {[llength $option] && [leaf_cost $option $earliest] < [leaf_cost $choice $earliest]} {
+            set choice $option
+        }
     }
-    lassign $choice leaf leaf_x leaf_y leaf_arrival distance
+    lassign $choice leaf leaf_x leaf_y leaf_arrival distance macro direct
 
     [$gate findITerm CLK] connect $leaf
     $gate setLocation $leaf_x $leaf_y
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins "$inst_name/$pin"] \
-                    -location [list [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]] \
-                    -buffer_name sram_clock -net_name sram_clock]
-    puts [format "SRAM clock: %s/%s on %s at %.0f um, leaf %.3f ns, capture latest %.3f ns" \
-              $inst_name $pin [$leaf getName] $distance $leaf_arrival $latest]
-    lappend hangs [list "$inst_name/$pin" [get_full_name $buffer] $latest $choice $pin_x $pin_y $gate_name]
+    set buffer_name ""
+    if {!$direct} {
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins "$inst_name/$pin"] \
+                        -location [list [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]] \
+                        -buffer_name sram_clock -net_name sram_clock]
+        set buffer_name [get_full_name $buffer]
+    }
+    puts [format "SRAM clock: %s/%s on %s at %.0f um, leaf %.3f ns, capture latest %.3f ns%s" \
+              $inst_name $pin [$leaf getName] $distance $leaf_arrival $latest [expr {$direct ? ", no buffer" : ""}]]
+    lappend hangs [list "$inst_name/$pin" $buffer_name $latest $choice $pin_x $pin_y $gate_name]
     incr hung
 }
 
@@ -486,21 +511,23 @@ proc hang_gate {block gate_name buffer_name choice} {
     $input disconnect
     $input connect $net
     $gate setLocation $x $y
-    [$block findInst $buffer_name] setLocation $x $y
+    if {$buffer_name ne ""} { [$block findInst $buffer_name] setLocation $x $y }
 }
 
 # A macro that comes more than 0.1 ns from its aim takes a second leaf, with
 # the aim moved by that error, and keeps whichever leaf comes nearer the aim
-# without coming less than 0.1 ns after its capture registers.
+# without coming less than 0.1 ns after its capture registers. Branch nets
+# are left out here: one taken as a second choice put its macro 0.175 ns
+# before its capture registers once extracted.
 estimate_parasitics -placement
 set moves {}
 for {set index 0} {$index < [llength $hangs]} {incr index} {
     lassign [lindex $hangs $index] macro_pin buffer_name latest choice pin_x pin_y gate_name
     set before [latest_arrival $macro_pin $slow_corner]
-    set error [expr {$before - $latest - 0.2}]
-    puts [format "SRAM clock: %s %+.3f ns from its aim, %.3f ns foretold" $macro_pin $error [expr {[lindex $choice 5] - $latest - 0.2}]]
+    set error [expr {$before - $latest - $sram_aim}]
+    puts [format "SRAM clock: %s %+.3f ns from its aim, %.3f ns foretold" $macro_pin $error [expr {[lindex $choice 5] - $latest - $sram_aim}]]
     if {abs($error) < 0.1} continue
-    set second [pick_leaf $leaves $pin_x $pin_y [expr {$latest + 0.2 - $error}] $dbu]
+    set second [pick_leaf $leaves $pin_x $pin_y [expr {$latest + $sram_aim - $error}] $dbu [lindex $choice 6]]
     if {![llength $second] || [lindex $second 0] eq [lindex $choice 0]} continue
     hang_gate $block $gate_name $buffer_name $second
     lappend moves [list $index $second $before]
@@ -511,7 +538,7 @@ foreach move $moves {
     lassign $move index second before
     lassign [lindex $hangs $index] macro_pin buffer_name latest choice pin_x pin_y gate_name
     set after [latest_arrival $macro_pin $slow_corner]
-    set aim [expr {$latest + 0.2}]
+    set aim [expr {$latest + $sram_aim}]
     if {$after < $latest + 0.1 || abs($after - $aim) >= abs($before - $aim)} {
         hang_gate $block $gate_name $buffer_name $choice
         set after $before
@@ -524,7 +551,9 @@ foreach move $moves {
 }
 estimate_parasitics -placement
 puts "SRAM clocks on a second leaf: $kept of [llength $moves]"
-foreach hang $hangs { set_dont_touch [get_cells [lindex $hang 1]] }
+foreach hang $hangs {
+    if {[lindex $hang 1] ne ""} { set_dont_touch [get_cells [lindex $hang 1]] }
+}
 if {$hung != 16} { error "post_cts.tcl: $hung SRAM clock pins hung, not 16" }
 detailed_placement
 
