@@ -194,12 +194,16 @@ read of the same address is 512 taps later, so a segment cut short would
 break it. Such a segment aborts the frame (Jialing-AOA Interface, section
 3.2).
 
+Both clock pins of a macro stop in every cycle in which neither port is used
+(section 3). In the testbench's workload run of 22,415 cycles, bank 0 of each
+antenna is clocked in 13,197 cycles and bank 1 in 8,805 (run r26).
+
 2.2 Read Timing
 ---------------
 
 The macro samples its address and controls at the rising edge of its clock.
 The read data appears after the following falling edge and is held only until
-the next rising edge. Each read port is therefore captured at that rising edge
+the next rising edge that the macro's clock gates pass. Each read port is therefore captured at that rising edge
 by a register next to the macro's pins, with no logic ahead of it. At the slow
 corner the data reaches the register about 6.6 ns into the cycle (section
 12.2). From a requester's ``rd_en`` to the registered data on ``bus_q``
@@ -313,7 +317,8 @@ crossing state of each event (a toggle and its ``clk_axi`` copy) is cleared
 while either reset is asserted, so that a reset of one domain alone raises no
 event in the other. A synchronous reset reaches a clock-gated bank only while
 its gate is open, so every gate enable of a bank with a reset value includes
-the reset. The pass-through has no reset.
+the reset. The SRAM clock gates (section 3) open only for an access, because
+the macros hold no reset value. The pass-through has no reset.
 
 10.2 Scan
 ---------
@@ -332,13 +337,14 @@ domain, so no lockup latch is needed. The chains are listed below.
                              ``event_crossing``
    ============  ==========  ===============================================
 
-Register banks are clock-gated through the ``clock_gate`` wrapper of
-``sky130_fd_sc_hd__sdlclkp``, whose test enable is tied to ``scan_en``, so
-every gate is open during shift. A word of 16 bits or more that is written
-as a whole gets a gate of its own, opened exactly in the cycles that write
-it, so that it needs no hold multiplexer. Narrower registers keep a load
-enable. The gates by unit are listed below. Each unit's section gives its
-gated banks and their enables.
+Register banks and the SRAM clock pins are clock-gated through the
+``clock_gate`` wrapper of ``sky130_fd_sc_hd__sdlclkp``, whose test enable is
+tied to ``scan_en``, so every gate is open during shift. A word of 16 bits
+or more that is written as a whole gets a gate of its own, opened exactly in
+the cycles that write it, so that it needs no hold multiplexer. Narrower
+registers keep a load enable. Each SRAM macro has two gates on one enable,
+one for each clock pin (section 2.1). The gates by unit are listed below.
+Each unit's section gives its gated banks and their enables.
 
 .. table::
 
@@ -346,17 +352,19 @@ gated banks and their enables.
    Unit                    Clock       Gates
    ======================  ==========  =====
    ``jacobi_solver``       clk_core    33
+   ``sram_512x32`` (x8)    clk_core    16
    ``covariance``          clk_core    12
    ``first_path``          clk_core    6
    ``music_scan``          clk_core    6
    ``result_queue``        clk_core    4
    ``solver_sequencer``    clk_core    1
    ``axi_regs``            clk_axi     6
-   Total                               68
+   Total                               84
    ======================  ==========  =====
 
 The byte lanes of DETECT and FLOOR are written by their own strobes, so
-those registers keep their load enables under the configuration gate. The SRAMs are not in the chains. The shift
+those registers keep their load enables under the configuration gate. The
+SRAMs are not in the chains. The shift
 mode itself is given in the Jialing-AOA Interface, section 2.3. The chain
 lengths come from the first scan insertion, and a shift simulation runs
 through every chain.
@@ -583,7 +591,8 @@ and the ECO revision (run r16b) gives the same figures within 1 ps.
    ======================  ==========  ==========
 
 Every port meets 0.05 ns at both corners, also with C taken as zero, so the
-result does not rest on the estimate of C. The clock-tree script computes m
+result does not rest on the estimate of C. With the SRAM clock gates (run
+r26c) the worst margin is +0.670 ns at ss and +0.338 ns at ff. The clock-tree script computes m
 for each of the 512 capture registers (eight macros, ports 0 and 1, 32 bits)
 at both corners, finds the registers from the fan-out of the ``dout`` pins,
 and fails when a margin is under 0.05 ns or a term cannot be found.

@@ -173,8 +173,9 @@ the channel, balanced and bounded to 0.45 ns of skew of its own. A tighter
 bound falls under the builder's own reserve for legalizing and routing and
 gives a deeper tree of smaller leaves.
 
-Each of the 68 clock gates is moved to the centre of its registers, and the
-trees behind the gates are built before the gates are hung. Each gate then
+Each of the 68 register clock gates is moved to the centre of its
+registers, and the trees behind the gates are built before the gates are
+hung. Each gate then
 hangs on the ancestor net of the same polarity whose earlier arrival makes
 up for the gate and the tree behind it, and a branch left late counts twice
 against one left early. Gates that would hang on the centre net or the two
@@ -187,41 +188,51 @@ The ``clk_axi`` tree serves 202 registers in the registers region. Its six
 gates hang on the root, and its free registers get buffers at the root to
 meet them.
 
-The SRAM clock pins are taken off the clock before the tree is built. Each
-is then driven by its own ``clkbuf_16`` from a free-running leaf net chosen
-to bring the macro 0.2 ns after the latest register that captures that
-port's read data, taking the buffer and its wire as 0.28 ns and 0.25 ns/mm
-at ss. The read data is held only until the macro's next rising edge, so
+Each SRAM clock pin has a clock gate of its own (section 3), whose clock
+input is taken off the clock before the tree is built. The gate is then hung
+on a free-running leaf net, or on a branch net above the leaves, with a
+``clkbuf_16`` behind it that drives the wire to the pin. Both stand at the
+driver of the chosen net. The net is chosen to bring the macro 0.15 ns after
+the latest register that captures that port's read data, taking the gate as
+0.35 ns and the buffer and its wire as 0.28 ns and 0.25 ns/mm at ss. A macro
+within 0.2 mm of a leaf's driver may take its gate alone, without the
+buffer, where that comes nearer the aim. The read data is held only until the macro's next clocked edge, so
 the lag of the capture clock behind the macro clock must be at most 0 ns at
-mean arrivals. The hold margin of each capture register, with OCV and the
+mean arrivals. The macro may not come much later than its captures either,
+because the latest capture registers stand only about 0.2 ns under the skew
+limit above the earliest sink. The hold margin of each capture register, with OCV and the
 read data's change after the edge, is derived in section 12.7.
 
 The project's clock script measures the trees on the routed layout with
 parasitics that it extracts with the kit's maximum RC rules at ss and its
 minimum rules at ff. Each arrival is the mean of the early and late arrival
 of the rising edge, which is how the port budgets count it. The table below
-gives the figures of run r13f against the targets of section 12.6.
+gives the figures of run r26c, the first layout with the SRAM clock gates,
+against the targets of section 12.6.
 
 .. table::
 
    ==============================  ================  ================  =======
    Figure (ns)                     ss                ff                Limit
    ==============================  ================  ================  =======
-   ``clk_core`` insertion          2.783 to 3.328    0.984 to 1.241    3.5
-   ``clk_core`` skew, every sink   0.545             0.257             0.6
-   ``clk_axi`` insertion           1.317 to 1.649    0.482 to 0.610    3.5
-   ``clk_axi`` skew                0.332             0.128             0.6
-   ``clk_core`` port registers     -0.169 to +0.356  -0.112 to +0.115  0.4
-   ``clk_axi`` port registers      -0.202 to +0.131  -0.074 to +0.055  0.4
-   SRAM capture lag, worst         -0.073            -0.043            0.0
+   ``clk_core`` insertion          2.757 to 3.364    0.995 to 1.271    3.5
+   ``clk_core`` skew, every sink   0.607             0.276             0.6
+   ``clk_axi`` insertion           1.490 to 1.717    0.531 to 0.625    3.5
+   ``clk_axi`` skew                0.228             0.094             0.6
+   ``clk_core`` port registers     -0.199 to +0.178  -0.110 to +0.069  0.4
+   ``clk_axi`` port registers      -0.170 to +0.058  -0.068 to +0.026  0.4
+   SRAM capture lag, worst         -0.022            -0.019            0.0
    ==============================  ================  ================  =======
 
-Every figure is met at both corners. The latest ``clk_core`` sinks are the
-result queue's ``res_valid`` registers (3.328 ns), and the earliest the
-queue's gated entry registers (2.783 ns). Gates that the hoisting hangs on
-a branch net take a feed of their own from the root, and an SRAM clock pin
-that no leaf brings within 0.1 ns of its aim hangs on the nearest branch net
-of the right polarity, so eight macros hang on wires of 0.7 to 1.5 mm.
+The ``clk_core`` skew at ss misses its limit by 7 ps, and every other
+figure is met at both corners. The latest ``clk_core`` sink is ``clk0`` of
+antenna 3, bank 1 (3.364 ns), which no leaf brings nearer than 0.2 ns after
+its capture registers, and the earliest are ``capture1`` registers of
+antenna 0, bank 0 (2.757 ns). In release 1.0 (run r13f) the figures were
+2.783 to 3.328 ns and 0.545 ns of skew at ss. Gates that the hoisting hangs
+on a branch net take a feed of their own from the root, and an SRAM gate
+that a branch net serves better than every leaf hangs there, so nine macro
+clock pins hang on wires of 1.2 to 1.4 mm.
 
 11.8 Scan Chains
 ----------------

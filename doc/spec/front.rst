@@ -136,6 +136,15 @@ antenna, each one ``sram_512x32`` with I in bits [31:16] and Q in bits [15:0].
 The accumulate stream is registered again at each buffer so that the memory
 pins are driven from nearby registers.
 
+The two clock pins of each macro are gated in ``sram_512x32`` by two
+``clock_gate`` instances with one enable, which is high when port 0 or port 1
+is used in the cycle. Both pins must stop together, because the macro
+registers its port 0 controls on ``clk0`` and compares a port 1 read with
+them at the falling edge, so a port 1 read alone still needs a ``clk0`` edge.
+The read data of a port is held until the macro's next clocked edge, which
+comes no earlier than the edge at which its capture register takes the data.
+The macros have no reset value, so their enable does not include the reset.
+
 Accumulator pipeline
 ~~~~~~~~~~~~~~~~~~~~
 
