@@ -57,3 +57,4 @@ r27d,2026-12-23,,1,final,58416,8820,,,,,,,r27c with feeds split to 8 gates; root
 r27e,2026-12-23,bb751ef,1,final,58416,8820,0.955,0,0.115,,,701340,feeds split to 16 gates and gated branches within 0.05 ns; 2.819 to 3.404 ns and skew 0.586 ns at ss; 111.1 mW; electrical fails on scan_in[4] with no port buffer
 r27f,2026-12-23,,1,final,58416,8820,,,,,,,r27e with scan input buffers at the stitch; placement changed; insertion 3.881 ns and skew 0.879 ns at ss; rejected
 r27g,2026-12-23,e0f6340,1,final,58416,8820,0.852,0,0.120,,0,701420,r27e with scan input buffers before global routing; 2.821 to 3.408 ns and skew 0.587 ns at ss; 111.2 mW; placement power slack electrical pass; goals not met
+r26c,2026-12-23,ca92fb3,1,final,59841,8822,0.72,0,,,0,3061168,SRAM clock gates (16) on both pins of each macro; power 95.836 mW at ss against 113.217 (macros -18.711 mW; clock network +1.177); clock script fails: skew 0.607 ns at ss (limit 0.6) with insertion 2.757 to 3.364 ns; capture margin +0.670 ss +0.338 ff; reset-x and scan pass; mutants 27/30 15/20 with survivor 17 proved; timing layout and deck sign-off not run
