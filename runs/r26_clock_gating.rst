@@ -165,7 +165,7 @@ The project's checks on the layouts gave the figures below.
    ``make check-scan``                       pass, 10 chains
    ``make report-clock-tree``                fails: skew 0.607 ns at ss
    SRAM read capture margin                  +0.670 ns ss, +0.338 ns ff
-   Port registers about the mean             -0.212 to +0.167 ns (ss)
+   Port registers about the mean             -0.199 to +0.178 ns (ss)
    Flow, final setup slack                   +0.72 ns
    ========================================  ==================================
 
