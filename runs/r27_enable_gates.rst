@@ -171,7 +171,7 @@ of placed cells and 2 mW, against the 6,358 cells that the cell goal asks.
 5 Checks
 ========
 
-The following were run on the final RTL (d464d3f and the commits after it):
+The following were run on the final RTL (e67decf and the commits after it):
 ``make lint``, ``make unit`` (all five units pass), ``make bench`` (all 11
 runs pass, latency 1,507 cycles), ``make formal`` (the three proofs pass and
 the visible change stays open, as expected), ``make check-reset-x`` (RTL and

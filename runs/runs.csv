@@ -46,15 +46,15 @@ r19,2026-12-23,4cb6020,1,handoff,,8822,0.939,0,0.040,,,,hand-off views of both r
 r20,2026-12-23,ecf15c4,1,handoff,,8822,0.939,0,0.040,,,,views of r19 read again; model output budgets now derated late for max and early for min and model arcs derated at the top; 0 of 312 port-group figures beyond 0.05 ns (model outputs within 0.010); read-back passes
 r21a,2026-12-23,272bfa7,1,signoff,60358,8822,,,,,,,release attempt: both sign-off runs refused --release with --record (SIGNOFF ERROR); own checks and views passed; read-back failed for want of the sign-off reports
 r21b,2026-12-23,c2c6d46,1,signoff,60358,8822,0.934,0,0.122,,0,715455,release 1.0 from a clean checkout: SIGNOFF PASS with --release for base and ECO; own checks; views and read-back pass (336 figures within 0.050 ns); 5879 s
-r22,2026-12-23,d110dd9,1,power,77767,8822,,,,,,715455,release 1.0 base power at ss on the workload 113.22 mW: SRAMs 61.04 (24.00 of it the specification's allowance); ungated flops 18.47; clock tree 12.68; rebuffers 12.29; IR 6.93 mV; gating idle SRAM clocks would save 18.7 mW (typical view estimate)
-r23,2026-12-23,24bcf52,1,handoff,,8822,0.934,0,0.122,,,,release 1.0 layout: hand-off SDC per mode and corner with sign-off's reference pins (within 0.7 ps); read-back grounds the coupling caps that the top dropped on 93 port nets; worst netlist figure 0.049 to 0.001 ns (AXI input hold at ff -0.049 to 0.000); model 0.008; 360 figures pass
-r24,2026-12-23,75fbd9b,1,signoff,,,,,,,,,IR feed points written by make from the floorplan DEF into the build folder for both configurations; committed file removed; same 260 points on the 1.0 die and IR drop 0.43% (power and ir groups); old file fails with 260 faults against a floorplan at 52% utilization (3383.68 x 1691.84 um)
-r25,2026-12-23,c0c53ed,1,hold,,8822,0.934,0,0.150,,0,,hold repaired after detailed routing on sign-off's parasitics (make hold): sign-off hold at ff +0.12209 to +0.15019 ns and setup at ss +0.934 unchanged; 51 buffers added and 1 cell sized; 0 router violations and 0 antenna nets; trials: default repair 566 buffers and 415 sized (r25a) and constraints of both corners +0.14889 ns (r25b); ECO unchanged at 543 moved and 102 resized and passes slack electrical frozen routing antenna; only those groups run
+r22,2026-12-23,fff6908,1,power,77767,8822,,,,,,715455,release 1.0 base power at ss on the workload 113.22 mW: SRAMs 61.04 (24.00 of it the specification's allowance); ungated flops 18.47; clock tree 12.68; rebuffers 12.29; IR 6.93 mV; gating idle SRAM clocks would save 18.7 mW (typical view estimate)
+r23,2026-12-23,fa1c622,1,handoff,,8822,0.934,0,0.122,,,,release 1.0 layout: hand-off SDC per mode and corner with sign-off's reference pins (within 0.7 ps); read-back grounds the coupling caps that the top dropped on 93 port nets; worst netlist figure 0.049 to 0.001 ns (AXI input hold at ff -0.049 to 0.000); model 0.008; 360 figures pass
+r24,2026-12-23,19cb25c,1,signoff,,,,,,,,,IR feed points written by make from the floorplan DEF into the build folder for both configurations; committed file removed; same 260 points on the 1.0 die and IR drop 0.43% (power and ir groups); old file fails with 260 faults against a floorplan at 52% utilization (3383.68 x 1691.84 um)
+r25,2026-12-23,8130afb,1,hold,,8822,0.934,0,0.150,,0,,hold repaired after detailed routing on sign-off's parasitics (make hold): sign-off hold at ff +0.12209 to +0.15019 ns and setup at ss +0.934 unchanged; 51 buffers added and 1 cell sized; 0 router violations and 0 antenna nets; trials: default repair 566 buffers and 415 sized (r25a) and constraints of both corners +0.14889 ns (r25b); ECO unchanged at 543 moved and 102 resized and passes slack electrical frozen routing antenna; only those groups run
 r27a,2026-12-23,ecdd72d,1,synthesis,60358,8822,-2.903,-1814.8,,,,526193,release 1.0 RTL rebuilt; 2215 enable flops without reset and 150 with one; 27 clock gates; standard cells only
-r27b,2026-12-23,86c0398,1,final,59194,8820,,,,,,,a gate for every Jacobi word and the lane's pair registers; clock script fails: insertion 3.604 ns and skew 0.750 ns at ss; rejected
-r27c,2026-12-23,d464d3f,1,final,58416,8820,,,,,,,68 gates with the detector and covariance and MUSIC words; skew 0.764 ns at ss (eigenvector element behind a 31-gate feed at 3.491 ns); rejected
+r27b,2026-12-23,283209c,1,final,59194,8820,,,,,,,a gate for every Jacobi word and the lane's pair registers; clock script fails: insertion 3.604 ns and skew 0.750 ns at ss; rejected
+r27c,2026-12-23,e67decf,1,final,58416,8820,,,,,,,68 gates with the detector and covariance and MUSIC words; skew 0.764 ns at ss (eigenvector element behind a 31-gate feed at 3.491 ns); rejected
 r27d,2026-12-23,,1,final,58416,8820,,,,,,,r27c with feeds split to 8 gates; root buffer 0.165 ns later; insertion 3.567 ns and skew 0.717 ns at ss; rejected
-r27e,2026-12-23,bb751ef,1,final,58416,8820,0.955,0,0.115,,,701340,feeds split to 16 gates and gated branches within 0.05 ns; 2.819 to 3.404 ns and skew 0.586 ns at ss; 111.1 mW; electrical fails on scan_in[4] with no port buffer
+r27e,2026-12-23,8d00b8b,1,final,58416,8820,0.955,0,0.115,,,701340,feeds split to 16 gates and gated branches within 0.05 ns; 2.819 to 3.404 ns and skew 0.586 ns at ss; 111.1 mW; electrical fails on scan_in[4] with no port buffer
 r27f,2026-12-23,,1,final,58416,8820,,,,,,,r27e with scan input buffers at the stitch; placement changed; insertion 3.881 ns and skew 0.879 ns at ss; rejected
-r27g,2026-12-23,e0f6340,1,final,58416,8820,0.852,0,0.120,,0,701420,r27e with scan input buffers before global routing; 2.821 to 3.408 ns and skew 0.587 ns at ss; 111.2 mW; placement power slack electrical pass; goals not met
-r26c,2026-12-23,ca92fb3,1,final,59841,8822,0.72,0,,,0,3061168,SRAM clock gates (16) on both pins of each macro; power 95.836 mW at ss against 113.217 (macros -18.711 mW; clock network +1.177); clock script fails: skew 0.607 ns at ss (limit 0.6) with insertion 2.757 to 3.364 ns; capture margin +0.670 ss +0.338 ff; reset-x and scan pass; mutants 27/30 15/20 with survivor 17 proved; timing layout and deck sign-off not run
+r27g,2026-12-23,92117ad,1,final,58416,8820,0.852,0,0.120,,0,701420,r27e with scan input buffers before global routing; 2.821 to 3.408 ns and skew 0.587 ns at ss; 111.2 mW; placement power slack electrical pass; goals not met
+r26c,2026-12-23,132aa4e,1,final,59841,8822,0.72,0,,,0,3061168,SRAM clock gates (16) on both pins of each macro; power 95.836 mW at ss against 113.217 (macros -18.711 mW; clock network +1.177); clock script fails: skew 0.607 ns at ss (limit 0.6) with insertion 2.757 to 3.364 ns; capture margin +0.670 ss +0.338 ff; reset-x and scan pass; mutants 27/30 15/20 with survivor 17 proved; timing layout and deck sign-off not run
