@@ -417,6 +417,27 @@ cells (run r15), 0.4% less than the netlist of run r02a, whose count of
 the first estimate of 37,000 cells and 18% below the locked ceiling of
 74,000.
 
+The outline of release 1.1 is derived again from its frozen netlist
+(section 14) with the same rule. The netlist holds 53,411 standard cells,
+0.5507 mm2 once every flip-flop is counted at its scan twin, and the eight
+macros take 2.2763 mm2. Taps take 0.46 um of every 28 um of row, a share of
+0.0164, and only outside the macros, so the core must hold
+
+.. math::
+
+   A_\mathrm{core} = \frac{0.5507 + 2.2763 \times (1 - 0.0164)}{0.46 - 0.0164}
+   = 6.289\ \mathrm{mm^2}
+
+The smallest 2:1 die whose core reaches that in whole rows has a core of
+650 rows, 3,559.0 x 1,768.0 um (6.292 mm2), and a die of 3,579.52 x
+1,789.76 um (6.406 mm2, 1.2% below release 1.0). The floorplan check reads a
+starting utilization of 45.98% from the floorplan. The pin edges, the macro
+rows and columns and the data flow are those of release 1.0, and the macros
+still fit. The height holds the two macro rows (833.1 um), strips of 42.6
+and 46.2 um to the core edge and a channel of 846.2 um (at least 400 um is
+needed). The width holds the four columns (2,732.4 um), the two 60 um gaps,
+a spine of 466.6 um (at least 200 um) and the 240 um east strip.
+
 12.2 SRAM Read Path
 -------------------
 
