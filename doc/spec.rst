@@ -710,7 +710,15 @@ few taps of the first, which share its 16 snapshots.
 14 RTL Freeze
 =============
 
-The RTL is frozen at commit 74bae9a. The first freeze, at commit 01067b7
+The RTL of release 1.1 is frozen at commit 24c1048. It differs from that of
+release 1.0 by clock gates only: a gate for every word of 16 bits or more
+that is written as a whole, in place of its hold multiplexers (run r27), and
+two gates on each SRAM macro that stop both clock pins while neither port is
+used (run r26). The testbench and its cases are those of release 1.0 and
+pass unchanged. The reasons stand in run r22, which measured where the power
+goes, and in the commits.
+
+The RTL of release 1.0 is frozen at commit 74bae9a. The first freeze, at commit 01067b7
 (run r07b), was reopened once, because the equivalence checker could not
 pair the placed netlist's registers with the RTL's. The result queue's read
 of a third entry by a two-bit pointer was then defined at the unused
