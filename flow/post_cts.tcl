@@ -71,6 +71,32 @@ proc mean_arrival {pins corner} {
 }
 
 # ============================================================================
+# Weak tree cells
+# ============================================================================
+# With the 84 gates of release 1.1 the tree builder left drive-2 inverters
+# on the fifth level, each driving a long wire to a clkbuf_16, at 0.45 to
+# 0.63 ns of slew. The 685 registers below them came up to 0.8 ns after the
+# rest. Every tree cell over the slew below takes the strongest cell of its
+# kind, before the gates are balanced against the tree. At 0.35 ns the skew
+# stayed at 0.754 ns, and at 0.25 ns it fell to 0.578 ns.
+set tree_slew_limit 0.25
+set resized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(clk)?(inv|buf)_\d+$} $master]} continue
+    set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+    if {[get_property $output slew_max] <= $tree_slew_limit} continue
+    set strongest [regsub {_\d+$} $master _16]
+    if {$strongest eq $master} continue
+    replace_cell [get_cells [$inst getName]] $strongest
+    incr resized
+    puts "Clock tree cell [$inst getName]: $master to $strongest"
+}
+puts "Clock tree cells over $tree_slew_limit ns of slew resized: $resized"
+estimate_parasitics -placement
+
+# ============================================================================
 # Clock gates
 # ============================================================================
 # The tree builder grows the tree behind each clock gate on its own and does
@@ -268,6 +294,65 @@ foreach feed_inst [$block getInsts] {
     odb::dbNet_destroy $feed_net
 }
 estimate_parasitics -placement
+
+# Feed root
+# The feeds across the die loaded the root net with 0.47 pF, at 0.7 ns of
+# slew, which made every free register 0.2 to 0.3 ns later. A second buffer
+# beside the root, on the clock input itself, drives the feeds instead, so
+# the gated branches keep one buffer ahead of their feed. Behind the root it
+# made them 0.35 ns late (skew 1.42 ns).
+set feed_loads {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {![string match clk_core_feed* [[$iterm getInst] getName]]} continue
+    lappend feed_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+if {[llength $feed_loads] > 1} {
+    set feed_cells [get_cells [lmap load $feed_loads { lindex [split $load /] 0 }]]
+    unset_dont_touch $feed_cells
+    lassign [[$block findInst clk_core_root] getLocation] x y
+    set feed_root [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $feed_loads] \
+                       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 20}]] \
+                       -buffer_name clk_core_feed_root -net_name clk_core_feed_root]
+    set feed_root_inst [$block findInst [get_full_name $feed_root]]
+    set feed_input [$feed_root_inst findITerm A]
+    $feed_input disconnect
+    $feed_input connect [[[$block findInst clk_core_root] findITerm A] getNet]
+    set_dont_touch $feed_root
+    set_dont_touch $feed_cells
+    puts "Feed root [get_full_name $feed_root]: [llength $feed_loads] feeds"
+    estimate_parasitics -placement
+
+    # The free registers now come earlier, and gates on the feeds that are
+    # late against them hang on the feed root itself, one buffer earlier.
+    # Those that come early take delay buffers further below.
+    set sample {}
+    set index 0
+    foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "name == CLK"] {
+        if {[string match *sdlclkp* [get_property [$pin instance] ref_name]]} continue
+        if {[incr index] % 8 || [dict exists $all_gated [get_full_name $pin]]} continue
+        lappend sample [latest_arrival $pin $slow_corner]
+    }
+    set free_now [expr {[tcl::mathop::+ {*}$sample] / [llength $sample]}]
+    set feed_root_net [[$feed_root_inst findITerm X] getNet]
+    set lift_limit 0.05
+    set lifted 0
+    foreach gate $gates {
+        set pins [dict get $gated_pins [$gate getName]]
+        if {![llength $pins]} continue
+        set clock_net [[$gate findITerm CLK] getNet]
+        if {$clock_net eq "NULL" || ![string match clk_core_feed* [$clock_net getName]]} continue
+        set late [expr {[mean_arrival $pins $slow_corner] - $free_now}]
+        if {$late <= $lift_limit} continue
+        set iterm [$gate findITerm CLK]
+        $iterm disconnect
+        $iterm connect $feed_root_net
+        incr lifted
+        puts [format "Clock gate %s: %.3f ns late, hung on the feed root" [$gate getName] $late]
+    }
+    puts [format "Free registers at %.3f ns, gates hung on the feed root: %d" $free_now $lifted]
+    estimate_parasitics -placement
+}
 
 set taken [dict create]
 foreach gate $gates {
