@@ -429,3 +429,40 @@ its cover.
        placement settings tried.
      - Run r28.
      - cells passing, area open (r28)
+   * - P6
+     - Every SRAM macro drew its clock power in every cycle, 36.8 mW of the
+       block's 113.2 mW, whether a port was used or not (run r22). A gate
+       on one clock pin alone leaves the other port's read unknown, because
+       the macro checks a port 1 read against port 0 controls latched on
+       ``clk0``.
+     - minor
+     - Two gates on one enable stop both clock pins while neither port is
+       used. Each gate is hung with its buffer on a leaf that brings the
+       macro after its capture registers. The enable stuck open (mutant
+       17) is proved to change no used output.
+     - Runs r26 and r29. Clock-tree report with the read capture margin.
+       ``make formal``.
+     - passing (r29; +0.649 ns at ss, +0.310 ns at ff, estimates)
+   * - P7
+     - 41 gates for the wide words brought the design to 84 gates. Joined,
+       the two sets of gates gave 1.102 ns of skew and 4.164 ns of
+       insertion at ss against 0.6 and 3.5 ns, although each set closed
+       alone.
+     - serious
+     - The hook after the tree resizes weak tree cells, feeds the gates
+       from a second buffer beside the root and hangs late feed gates on
+       it. No new gated bank has a reset value, so the reset rule of
+       finding R5 adds no enable term.
+     - Run r29. Clock-tree report, four-state reset check and scan shift in
+       ``make signoff``.
+     - passing (r29; 3.230 ns and 0.572 ns)
+   * - P8
+     - A mutant that inverts the clock at the gate of eigenvector element
+       (2,0) survives: the element then loads half a cycle early, and by
+       the solver's schedule no read falls in that half cycle.
+     - minor
+     - None yet. It is argued invisible at the ports by reading only, and
+       listed with the survivors of run r17.
+     - Run r27.
+     - open (listed)
+
