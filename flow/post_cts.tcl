@@ -297,10 +297,10 @@ estimate_parasitics -placement
 
 # Feed root
 # The feeds across the die loaded the root net with 0.47 pF, at 0.7 ns of
-# slew, which made every free register 0.2 to 0.3 ns later. A second buffer
-# beside the root, on the clock input itself, drives the feeds instead, so
-# the gated branches keep one buffer ahead of their feed. Behind the root it
-# made them 0.35 ns late (skew 1.42 ns).
+# slew, which made every free register 0.2 to 0.3 ns later. Buffers beside
+# the root, on the clock input itself, drive the feeds instead, so the gated
+# branches keep one buffer ahead of their feed. Behind the root they made
+# them 0.35 ns late (skew 1.42 ns).
 set feed_loads {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
@@ -310,17 +310,35 @@ foreach iterm [$root_net getITerms] {
 if {[llength $feed_loads] > 1} {
     set feed_cells [get_cells [lmap load $feed_loads { lindex [split $load /] 0 }]]
     unset_dont_touch $feed_cells
-    lassign [[$block findInst clk_core_root] getLocation] x y
-    set feed_root [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $feed_loads] \
-                       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 20}]] \
-                       -buffer_name clk_core_feed_root -net_name clk_core_feed_root]
-    set feed_root_inst [$block findInst [get_full_name $feed_root]]
-    set feed_input [$feed_root_inst findITerm A]
-    $feed_input disconnect
-    $feed_input connect [[[$block findInst clk_core_root] findITerm A] getNet]
-    set_dont_touch $feed_root
+    lassign [[$block findInst clk_core_root] getLocation] root_x root_y
+    set clock_input [[[$block findInst clk_core_root] findITerm A] getNet]
+
+    # One buffer for the west feeds and one for the east, since one for all
+    # of them and the gates hung below gave 0.761 ns of slew at ss.
+    set feed_xs [lsort -real [lmap load $feed_loads {
+        lindex [[$block findInst [lindex [split $load /] 0]] getLocation] 0 }]]
+    set split_x [lindex $feed_xs [expr {[llength $feed_xs] / 2}]]
+    set sides [dict create]
+    foreach load $feed_loads {
+        set x [lindex [[$block findInst [lindex [split $load /] 0]] getLocation] 0]
+        dict lappend sides [expr {$x < $split_x ? "west" : "east"}] $load
+    }
+    set feed_root_nets [dict create]
+    dict for {side loads} $sides {
+        set offset [expr {$side eq "west" ? -20 : 20}]
+        set feed_root [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $loads] \
+                           -location [list [expr {$root_x / double($dbu) + $offset}] [expr {$root_y / double($dbu) + 20}]] \
+                           -buffer_name clk_core_feed_root -net_name clk_core_feed_root]
+        set feed_root_inst [$block findInst [get_full_name $feed_root]]
+        set feed_input [$feed_root_inst findITerm A]
+        $feed_input disconnect
+        $feed_input connect $clock_input
+        set_dont_touch $feed_root
+        set root_net_of_side [[$feed_root_inst findITerm X] getNet]
+        foreach load $loads { dict set feed_root_nets [lindex [split $load /] 0] $root_net_of_side }
+        puts "Feed root [get_full_name $feed_root]: [llength $loads] $side feeds"
+    }
     set_dont_touch $feed_cells
-    puts "Feed root [get_full_name $feed_root]: [llength $feed_loads] feeds"
     estimate_parasitics -placement
 
     # The free registers now come earlier, and gates on the feeds that are
@@ -334,7 +352,6 @@ if {[llength $feed_loads] > 1} {
         lappend sample [latest_arrival $pin $slow_corner]
     }
     set free_now [expr {[tcl::mathop::+ {*}$sample] / [llength $sample]}]
-    set feed_root_net [[$feed_root_inst findITerm X] getNet]
     set lift_limit 0.05
     set lifted 0
     foreach gate $gates {
@@ -344,9 +361,11 @@ if {[llength $feed_loads] > 1} {
         if {$clock_net eq "NULL" || ![string match clk_core_feed* [$clock_net getName]]} continue
         set late [expr {[mean_arrival $pins $slow_corner] - $free_now}]
         if {$late <= $lift_limit} continue
+        set feed_driver [[$clock_net getFirstOutput] getInst]
+        if {![dict exists $feed_root_nets [$feed_driver getName]]} continue
         set iterm [$gate findITerm CLK]
         $iterm disconnect
-        $iterm connect $feed_root_net
+        $iterm connect [dict get $feed_root_nets [$feed_driver getName]]
         incr lifted
         puts [format "Clock gate %s: %.3f ns late, hung on the feed root" [$gate getName] $late]
     }
@@ -518,6 +537,8 @@ foreach inst [$block getInsts] {
 # the wire's capacitance as the gate's load), where that comes nearer the
 # aim than every buffered choice.
 set sram_aim 0.15
+# A buffer carries its macro at most 1.5 mm: one 1.84 mm from its macro
+# gave the clock pin 0.761 ns of slew at ss, over the limit of 0.75 ns.
 proc pick_leaf {leaves x0 y0 earliest dbu {direct 0}} {
     set best {}
     set best_cost 1e12
@@ -528,6 +549,7 @@ proc pick_leaf {leaves x0 y0 earliest dbu {direct 0}} {
             if {$distance > 0.2} continue
             set macro [expr {$arrival + 0.35 + 1.2 * $distance}]
         } else {
+            if {$distance > 1.5} continue
             set macro [expr {$arrival + 0.35 + 0.28 + 0.25 * $distance}]
         }
         if {$macro < $earliest} continue
