@@ -428,7 +428,7 @@ its cover.
        closes the rest. The cell-area goal is not reached by this or by the
        placement settings tried.
      - Run r28.
-     - cells passing, area open (r28)
+     - cells passing (53,411 in r29), area open (712,152 um2 in r29)
    * - P6
      - Every SRAM macro drew its clock power in every cycle, 36.8 mW of the
        block's 113.2 mW, whether a port was used or not (run r22). A gate
@@ -442,7 +442,7 @@ its cover.
        17) is proved to change no used output.
      - Runs r26 and r29. Clock-tree report with the read capture margin.
        ``make formal``.
-     - passing (r29; +0.649 ns at ss, +0.310 ns at ff, estimates)
+     - passing (r29; +0.655 ns at ss, +0.312 ns at ff, estimates)
    * - P7
      - 41 gates for the wide words brought the design to 84 gates. Joined,
        the two sets of gates gave 1.102 ns of skew and 4.164 ns of
@@ -455,7 +455,7 @@ its cover.
        finding R5 adds no enable term.
      - Run r29. Clock-tree report, four-state reset check and scan shift in
        ``make signoff``.
-     - passing (r29; 3.230 ns and 0.572 ns)
+     - passing (r29; 3.335 ns and 0.588 ns)
    * - P8
      - A mutant that inverts the clock at the gate of eigenvector element
        (2,0) survives: the element then loads half a cycle early, and by

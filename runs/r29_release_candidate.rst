@@ -33,28 +33,110 @@ table below gives the report's figures at ss.
 
 .. table::
 
-   =================================================  =======  =======  =====
-   Layout                                             Latest   Earliest Skew
-                                                      (ns)     (ns)     (ns)
-   =================================================  =======  =======  =====
-   SRAM gates alone (run r26c)                        3.364    2.757    0.607
-   Word gates alone (run r27g)                        3.408    2.821    0.587
-   Both, as joined                                    4.164    3.063    1.102
-   Tree cells over 0.35 ns of slew resized (29)       3.768    3.015    0.754
-   Tree cells over 0.25 ns of slew resized (145)      3.664    3.086    0.578
-   Feeds behind a buffer after the root               3.995    2.571    1.424
-   Feeds on a buffer beside the root                  3.558    2.645    0.913
-   Feed gates late by over 0.15 ns on the feed root   3.303    2.628    0.675
-   Feed gates late by over 0.05 ns on the feed root   3.230    2.657    0.572
-   =================================================  =======  =======  =====
+   ================================================  ======  ========  =====
+   Layout                                            Latest  Earliest  Skew
+                                                     (ns)    (ns)      (ns)
+   ================================================  ======  ========  =====
+   SRAM gates alone (run r26c)                       3.364   2.757     0.607
+   Word gates alone (run r27g)                       3.408   2.821     0.587
+   Both, as joined                                   4.164   3.063     1.102
+   Tree cells over 0.35 ns of slew resized (29)      3.768   3.015     0.754
+   Tree cells over 0.25 ns of slew resized (145)     3.664   3.086     0.578
+   Feeds behind a buffer after the root              3.995   2.571     1.424
+   Feeds on a buffer beside the root                 3.558   2.645     0.913
+   Feed gates late by over 0.15 ns on the feed root  3.303   2.628     0.675
+   Feed gates late by over 0.05 ns on the feed root  3.230   2.657     0.572
+   Two feed roots, west and east                     3.294   2.754     0.540
+   Same, SRAM gate buffers within 1.5 mm             3.335   2.747     0.588
+   ================================================  ======  ========  =====
 
 The last row is kept: tree cells over 0.25 ns of slew take the strongest
-cell of their kind, a second buffer beside the root, on the clock input,
-drives the gate feeds, and the five feed gates whose registers still came
-over 0.05 ns late hang on that buffer's net. A buffer after the root made
-the gated branches 0.35 ns late, because it added a stage to them alone.
+cell of their kind, two buffers beside the root, on the clock input, drive
+the gate feeds of the west and east halves, and the feed gates whose
+registers still come over 0.05 ns late hang on those buffers' nets. A buffer
+after the root made the gated branches 0.35 ns late, because it added a
+stage to them alone. A first sign-off of the layout with one feed root
+(commit 84738b4) failed the slew limit on that buffer's net (0.761 ns
+against 0.75 ns) and on the clock pin of the SRAM whose gate buffer stood
+1.84 mm from it, and its routing check was killed for want of memory while
+other runs shared the machine. The two feed roots and a 1.5 mm reach for
+an SRAM gate buffer passed the slew limit on the next layout (sign-off
+``--only electrical,slack,clocks``), and the recorded run of section 2 ran
+alone.
 The limits are 3.5 ns of insertion and 0.6 ns of skew. On the kept layout
-the port registers lie -0.210 to +0.080 ns about their mean at ss, and the
-worst SRAM read capture margin is +0.649 ns at ss and +0.310 ns at ff
+the port registers lie -0.215 to +0.089 ns about their mean at ss, and the
+worst SRAM read capture margin is +0.655 ns at ss and +0.312 ns at ff
 (estimates on the typical-only view). The hold stage after routing added
-89 cells and left +0.150 ns at ff on the flow's extraction.
+119 cells and left +0.150 ns at ff on its extraction.
+
+2 Recorded Sign-off
+===================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran alone on commit aef333a: the
+layout and the ECO rebuilt, both sign-off runs side by side at four jobs
+each, the project's own checks of both revisions, the hand-off views and
+their read-back. Both runs end::
+
+   OPEN  goals        4 of 5 items passed
+           fail cell_area_um2: 7.1215e+05 (at most 6.8e+05) [open: ...]
+   SIGNOFF OPEN jialing_aoa (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN jialing_aoa_eco (not signed off): 29 passed; open: goals
+
+Every check passes but the cell-area goal, which stands in
+``signoff/pending``. The figures were written to ``runs/signoff.csv``. The
+table below gives the main figures of the base revision against release 1.0
+(run r21b).
+
+.. table::
+
+   =================================  ============  ============
+   Figure                             Release 1.0   Run r29
+   =================================  ============  ============
+   Synthesized cells                  60,358        53,411
+   Placed cells, fill and taps aside  78,194        74,268
+   Cell area (um2)                    715,455       712,152
+   Power at ss on the workload (mW)   113.22        92.54
+   Setup slack, ss (ns)               +0.934        +0.678
+   Hold slack, ff (ns)                +0.122        +0.1495
+   Die (um2)                          6,484,609     6,406,530
+   IR drop, worst rail                0.43%         0.36%
+   Lines and branches covered         98.97/98.11   98.99/98.68
+   Mutants, both draws                28/30, 15/20  26/30, 15/20
+   =================================  ============  ============
+
+The ECO revision signs off alike: +0.678 ns of setup, +0.147 ns of hold at
+ff and 92.39 mW, and its script moved 539 cells, 83 of them resized, and
+added none. The power by group of cells, from the power breakdown of this
+run against that of run r22, is given below.
+
+.. table::
+
+   ================================  ========  ========
+   Group                             r22 (mW)  r29 (mW)
+   ================================  ========  ========
+   SRAM macros, view and allowance   61.04     42.33
+   Flip-flops, ungated clock         18.47     16.87
+   Clock tree buffers and inverters  12.68     12.33
+   Timing repair rebuffers           12.29     12.88
+   Slew and capacitance repair       5.19      4.67
+   Synthesized logic                 2.22      2.08
+   Flip-flops, gated clock           0.31      0.25
+   Other cells                       1.02      1.15
+   Total                             113.22    92.54
+   ================================  ========  ========
+
+The SRAM gates give most of the saving. The 5,553 flip-flops still on the
+ungated clock draw 16.9 mW, of which the Jacobi lane's CORDIC stages take
+about 4.3 mW while the solver is idle most of the workload. They are the
+next candidate.
+
+3 Not Checked
+=============
+
+- Hold at ff is +0.1495 ns at sign-off, 0.5 ps under the flow's aim of
+  0.15 ns, since the hold stage aims exactly at the margin on estimated
+  wires for its new nets.
+- The clock skew keeps 12 ps to its limit.
+- The cell-area goal is open, so the run is not signed off.
+- Only one layout draw of the kept settings was signed off.
+

@@ -58,3 +58,6 @@ r27e,2026-12-23,8d00b8b,1,final,58416,8820,0.955,0,0.115,,,701340,feeds split to
 r27f,2026-12-23,,1,final,58416,8820,,,,,,,r27e with scan input buffers at the stitch; placement changed; insertion 3.881 ns and skew 0.879 ns at ss; rejected
 r27g,2026-12-23,92117ad,1,final,58416,8820,0.852,0,0.120,,0,701420,r27e with scan input buffers before global routing; 2.821 to 3.408 ns and skew 0.587 ns at ss; 111.2 mW; placement power slack electrical pass; goals not met
 r26c,2026-12-23,132aa4e,1,final,59841,8822,0.72,0,,,0,3061168,SRAM clock gates (16) on both pins of each macro; power 95.836 mW at ss against 113.217 (macros -18.711 mW; clock network +1.177); clock script fails: skew 0.607 ns at ss (limit 0.6) with insertion 2.757 to 3.364 ns; capture margin +0.670 ss +0.338 ff; reset-x and scan pass; mutants 27/30 15/20 with survivor 17 proved; timing layout and deck sign-off not run
+r28,2026-12-23,e6147b8,1,grt,53646,8822,0.527,0,0.145,,,714326,synthesis at aim 1.10 and maximum effort on the release RTL: 60366 to 53646 cells; placement -0.121 ns; placement settings within the spread of draws; cell area at global route
+r29a,2026-12-24,84738b4,1,signoff,53411,8820,0.529,0,0.150,,,702015,joined clock gates (84) with one feed root: SIGNOFF FAIL: slew 0.761 ns on the feed root net and an SRAM clock pin; routing check killed for memory while other runs shared the machine
+r29b,2026-12-24,aef333a,1,signoff,53411,8820,0.678,0,0.1495,,0,712152,recorded sign-off of release 1.1: SIGNOFF OPEN base and ECO (cell-area goal pending); power 92.54 mW; clock 3.335 ns insertion and 0.588 ns skew; own checks pass
