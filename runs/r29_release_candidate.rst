@@ -83,7 +83,12 @@ their read-back. Both runs end::
    SIGNOFF OPEN jialing_aoa_eco (not signed off): 29 passed; open: goals
 
 Every check passes but the cell-area goal, which stands in
-``signoff/pending``. The figures were written to ``runs/signoff.csv``. The
+``signoff/pending``. The project's own checks passed on both revisions
+(reset, scan shift through ten chains, clock-tree report, floorplan with a
+starting utilization of 45.98%), the hand-off views of both revisions passed
+their check, and the read-back passed with 360 figures within their
+tolerance, the worst 0.025 ns (``rst_axi`` input hold at tt, netlist view).
+The whole target took 48 minutes. The figures were written to ``runs/signoff.csv``. The
 table below gives the main figures of the base revision against release 1.0
 (run r21b).
 

@@ -12,82 +12,99 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 
 ![Routed layout](doc/images/routed_small.png)
 
-This README describes release 1.0, commit c2c6d46. One `make signoff` from a
-clean checkout of that commit with an empty build folder (run r21b, 98
-minutes) gave **SIGNOFF PASS** with the release bars (`signoff run
---release`) for the base revision and for the ECO revision, and the
-project's own checks, the hand-off view checks and the read-back of the
-views at a one-instance top passed for both. `signoff/pending` is empty.
-The design is signed off. The picture is of that run's layout.
+This README describes release 1.0, commit c2c6d46, which remains the
+signed-off design. One `make signoff` from a clean checkout of that commit
+with an empty build folder (run r21b, 98 minutes) gave **SIGNOFF PASS** with
+the release bars (`signoff run --release`) for the base revision and for the
+ECO revision, and the project's own checks, the hand-off view checks and
+the read-back of the views at a one-instance top passed for both. The
+picture is of that run's layout.
+
+Release 1.1 recovers area and power on the same function, pins and budgets.
+Its RTL is frozen at commit 24c1048. Its recorded sign-off (run r29, layout
+of commit aef333a) is **SIGNOFF OPEN** for both revisions: every check
+passes, and the only open item is the specification's cell-area goal,
+missed after three attempts and listed in `signoff/pending` (712,152 um2,
+4.7% over).
+The 1.1 figures stand beside 1.0's below. Its hand-off views were written and read back at a one-instance top in
+the same run; their release and the release run of 1.1 come later, once
+the new outline is in the limits.
 
 ## Targets and results
 
-Every figure below comes from run r21b on commit c2c6d46 unless the last
-column names another run (`runs/runs.csv`, `runs/signoff.csv`).
+Every figure of the release 1.0 column comes from run r21b on commit
+c2c6d46, and every figure of the release 1.1 column from run r29
+(`runs/runs.csv`, `runs/signoff.csv`), unless the last column names
+another run.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Standard cells | first estimate about 37,000, corrected plan 60,358 (r15a) | 60,358 synthesized | r21b |
-| Synthesized cells (ceiling) | 74,000 | 60,358 | r21b |
-| `LANES` | 1 or 2, nearest the estimate | 1 (74,927 against 114,860) | r01, 8a16c86 |
-| Setup slack, func, ss | no negative slack | +0.934 ns (both revisions) | r21b |
-| Hold slack, func, ff | no negative slack | +0.122 ns (both revisions) | r21b |
-| Shift mode, setup and hold | no negative slack | +16.607 ns setup at ss, +0.122 ns hold at ff | r21b |
-| Result latency | at most 2,600 cycles (one lane) | 1,507 cycles | r21b |
-| Jacobi loop | at most 21 cycles | 20 cycles | bench assertion, r21b |
-| Clock insertion delay, every sink | at most 3.5 ns | 3.323 ns at ss (`clk_core`) | r21b |
-| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.563 ns at ss, 0.262 ns at ff | r21b |
-| Port registers about the mean | within 0.4 ns | -0.173 / +0.370 ns at ss | r21b |
-| SRAM read capture hold margin | at least 0.050 ns | +0.705 ns at ss, +0.365 ns at ff (estimate, typical-only view) | r21b |
-| Static IR drop | at most 3% per rail | 0.43% base, 0.44% ECO | r21b |
-| Die | 2:1, at most 6,490,000 um2 | 3,601.28 x 1,800.64 um (6,484,609 um2) | r21b |
-| Utilization | 46% at the floorplan | 48.0% routed | r21b |
-| DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna and router violations | r21b |
-| Coverage | 90% of lines and branches | 98.97% and 98.11% | r21b |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | r21b |
-| ECO: CIR input delay 6.0 ns | no negative slack | +3.139 ns setup at ss | r21b |
-| ECO: `adc_out` on the north edge, 6.6 ns out | no negative slack | +2.865 ns setup at ss | r21b |
-| ECO: cells added, moved or resized | 400, 1,500 | 0 added, 543 moved, 102 of them resized | r21b |
-| Hand-off views read at a top | within 0.05 ns of sign-off | 336 figures of both revisions within 0.050 ns (worst -0.049 ns, pessimistic at the top) | r21b |
+| Target | Limit | Release 1.0 | Release 1.1 (r29) | Other run |
+|---|---|---|---|---|
+| Synthesized standard cells | goal 54,000; ceiling 74,000 | 60,358 | 53,411 | r28 |
+| Placed cell area, no fill, decap or tap | goal 680,000 um2 | 715,455 um2 | 712,152 um2 (open) | r28 |
+| Power on the workload at ss | goal 108 mW | 113.22 mW | 92.54 mW base, 92.39 mW ECO | r22, r26, r27 |
+| Setup slack, func, ss | no negative slack | +0.934 ns (both) | +0.678 ns (both) | |
+| Hold slack, func, ff | no negative slack, flow's aim 0.15 ns | +0.122 ns (both) | +0.149 ns base, +0.147 ns ECO | r25 |
+| Result latency | at most 2,600 cycles (one lane) | 1,507 cycles | 1,507 cycles | |
+| Jacobi loop | at most 21 cycles | 20 cycles | 20 cycles | bench assertion |
+| Clock insertion delay, every sink | at most 3.5 ns | 3.323 ns at ss | 3.335 ns at ss | |
+| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.563 ns at ss | 0.588 ns at ss | |
+| Port registers about the mean | within 0.4 ns | -0.173 / +0.370 ns at ss | -0.215 / +0.089 ns at ss | |
+| SRAM read capture hold margin | at least 0.050 ns | +0.705 / +0.365 ns (ss / ff, estimate) | +0.655 / +0.312 ns (ss / ff, estimate) | |
+| Clock gates | | 27 | 84 | r26, r27 |
+| Static IR drop | at most 3% per rail | 0.43% base, 0.44% ECO | 0.36% base, 0.36% ECO | |
+| Die | 2:1, 46% at the floorplan, at most 6,490,000 um2 | 3,601.28 x 1,800.64 um | 3,579.52 x 1,789.76 um (6,406,530 um2), 45.98% | |
+| DRC, LVS, antennas, routing | clean | clean | 0 DRC, LVS clean, 0 antenna and router violations | |
+| Coverage | 90% of lines and branches | 98.97% and 98.11% | 98.99% and 98.68% | |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 26 of 30, 15 of 20 | |
+| ECO: cells added, moved or resized | 400, 1,500 | 0 added, 543 moved, 102 resized | 0 added, 539 moved, 83 of them resized | |
+| Hand-off views read at a top | within 0.05 ns of sign-off | 336 figures, worst 0.049 ns | 360 figures within their tolerance, worst 0.025 ns | r23 |
 
 Clock figures come from the project's clock-tree report with the kit's
-maximum RC rules at ss and minimum rules at ff. The ECO slacks by port come
-from the ECO script's report on its extraction, and the rest of the ECO's
-figures from its sign-off.
+maximum RC rules at ss and minimum rules at ff. Every SRAM timing and power
+figure rests on the macro's typical-only view and is an estimate.
 
 ## What is closed and what is open
 
-Closed: the full-size RTL of every unit (frozen at 74bae9a), the interface
-and the specification, the reference model and its accuracy study, the
-testbench of eleven runs, the `LANES` decision and the corrected size plan
-(run r15), the constraints of both modes, the floorplan, power grid, scan
-(ten chains), clock trees, routing and GDS, hold at ff traced and repaired
-(run r18), the SRAM read capture margin (run r16), the ECO revision as a
-script on the routed base database, the hand-off views of both revisions
-with SPEF as sign-off extracts it and constraints for each corner, and
-their read-back at a one-instance top (runs r19, r20 and r23), and the project's own checks: the four-state reset
-check, the scan shift through every chain, the floorplan check, the
-clock-tree report with the SRAM capture margin, the hand-off view check and
-the read-back. CI passes in a clean clone of c2c6d46 (about 15 minutes).
+Closed in release 1.0: the full-size RTL of every unit, the interface and
+the specification, the reference model and its accuracy study, the
+testbench of eleven runs, the `LANES` decision and the size plan (run r15),
+the constraints of both modes, the floorplan, power grid, scan (ten chains),
+clock trees, routing and GDS, the SRAM read capture margin (run r16), the
+ECO revision as a script on the routed base database, the hand-off views of
+both revisions and their read-back at a one-instance top (runs r19, r20),
+and the project's own checks: the four-state reset check, the scan shift
+through every chain, the floorplan check, the clock-tree report with the
+SRAM capture margin, the hand-off view check and the read-back.
+
+Closed for release 1.1 (runs r22 to r29): where the power and area of 1.0
+go (r22, specification section 12.8 corrected), hand-off constraints for
+each corner and a read-back that keeps the block's coupling (r23), IR feed
+points written from the floorplan (r24), hold repaired after detailed
+routing to the flow's 0.15 ns (r25), SRAM clock gates (r26), clock gates in
+place of the hold multiplexers of wide words (r27), synthesis at 110% of
+the period at maximum effort (r28), the outline derived again at 46%
+(specification section 12.1), and the joined clock tree of 84 gates (r29).
+CI passes in a clean clone (about 10 minutes).
 
 Open, and listed in the design review and the integration notes:
 
-- Eight mutant survivors of the two draws (24, 93, 96, 97 and 103 of the
-  default draw, 9, 92 and 103 of the second) are argued to be invisible at
-  the ports by reading the RTL only. Three others are proved equal at frame
-  control's outputs (run r17). A proof of 96 was left undecided.
-- Hold at ff carries +0.122 ns at sign-off, below the 0.15 ns that the
-  last hold repair leaves on global-route estimates, because no hold repair
-  runs after detailed routing (run r18).
-- The SRAM read capture margin rests on the macro's typical-only view, so
-  its data-change term is an estimate (run r16). Every SRAM timing figure
-  is an estimate for the same reason.
-- The cell count is 63% above the first estimate. The corrected plan takes
-  it, and an area-mapped synthesis gives 38,722 cells as the baseline of a
-  later area recovery, not yet tried (run r15).
+- The cell-area goal of 680,000 um2: 712,152 um2 in run r29, after three
+  attempts (runs r27 and r28). Scan flip-flops take about 233,000 um2, and
+  the placement's rebuffers and rebuilt cones for the solver's CORDIC
+  stages about 115,000 um2. It stands in `signoff/pending`, so release 1.1
+  is not signed off.
+- Mutant survivors argued invisible at the ports by reading only: the
+  eight of run r17 and a new one that inverts the clock at one eigenvector
+  element's gate (run r27). Survivor 17 (the SRAM gate enable stuck open)
+  and three of run r17 are proved. A proof of 96 was left undecided.
+- The SRAM macro has a typical view only, so every SRAM timing and power
+  figure is an estimate.
+- The clock skew of release 1.1 keeps 0.012 ns to its limit, and the
+  hold stage aims exactly at 0.15 ns.
 - The shift-mode views are checked for their ports only and were not read
   back at the top. No top level has placed the block's abstract or joined
-  its grid.
+  its grid. The views of release 1.1 were written and read back in run r29
+  but are not released.
 
 ## Using the repository
 
@@ -110,9 +127,11 @@ at a one-instance top (`make handoff-read`). Other targets: `make unit`
 `make formal`, `make synth`, `make synth-area` (the area-mapped size
 baseline), `make floorplan`, `make power-sources` (the IR feed points at
 the met5 strap ends, written from the floorplan for both sign-off
-configurations), `make place`, `make cts`, `make route`, `make
-final`, `make eco` (the ECO revision on the final base database), `make
-pictures` (layout and congestion pictures), `make accuracy` (the reference
+configurations), `make place`, `make cts`, `make route`, `make hold`
+(hold repair on the routed database), `make final`, `make eco` (the ECO
+revision on the final base database), `make pictures` (layout and
+congestion pictures), `make power-breakdown` (power by group, unit, clock
+gate and register bank from a sign-off run), `make accuracy` (the reference
 model's accuracy study) and `make cases` (regenerates `tests/cases/`).
 
 ## Tools
