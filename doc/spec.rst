@@ -652,6 +652,11 @@ grid down to the cell pins and measured 6.93 mV (0.43%) on VSS and 6.71 mV
 on VDD, both at the SRAMs of antenna 2 near x = 2,266 um. The estimate
 takes each met5 strap alone, so it lies above the drop of the whole grid.
 
+Release 1.1 (run r29) draws 92.5 mW on the same workload, of which the SRAMs
+take 42.3 mW because their clocks stop while neither port is used. Its die
+is 3,579.52 um wide, so each strap is 3,579 um long, and the same derivation
+gives 7.1 mV. The sign-off run measured 5.72 mV (0.36%).
+
 13 Accuracy
 ===========
 
