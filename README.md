@@ -84,7 +84,7 @@ routing to the flow's 0.15 ns (r25), SRAM clock gates (r26), clock gates in
 place of the hold multiplexers of wide words (r27), synthesis at 110% of
 the period at maximum effort (r28), the outline derived again at 46%
 (specification section 12.1), and the joined clock tree of 84 gates (r29).
-CI passes in a clean clone (about 10 minutes).
+CI passes in a clean clone of commit 107593f (7 minutes).
 
 Open, and listed in the design review and the integration notes:
 
