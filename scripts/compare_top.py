@@ -5,9 +5,9 @@
 # ============================================================================
 """Usage: compare_top.py --reads DIR --revision NAME SIGNOFF_DIR [...]
 
-Reads the figures that top_read.tcl wrote for each revision, corner and view
-(DIR/NAME_CORNER_VIEW.tsv) and the sign-off run of that revision
-(SIGNOFF_DIR/report.json and its timing/func/CORNER/sta.tsv), and fails when
+Reads the figures that top_read.tcl wrote for each revision, mode, corner and
+view (DIR/NAME_MODE_CORNER_VIEW.tsv) and the sign-off run of that revision
+(SIGNOFF_DIR/report.json and its timing/MODE/CORNER/sta.tsv), and fails when
 a figure is missing or differs by more than its tolerance. The reference
 pin that a corner's SDC names is judged by its arrival in sign-off's run at
 that corner, against the arrival of the pin that sign-off chose there.
@@ -18,6 +18,7 @@ import json
 import os
 import sys
 
+MODES = ["func", "shift"]
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 VIEWS = ["liberty", "netlist"]
 SIDES = {"max": "setup", "min": "hold"}
@@ -58,7 +59,7 @@ def shift_derate(word):
 # ============================================================================
 # Sign-off figures
 # ============================================================================
-def read_signoff(folder):
+def read_signoff(folder, mode):
     """Worst slacks, port groups, mean clock arrival and reference pin of each corner."""
     path = os.path.join(folder, "report.json")
     try:
@@ -73,11 +74,11 @@ def read_signoff(folder):
     for corner in CORNERS:
         entry = {"worst": {}, "ports": {}, "insertion": {}, "reference": {}, "sinks": {}}
         for side, word in SIDES.items():
-            key = f"{word}_slack_func_{corner}_ns"
+            key = f"{word}_slack_{mode}_{corner}_ns"
             if key not in figures:
                 raise ReadError(f"{path}: no figure {key}")
             entry["worst"][word] = figures[key]
-        table = os.path.join(folder, "timing", "func", corner, "sta.tsv")
+        table = os.path.join(folder, "timing", mode, corner, "sta.tsv")
         try:
             stream = open(table)
         except OSError as error:
@@ -117,8 +118,8 @@ def read_signoff(folder):
 # ============================================================================
 # Top-level reads
 # ============================================================================
-def read_top(path):
-    entry = {"worst": {}, "ports": {}, "insertion": {}, "derate": {}, "reference": {}}
+def read_top(path, mode):
+    entry = {"mode": None, "worst": {}, "ports": {}, "insertion": {}, "derate": {}, "reference": {}}
     try:
         stream = open(path)
     except OSError as error:
@@ -129,7 +130,9 @@ def read_top(path):
             fields = line.split()
             if not fields:
                 continue
-            if fields[0] == "worst" and len(fields) == 3:
+            if fields[0] == "mode" and len(fields) == 2:
+                entry["mode"] = fields[1]
+            elif fields[0] == "worst" and len(fields) == 3:
                 entry["worst"][fields[1]] = float(fields[2])
             elif fields[0] == "port" and len(fields) == 6:
                 entry["ports"][(fields[1], fields[2], fields[3])] = float(fields[4])
@@ -145,6 +148,8 @@ def read_top(path):
                 raise ReadError(f"{path}: unread line: {line.strip()}")
     if not ended:
         raise ReadError(f"{path}: no end line, the session did not finish")
+    if entry["mode"] != mode:
+        raise ReadError(f"{path}: read in mode {entry['mode']}, not {mode}")
     if set(entry["worst"]) != {"setup", "hold"}:
         raise ReadError(f"{path}: no worst setup and hold")
     if not entry["reference"]:
@@ -155,21 +160,21 @@ def read_top(path):
 # ============================================================================
 # Comparison
 # ============================================================================
-def compare(name, signoff, reads, tolerance, insertion_tolerance, reference_tolerance):
+def compare(name, mode, signoff, reads, tolerance, insertion_tolerance, reference_tolerance):
     rows, failures, pins = [], [], []
 
     def judge(corner, view, figure, top, block, limit):
+        where = f"{name} {mode} {corner} {view} {figure}"
         if top is None or block is None:
-            failures.append(f"{name} {corner} {view} {figure}: "
-                            f"{'no top figure' if top is None else 'no sign-off figure'}")
-            rows.append((name, corner, view, figure, top, block, None, "MISSING"))
+            failures.append(f"{where}: {'no top figure' if top is None else 'no sign-off figure'}")
+            rows.append((name, mode, corner, view, figure, top, block, None, "MISSING"))
             return
         difference = top - block
         verdict = "ok" if abs(difference) <= limit else "FAIL"
         if verdict == "FAIL":
-            failures.append(f"{name} {corner} {view} {figure}: {top:+.3f} against {block:+.3f} ns "
+            failures.append(f"{where}: {top:+.3f} against {block:+.3f} ns "
                             f"({difference:+.3f}, tolerance {limit:.3f})")
-        rows.append((name, corner, view, figure, top, block, difference, verdict))
+        rows.append((name, mode, corner, view, figure, top, block, difference, verdict))
 
     for corner in CORNERS:
         block = signoff[corner]
@@ -189,12 +194,12 @@ def compare(name, signoff, reads, tolerance, insertion_tolerance, reference_tole
                 if view == "liberty" and slack is not None:
                     clock = group_clock(group)
                     if clock not in top["insertion"]:
-                        failures.append(f"{name} {corner} {view}: no insertion of {clock}")
+                        failures.append(f"{name} {mode} {corner} {view}: no insertion of {clock}")
                         continue
                     offset = top["insertion"][clock] - block["insertion"][clock]
                     factor = top["derate"].get(shift_derate(word))
                     if factor is None:
-                        failures.append(f"{name} {corner} {view}: no {shift_derate(word)} derate")
+                        failures.append(f"{name} {mode} {corner} {view}: no {shift_derate(word)} derate")
                         continue
                     slack -= shift_sign(direction, word) * factor * offset
                 judge(corner, view, f"{group} {direction} {word}", slack, block["ports"][key], tolerance)
@@ -207,13 +212,13 @@ def compare(name, signoff, reads, tolerance, insertion_tolerance, reference_tole
             for clock in sorted(block["reference"]):
                 named = sorted(top["reference"].get(clock, ()))
                 if len(named) != 1:
-                    failures.append(f"{name} {corner} {view} reference {clock}: "
+                    failures.append(f"{name} {mode} {corner} {view} reference {clock}: "
                                     f"{len(named)} reference pins in the SDC")
                     continue
                 arrival = block["sinks"][clock].get(named[0])
                 judge(corner, view, f"reference {clock}", arrival, block["insertion"][clock], reference_tolerance)
                 offset = None if arrival is None else arrival - block["insertion"][clock]
-                pins.append((name, corner, view, clock, named[0], block["reference"][clock], offset))
+                pins.append((name, mode, corner, view, clock, named[0], block["reference"][clock], offset))
     return rows, failures, pins
 
 
@@ -231,33 +236,47 @@ def main():
 
     rows, failures, pins = [], [], []
     for name, folder in args.revision:
-        try:
-            signoff = read_signoff(folder)
-            reads = {(corner, view): read_top(os.path.join(args.reads, f"{name}_{corner}_{view}.tsv"))
-                     for corner in CORNERS for view in VIEWS}
-        except ReadError as error:
-            print(f"TOP-READ FAIL: {name}: {error}")
-            return 1
-        more_rows, more_failures, more_pins = compare(name, signoff, reads, args.tolerance_ns,
-                                                      args.insertion_tolerance_ns, args.reference_tolerance_ns)
-        rows += more_rows
-        failures += more_failures
-        pins += more_pins
+        for mode in MODES:
+            try:
+                signoff = read_signoff(folder, mode)
+                reads = {(corner, view): read_top(os.path.join(args.reads, f"{name}_{mode}_{corner}_{view}.tsv"), mode)
+                         for corner in CORNERS for view in VIEWS}
+            except ReadError as error:
+                print(f"TOP-READ FAIL: {name} {mode}: {error}")
+                return 1
+            more_rows, more_failures, more_pins = compare(name, mode, signoff, reads, args.tolerance_ns,
+                                                          args.insertion_tolerance_ns, args.reference_tolerance_ns)
+            rows += more_rows
+            failures += more_failures
+            pins += more_pins
 
-    lines = [f"{'revision':8} {'corner':13} {'view':8} {'figure':22} {'top':>8} {'sign-off':>8} {'diff':>7}  verdict"]
-    for name, corner, view, figure, top, block, difference, verdict in rows:
+    lines = [f"{'revision':8} {'mode':5} {'corner':13} {'view':8} {'figure':22} {'top':>8} {'sign-off':>8} "
+             f"{'diff':>7}  verdict"]
+    for name, mode, corner, view, figure, top, block, difference, verdict in rows:
         top_text = "-" if top is None else f"{top:+.3f}"
         block_text = "-" if block is None else f"{block:+.3f}"
         difference_text = "-" if difference is None else f"{difference:+.3f}"
-        lines.append(f"{name:8} {corner:13} {view:8} {figure:22} {top_text:>8} {block_text:>8} "
+        lines.append(f"{name:8} {mode:5} {corner:13} {view:8} {figure:22} {top_text:>8} {block_text:>8} "
                      f"{difference_text:>7}  {verdict}")
     lines.append("")
-    lines.append(f"{'revision':8} {'corner':13} {'view':8} {'clock':8} {'diff':>8}  "
+    lines.append(f"{'revision':8} {'mode':5} {'corner':13} {'view':8} {'clock':8} {'diff':>8}  "
                  f"reference pin of the SDC, and of sign-off")
-    for name, corner, view, clock, named, chosen, offset in pins:
+    for name, mode, corner, view, clock, named, chosen, offset in pins:
         offset_text = "-" if offset is None else f"{offset:+.4f}"
-        lines.append(f"{name:8} {corner:13} {view:8} {clock:8} {offset_text:>8}  "
+        lines.append(f"{name:8} {mode:5} {corner:13} {view:8} {clock:8} {offset_text:>8}  "
                      f"{named}, {'the same' if named == chosen else chosen}")
+
+    # Worst slack figure of each mode
+    lines.append("")
+    for mode in MODES:
+        slacks = [row for row in rows if row[1] == mode and row[7] is not None
+                  and row[4].split()[0] not in ("insertion", "reference")]
+        if not slacks:
+            failures.append(f"{mode}: no slack figure compared")
+            continue
+        worst = max(slacks, key=lambda row: abs(row[7]))
+        lines.append(f"{mode}: {sum(row[1] == mode for row in rows)} figures, worst slack difference "
+                     f"{worst[7]:+.3f} ns ({worst[0]} {worst[2]} {worst[3]} {worst[4]})")
     print("\n".join(lines))
     if args.table:
         with open(args.table, "w") as stream:

@@ -23,12 +23,17 @@ set design   jialing_aoa
 set views    [require TOP_VIEWS]
 set corner   [require TOP_CORNER]
 set view     [require TOP_VIEW]
+set mode     [require TOP_MODE]
 set out_file [require TOP_OUT]
 set work     [file rootname $out_file]
 file mkdir $work
 
 if {$view ni {liberty netlist}} {
     puts "top_read: cannot run: unknown view $view"
+    exit 2
+}
+if {$mode ni {func shift}} {
+    puts "top_read: cannot run: unknown mode $mode"
     exit 2
 }
 set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
@@ -72,6 +77,8 @@ close $target
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
 read_liberty [require_file [require TOP_SRAM_LIB]]
+# The timing model is written in functional mode only, and the shift mode
+# reads the same model with its own clocks and budgets.
 if {$view eq "liberty"} {
     read_liberty [require_file $views/${design}_$corner.lib]
 } else {
@@ -207,7 +214,7 @@ proc top_arrival {pin} {
 # reference pin's late arrival for every maximum delay and its early arrival
 # for every minimum delay, inputs and outputs alike, so the insertion is
 # derated late in -max budgets and early in -min budgets.
-set sdc_in  [require_file $views/${design}_func_$corner.sdc]
+set sdc_in  [require_file $views/${design}_${mode}_$corner.sdc]
 set sdc_text [read [open $sdc_in]]
 foreach kind {early late} {
     if {![regexp -line "^set_timing_derate -$kind (\[0-9.\]+)\$" $sdc_text -> derate($kind)]} {
@@ -215,7 +222,7 @@ foreach kind {early late} {
         exit 2
     }
 }
-set sdc_out $work/${design}_top_func.sdc
+set sdc_out $work/${design}_top_$mode.sdc
 set source [open $sdc_in]
 set target [open $sdc_out w]
 set references 0
@@ -246,6 +253,7 @@ if {![dict size $reference_pins] || ($view eq "liberty" && !$references)} {
 }
 
 set out [open $out_file w]
+puts $out "mode $mode"
 foreach clock [lsort [dict keys $reference_pins]] {
     foreach pin [lsort [dict keys [dict get $reference_pins $clock]]] {
         puts $out [format "reference %s %s" $clock $pin]
