@@ -91,37 +91,40 @@ handoff: $(HANDOFF_VIEWS_base) $(HANDOFF_VIEWS_eco)
 # ============================================================================
 # Read-back at a one-instance top
 # ============================================================================
-# Each revision is timed at every corner from its Liberty view and from its
-# netlist with SPEF, one session each, and compared with its sign-off run.
+# Each revision is timed in both modes at every corner from its Liberty view
+# and from its netlist with SPEF, one session each, and compared with its
+# sign-off run.
 HANDOFF_READ        := $(HANDOFF_DIR)/read
 HANDOFF_READ_SCRIPT := scripts/top_read.tcl
+HANDOFF_MODES       := func shift
 SIGNOFF_BASE        ?= $(BUILD)/signoff/slack
 SIGNOFF_ECO         ?= $(BUILD)/signoff/slack_eco
 
-# Words: revision, corner, view
+# Words: revision, mode, corner, view
 define top_read_session
 	@test -n "$(STA)" || { echo "sta is not on PATH"; exit 1; }
 	@mkdir -p $(HANDOFF_READ)
-	TOP_VIEWS=$(HANDOFF_DIR)/$(1) TOP_CORNER=$(2) TOP_VIEW=$(3) TOP_SRAM_LIB=$(SRAM_LIB) \
-	  TOP_OUT=$(HANDOFF_READ)/$(1)_$(2)_$(3).tsv \
-	  /usr/bin/time -f "read $(1) $(2) $(3): %e s, %M KB" -o $(HANDOFF_READ)/$(1)_$(2)_$(3).time \
-	  $(STA) -no_init -no_splash -threads 1 -exit $(HANDOFF_READ_SCRIPT) > $(HANDOFF_READ)/$(1)_$(2)_$(3).log 2>&1 \
-	  || { tail -20 $(HANDOFF_READ)/$(1)_$(2)_$(3).log; exit 1; }
-	@cat $(HANDOFF_READ)/$(1)_$(2)_$(3).time
+	TOP_VIEWS=$(HANDOFF_DIR)/$(1) TOP_MODE=$(2) TOP_CORNER=$(3) TOP_VIEW=$(4) TOP_SRAM_LIB=$(SRAM_LIB) \
+	  TOP_OUT=$(HANDOFF_READ)/$(1)_$(2)_$(3)_$(4).tsv \
+	  /usr/bin/time -f "read $(1) $(2) $(3) $(4): %e s, %M KB" -o $(HANDOFF_READ)/$(1)_$(2)_$(3)_$(4).time \
+	  $(STA) -no_init -no_splash -threads 1 -exit $(HANDOFF_READ_SCRIPT) > $(HANDOFF_READ)/$(1)_$(2)_$(3)_$(4).log 2>&1 \
+	  || { tail -20 $(HANDOFF_READ)/$(1)_$(2)_$(3)_$(4).log; exit 1; }
+	@cat $(HANDOFF_READ)/$(1)_$(2)_$(3)_$(4).time
 endef
 
-define top_read_revision
-$(HANDOFF_READ)/$(1)_%_liberty.tsv: $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_READ_SCRIPT)
-	$$(call top_read_session,$(1),$$*,liberty)
+# Words: revision, mode
+define top_read_mode
+$(HANDOFF_READ)/$(1)_$(2)_%_liberty.tsv: $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_READ_SCRIPT)
+	$$(call top_read_session,$(1),$(2),$$*,liberty)
 
-$(HANDOFF_READ)/$(1)_%_netlist.tsv: $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_READ_SCRIPT)
-	$$(call top_read_session,$(1),$$*,netlist)
+$(HANDOFF_READ)/$(1)_$(2)_%_netlist.tsv: $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_READ_SCRIPT)
+	$$(call top_read_session,$(1),$(2),$$*,netlist)
 
-HANDOFF_READS_$(1) := $$(foreach corner,$(HANDOFF_CORNERS),$$(foreach view,liberty netlist,$(HANDOFF_READ)/$(1)_$$(corner)_$$(view).tsv))
+HANDOFF_READS_$(1) += $$(foreach corner,$(HANDOFF_CORNERS),$$(foreach view,liberty netlist,$(HANDOFF_READ)/$(1)_$(2)_$$(corner)_$$(view).tsv))
 endef
 
-$(eval $(call top_read_revision,base))
-$(eval $(call top_read_revision,eco))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call top_read_mode,base,$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call top_read_mode,eco,$(mode))))
 
 handoff-read: $(HANDOFF_READS_base) $(HANDOFF_READS_eco)
 	$(PYTHON) scripts/compare_top.py --reads $(HANDOFF_READ) --table $(HANDOFF_READ)/comparison.txt \
