@@ -222,6 +222,11 @@ derates it. The setup and hold arcs of the inputs need nothing further.
 With that derate in place they agreed with sign-off within 0.006 ns
 (run r20).
 
+There is no model of the scan shift mode. The functional model, written
+with ``scan_en`` held at 0, is read in that mode too, with the shift SDC
+of its corner. In run r30 its shift-mode port slacks agreed with sign-off
+within 0.003 ns in setup and 0.024 ns in hold, as in the functional mode.
+
 ``scan_en`` has no arcs, because both modes hold it constant by case
 analysis, so its paths to the scan flip-flops must be timed at the top with
 the netlist and SPEF.
@@ -301,25 +306,28 @@ below. The read-back compares them with the two sign-off timing runs.
 Both sign-off configurations include the feed points that ``make
 power-sources`` writes from the floorplan, and sign-off stops without them.
 ``make handoff`` took 2 min 10 s with ``-j2`` (two sessions of two threads)
-in run r23, and ``make handoff-read`` 2 min 26 s with ``-j4``. Each sign-off
-timing run took about 3 min at ``-j 4``. Every session leaves its log and
-time in the revision's ``logs`` folder and in ``build/handoff/read``.
+in run r23. ``make handoff-read`` runs 24 sessions, both modes of both
+revisions at three corners with two views, and took 2 min 57 s with ``-j4``
+in run r30. Each sign-off timing run took about 3 min at ``-j 4``. Every
+session leaves its log and time in the revision's ``logs`` folder and in
+``build/handoff/read``.
 
 8 Read-Back at the Top
 ======================
 
 ``make handoff-read`` instantiates the block as ``u_block`` in a top of the
-same ports, and times each revision at each corner twice in OpenSTA, once
-from the timing model and once from the netlist with the SPEF, both with
-the functional SDC of that corner (section 4.2). It compares the worst
-slack of each port group, and from the netlist also the worst setup and
-hold of the block, with the revision's sign-off timing run, and the clock
-insertion that the model implies with sign-off's mean arrival. A slack
-must agree within 0.05 ns and the insertion within 0.1 ns. The model's
-port slacks are judged with the budgets moved to sign-off's mean arrival,
-so that the arcs and the insertion are judged apart. The reference pin
-that each corner's SDC names must arrive within 0.001 ns of the pin that
-sign-off chose at that corner, by sign-off's own arrival of both pins.
+same ports, and times each revision in each mode at each corner twice in
+OpenSTA, once from the timing model and once from the netlist with the
+SPEF, both with the SDC of that mode and corner (section 4.2). It compares
+the worst slack of each port group, and from the netlist also the worst
+setup and hold of the block, with the same mode and corner of the
+revision's sign-off timing run, and the clock insertion that the model
+implies with sign-off's mean arrival. A slack must agree within 0.05 ns
+and the insertion within 0.1 ns. The model's port slacks are judged with
+the budgets moved to sign-off's mean arrival, so that the arcs and the
+insertion are judged apart. The reference pin that each corner's SDC
+names must arrive within 0.001 ns of the pin that sign-off chose at that
+corner, by sign-off's own arrival of both pins.
 
 The table below gives the agreement of run r23 for the worst path of each
 kind. For the netlist it is the block's worst path, and for the timing
@@ -346,6 +354,34 @@ and every port-group figure of the model within 0.008 ns (outputs) and
 sign-off's mean at ss, 0.027 ns at tt and 0.019 ns at ff, and the clk_axi
 insertion 0.041, 0.011 and 0.006 ns earlier. These are within the 0.1 ns
 tolerance.
+
+The scan shift mode is compared in the same way, against sign-off's timing
+of that mode, which has the same tables as the functional mode. Its hold
+figures, insertions and reference pins equal the functional mode's at
+every corner, because both modes have the same clock tree, hold
+uncertainty and minimum budgets, so its own figures are the setup slacks
+at a 40 ns period and 16.0 ns budgets. The table below gives the agreement
+of the shift mode in run r30, on the release 1.1 views of run r29, in the
+same form as the table above.
+
+.. table::
+
+   ========  ====================  ===============  ===============  ===============  ===============
+   Revision  Corner                Netlist setup    Netlist hold     Model setup      Model hold
+   ========  ====================  ===============  ===============  ===============  ===============
+   base      ss_100C_1v60          +0.000           +0.000           -0.002           -0.001
+   base      tt_025C_1v80          +0.000           +0.000           -0.001           -0.001
+   base      ff_n40C_1v95          +0.000           +0.000           -0.001           +0.000
+   ECO       ss_100C_1v60          +0.000           +0.000           -0.002           -0.001
+   ECO       tt_025C_1v80          +0.000           +0.000           -0.001           -0.001
+   ECO       ff_n40C_1v95          +0.000           +0.000           -0.001           +0.000
+   ========  ====================  ===============  ===============  ===============  ===============
+
+All 360 shift-mode figures passed, as did the 360 of the functional mode.
+The worst in either mode is ``rst_axi_n`` input hold at tt in the base
+revision, 0.025 ns pessimistic at the top from the netlist and 0.024 ns
+from the model. The worst shift setup figure is 0.003 ns from the model
+(``adc_out`` at ss) and 0.001 ns from the netlist.
 
 Up to release 1.0 the netlist figures differed by up to 0.049 ns (AXI
 input hold at ff). The reference pin of the ss SDC, read at every corner,
@@ -484,6 +520,11 @@ coupling capacitors at the top (section 6). On the release 1.0 layout
 (run r23) every netlist figure agrees with sign-off within 0.001 ns, and
 AXI input hold at ff reads +0.171 ns at the top as at sign-off, against
 +0.121 ns before. Release 1.0's views and figures are otherwise unchanged.
+
+Since run r30 the read-back also times the scan shift SDC of every corner
+at the top, with both views, and compares it with sign-off's shift-mode
+timing (section 8). Until then the shift-mode views were checked for
+their ports and budgets only.
 
 Release 1.1, whose RTL is frozen at commit 24c1048, changes the block for
 an integrator in these ways. Its views are not yet released.
