@@ -51,7 +51,7 @@ name, and prints the count and worst slack difference of each mode.
 3 Figures
 =========
 
-``make handoff-read -j4`` ran on commit 86e1aae, with the copied views
+``make handoff-read -j4`` ran on commit e602cef, with the copied views
 marked current so that make rebuilt none of them. It took 2 min 57 s and
 ended::
 

@@ -61,4 +61,4 @@ r26c,2026-12-23,132aa4e,1,final,59841,8822,0.72,0,,,0,3061168,SRAM clock gates (
 r28,2026-12-23,e6147b8,1,grt,53646,8822,0.527,0,0.145,,,714326,synthesis at aim 1.10 and maximum effort on the release RTL: 60366 to 53646 cells; placement -0.121 ns; placement settings within the spread of draws; cell area at global route
 r29a,2026-12-24,84738b4,1,signoff,53411,8820,0.529,0,0.150,,,702015,joined clock gates (84) with one feed root: SIGNOFF FAIL: slew 0.761 ns on the feed root net and an SRAM clock pin; routing check killed for memory while other runs shared the machine
 r29b,2026-12-24,aef333a,1,signoff,53411,8820,0.678,0,0.1495,,0,712152,recorded sign-off of release 1.1: SIGNOFF OPEN base and ECO (cell-area goal pending); power 92.54 mW; clock 3.335 ns insertion and 0.588 ns skew; own checks pass
-r30,2026-12-24,86e1aae,1,handoff,,8820,0.678,0,0.1495,,,,release 1.1 views of r29 read back in func and shift mode without rebuilding; 720 figures pass (360 each); worst 0.025 ns in both modes (rst_axi input hold at tt netlist); shift setup within 0.003 ns (model) and 0.001 ns (netlist); shift hold equal to func; a shift SDC with res_ready max input delay raised 0.1 ns fails
+r30,2026-12-24,e602cef,1,handoff,,8820,0.678,0,0.1495,,,,release 1.1 views of r29 read back in func and shift mode without rebuilding; 720 figures pass (360 each); worst 0.025 ns in both modes (rst_axi input hold at tt netlist); shift setup within 0.003 ns (model) and 0.001 ns (netlist); shift hold equal to func; a shift SDC with res_ready max input delay raised 0.1 ns fails
