@@ -466,3 +466,52 @@ its cover.
      - Run r27.
      - open (listed)
 
+   * - P9
+     - One vectoring pipeline for the phase and the rotation angle (the
+       fourth attempt on cell area) holds each value only while its data is
+       in the pipeline. The phase residual is overwritten at cycle 16 but
+       read for the pair write in cycle 17, row 3's eigenvector theta pass
+       reads theta bits 12 and 13 in cycle 2 of the next step, and with two
+       lanes the second lane's column pass reads the phase bits until cycle
+       18 + g.
+     - serious
+     - The read windows were derived from the RTL's reads: the residual's
+       gain register loads only while the last group holds the phase, the
+       theta bits stay until the next phase reaches their group (cycle
+       21 + g), and the two-lane build holds the phase bits apart.
+     - Run r31. Jacobi unit bench with one and two lanes, and the locked
+       testbench.
+     - passing on the candidate (r31); not in release 1.1
+   * - P10
+     - The draw over all modules sits at its bar (26 of 30). Any RTL change
+       that takes drawn mutants out moves the draw on. With the shared
+       pipeline the next mutant drawn, antenna 1's Q-sum saturation value
+       inverted, is missed by every run of the locked testbench, and the
+       draw falls to 25 of 30.
+     - serious
+     - None in the design or the draw. The candidate stays out of the
+       freeze, and the case that would catch the mutant is recorded. The
+       front-end unit bench catches it.
+     - Run r31. Sign-off's mutant check.
+     - open (listed)
+   * - P11
+     - The clock skew of release 1.1 keeps 0.012 ns to its limit (0.588
+       against 0.6 ns), and layouts of run r29 ranged from 0.540 to 0.675
+       ns, so a new netlist can fail the clock-tree report.
+     - minor
+     - No new clock gate was added by the candidate. Its layout was judged
+       by the clock-tree report before any freeze, and failed it (3.633 ns
+       of insertion and 0.811 ns of skew at ss), since the tree hook was
+       tuned on run r29's layout.
+     - Run r31. Clock-tree report in ``make signoff``.
+     - open (listed); 0.811 ns on the candidate's layout (r31)
+   * - P12
+     - On the candidate's layout the router's antenna repair put a diode
+       against a tie cell, and the hold stage's placement check refused the
+       routed database.
+     - minor
+     - The route stage sets the tie cells' padding as the placement stages
+       do. The fix lives with the candidate on its branch, since release
+       1.1's recorded layout was built without it.
+     - Run r31.
+     - fixed on the candidate's branch

@@ -62,3 +62,15 @@ r28,2026-12-23,e6147b8,1,grt,53646,8822,0.527,0,0.145,,,714326,synthesis at aim 
 r29a,2026-12-24,84738b4,1,signoff,53411,8820,0.529,0,0.150,,,702015,joined clock gates (84) with one feed root: SIGNOFF FAIL: slew 0.761 ns on the feed root net and an SRAM clock pin; routing check killed for memory while other runs shared the machine
 r29b,2026-12-24,aef333a,1,signoff,53411,8820,0.678,0,0.1495,,0,712152,recorded sign-off of release 1.1: SIGNOFF OPEN base and ECO (cell-area goal pending); power 92.54 mW; clock 3.335 ns insertion and 0.588 ns skew; own checks pass
 r30,2026-12-24,e602cef,1,handoff,,8820,0.678,0,0.1495,,,,release 1.1 views of r29 read back in func and shift mode without rebuilding; 720 figures pass (360 each); worst 0.025 ns in both modes (rst_axi input hold at tt netlist); shift setup within 0.003 ns (model) and 0.001 ns (netlist); shift hold equal to func; a shift SDC with res_ready max input delay raised 0.1 ns fails
+r31a,2026-12-24,91bdf3d,1,mutants,,8475,,,,,,,shared vectoring candidate: sign-off mutants 25 of 30 (bar 26) and control 15 of 20; new survivor antenna 1 Q-sum saturation (antenna_buffer line 178) missed by the locked bench; kept out of the freeze
+r31b,2026-12-24,373204e,1,mutants,,8820,,,,,,,release 1.1 RTL with sign-off 1.6d: mutants 26 of 30 and control 15 of 20 (baseline of r31a)
+r31c,2026-12-24,91bdf3d,1,grt,53809,8475,0.560,0,0.1437,,,677216,candidate at synthesis aim 1.00 maximum effort: placed +0.444 ns; 13371 rebuffers; 1463 remapped
+r31d,2026-12-24,a4777d4,1,grt,51543,8475,0.222,0,0.1478,,,663687,candidate at aim 1.05: placed -0.004 ns; 13404 rebuffers; 2561 remapped; least area; taken for the layout
+r31e,2026-12-24,91bdf3d,1,grt,48970,8475,0.585,0,0.1419,,,673168,candidate at aim 1.10: placed -0.294 ns; 14107 rebuffers; 5786 remapped
+r31f,2026-12-24,91bdf3d,1,grt,48060,8475,0.391,0,0.1298,,,687165,candidate at aim 1.20: placed -1.404 ns; 15137 rebuffers; 9295 remapped
+r31g,2026-12-24,6ba42b5,1,signoff,51535,8475,0.345,0,0.1466,,0,665620,candidate layout signed off without record: SIGNOFF FAIL base and ECO on mutants (goal row unneeded; record figures moved); 90.22 mW; own checks fail: clock 3.633 ns and 0.811 ns at ss; reset-X (assertion on unknown data); read-back insertion +0.168 ns
+r31h,2026-12-24,32f1f88,1,rtl,,8475,,,,,,,candidate range assertion judges known values only: reset-X passes on RTL and netlist; fails with the phase range narrowed to 21 bits
+r31i,2026-12-24,c80d271,1,grt,53957,8820,0.707,0,0.1433,,,704532,frozen RTL at synthesis aim 1.08: placed +0.233 ns; within the draw spread of r29 (710246)
+r31j,2026-12-24,c80d271,1,grt,52034,8820,0.584,0,0.1455,,,708304,frozen RTL at aim 1.12: placed -0.005 ns
+r31k,2026-12-24,c80d271,1,grt,53377,8820,0.609,0,0.1446,,,706530,frozen RTL at aim 1.15: placed -0.263 ns
+r31l,2026-12-24,c80d271,1,bench,,8820,,,,,,,scratch bench with a clip_antenna1 case (antenna 1 Q sum saturating at taps 222 and 223): catches the survivor of r31a (clipping fails with 6 errors) and passes without it
