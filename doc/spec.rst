@@ -723,6 +723,13 @@ used (run r26). The testbench and its cases are those of release 1.0 and
 pass unchanged. The reasons stand in run r22, which measured where the power
 goes, and in the commits.
 
+One later candidate was not frozen. It computes the Jacobi lane's phase and
+rotation angle on one vectoring pipeline, since the cycle chart of section
+5 of the Jacobi Solver never runs them at once, and its layout meets the
+cell-area goal (run r31). Its mutant draw catches 25 of 30 against the bar
+of 26, because no case of the testbench saturates antenna 1's Q sum, so
+the freeze at commit 24c1048 stands.
+
 The RTL of release 1.0 is frozen at commit 74bae9a. The first freeze, at commit 01067b7
 (run r07b), was reopened once, because the equivalence checker could not
 pair the placed netlist's registers with the RTL's. The result queue's read

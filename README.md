@@ -18,17 +18,21 @@ with an empty build folder (run r21b, 98 minutes) gave **SIGNOFF PASS** with
 the release bars (`signoff run --release`) for the base revision and for the
 ECO revision, and the project's own checks, the hand-off view checks and
 the read-back of the views at a one-instance top passed for both. The
-picture is of that run's layout.
+picture is of run r29's layout of release 1.1 (commit aef333a); that of
+release 1.0 is in the history of `doc/images`.
 
 Release 1.1 recovers area and power on the same function, pins and budgets.
 Its RTL is frozen at commit 24c1048. Its recorded sign-off (run r29, layout
 of commit aef333a) is **SIGNOFF OPEN** for both revisions: every check
 passes, and the only open item is the specification's cell-area goal,
-missed after three attempts and listed in `signoff/pending` (712,152 um2,
-4.7% over).
-The 1.1 figures stand beside 1.0's below. Its hand-off views were written and read back at a one-instance top in
-the same run; their release and the release run of 1.1 come later, once
-the new outline is in the limits.
+listed in `signoff/pending` (712,152 um2, 4.7% over). A fourth attempt
+(run r31) shared the solver's idle vectoring hardware and signed off at
+665,620 um2, but sign-off's mutant draw then takes in a mutant that the
+locked testbench never reaches, so it stays out of the freeze on the
+branch `candidate-shared-vectoring`. The 1.1 figures stand beside 1.0's
+below. Its hand-off views were written and read back at a one-instance top
+in the same run, and in shift mode too in run r30; their release and the
+release run of 1.1 come later, once the new outline is in the limits.
 
 ## Targets and results
 
@@ -40,7 +44,7 @@ another run.
 | Target | Limit | Release 1.0 | Release 1.1 (r29) | Other run |
 |---|---|---|---|---|
 | Synthesized standard cells | goal 54,000; ceiling 74,000 | 60,358 | 53,411 | r28 |
-| Placed cell area, no fill, decap or tap | goal 680,000 um2 | 715,455 um2 | 712,152 um2 (open) | r28 |
+| Placed cell area, no fill, decap or tap | goal 680,000 um2 | 715,292 um2 | 712,152 um2 (open) | r28, r31 |
 | Power on the workload at ss | goal 108 mW | 113.22 mW | 92.54 mW base, 92.39 mW ECO | r22, r26, r27 |
 | Setup slack, func, ss | no negative slack | +0.934 ns (both) | +0.678 ns (both) | |
 | Hold slack, func, ff | no negative slack, flow's aim 0.15 ns | +0.122 ns (both) | +0.149 ns base, +0.147 ns ECO | r25 |
@@ -57,7 +61,7 @@ another run.
 | Coverage | 90% of lines and branches | 98.97% and 98.11% | 98.99% and 98.68% | |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 26 of 30, 15 of 20 | |
 | ECO: cells added, moved or resized | 400, 1,500 | 0 added, 543 moved, 102 resized | 0 added, 539 moved, 83 of them resized | |
-| Hand-off views read at a top | within 0.05 ns of sign-off | 336 figures, worst 0.049 ns | 360 figures within their tolerance, worst 0.025 ns | r23 |
+| Hand-off views read at a top | within 0.05 ns of sign-off | 336 figures, worst 0.049 ns | 360 figures within their tolerance, worst 0.025 ns; 720 with shift mode | r23, r30 |
 
 Clock figures come from the project's clock-tree report with the kit's
 maximum RC rules at ss and minimum rules at ff. Every SRAM timing and power
@@ -83,16 +87,25 @@ points written from the floorplan (r24), hold repaired after detailed
 routing to the flow's 0.15 ns (r25), SRAM clock gates (r26), clock gates in
 place of the hold multiplexers of wide words (r27), synthesis at 110% of
 the period at maximum effort (r28), the outline derived again at 46%
-(specification section 12.1), and the joined clock tree of 84 gates (r29).
+(specification section 12.1), the joined clock tree of 84 gates (r29),
+the read-back of the shift-mode views at the top (r30, 720 figures in
+both modes), and the shared vectoring candidate judged through sign-off
+(r31).
 CI passes in a clean clone of commit 107593f (7 minutes).
 
 Open, and listed in the design review and the integration notes:
 
-- The cell-area goal of 680,000 um2: 712,152 um2 in run r29, after three
-  attempts (runs r27 and r28). Scan flip-flops take about 233,000 um2, and
-  the placement's rebuffers and rebuilt cones for the solver's CORDIC
-  stages about 115,000 um2. It stands in `signoff/pending`, so release 1.1
-  is not signed off.
+- The cell-area goal of 680,000 um2: 712,152 um2 in run r29, after four
+  attempts (runs r27, r28 and r31). Scan flip-flops take about 233,000
+  um2, and the placement's rebuffers and rebuilt cones for the solver's
+  CORDIC stages about 115,000 um2. It stands in `signoff/pending`, so
+  release 1.1 is not signed off.
+- The shared vectoring candidate of run r31 meets the cell-area goal
+  (665,620 um2 at sign-off) and keeps the function, but no locked case
+  saturates antenna 1's Q sum, so a mutant of its draw survives (25 of 30
+  against 26). A clipping case that saturates that sum at taps 222 and 223
+  catches it (run r31, section 9). Its layout also fails the clock-tree
+  report (0.811 ns of skew at ss) and the read-back's clock insertion.
 - Mutant survivors argued invisible at the ports by reading only: the
   eight of run r17 and a new one that inverts the clock at one eigenvector
   element's gate (run r27). Survivor 17 (the SRAM gate enable stuck open)
@@ -101,10 +114,11 @@ Open, and listed in the design review and the integration notes:
   figure is an estimate.
 - The clock skew of release 1.1 keeps 0.012 ns to its limit, and the
   hold stage aims exactly at 0.15 ns.
-- The shift-mode views are checked for their ports only and were not read
-  back at the top. No top level has placed the block's abstract or joined
-  its grid. The views of release 1.1 were written and read back in run r29
-  but are not released.
+- No shift-mode timing model is written: the read-back uses the functional
+  model, written with `scan_en` at 0, in shift mode too, and `scan_en` is
+  held constant in both modes. No top level has placed the block's
+  abstract or joined its grid. The views of release 1.1 were written and
+  read back in runs r29 and r30 but are not released.
 
 ## Using the repository
 
