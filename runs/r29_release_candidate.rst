@@ -99,7 +99,7 @@ table below gives the main figures of the base revision against release 1.0
    =================================  ============  ============
    Synthesized cells                  60,358        53,411
    Placed cells, fill and taps aside  78,194        74,268
-   Cell area (um2)                    715,455       712,152
+   Cell area (um2)                    715,292       712,152
    Power at ss on the workload (mW)   113.22        92.54
    Setup slack, ss (ns)               +0.934        +0.678
    Hold slack, ff (ns)                +0.122        +0.1495

@@ -45,8 +45,8 @@ r17,2026-12-23,8991db4,1,function,,,,,,,,,mutant survivors: 5 and 110 of the def
 r19,2026-12-23,4cb6020,1,handoff,,8822,0.939,0,0.040,,,,hand-off views of both revisions: SPEF identical to sign-off; top read-back worst setup and hold within 0.023 ns of sign-off at ss tt ff (netlist and Liberty); 13 of 312 port-group figures beyond 0.05 ns; all Liberty outputs (hold -0.105 at ss; pessimistic); read-back fails
 r20,2026-12-23,ecf15c4,1,handoff,,8822,0.939,0,0.040,,,,views of r19 read again; model output budgets now derated late for max and early for min and model arcs derated at the top; 0 of 312 port-group figures beyond 0.05 ns (model outputs within 0.010); read-back passes
 r21a,2026-12-23,272bfa7,1,signoff,60358,8822,,,,,,,release attempt: both sign-off runs refused --release with --record (SIGNOFF ERROR); own checks and views passed; read-back failed for want of the sign-off reports
-r21b,2026-12-23,c2c6d46,1,signoff,60358,8822,0.934,0,0.122,,0,715455,release 1.0 from a clean checkout: SIGNOFF PASS with --release for base and ECO; own checks; views and read-back pass (336 figures within 0.050 ns); 5879 s
-r22,2026-12-23,fff6908,1,power,77767,8822,,,,,,715455,release 1.0 base power at ss on the workload 113.22 mW: SRAMs 61.04 (24.00 of it the specification's allowance); ungated flops 18.47; clock tree 12.68; rebuffers 12.29; IR 6.93 mV; gating idle SRAM clocks would save 18.7 mW (typical view estimate)
+r21b,2026-12-23,c2c6d46,1,signoff,60358,8822,0.934,0,0.122,,0,715292,release 1.0 from a clean checkout: SIGNOFF PASS with --release for base and ECO; own checks; views and read-back pass (336 figures within 0.050 ns); 5879 s
+r22,2026-12-23,fff6908,1,power,77767,8822,,,,,,715292,release 1.0 base power at ss on the workload 113.22 mW: SRAMs 61.04 (24.00 of it the specification's allowance); ungated flops 18.47; clock tree 12.68; rebuffers 12.29; IR 6.93 mV; gating idle SRAM clocks would save 18.7 mW (typical view estimate)
 r23,2026-12-23,fa1c622,1,handoff,,8822,0.934,0,0.122,,,,release 1.0 layout: hand-off SDC per mode and corner with sign-off's reference pins (within 0.7 ps); read-back grounds the coupling caps that the top dropped on 93 port nets; worst netlist figure 0.049 to 0.001 ns (AXI input hold at ff -0.049 to 0.000); model 0.008; 360 figures pass
 r24,2026-12-23,19cb25c,1,signoff,,,,,,,,,IR feed points written by make from the floorplan DEF into the build folder for both configurations; committed file removed; same 260 points on the 1.0 die and IR drop 0.43% (power and ir groups); old file fails with 260 faults against a floorplan at 52% utilization (3383.68 x 1691.84 um)
 r25,2026-12-23,8130afb,1,hold,,8822,0.934,0,0.150,,0,,hold repaired after detailed routing on sign-off's parasitics (make hold): sign-off hold at ff +0.12209 to +0.15019 ns and setup at ss +0.934 unchanged; 51 buffers added and 1 cell sized; 0 router violations and 0 antenna nets; trials: default repair 566 buffers and 415 sized (r25a) and constraints of both corners +0.14889 ns (r25b); ECO unchanged at 543 moved and 102 resized and passes slack electrical frozen routing antenna; only those groups run
