@@ -80,7 +80,7 @@ and the project's own checks: the four-state reset check, the scan shift
 through every chain, the floorplan check, the clock-tree report with the
 SRAM capture margin, the hand-off view check and the read-back.
 
-Closed for release 1.1 (runs r22 to r29): where the power and area of 1.0
+Closed for release 1.1 (runs r22 to r31): where the power and area of 1.0
 go (r22, specification section 12.8 corrected), hand-off constraints for
 each corner and a read-back that keeps the block's coupling (r23), IR feed
 points written from the floorplan (r24), hold repaired after detailed
@@ -91,7 +91,7 @@ the period at maximum effort (r28), the outline derived again at 46%
 the read-back of the shift-mode views at the top (r30, 720 figures in
 both modes), and the shared vectoring candidate judged through sign-off
 (r31).
-CI passes in a clean clone of commit 107593f (7 minutes).
+CI passes in a clean clone of commit e42e032 (11 minutes).
 
 Open, and listed in the design review and the integration notes:
 
