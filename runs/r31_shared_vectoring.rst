@@ -248,6 +248,13 @@ phase range narrowed to 21 bits (Jacobi unit bench), and the reset check
 then passed on the RTL and the netlist. The scan shift through all ten
 chains and the floorplan check passed.
 
+Run r32 (on the branch) brought the candidate's tree within the report's
+limits, at 3.435 ns of insertion and 0.449 ns of skew at ss. The new
+latencies then left 17 endpoints under the setup margin at global route,
+whose repair rebuilt enough logic to raise the cell area to 687,372 um2,
+so no layout of the candidate has yet met the clock-tree report and the
+cell-area goal together.
+
 7 Synthesis of the Frozen RTL
 =============================
 

@@ -74,3 +74,13 @@ r31i,2026-12-24,c80d271,1,grt,53957,8820,0.707,0,0.1433,,,704532,frozen RTL at s
 r31j,2026-12-24,c80d271,1,grt,52034,8820,0.584,0,0.1455,,,708304,frozen RTL at aim 1.12: placed -0.005 ns
 r31k,2026-12-24,c80d271,1,grt,53377,8820,0.609,0,0.1446,,,706530,frozen RTL at aim 1.15: placed -0.263 ns
 r31l,2026-12-24,c80d271,1,bench,,8820,,,,,,,scratch bench with a clip_antenna1 case (antenna 1 Q sum saturating at taps 222 and 223): catches the survivor of r31a (clipping fails with 6 errors) and passes without it
+r32a,2026-12-24,4043978,1,cts,51543,8475,,,,,,,SRAM gates also on nets of the other polarity through an inverter (counted 0.10 ns) with delay buffers; macros -0.095 to +0.069 ns from their aim on placement estimates; inverted choices 0.04 to 0.10 ns early; not routed
+r32b,2026-12-24,4043978,1,final,51543,8475,0.700,0,0.150,63,0,,inverter counted 0.03 ns; clock-tree report 3.470 to 2.842 ns and skew 0.627 ns at ss; capture lags a macro by 0.014 ns at ff; flow figures
+r32c,2026-12-24,4043978,1,cts,51543,8475,,,,,,,clkinv_2 and one macro per net and two delay buffers at most; clk0 pins -0.008 to +0.037 ns after their captures at ff; not routed
+r32d,2026-12-24,4043978,1,final,51543,8475,0.491,0,0.150,61,0,,clk0 pins aim 0.2 ns and a delay buffer under 0.03 ns at ff; clock-tree report 3.479 to 2.832 ns and skew 0.647 ns at ss; no capture lag; flow figures
+r32e,2026-12-24,439856b,1,final,51543,8475,0.511,0,0.1495,55,0,,gated branches and free leaves judged again on global routes; clock-tree report 3.527 to 3.021 ns and skew 0.506 ns at ss; fails insertion by 0.027 ns only; sign-off slack electrical clocks pass; area is the design area with macros
+r32f,2026-12-24,439856b,1,cts,51543,8475,,,,,,,r32e with tree cells resized from 0.2 ns of slew and capture leaves kept within 0.3 ns; skew 0.631 ns on global routes; not routed
+r32g,2026-12-24,439856b,1,cts,51543,8475,,,,,,,r32e with the macros hung on global-route estimates; latest sink 3.747 ns on global routes; not routed
+r32h,2026-12-24,a3fcf7a,1,cts,51543,8475,,,,,,,r32e with macros over 3.42 ns on global routes hung one tree cell higher and a measured delay cell; an inverter on a buf_6 branch net made the sinks below it 0.03 ns later; no macro moved with the guard; hook not kept; not routed
+r32i,2026-12-24,a49e776,1,final,51543,8475,0.589,0,0.1497,67,0,687372,tree cells from the third level down above macros over 3.44 ns on global routes resized to the strongest (3 kept); clock-tree report passes with 3.435 to 2.987 ns and skew 0.449 ns at ss; sign-off slack passes; area is the design area with macros
+r32j,2026-12-24,f0de3c0,1,signoff,51535,8475,,,,,,687372,release sign-off of r32i stopped after its first checks: the netlist reader refused the hook's inverter and net of one name (sram_clock_invert_1); the global-route repair had resized 9531 cells and rebuilt 2714 cones for 17 endpoints at -0.148 ns
