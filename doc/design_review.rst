@@ -504,7 +504,7 @@ its cover.
        of insertion and 0.811 ns of skew at ss), since the tree hook was
        tuned on run r29's layout.
      - Run r31. Clock-tree report in ``make signoff``.
-     - open (listed); candidate 0.811 ns (r31), 0.449 ns at 687,372 um2 of cells (r32)
+     - open (listed); candidate 0.811 ns (r31), 0.437 ns at 673,367 um2 of cells (r32k)
    * - P12
      - On the candidate's layout the router's antenna repair put a diode
        against a tie cell, and the hold stage's placement check refused the

@@ -249,11 +249,11 @@ then passed on the RTL and the netlist. The scan shift through all ten
 chains and the floorplan check passed.
 
 Run r32 (on the branch) brought the candidate's tree within the report's
-limits, at 3.435 ns of insertion and 0.449 ns of skew at ss. The new
-latencies then left 17 endpoints under the setup margin at global route,
-whose repair rebuilt enough logic to raise the cell area to 687,372 um2,
-so no layout of the candidate has yet met the clock-tree report and the
-cell-area goal together.
+limits and held the repair at global route to sizes and buffers. Its last
+layout (run r32k) holds 673,367 um2 of cells, passes the clock-tree report
+(3.432 ns of insertion and 0.437 ns of skew at ss), the project's own
+checks and the read-back of both modes, and fails sign-off on the mutant
+draw and on the slew of one input buffer (0.797 ns against 0.75 ns at ss).
 
 7 Synthesis of the Frozen RTL
 =============================

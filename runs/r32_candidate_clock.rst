@@ -17,7 +17,7 @@ estimates at the tree stage, and the routed ones with ``make final`` and
 commit repeats gave a netlist identical to that of run r31, so the placement
 is the same in every layout below. The hook's changes are kept with the
 candidate on the branch ``candidate-shared-vectoring`` (commits 4043978 to
-17e1cb1), not in release 1.1.
+4dec5d2), not in release 1.1.
 
 1 Cause
 =======
@@ -294,7 +294,54 @@ hook named each SRAM gate's inverter and its output net alike
 checks could not run. The net is now named ``sram_clock_inverted_N`` in the
 hook. That change was not built again.
 
-6 Not Checked
+6 Repair at Global Route and Sign-off (Run r32k)
+================================================
+
+The global-route stage's timing repair now keeps its cones and leaves out
+its finish (``flow/global_route.tcl``, commit 4dec5d2), and the inverter's
+net has a name of its own (commit 17e1cb1). On the same tree the repair met
+the same 17 endpoints (worst -0.148 ns), sized 9,359 cells and added 1,248
+buffers, rebuilt no cone and ended at +0.358 ns. The layout holds 671,441
+um2 of cells at global route and 673,367 um2 at the end, and the
+clock-tree report passes at 3.432 ns of insertion, 2.995 ns earliest and
+0.437 ns of skew at ss. The port registers lie within -0.137 and +0.055 ns
+of their mean at ss, and the read capture margin is +0.712 ns at ss and
++0.341 ns at ff.
+
+``make signoff`` ran on commit 4dec5d2 alone, with the normal bars and
+without ``--record``. The table below gives both revisions against the
+candidate's first sign-off in run r31.
+
+.. table::
+
+   ================================  ======================  ======================
+   Figure                            Run r31                 Run r32k
+   ================================  ======================  ======================
+   Cell area (um2)                   665,620 (ECO 665,622)   673,367 (ECO 673,370)
+   Power at ss (mW)                  90.22 (ECO 90.05)       90.62 (ECO 90.45)
+   Setup slack at ss (ns)            +0.345                  +0.361
+   Hold slack at ff (ns)             +0.1466                 +0.1495
+   Static IR drop, VDD / VSS         0.35% / 0.34%           0.36% / 0.34%
+   Clock-tree report at ss (ns)      3.633 / 0.811 (fail)    3.432 / 0.437
+   Own checks                        fail (tree, reset)      pass
+   Read-back at the top              fail (insertion)        720 figures, worst
+                                                             0.010 ns
+   ================================  ======================  ======================
+
+Both revisions fail four sign-off checks: the mutant draw (25 of 30, as in
+run r31), the pending row of the cell-area goal, under which nothing fails
+any more, the record, whose figures all moved, and the electrical rules.
+One input buffer breaks the slew limit at ss in both modes::
+
+   fail slew/func/ss_100C_1v60: 2 pins over; worst u_cir_input.pin_data[43]$_DFF_P_/D
+        0.7966 ns (at most 0.75), input390/X 0.796 ns (at most 0.75)
+
+Run r31 had no such pin. The repair of this stage no longer finishes with
+the steps that close near misses, which may be the cause, but it was not
+traced. Every other check passed on both revisions, the ECO budgets among
+them.
+
+7 Not Checked
 =============
 
 - Of the sign-off only the slack, electrical and clocks groups were run

@@ -104,11 +104,11 @@ Open, and listed in the design review and the integration notes:
   (665,620 um2 at sign-off) and keeps the function, but no locked case
   saturates antenna 1's Q sum, so a mutant of its draw survives (25 of 30
   against 26). A clipping case that saturates that sum at taps 222 and 223
-  catches it (run r31, section 9). Its layout also failed the clock-tree
-  report (0.811 ns of skew at ss) and the read-back's clock insertion. The
-  tree passes in run r32 (0.449 ns), but the global-route repair after it
-  raised the cell area to 687,372 um2, so the candidate has not yet met
-  the clock-tree report and the cell-area goal in one layout.
+  catches it (run r31, section 9). Its first layout failed the clock-tree
+  report (0.811 ns of skew at ss). Its last (run r32k, 673,367 um2) passes
+  the clock-tree report, the project's own checks and the read-back, and
+  fails sign-off on the mutant draw and on one input buffer's slew (0.797
+  ns against 0.75 ns at ss).
 - Mutant survivors argued invisible at the ports by reading only: the
   eight of run r17 and a new one that inverts the clock at one eigenvector
   element's gate (run r27). Survivor 17 (the SRAM gate enable stuck open)
