@@ -504,14 +504,15 @@ its cover.
        of insertion and 0.811 ns of skew at ss), since the tree hook was
        tuned on run r29's layout.
      - Run r31. Clock-tree report in ``make signoff``.
-     - open (listed); candidate 0.811 ns (r31), 0.437 ns at 673,367 um2 of cells (r32k)
+     - open (listed); candidate 0.811 ns (r31), 0.437 ns at 673,372 um2 of cells (r32l)
    * - P12
      - On the candidate's layout the router's antenna repair put a diode
        against a tie cell, and the hold stage's placement check refused the
        routed database.
      - minor
      - The route stage sets the tie cells' padding as the placement stages
-       do. The fix lives with the candidate on its branch, since release
-       1.1's recorded layout was built without it.
+       do. With it on the branch are the global-route repair held to sizes
+       and buffers, and design rules repaired in the hold stage (run r32),
+       since release 1.1's recorded layout was built without them.
      - Run r31.
      - fixed on the candidate's branch

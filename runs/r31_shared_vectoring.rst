@@ -249,11 +249,12 @@ then passed on the RTL and the netlist. The scan shift through all ten
 chains and the floorplan check passed.
 
 Run r32 (on the branch) brought the candidate's tree within the report's
-limits and held the repair at global route to sizes and buffers. Its last
-layout (run r32k) holds 673,367 um2 of cells, passes the clock-tree report
-(3.432 ns of insertion and 0.437 ns of skew at ss), the project's own
-checks and the read-back of both modes, and fails sign-off on the mutant
-draw and on the slew of one input buffer (0.797 ns against 0.75 ns at ss).
+limits, held the repair at global route to sizes and buffers and repaired
+design rules in the hold stage. Its last layout (run r32l) holds 673,372
+um2 of cells, passes the clock-tree report (3.432 ns of insertion and
+0.437 ns of skew at ss), the project's own checks and the read-back of both
+modes, and fails sign-off only on the mutant draw, besides the pending row
+that it no longer needs and the figures that it does not record.
 
 7 Synthesis of the Frozen RTL
 =============================

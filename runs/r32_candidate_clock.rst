@@ -17,7 +17,7 @@ estimates at the tree stage, and the routed ones with ``make final`` and
 commit repeats gave a netlist identical to that of run r31, so the placement
 is the same in every layout below. The hook's changes are kept with the
 candidate on the branch ``candidate-shared-vectoring`` (commits 4043978 to
-4dec5d2), not in release 1.1.
+f87c01b), not in release 1.1.
 
 1 Cause
 =======
@@ -341,11 +341,47 @@ the steps that close near misses, which may be the cause, but it was not
 traced. Every other check passed on both revisions, the ECO budgets among
 them.
 
-7 Not Checked
+7 Slew on the Routed Wires and Sign-off (Run r32l)
+==================================================
+
+The hold stage already times the extracted routed layout, and now repairs
+design rules there before hold (``flow/hold.tcl``, commit f87c01b). It
+found the one slew violation of run r32k and resized its buffer, and its
+report then lists no slew violator. The clock tree and the cell area stayed
+as they were (3.432 ns of insertion and 0.437 ns of skew at ss, 673,372
+um2). ``make signoff`` ran on commit f87c01b alone, with the normal bars and
+without ``--record``.
+
+.. table::
+
+   ================================  ======================
+   Figure                            Run r32l
+   ================================  ======================
+   Cell area (um2)                   673,372 (ECO 673,375)
+   Power at ss (mW)                  90.63 (ECO 90.46)
+   Setup slack at ss (ns)            +0.361
+   Hold slack at ff (ns)             +0.1495
+   Static IR drop, VDD / VSS         0.36% / 0.34%
+   ECO cells moved or resized        519 (82 resized), none added
+   Read-back at the top              720 figures, worst 0.010 ns
+   ================================  ======================
+
+Every sign-off check of both revisions passed but three. The mutant draw
+catches 25 of 30 against 26, as in run r31. The goal check reports that
+nothing fails under the pending row of the cell-area goal any more, and the
+record check finds run r29's recorded figures moved, as it must for a run
+that is not recorded. The project's own checks of both revisions (the
+four-state reset check, the scan shift, the clock-tree report and the
+floorplan check), the hand-off views and their read-back at the top in both
+modes passed. With the testbench case of run r31, section 9, the candidate
+would have no open item left.
+
+8 Not Checked
 =============
 
-- Of the sign-off only the slack, electrical and clocks groups were run
-  to the end, on the layouts of runs r32e and r32i. Routing, antenna, power, IR drop,
+- On the layouts of runs r32e and r32i only the slack, electrical and
+  clocks groups of the sign-off were run to the end; runs r32k and r32l
+  had the whole sign-off. Routing, antenna, power, IR drop,
   the decks, equivalence and the function checks were not run on these
   layouts.
 - Hold at ff at sign-off stays 0.3 ps under the flow's aim of 0.15 ns on
@@ -356,4 +392,4 @@ them.
   and the hook of run r32h is not kept on the branch.
 - The cell sizes tried on the layout of run r32e were judged with its
   extracted parasitics kept, without legalizing or routing again.
-- The ECO revision was not rebuilt on these layouts.
+- The ECO revision was rebuilt only on the layouts of runs r32k and r32l.

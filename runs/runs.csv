@@ -85,3 +85,4 @@ r32h,2026-12-24,a3fcf7a,1,cts,51543,8475,,,,,,,r32e with macros over 3.42 ns on 
 r32i,2026-12-24,a49e776,1,final,51543,8475,0.589,0,0.1497,67,0,687372,tree cells from the third level down above macros over 3.44 ns on global routes resized to the strongest (3 kept); clock-tree report passes with 3.435 to 2.987 ns and skew 0.449 ns at ss; sign-off slack passes; area is the design area with macros
 r32j,2026-12-24,f0de3c0,1,signoff,51535,8475,,,,,,687372,release sign-off of r32i stopped after its first checks: the netlist reader refused the hook's inverter and net of one name (sram_clock_invert_1); the global-route repair had resized 9531 cells and rebuilt 2714 cones for 17 endpoints at -0.148 ns
 r32k,2026-12-24,4dec5d2,1,signoff,51535,8475,0.361,0,0.1495,,0,673367,global-route repair keeps its cones and leaves out its finish: clock-tree report 3.432 ns and skew 0.437 ns at ss; own checks and read-back (720 figures) pass; SIGNOFF FAIL base and ECO on mutants (25 of 30) and one input buffer slew 0.797 ns at ss (input390 to u_cir_input.pin_data[43]); goal row unneeded; not recorded
+r32l,2026-12-24,f87c01b,1,signoff,51535,8475,0.361,0,0.1495,,0,673372,hold stage repairs design rules on the extracted routed wires first (one buffer resized): every sign-off check of base and ECO passes but the mutant draw (25 of 30) besides the unneeded goal row and the unrecorded figures; own checks and read-back (720 figures) pass; 90.63 mW; not recorded

@@ -105,10 +105,9 @@ Open, and listed in the design review and the integration notes:
   saturates antenna 1's Q sum, so a mutant of its draw survives (25 of 30
   against 26). A clipping case that saturates that sum at taps 222 and 223
   catches it (run r31, section 9). Its first layout failed the clock-tree
-  report (0.811 ns of skew at ss). Its last (run r32k, 673,367 um2) passes
-  the clock-tree report, the project's own checks and the read-back, and
-  fails sign-off on the mutant draw and on one input buffer's slew (0.797
-  ns against 0.75 ns at ss).
+  report (0.811 ns of skew at ss). Its last (run r32l, 673,372 um2, 90.63
+  mW) passes the clock-tree report, the project's own checks and the
+  read-back, and fails sign-off only on the mutant draw.
 - Mutant survivors argued invisible at the ports by reading only: the
   eight of run r17 and a new one that inverts the clock at one eigenvector
   element's gate (run r27). Survivor 17 (the SRAM gate enable stuck open)
