@@ -16,7 +16,7 @@ full layout and sign-off. The candidate meets the cell-area goal, but the
 locked testbench misses one mutant of its draw, so it stays out of the
 freeze. It is kept on the branch ``candidate-shared-vectoring`` (RTL at
 commit 91bdf3d, synthesis setting a4777d4, route-stage fix c2dbe77 and
-6ba42b5).
+6ba42b5, and the flow changes of run r32 up to f87c01b).
 
 1 Candidate
 ===========
