@@ -91,7 +91,7 @@ the period at maximum effort (r28), the outline derived again at 46%
 the read-back of the shift-mode views at the top (r30, 720 figures in
 both modes), and the shared vectoring candidate judged through sign-off
 (r31).
-CI passes in a clean clone of commit e42e032 (11 minutes).
+CI passes in a clean clone of commit 20272fe (9 minutes).
 
 Open, and listed in the design review and the integration notes:
 
