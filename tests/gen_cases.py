@@ -24,6 +24,8 @@ sys.dont_write_bytecode = True
 
 import jialing_model  # noqa: E402
 from accumulate import accumulate  # noqa: E402
+from covariance import SNAPSHOTS, first_snapshot  # noqa: E402
+from detector import detect  # noqa: E402
 
 SEGMENTS = 8
 TAPS = 512
@@ -47,6 +49,12 @@ DEFAULT = (jialing_model.DETECT_RESET, jialing_model.FLOOR_RESET, jialing_model.
 FIRST = (0x08002030, 0x00008000, 0x00000200)
 SECOND = (0x20200060, 0x00020000, 0x0000FFFF)
 HIGH_FLOOR = (jialing_model.DETECT_RESET, 0x00040000, jialing_model.MUSIC_RESET)
+
+# Segment values of a sum that saturates once and returns near zero: upward
+# at segment 1 (40,000) to end at +1, downward at segment 2 (-36,000) to end
+# at -3. A wrong saturated value is carried to the end by 32,767.
+SATURATE_UP = [20000, 20000] + [-5461] * 6
+SATURATE_DOWN = [-12000] * 3 + [6553] * 5
 
 
 # ----------------------------------------------------------------------------
@@ -239,6 +247,25 @@ def build_cases():
         segments, paths = multipath(52, 220.8, 25.0, [(16.0, 1400.0, -45.0)])
         segments[:, 450, antenna, 0] = [10000] * 4 + [-10000] * 4
         cases[f"clip_antenna{antenna}"] = (segments, paths, [DEFAULT])
+
+    # Sums that saturate inside the covariance snapshots and end near zero,
+    # so that only the saturated value itself can move the result. On each
+    # antenna in turn, I passes the upper limit at tap 222 and the lower at
+    # tap 223, and Q the other way round.
+    settings = jialing_model.detector_settings(*DEFAULT[:2])
+    for antenna in range(ANTENNAS):
+        segments, paths = multipath(52, 220.8, 25.0, [(16.0, 1400.0, -45.0)])
+        segments[:, 222, antenna, 0] = SATURATE_UP
+        segments[:, 222, antenna, 1] = SATURATE_DOWN
+        segments[:, 223, antenna, 0] = SATURATE_DOWN
+        segments[:, 223, antenna, 1] = SATURATE_UP
+        sums, _ = accumulate(segments)
+        first = first_snapshot(detect(sums, settings)["center"])
+        if not first <= 222 < 223 < first + SNAPSHOTS:
+            raise SystemExit(f"gen_cases: taps 222 and 223 left the snapshots of clip_snapshot_antenna{antenna}")
+        if np.abs(sums[222:224, antenna]).max() > 8:
+            raise SystemExit(f"gen_cases: the sums of clip_snapshot_antenna{antenna} no longer end near zero")
+        cases[f"clip_snapshot_antenna{antenna}"] = (segments, paths, [DEFAULT])
 
     # Every antenna saturates by the third segment
     rng = np.random.default_rng(53)
