@@ -50,7 +50,7 @@ module jialing_aoa_tb;
   localparam int          FRAME_TAPS    = TAPS * SEGMENTS;
   localparam int          ENTRIES       = 8;
   localparam int          CASE_WORDS    = FRAME_TAPS + 2 * ENTRIES;
-  localparam int          SLOTS         = 9;
+  localparam int          SLOTS         = 10;
 
   localparam int          LATENCY_LIMIT   = 2000;
   localparam int          CORE_RESET_MIN  = 4;
@@ -1520,12 +1520,17 @@ module jialing_aoa_tb;
   task automatic run_clipping();
     logic [31:0] status;
     int antenna_case [4] = '{3, 1, 4, 5};
+    int snapshot_case [4] = '{6, 7, 8, 9};
     load_case(0, "clip_boundary");
     load_case(1, "clip_recover");
     load_case(2, "clip_hard");
     load_case(3, "clip_antenna0");
     load_case(4, "clip_antenna2");
     load_case(5, "clip_antenna3");
+    load_case(6, "clip_snapshot_antenna0");
+    load_case(7, "clip_snapshot_antenna1");
+    load_case(8, "clip_snapshot_antenna2");
+    load_case(9, "clip_snapshot_antenna3");
     start_up();
     counters_baseline();
     ready_mode  = READY_RANDOM;
@@ -1534,6 +1539,9 @@ module jialing_aoa_tb;
 
     if (case_clipped[0]) fail("clip_boundary must not clip");
     if (!case_clipped[1] || !case_clipped[2]) fail("clip_recover and clip_hard must clip");
+    foreach (snapshot_case[k]) begin
+      if (!case_clipped[snapshot_case[k]]) fail($sformatf("%s must clip", case_name[snapshot_case[k]]));
+    end
 
     // Sums that reach the limits without passing them
     send_frame(0);
@@ -1580,6 +1588,20 @@ module jialing_aoa_tb;
     core_wait(20);
     axi_align();
     counters_expect("one antenna clipping");
+
+    // Each antenna's I and Q sums saturating both ways inside the covariance
+    // snapshots, where a wrong saturated value moves AZIMUTH and the phases.
+    // Each frame goes into both banks, and two clean frames follow again.
+    foreach (snapshot_case[k]) begin
+      send_frame(snapshot_case[k]);
+      send_frame(snapshot_case[k]);
+    end
+    send_frame(0);
+    send_frame(0);
+    wait_words("saturation in the snapshots");
+    core_wait(20);
+    axi_align();
+    counters_expect("saturation in the snapshots");
   endtask
 
   // ==========================================================================
