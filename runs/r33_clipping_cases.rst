@@ -180,8 +180,8 @@ gives the results with the total Verilator cpu time that the script sums.
    main (d084f93)                   new         11 of 11     23              12.70
    release 1.0 (c2c6d46)            new         11 of 11     23              10.06
    freeze (24c1048)                 new         11 of 11     23              12.14
-   candidate (78a2fca, s6-cand)     d084f93     11 of 11     13              10.53
-   candidate (78a2fca, s6-cand)     new         11 of 11     23              11.39
+   candidate (78a2fca)              d084f93     11 of 11     13              10.53
+   candidate (78a2fca)              new         11 of 11     23              11.39
    ===============================  ==========  ===========  ==============  ===========
 
 The clipping run took 2.23 s before and 3.91 s after on main. The totals
