@@ -15,8 +15,7 @@
     "rtl/first_path.sv",
     "rtl/phase_cordic.sv",
     "rtl/covariance.sv",
-    "rtl/cordic_vector.sv",
-    "rtl/cordic_half_angle.sv",
+    "rtl/cordic_vectoring.sv",
     "rtl/cordic_rotate.sv",
     "rtl/cordic_gain.sv",
     "rtl/jacobi_lane.sv",

@@ -6,13 +6,16 @@
 module jacobi_lane #(
   parameter int WIDTH      = 22,
   parameter int ITERATIONS = 14,
-  parameter int TAG_BITS   = 12
+  parameter int TAG_BITS   = 12,
+  parameter bit HOLD_PHASE = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    scan_en,
 
-  // Pair elements, taken at the first cycle of a step
+  // Pair elements, taken at the first cycle of a step, and the angle's
+  // input, taken once the phase is out
   input  logic                    load,
+  input  logic                    angle_load,
   input  logic signed [WIDTH-1:0] app_in,
   input  logic signed [WIDTH-1:0] aqq_in,
   input  logic signed [WIDTH-1:0] apq_re_in,
@@ -22,7 +25,7 @@ module jacobi_lane #(
   output logic [ITERATIONS-1:0]   theta_directions,
   input  logic [ITERATIONS-1:0]   other_directions,
 
-  // New pair elements, valid from cycle 17 of the step
+  // New pair elements, valid from cycle 18 of the step
   output logic signed [WIDTH-1:0] app_out,
   output logic signed [WIDTH-1:0] aqq_out,
   output logic signed [WIDTH-1:0] apq_re_out,
@@ -51,59 +54,59 @@ module jacobi_lane #(
   localparam int ROTATE_WIDTH = WIDTH + GUARD;
 
   // ==========================================================================
-  // Pair registers
+  // Pair registers and vectoring input
   // ==========================================================================
-  logic signed [WIDTH-1:0] app;
-  logic signed [WIDTH-1:0] aqq;
-  logic signed [WIDTH-1:0] apq_re_magnitude;
-  logic signed [WIDTH-1:0] apq_im;
-  logic                    negative;
+  // One vectoring pipeline computes the phase of a_pq and then the rotation
+  // angle. The angle's load takes the pair words again, which the step
+  // writes only at its end, so they keep their values.
+  logic signed [WIDTH-1:0]       app;
+  logic signed [WIDTH-1:0]       aqq;
+  logic                          negative;
+  logic signed [WIDTH-1:0]       apq_re_magnitude;
+  logic signed [ANGLE_WIDTH-1:0] vector_x;
+  logic signed [ANGLE_WIDTH-1:0] vector_y;
+  logic                          vector_angle;
+
+  logic signed [ANGLE_WIDTH-1:0] vector_x_out;
+  logic signed [ANGLE_WIDTH-1:0] vector_y_out;
+  logic                          vector_angle_out;
+  logic [ITERATIONS-1:0]         phase_directions;
+
+  // Both inputs of the angle carry the phase unit's gain K, so a_pp - a_qq
+  // is scaled by K while the phase vectoring runs.
+  logic signed [ANGLE_WIDTH-1:0] difference;
+  logic signed [ANGLE_WIDTH-1:0] difference_scaled;
+  logic signed [ANGLE_WIDTH-1:0] difference_gain;
+
+  assign apq_re_magnitude = apq_re_in[WIDTH-1] ? -apq_re_in : apq_re_in;
 
   logic pair_clk;
 
   clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load || angle_load),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)
   );
 
   always_ff @(posedge pair_clk) begin
-    app              <= app_in;
-    aqq              <= aqq_in;
-    apq_re_magnitude <= apq_re_in[WIDTH-1] ? -apq_re_in : apq_re_in;
-    apq_im           <= apq_im_in;
-    negative         <= apq_re_in[WIDTH-1];
+    app      <= app_in;
+    aqq      <= aqq_in;
+    negative <= apq_re_in[WIDTH-1];
+    if (angle_load) begin
+      vector_x     <= vector_x_out <<< 1;
+      vector_y     <= difference_gain;
+      vector_angle <= 1'b1;
+    end else begin
+      vector_x     <= ANGLE_WIDTH'(apq_re_magnitude) <<< GUARD;
+      vector_y     <= ANGLE_WIDTH'(apq_im_in) <<< GUARD;
+      vector_angle <= 1'b0;
+    end
   end
 
   // ==========================================================================
-  // Phase of a_pq
+  // Phase of a_pq, then rotation angle
   // ==========================================================================
-  logic signed [PHASE_WIDTH-1:0] magnitude;
-  logic signed [PHASE_WIDTH-1:0] residual;
-  logic [ITERATIONS-1:0]         phase_directions;
-
-  cordic_vector #(
-    .WIDTH      (PHASE_WIDTH),
-    .ITERATIONS (ITERATIONS)
-  ) u_phase (
-    .clk        (clk),
-    .x_in       (PHASE_WIDTH'(apq_re_magnitude) <<< GUARD),
-    .y_in       (PHASE_WIDTH'(apq_im) <<< GUARD),
-    .x_out      (magnitude),
-    .y_out      (residual),
-    .directions (phase_directions)
-  );
-
-  // ==========================================================================
-  // Rotation angle
-  // ==========================================================================
-  // Both inputs carry the phase unit's gain K, so a_pp - a_qq is scaled by K
-  // while the phase vectoring runs.
-  logic signed [ANGLE_WIDTH-1:0] difference;
-  logic signed [ANGLE_WIDTH-1:0] difference_scaled;
-  logic signed [ANGLE_WIDTH-1:0] difference_gain;
-
   always_ff @(posedge clk) begin
     difference <= (ANGLE_WIDTH'(app) - ANGLE_WIDTH'(aqq)) <<< GUARD;
   end
@@ -122,20 +125,30 @@ module jacobi_lane #(
     difference_gain <= difference_scaled;
   end
 
+  cordic_vectoring #(
+    .WIDTH       (ANGLE_WIDTH),
+    .PHASE_WIDTH (PHASE_WIDTH),
+    .ITERATIONS  (ITERATIONS),
+    .HOLD_PHASE  (HOLD_PHASE)
+  ) u_vector (
+    .clk              (clk),
+    .angle_in         (vector_angle),
+    .x_in             (vector_x),
+    .y_in             (vector_y),
+    .angle_out        (vector_angle_out),
+    .x_out            (vector_x_out),
+    .y_out            (vector_y_out),
+    .phase_directions (phase_directions),
+    .theta_directions (theta_directions)
+  );
+
+  logic signed [PHASE_WIDTH-1:0] residual;
   logic signed [ANGLE_WIDTH-1:0] radius;
   logic signed [ANGLE_WIDTH-1:0] angle_residual;
 
-  cordic_half_angle #(
-    .WIDTH      (ANGLE_WIDTH),
-    .ITERATIONS (ITERATIONS)
-  ) u_angle (
-    .clk        (clk),
-    .x_in       (ANGLE_WIDTH'(magnitude) <<< 1),
-    .y_in       (difference_gain),
-    .x_out      (radius),
-    .y_out      (angle_residual),
-    .directions (theta_directions)
-  );
+  assign residual       = PHASE_WIDTH'(vector_y_out);
+  assign radius         = vector_x_out;
+  assign angle_residual = vector_y_out;
 
   // ==========================================================================
   // New diagonal and pair element
@@ -187,10 +200,16 @@ module jacobi_lane #(
   );
 
   always_ff @(posedge clk) begin
-    total            <= (ANGLE_WIDTH+3)'(app) + (ANGLE_WIDTH+3)'(aqq);
-    radius_scaled    <= radius_next;
-    residual_scaled  <= residual_next[ANGLE_WIDTH+1:GUARD];
-    imaginary_scaled <= imaginary_next[PHASE_WIDTH+1:GUARD-1];
+    total           <= (ANGLE_WIDTH+3)'(app) + (ANGLE_WIDTH+3)'(aqq);
+    radius_scaled   <= radius_next;
+    residual_scaled <= residual_next[ANGLE_WIDTH+1:GUARD];
+  end
+
+  // The pipeline's phase residual is gone once the angle reaches its end
+  always_ff @(posedge clk) begin
+    if (!vector_angle_out) begin
+      imaginary_scaled <= imaginary_next[PHASE_WIDTH+1:GUARD-1];
+    end
   end
 
   assign low_sum       = (total <<< GUARD) - (ANGLE_WIDTH+3)'(radius_scaled)

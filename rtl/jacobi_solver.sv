@@ -34,13 +34,15 @@ module jacobi_solver
   // ==========================================================================
   // A rotator pass issued in cycle c is written back at the end of cycle
   // c + PASS_CYCLES - 1. Theta passes can start at ISSUE_THETA because the
-  // angle vectoring stays one group ahead of them.
+  // angle vectoring stays one group ahead of them. The angle enters the
+  // shared vectoring pipeline at ANGLE_LOAD, when the phase leaves it.
   localparam int PASS_CYCLES     = (ITERATIONS + 1) / 2 + 2;
   localparam int ISSUE_PHASE     = 1;
   localparam int ISSUE_THETA     = ISSUE_PHASE + PASS_CYCLES;
   localparam int READ_PHASE      = ISSUE_PHASE;
   localparam int READ_THETA      = ISSUE_THETA + 1;
-  localparam int WRITE_PAIR      = 3 + (ITERATIONS + 1) / 2 + ITERATIONS / 2;
+  localparam int ANGLE_LOAD      = ISSUE_PHASE + ITERATIONS / 2;
+  localparam int WRITE_PAIR      = ANGLE_LOAD + 3 + ITERATIONS / 2;
   localparam int STEP_LENGTH     = (LANES == 2) ? ISSUE_THETA + 3 * PASS_CYCLES
                                                 : ISSUE_THETA + 1 + PASS_CYCLES;
   localparam int DRAIN_LENGTH    = (LANES == 2) ? 1 : READ_THETA + 4 + PASS_CYCLES - STEP_LENGTH;
@@ -79,12 +81,14 @@ module jacobi_solver
   logic [2:0]           sweep;
   logic                 last_step;
   logic                 gather;
+  logic                 angle_load;
   logic                 load;
   logic                 shift_ok;
 
-  assign last_step = (sweep == 3'(SWEEPS - 1)) && (position == 3'(STEPS_PER_SWEEP - 1));
-  assign gather    = (state == RUN) && (step_cycle == '0);
-  assign load      = (state == IDLE) && start;
+  assign last_step  = (sweep == 3'(SWEEPS - 1)) && (position == 3'(STEPS_PER_SWEEP - 1));
+  assign gather     = (state == RUN) && (step_cycle == '0);
+  assign angle_load = (state == RUN) && (step_cycle == STEP_BITS'(ANGLE_LOAD));
+  assign load       = (state == IDLE) && start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -360,11 +364,13 @@ module jacobi_solver
       jacobi_lane #(
         .WIDTH      (WIDTH),
         .ITERATIONS (ITERATIONS),
-        .TAG_BITS   (TAG_BITS)
+        .TAG_BITS   (TAG_BITS),
+        .HOLD_PHASE (LANES == 2)
       ) u_lane (
         .clk              (clk),
         .scan_en          (scan_en),
         .load             (gather),
+        .angle_load       (angle_load),
         .app_in           (diag[lane_p[lane]]),
         .aqq_in           (diag[lane_q[lane]]),
         .apq_re_in        (off_re[off_index(lane_p[lane], lane_q[lane])]),
