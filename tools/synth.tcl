@@ -64,7 +64,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 # 21,636 cells over an area build. Synthesis therefore aims at 110% of the
 # period, which placement closes with its own buffering (runs r15 and r28).
 # Maximum effort searches the sized cells longer for the same period.
-set_layout_estimate -figures {aim 1.1}
+set_layout_estimate -figures {aim 1.05}
 synthesize -stages $stage_dir -effort max
 
 report_results                   > $report_dir/synth_results.txt
