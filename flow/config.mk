@@ -95,6 +95,7 @@ export MAX_ROUTING_LAYER     = met4
 # stage's own repair is left out.
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_SETTINGS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL         = $(FLOW_SETTINGS)/antenna.tcl
+export PRE_DETAIL_ROUTE_TCL          = $(FLOW_SETTINGS)/detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT  =
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 export OR_SEED                       = 7
