@@ -179,7 +179,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_SUMS)/grt.sha256
 .PHONY: grt
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk
+ROUTE_INPUTS := $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/detail_route.tcl
 
 $(FLOW_SUMS)/route.sha256: flow-always $(FLOW_RESULTS)/5_1_grt.odb
 	$(call input_sums,$(ROUTE_INPUTS))
