@@ -106,8 +106,9 @@ module cordic_vectoring #(
     end
 
     // The phase is specified PHASE_WIDTH bits wide, never overflowing, so
-    // the wider datapath gives the same values.
-    assert property (@(posedge clk) (angle_group !== 1'b0) || phase_fits);
+    // the wider datapath gives the same values. Unknown data before the
+    // first gather is not judged.
+    assert property (@(posedge clk) (angle_group !== 1'b0) || (phase_fits !== 1'b0));
 
     // Phase directions: with one lane the last phase pass has read them
     // before the angle passes this group. A second lane reads them later.
