@@ -484,10 +484,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Late arrival of the rising clock edge at a pin of either polarity
+proc rising_arrival {pin_name corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin_name]
+    if {[regexp {\(clk_core \^\) r [-0-9.]+:(-?[0-9][0-9.]*)} $text -> late]} { return $late }
+    if {[regexp {\(clk_core \^\) r ---:--- f [-0-9.]+:(-?[0-9][0-9.]*)} $text -> late]} { return $late }
+    error "post_cts.tcl: no rising clk_core arrival at $pin_name"
+}
+
 # Leaf nets of clk_core outside every gated branch, with the place of their
 # driver and the arrival at their registers
 set leaves [dict create]
 set branches [dict create]
+set inverted_branches [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {__s(e?df)} [[$inst getMaster] getName]]} continue
     if {[dict exists $all_gated [string map {\\ ""} "[$inst getName]/CLK"]]} continue
@@ -515,8 +524,14 @@ foreach inst [$block getInsts] {
         if {[string match clk_core_* [$branch_driver getName]]} break
         set inverted [expr {$inverted ^ $inverts}]
         set branch $branch_input
-        if {$inverted} continue
         set key [$branch_driver getName]
+        if {$inverted} {
+            if {![dict exists $inverted_branches $key]} {
+                lassign [$branch_driver getLocation] x y
+                dict set inverted_branches $key [list $branch $x $y [rising_arrival "$key/A" $slow_corner]]
+            }
+            continue
+        }
         if {[dict exists $branches $key]} break
         lassign [$branch_driver getLocation] x y
         dict set branches $key [list $branch $x $y [latest_arrival "$key/A" $slow_corner]]
@@ -537,11 +552,42 @@ foreach inst [$block getInsts] {
 # the wire's capacitance as the gate's load), where that comes nearer the
 # aim than every buffered choice.
 set sram_aim 0.15
+
+# The clk0 pins face the channel and take short wires, so their path is
+# mostly cells, which speed up more at ff than the wires of the capture
+# leaves. At 0.13 to 0.16 ns after their capture registers at ss they came
+# only -0.008 to 0.037 ns after them at ff on these estimates (run r32c),
+# against 0.04 to 0.12 ns for the clk1 pins. The clk0 pins aim 0.2 ns.
+set port_aim {0 0.20 1 0.15}
+
+# A gate alone on its macro came 0.100 ns after the capture registers at ss
+# but 0.003 ns before them at ff in run r31, because the gate's drive into the
+# long wire slows more at ss than the buffer's. Such a macro aims 0.1 ns later.
+set ::direct_aim 0.10
+
+# The tree has no net of the leaves' polarity between the third level and
+# the last but one, about 0.9 ns apart, so the macros far from the channel
+# (the clk1 pins at the die's edges) came 0.25 to 0.4 ns after their capture
+# registers. Nets of the other polarity may feed the gate through an
+# inverter of its own, and a choice that comes early is made up with delay
+# buffers ahead of the gate, about 0.16 ns each. The inverter is counted at
+# 0.03 ns: at 0.1 ns the inverted choices came 0.04 to 0.10 ns before their
+# foretold time on these estimates (run r32a).
+# In run r32b two inverters (clkinv_4) on one branch net made the antenna 3
+# capture registers below it 0.04 ns later, and a chain of four delay
+# buffers came 0.1 ns later than estimated. The inverter is now a clkinv_2,
+# a net takes at most one macro, and a choice takes at most two buffers.
+set ::inverter_delay 0.03
+set ::pad_delay 0.16
+
 # A buffer carries its macro at most 1.5 mm: one 1.84 mm from its macro
 # gave the clock pin 0.761 ns of slew at ss, over the limit of 0.75 ns.
-proc pick_leaf {leaves x0 y0 earliest dbu {direct 0}} {
+# Words of a choice: net, place, arrival, distance in um, macro arrival,
+# direct, inverted, delay buffers.
+proc pick_leaf {leaves x0 y0 earliest dbu {direct 0} {inverted 0}} {
     set best {}
     set best_cost 1e12
+    set extra [expr {$inverted ? $::inverter_delay : 0.0}]
     dict for {name record} $leaves {
         lassign $record net x y arrival
         set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu) / 1000.0}]
@@ -550,13 +596,18 @@ proc pick_leaf {leaves x0 y0 earliest dbu {direct 0}} {
             set macro [expr {$arrival + 0.35 + 1.2 * $distance}]
         } else {
             if {$distance > 1.5} continue
-            set macro [expr {$arrival + 0.35 + 0.28 + 0.25 * $distance}]
+            set macro [expr {$arrival + $extra + 0.35 + 0.28 + 0.25 * $distance}]
         }
-        if {$macro < $earliest} continue
-        set cost [expr {$macro - $earliest + 0.1 * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $net $x $y $arrival [expr {$distance * 1000}] $macro $direct]
+        set floor [expr {$earliest + ($direct ? $::direct_aim : 0.0)}]
+        for {set pads 0} {$pads <= ($direct ? 0 : 2)} {incr pads} {
+            set landing [expr {$macro + $pads * $::pad_delay}]
+            if {$landing < $floor} continue
+            set cost [expr {$landing - $earliest + 0.1 * $distance + 0.05 * $pads}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $net $x $y $arrival [expr {$distance * 1000}] $landing $direct $inverted $pads]
+            }
+            break
         }
     }
     return $best
@@ -564,7 +615,7 @@ proc pick_leaf {leaves x0 y0 earliest dbu {direct 0}} {
 
 # Cost of a choice as pick_leaf counts it
 proc leaf_cost {choice earliest} {
-    return [expr {[lindex $choice 5] - $earliest + 0.1 * [lindex $choice 4] / 1000.0}]
+    return [expr {[lindex $choice 5] - $earliest + 0.1 * [lindex $choice 4] / 1000.0 + 0.05 * [lindex $choice 8]}]
 }
 
 set hung 0
@@ -584,19 +635,42 @@ foreach entry $::sram_clock_pins {
     set box [[$inst findITerm $pin] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set earliest [expr {$latest + $sram_aim}]
+    set earliest [expr {$latest + [dict get $port_aim $port]}]
     set choice [pick_leaf $leaves $pin_x $pin_y $earliest $dbu]
     if {![llength $choice]} { error "post_cts.tcl: no leaf net late enough for $inst_name/$pin" }
     foreach option [list [pick_leaf $leaves $pin_x $pin_y $earliest $dbu 1] \
-                         [pick_leaf $branches $pin_x $pin_y $earliest $dbu]] {
+                         [pick_leaf $branches $pin_x $pin_y $earliest $dbu] \
+                         [pick_leaf $inverted_branches $pin_x $pin_y $earliest $dbu 0 1]] {
         if {[llength $option] && [leaf_cost $option $earliest] < [leaf_cost $choice $earliest]} {
             set choice $option
         }
     }
-    lassign $choice leaf leaf_x leaf_y leaf_arrival distance macro direct
+    lassign $choice leaf leaf_x leaf_y leaf_arrival distance macro direct inverted pads
+    foreach table {leaves branches inverted_branches} {
+        dict for {key record} [set $table] {
+            if {[lindex $record 0] eq $leaf} { dict unset $table $key }
+        }
+    }
 
-    [$gate findITerm CLK] connect $leaf
     $gate setLocation $leaf_x $leaf_y
+    if {$inverted} {
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_2] sram_clock_invert_$hung]
+        $inverter setLocation $leaf_x $leaf_y
+        $inverter setPlacementStatus PLACED
+        [$inverter findITerm A] connect $leaf
+        set inverted_net [odb::dbNet_create $block sram_clock_invert_$hung]
+        $inverted_net setSigType CLOCK
+        [$inverter findITerm Y] connect $inverted_net
+        [$gate findITerm CLK] connect $inverted_net
+        set_dont_touch [get_cells sram_clock_invert_$hung]
+    } else {
+        [$gate findITerm CLK] connect $leaf
+    }
+    for {set pad 0} {$pad < $pads} {incr pad} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins "$gate_name/CLK"] \
+            -location [list [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]] \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay
+    }
     set buffer_name ""
     if {!$direct} {
         set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins "$inst_name/$pin"] \
@@ -604,9 +678,11 @@ foreach entry $::sram_clock_pins {
                         -buffer_name sram_clock -net_name sram_clock]
         set buffer_name [get_full_name $buffer]
     }
-    puts [format "SRAM clock: %s/%s on %s at %.0f um, leaf %.3f ns, capture latest %.3f ns%s" \
-              $inst_name $pin [$leaf getName] $distance $leaf_arrival $latest [expr {$direct ? ", no buffer" : ""}]]
-    lappend hangs [list "$inst_name/$pin" $buffer_name $latest $choice $pin_x $pin_y $gate_name]
+    puts [format "SRAM clock: %s/%s on %s at %.0f um, leaf %.3f ns, capture latest %.3f ns, foretold %.3f ns%s%s%s" \
+              $inst_name $pin [$leaf getName] $distance $leaf_arrival $latest $macro \
+              [expr {$direct ? ", no buffer" : ""}] [expr {$inverted ? ", inverted" : ""}] \
+              [expr {$pads ? ", $pads delay buffers" : ""}]]
+    lappend hangs [list "$inst_name/$pin" $buffer_name $latest $choice $pin_x $pin_y $gate_name "$antenna $bank $port"]
     incr hung
 }
 
@@ -629,13 +705,14 @@ proc hang_gate {block gate_name buffer_name choice} {
 estimate_parasitics -placement
 set moves {}
 for {set index 0} {$index < [llength $hangs]} {incr index} {
-    lassign [lindex $hangs $index] macro_pin buffer_name latest choice pin_x pin_y gate_name
+    lassign [lindex $hangs $index] macro_pin buffer_name latest choice pin_x pin_y gate_name key
+    set sram_aim [dict get $port_aim [lindex $key 2]]
     set before [latest_arrival $macro_pin $slow_corner]
     set error [expr {$before - $latest - $sram_aim}]
     puts [format "SRAM clock: %s %+.3f ns from its aim, %.3f ns foretold" $macro_pin $error [expr {[lindex $choice 5] - $latest - $sram_aim}]]
-    if {abs($error) < 0.1} continue
+    if {abs($error) < 0.1 || [lindex $choice 6] || [lindex $choice 7] || [lindex $choice 8]} continue
     set second [pick_leaf $leaves $pin_x $pin_y [expr {$latest + $sram_aim - $error}] $dbu [lindex $choice 6]]
-    if {![llength $second] || [lindex $second 0] eq [lindex $choice 0]} continue
+    if {![llength $second] || [lindex $second 0] eq [lindex $choice 0] || [lindex $second 8]} continue
     hang_gate $block $gate_name $buffer_name $second
     lappend moves [list $index $second $before]
 }
@@ -643,7 +720,8 @@ estimate_parasitics -placement
 set kept 0
 foreach move $moves {
     lassign $move index second before
-    lassign [lindex $hangs $index] macro_pin buffer_name latest choice pin_x pin_y gate_name
+    lassign [lindex $hangs $index] macro_pin buffer_name latest choice pin_x pin_y gate_name key
+    set sram_aim [dict get $port_aim [lindex $key 2]]
     set after [latest_arrival $macro_pin $slow_corner]
     set aim [expr {$latest + $sram_aim}]
     if {$after < $latest + 0.1 || abs($after - $aim) >= abs($before - $aim)} {
@@ -658,6 +736,32 @@ foreach move $moves {
 }
 estimate_parasitics -placement
 puts "SRAM clocks on a second leaf: $kept of [llength $moves]"
+
+# Extracted, the macros came 0.05 to 0.07 ns nearer their capture registers
+# at ss than on these estimates, and one inverted choice 0.079 ns after its
+# registers at ss lagged them by 0.014 ns at ff (run r32b). A macro less
+# than 0.03 ns after its capture registers at ff takes one more delay buffer
+# ahead of its gate, about 0.16 ns at ss and 0.06 ns at ff.
+set fast_corner [[lindex [sta::scenes] end] name]
+set padded 0
+foreach hang $hangs {
+    lassign $hang macro_pin buffer_name latest choice pin_x pin_y gate_name key
+    set fast_latest -1.0
+    foreach cell [dict get $captures $key] {
+        set fast_latest [expr {max($fast_latest, [latest_arrival "[$cell getName]/CLK" $fast_corner])}]
+    }
+    set fast_lead [expr {[latest_arrival $macro_pin $fast_corner] - $fast_latest}]
+    set slow_lead [expr {[latest_arrival $macro_pin $slow_corner] - $latest}]
+    if {$fast_lead < 0.03} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins "$gate_name/CLK"] \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay
+        incr padded
+    }
+    puts [format "SRAM clock: %s %.3f ns after its capture registers at ss, %.3f ns at ff%s" \
+              $macro_pin $slow_lead $fast_lead [expr {$fast_lead < 0.03 ? ", one more delay buffer" : ""}]]
+}
+estimate_parasitics -placement
+puts "SRAM clocks with one more delay buffer for ff: $padded"
 foreach hang $hangs {
     if {[lindex $hang 1] ne ""} { set_dont_touch [get_cells [lindex $hang 1]] }
 }
