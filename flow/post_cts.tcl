@@ -783,6 +783,174 @@ estimate_parasitics -placement
 # ============================================================================
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
+
+# ============================================================================
+# Balance on global routes
+# ============================================================================
+# The placement estimates put the gated branches of the solver region 0.15
+# to 0.3 ns earlier than extraction and those of the other regions within
+# 0.1 ns, so the balance above left some branches 0.26 ns early and others
+# 0.2 ns late once extracted (run r32d). Estimates on global routes came
+# within 0.041 ns of extraction on that layout (standard deviation over
+# every sink), against 0.096 ns for placement estimates on the layout of run
+# r31. The clock is routed globally once the tree and the repair stand, and
+# the branches and leaves are judged once more. The routing stage routes
+# every net again.
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+# The clock-tree stage is not given the routing layers, so those of the
+# settings are repeated here.
+set_routing_layers -signal met1-met4
+set_routing_layers -clock  met3-met4
+global_route
+estimate_parasitics -global_routing
+
+# Mean of the early and late arrival of the rising edge, as the port
+# budgets and the clock-tree report count it
+proc mean_rising {pin_name corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin_name]
+    if {![regexp {\(clk_core \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
+        error "post_cts.tcl: no rising clk_core arrival at $pin_name"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Register clock pins of clk_core, gates and macros aside
+proc core_register_pins {} {
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "name == CLK"] {
+        if {[string match *sdlclkp* [get_property [$pin instance] ref_name]]} continue
+        lappend pins [get_full_name $pin]
+    }
+    return $pins
+}
+
+# Mean, earliest and latest arrival of every clk_core register and macro
+proc core_spread {corner} {
+    set times [lmap pin [core_register_pins] { mean_rising $pin $corner }]
+    foreach entry $::sram_clock_pins {
+        lappend times [mean_rising "[lindex $entry 0]/[lindex $entry 1]" $corner]
+    }
+    return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+                 [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+puts [format "Global routes, before: clk_core mean %.3f ns, earliest %.3f ns, latest %.3f ns" {*}[core_spread $slow_corner]]
+
+set capture_cells [dict create]
+dict for {key cells} $captures {
+    foreach cell $cells { dict set capture_cells [$cell getName] $key }
+}
+
+# A gated branch more than 0.1 ns early takes a delay buffer ahead of its
+# gate, and one more than 0.12 ns late gives one back where it has one. A
+# free leaf more than 0.12 ns early takes a delay buffer ahead of its
+# driver. A leaf that carries an SRAM gate keeps its time, and so does one
+# whose capture registers would come within 0.2 ns of the latest capture
+# register of their port, against which the macro was hung. Both are judged
+# twice, because each buffer moves the mean.
+for {set round 1} {$round <= 2} {incr round} {
+    set reference [lindex [core_spread $slow_corner] 0]
+    set port_latest [dict create]
+    dict for {key cells} $captures {
+        dict set port_latest $key [tcl::mathfunc::max {*}[lmap cell $cells { mean_rising "[$cell getName]/CLK" $slow_corner }]]
+    }
+    set lifted 0
+    set lowered 0
+    foreach gate $gates {
+        set pins [dict get $gated_pins [$gate getName]]
+        if {![llength $pins] || [string match u_axi_regs.* [$gate getName]]} continue
+        set total 0.0
+        foreach pin $pins { set total [expr {$total + [mean_rising $pin $slow_corner]}] }
+        set early [expr {$reference - $total / [llength $pins]}]
+        set clock_iterm [$gate findITerm CLK]
+        if {$early > 0.10} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins "[$gate getName]/CLK"] \
+                -buffer_name clock_gate_delay -net_name clock_gate_delay
+            incr lifted
+            puts [format "Clock gate %s: %.3f ns early on global routes, one more delay buffer" [$gate getName] $early]
+        } elseif {$early < -0.12} {
+            set delay_net [$clock_iterm getNet]
+            set delay [[$delay_net getFirstOutput] getInst]
+            if {![string match clock_gate_delay* [$delay getName]] || [llength [$delay_net getITerms]] != 2} continue
+            set input_net [[$delay findITerm A] getNet]
+            $clock_iterm disconnect
+            [$delay findITerm A] disconnect
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delay_net
+            $clock_iterm connect $input_net
+            incr lowered
+            puts [format "Clock gate %s: %.3f ns late on global routes, one delay buffer less" [$gate getName] [expr {-$early}]]
+        }
+    }
+
+    set leaf_nets [dict create]
+    foreach pin [core_register_pins] {
+        if {[dict exists $all_gated $pin]} continue
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set net [$iterm getNet]
+        dict lappend leaf_nets [$net getName] $pin
+    }
+    set leaf_lifts 0
+    dict for {name pins} $leaf_nets {
+        set net [$block findNet $name]
+        set plain 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {__s(e?df)} [[$inst getMaster] getName]]} {
+                set plain 0
+                break
+            }
+            if {[dict exists $capture_cells [$inst getName]]} {
+                set key [dict get $capture_cells [$inst getName]]
+                if {[mean_rising "[$inst getName]/CLK" $slow_corner] + 0.2 > [dict get $port_latest $key]} {
+                    set plain 0
+                    break
+                }
+            }
+        }
+        set parent [clock_parent $net]
+        if {!$plain || ![llength $parent] || [string match clk_core_* [[lindex $parent 0] getName]]} continue
+        set total 0.0
+        foreach pin $pins { set total [expr {$total + [mean_rising $pin $slow_corner]}] }
+        set early [expr {$reference - $total / [llength $pins]}]
+        if {$early <= 0.12} continue
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins "[[lindex $parent 0] getName]/A"] \
+            -buffer_name clock_leaf_delay -net_name clock_leaf_delay
+        incr leaf_lifts
+    }
+    puts "Global routes, round $round: gates with one more delay buffer $lifted, with one less $lowered, leaves with a delay buffer $leaf_lifts"
+    detailed_placement
+    estimate_parasitics -global_routing
+}
+
+# The macros against their capture registers on global routes. A macro
+# that comes before its capture registers at ff takes one more delay buffer.
+set fast_corner [[lindex [sta::scenes] end] name]
+foreach hang $hangs {
+    lassign $hang macro_pin buffer_name latest choice pin_x pin_y gate_name key
+    set leads {}
+    foreach corner [list $slow_corner $fast_corner] {
+        set capture_latest -1.0
+        foreach cell [dict get $captures $key] {
+            set capture_latest [expr {max($capture_latest, [mean_rising "[$cell getName]/CLK" $corner])}]
+        }
+        lappend leads [expr {[mean_rising $macro_pin $corner] - $capture_latest}]
+    }
+    if {[lindex $leads 1] < 0.0} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins "$gate_name/CLK"] \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay
+    }
+    puts [format "SRAM clock on global routes: %s %.3f ns after its capture registers at ss, %.3f ns at ff%s" \
+              $macro_pin {*}$leads [expr {[lindex $leads 1] < 0.0 ? ", one more delay buffer" : ""}]]
+}
+detailed_placement
+estimate_parasitics -global_routing
+puts [format "Global routes, after: clk_core mean %.3f ns, earliest %.3f ns, latest %.3f ns" {*}[core_spread $slow_corner]]
+set ranked [lsort -real -index 1 [lmap pin [core_register_pins] { list $pin [mean_rising $pin $slow_corner] }]]
+foreach entry [lrange $ranked 0 4] { puts [format "Global routes, earliest register: %s %.3f ns" {*}$entry] }
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
