@@ -948,6 +948,112 @@ foreach hang $hangs {
 }
 detailed_placement
 estimate_parasitics -global_routing
+
+# ============================================================================
+# Latest macros
+# ============================================================================
+# In run r32e the latest macro came 0.027 ns over the insertion limit once
+# extracted. Above it and two more of the latest macros the tree builder
+# had left an inv_6 on the third level. Swapped for an inv_16 on that run's
+# extracted layout, it brought those three macros 0.11 ns earlier and left
+# every other sink as it was. Each tree cell from the third level down on
+# the path of a macro later than the ceiling below (global routes, ss) is
+# tried at the strongest size of its kind. It is kept where the macros come
+# less far over the ceiling in sum, no sink comes later than the latest
+# before, the skew stays within 0.5 ns or its value before, and every macro
+# still comes at least 0.02 ns after its capture registers at ff. Judged on
+# the latest sink alone, no cell was kept, because three macros came within
+# 0.003 ns of it. The first two levels feed both halves of the die and stay
+# as built.
+set macro_ceiling 3.44
+
+# Top of the cells that belong to one macro alone, ahead of its gate
+proc gate_hook {block gate_name} {
+    set iterm [[$block findInst $gate_name] findITerm CLK]
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^sram_clock_(delay|invert_)} [$inst getName]]} break
+        set iterm [$inst findITerm A]
+    }
+    return $iterm
+}
+
+# Least lead of any macro over its capture registers at one corner
+proc least_lead {hangs captures corner} {
+    set least 1.0
+    foreach hang $hangs {
+        lassign $hang macro_pin buffer_name latest choice pin_x pin_y gate_name key
+        set capture_latest -1.0
+        foreach cell [dict get $captures $key] {
+            set capture_latest [expr {max($capture_latest, [mean_rising "[$cell getName]/CLK" $corner])}]
+        }
+        set least [expr {min($least, [mean_rising $macro_pin $corner] - $capture_latest)}]
+    }
+    return $least
+}
+
+# Sum of the macros' arrivals over the ceiling at ss
+proc macro_excess {hangs ceiling corner} {
+    set excess 0.0
+    foreach hang $hangs {
+        set excess [expr {$excess + max(0.0, [mean_rising [lindex $hang 0] $corner] - $ceiling)}]
+    }
+    return $excess
+}
+
+lassign [core_spread $slow_corner] mean earliest latest
+set least [least_lead $hangs $captures $fast_corner]
+set excess [macro_excess $hangs $macro_ceiling $slow_corner]
+set tried [dict create]
+set resized 0
+foreach hang $hangs {
+    lassign $hang macro_pin buffer_name capture choice pin_x pin_y gate_name key
+    set arrival [mean_rising $macro_pin $slow_corner]
+    if {$arrival <= $macro_ceiling} continue
+    set path {}
+    set net [[gate_hook $block $gate_name] getNet]
+    while {[llength [set parent [clock_parent $net]]]} {
+        lassign $parent driver net
+        if {[string match clk_core_* [$driver getName]]} break
+        if {[regexp {^clkbuf_(\d+)_} [$driver getName] -> level] && $level >= 3} {
+            set path [linsert $path 0 $driver]
+        }
+    }
+    foreach driver $path {
+        set name [$driver getName]
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set master [[$driver getMaster] getName]
+        set strongest [regsub {_\d+$} $master _16]
+        if {$strongest eq $master} continue
+        replace_cell [get_cells $name] $strongest
+        estimate_parasitics -global_routing
+        lassign [core_spread $slow_corner] mean_now earliest_now latest_now
+        set least_now [least_lead $hangs $captures $fast_corner]
+        set excess_now [macro_excess $hangs $macro_ceiling $slow_corner]
+        set keep [expr {$excess_now < $excess - 0.005 && $latest_now <= $latest + 0.001 \
+                        && $latest_now - $earliest_now <= max(0.5, $latest - $earliest) \
+                        && $least_now >= min($least, 0.02)}]
+        puts [format "Latest macro %s at %.3f ns: %s from %s to %s, clk_core %.3f to %.3f ns, %.3f ns over the ceiling, least lead at ff %.3f ns, %s" \
+                  $macro_pin $arrival $name $master $strongest $earliest_now $latest_now $excess_now $least_now \
+                  [expr {$keep ? "kept" : "undone"}]]
+        if {$keep} {
+            set earliest $earliest_now
+            set latest $latest_now
+            set least $least_now
+            set excess $excess_now
+            incr resized
+        } else {
+            replace_cell [get_cells $name] $master
+            estimate_parasitics -global_routing
+        }
+    }
+}
+puts "Tree cells above the latest macros resized: $resized"
+detailed_placement
+estimate_parasitics -global_routing
 puts [format "Global routes, after: clk_core mean %.3f ns, earliest %.3f ns, latest %.3f ns" {*}[core_spread $slow_corner]]
 set ranked [lsort -real -index 1 [lmap pin [core_register_pins] { list $pin [mean_rising $pin $slow_corner] }]]
 foreach entry [lrange $ranked 0 4] { puts [format "Global routes, earliest register: %s %.3f ns" {*}$entry] }
