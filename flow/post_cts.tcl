@@ -658,7 +658,7 @@ foreach entry $::sram_clock_pins {
         $inverter setLocation $leaf_x $leaf_y
         $inverter setPlacementStatus PLACED
         [$inverter findITerm A] connect $leaf
-        set inverted_net [odb::dbNet_create $block sram_clock_invert_$hung]
+        set inverted_net [odb::dbNet_create $block sram_clock_inverted_$hung]
         $inverted_net setSigType CLOCK
         [$inverter findITerm Y] connect $inverted_net
         [$gate findITerm CLK] connect $inverted_net
