@@ -36,3 +36,13 @@ foreach port [$block getBTerms] {
         -buffer_name scan_in_buffer -net_name scan_in_buffer
 }
 detailed_placement
+
+# ============================================================================
+# Timing repair of this stage
+# ============================================================================
+# A new clock tree can leave a few endpoints just under the setup margin at
+# global route. For 17 of them the stage's repair sized 9,531 cells and
+# rebuilt 2,714 cones (21,752 um2 more, run r32i), so here it keeps its
+# cones and leaves out its finish.
+set ::env(SKIP_PIN_SWAP)  1
+set ::env(SKIP_LAST_GASP) 1
