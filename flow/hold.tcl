@@ -96,6 +96,13 @@ foreach inst [$block getInsts] {
 set routed_pins [net_pins $block]
 
 global_route -start_incremental
+
+# Slew on the routed wires
+# An input buffer drove its register at 0.797 ns of slew at ss once routed
+# (run r32k), past the 0.75 ns limit, where the global route had foreseen
+# less. Design rules are repaired on the extracted wires ahead of hold.
+repair_design
+
 # Options that only the layout tool takes come from its make include.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
     {*}$::env(HOLD_REPAIR_ARGS)
