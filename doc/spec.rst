@@ -26,7 +26,8 @@ It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros of
 683.1 x 416.54 um and, by the corrected plan, 60,358 standard cells. The first
 estimate was 37,000 cells. The plan was corrected to the synthesized count of
 the frozen RTL once ``LANES`` was set (section 1.3), and the locked ceiling
-is 74,000 cells, twice the first estimate. One
+is 74,000 cells, twice the first estimate. The RTL of release 1.1
+(section 14) synthesizes to 51,535 standard cells. One
 accumulation bank and one solved bank for each antenna let a frame accumulate
 while the previous one is solved. The ports, registers, result word and
 transfer rules are given in the Jialing-AOA Interface and are not repeated
@@ -38,31 +39,32 @@ here.
 The units are listed below in data-flow order. Each unit is one module in
 its own file. The first estimate of each unit was made before synthesis. The
 plan is the count of standard cells that synthesis gives for the frozen RTL
-with ``LANES`` = 1 (run r15).
+with ``LANES`` = 1 (run r15). The last column gives the count of the
+release 1.1 freeze, from the synthesis report of run r33.
 
 .. table::
 
-   ====================  ======================  ==============================================  ========  ======
-   Unit                  Module                  Function                                        First     Plan
+   ====================  ======================  ==============================================  ========  ======  ======
+   Unit                  Module                  Function                                        First     Plan    1.1
                                                                                                  estimate
-   ====================  ======================  ==============================================  ========  ======
-   Pass-through          ``adc_stage`` x2        west and east register stages, 192 bits each    600       384
-   CIR input             ``cir_input``           pin registers, segment order and length         400       366
-   Frame control         ``frame_control``       bank ownership, frame done, abort, overrun      300       351
-   Antenna buffer        ``antenna_buffer`` x4   saturating accumulator, two SRAMs, read port    2,800     2,596
-   First-path detector   ``first_path``          power, peak, floor, threshold, leading edge     4,500     7,106
-   Covariance            ``covariance``          16-snapshot Hermitian matrix, phases            5,000     6,668
-   Jacobi solver         ``jacobi_solver``,      matrix and eigenvector registers, cyclic        10,000    36,871
+   ====================  ======================  ==============================================  ========  ======  ======
+   Pass-through          ``adc_stage`` x2        west and east register stages, 192 bits each    600       384     384
+   CIR input             ``cir_input``           pin registers, segment order and length         400       366     363
+   Frame control         ``frame_control``       bank ownership, frame done, abort, overrun      300       351     339
+   Antenna buffer        ``antenna_buffer`` x4   saturating accumulator, two SRAMs, read port    2,800     2,596   2,602
+   First-path detector   ``first_path``          power, peak, floor, threshold, leading edge     4,500     7,106   6,209
+   Covariance            ``covariance``          16-snapshot Hermitian matrix, phases            5,000     6,668   6,149
+   Jacobi solver         ``jacobi_solver``,      matrix and eigenvector registers, cyclic        10,000    36,871  29,870
                          ``jacobi_lane``         sweeps (18,000 estimated with two lanes)
-   MUSIC scan            ``music_scan``          64 azimuth bins, peak interpolation             5,000     4,299
-   Sequencer and queue   ``solver_sequencer``,   runs the solve, forms and queues result words   1,200     816
+   MUSIC scan            ``music_scan``          64 azimuth bins, peak interpolation             5,000     4,299   3,998
+   Sequencer and queue   ``solver_sequencer``,   runs the solve, forms and queues result words   1,200     816     802
                          ``result_queue``
-   Registers             ``axi_regs``,           AXI4-Lite slave, settings, status, interrupt,   2,000     849
+   Registers             ``axi_regs``,           AXI4-Lite slave, settings, status, interrupt,   2,000     849     779
                          ``event_crossing``      crossings from ``clk_core``
-   Top level             ``jialing_aoa``         reset registers, reset and ``scan_en``          --        52
+   Top level             ``jialing_aoa``         reset registers, reset and ``scan_en``          --        52      40
                                                  buffers, tie cell
-   Total                                                                                         31,800    60,358
-   ====================  ======================  ==============================================  ========  ======
+   Total                                                                                         31,800    60,358  51,535
+   ====================  ======================  ==============================================  ========  ======  ======
 
 ``jacobi_lane`` is instantiated ``LANES`` times. The first estimates add up
 to about 39,800 cells with two lanes and 31,800 with one. A unit's plan holds
@@ -151,6 +153,15 @@ lane, each sum eight or nine shifted terms. With the 3,398 registers of the
 matrix, the eigenvectors, the work values and the pipeline stages, the
 solver takes 19,267 cells when mapped for area, and timing-driven mapping
 adds 17,604 to them.
+
+In release 1.1 the phase and the angle share one vectoring pipeline
+(Jacobi Solver, section 4). Its 14 slots of 26 bits hold two three-term
+sums each, four add-subtractors, except the last slot, which only the
+phase uses and which has no scaling terms. The lane's vectoring therefore
+takes 54 add-subtractors in place of 80, and it loses the phase unit's 350
+flip-flops and the pair's two magnitude words. The solver synthesizes to
+31,837 cells at the clock-gate freeze of release 1.1 (run r29) and to
+29,870 with the shared pipeline (run r33).
 
 The first-path detector (7,106 against 4,500) and the covariance engine
 (6,668 against 5,000) take 5,563 and 5,328 cells when mapped for area, so
@@ -418,25 +429,28 @@ the first estimate of 37,000 cells and 18% below the locked ceiling of
 74,000.
 
 The outline of release 1.1 is derived again from its frozen netlist
-(section 14) with the same rule. The netlist holds 53,411 standard cells,
-0.5507 mm2 once every flip-flop is counted at its scan twin, and the eight
-macros take 2.2763 mm2. Taps take 0.46 um of every 28 um of row, a share of
-0.0164, and only outside the macros, so the core must hold
+(section 14) with the same rule. The netlist holds 51,535 standard cells,
+0.5265 mm2 with the floorplan's tie and port cells and every flip-flop
+counted at its scan twin, and the eight macros take 2.2763 mm2. Taps take
+0.46 um of every 28 um of row, a share of 0.0164, and only outside the
+macros, so the core must hold
 
 .. math::
 
-   A_\mathrm{core} = \frac{0.5507 + 2.2763 \times (1 - 0.0164)}{0.46 - 0.0164}
-   = 6.289\ \mathrm{mm^2}
+   A_\mathrm{core} = \frac{0.5265 + 2.2763 \times (1 - 0.0164)}{0.46 - 0.0164}
+   = 6.234\ \mathrm{mm^2}
 
 The smallest 2:1 die whose core reaches that in whole rows has a core of
-650 rows, 3,559.0 x 1,768.0 um (6.292 mm2), and a die of 3,579.52 x
-1,789.76 um (6.406 mm2, 1.2% below release 1.0). The floorplan check reads a
-starting utilization of 45.98% from the floorplan. The pin edges, the macro
-rows and columns and the data flow are those of release 1.0, and the macros
-still fit. The height holds the two macro rows (833.1 um), strips of 42.6
-and 46.2 um to the core edge and a channel of 846.2 um (at least 400 um is
-needed). The width holds the four columns (2,732.4 um), the two 60 um gaps,
-a spine of 466.6 um (at least 200 um) and the 240 um east strip.
+647 rows, 3,542.92 x 1,759.84 um (6.235 mm2), and a die of 3,563.20 x
+1,781.60 um (6.348 mm2, 2.1% below release 1.0). The floorplan check reads
+a starting utilization of 45.99% from the floorplan (run r33). The pin
+edges, the macro rows and columns and the data flow are those of release
+1.0, and the macros still fit. The height holds the two macro rows (833.1
+um), strips of 42.6 and 44.9 um to the core edge and a channel of 839.3 um
+(at least 400 um is needed). The width holds the four columns (2,732.4 um),
+the two 60 um gaps, a spine of 450.5 um (at least 200 um) and the 240 um
+east strip. The clock-gate freeze of release 1.1 (53,411 cells, run r29)
+had a core of 650 rows and a die of 3,579.52 x 1,789.76 um.
 
 12.2 SRAM Read Path
 -------------------
@@ -655,7 +669,9 @@ takes each met5 strap alone, so it lies above the drop of the whole grid.
 Release 1.1 (run r29) draws 92.5 mW on the same workload, of which the SRAMs
 take 42.3 mW because their clocks stop while neither port is used. Its die
 is 3,579.52 um wide, so each strap is 3,579 um long, and the same derivation
-gives 7.1 mV. The sign-off run measured 5.72 mV (0.36%).
+gives 7.1 mV. The sign-off run measured 5.72 mV (0.36%). The release 1.1
+freeze on one vectoring datapath has a die 3,563.20 um wide, and its
+recorded sign-off (run r33) draws @POWER@ mW and measured @DROP@.
 
 13 Accuracy
 ===========
@@ -715,20 +731,25 @@ few taps of the first, which share its 16 snapshots.
 14 RTL Freeze
 =============
 
-The RTL of release 1.1 is frozen at commit 24c1048. It differs from that of
-release 1.0 by clock gates only: a gate for every word of 16 bits or more
-that is written as a whole, in place of its hold multiplexers (run r27), and
-two gates on each SRAM macro that stop both clock pins while neither port is
-used (run r26). The testbench and its cases are those of release 1.0 and
-pass unchanged. The reasons stand in run r22, which measured where the power
-goes, and in the commits.
+The RTL of release 1.1 is frozen at commit @FREEZE@. It computes the Jacobi
+lane's phase and rotation angle on one vectoring pipeline (Jacobi Solver,
+section 4), because the cycle chart of section 5 of the Jacobi Solver never
+has both in flight at once, and it keeps the clock gates of the earlier
+freeze at commit 24c1048. That freeze gave a gate to every word of 16 bits
+or more that is written as a whole, in place of its hold multiplexers (run
+r27), and two gates to each SRAM macro that stop both clock pins while
+neither port is used (run r26), for the power that run r22 measured. Its
+layout took 712,152 um2 of cells against the specification's 680,000 (run
+r29) after three attempts on synthesis and placement settings. The shared
+pipeline takes 1,876 synthesized cells out and lays out at 673,372 um2
+(runs r31, r32 and r33). The step stays 20 cycles, and the latency of the
+workload stays 1,507 cycles.
 
-One later candidate was not frozen. It computes the Jacobi lane's phase and
-rotation angle on one vectoring pipeline, since the cycle chart of section
-5 of the Jacobi Solver never runs them at once, and its layout meets the
-cell-area goal (run r31). Its mutant draw catches 25 of 30 against the bar
-of 26, because no case of the testbench saturates antenna 1's Q sum, so
-the freeze at commit 24c1048 stands.
+The testbench of release 1.0 gains clipping cases that saturate each
+antenna's I and Q sums at taps that reach the result word (run r33),
+because no earlier case saturated a sum that any result reads. The earlier
+cases and their checks pass unchanged, and the testbench of release 1.0
+also passes on this RTL.
 
 The RTL of release 1.0 is frozen at commit 74bae9a. The first freeze, at commit 01067b7
 (run r07b), was reopened once, because the equivalence checker could not

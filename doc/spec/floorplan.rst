@@ -234,6 +234,27 @@ on a branch net take a feed of their own from the root, and an SRAM gate
 that a branch net serves better than every leaf hangs there, so nine macro
 clock pins hang on wires of 1.2 to 1.4 mm.
 
+The tree of release 1.1 on one vectoring datapath needed three more steps,
+because its netlist and die gave the tree another shape (runs r31 and r32).
+The tree has no net of the leaves' polarity between the third level and
+the last but one, so an SRAM gate may also hang on a net of the other
+polarity through a ``clkinv_2`` of its own, with at most two delay buffers
+ahead of the gate and one macro on a net. The ``clk0`` pins aim 0.2 ns
+after their capture registers, and a macro that comes less than 0.03 ns
+after them at ff takes one more delay buffer. Once the tree and its repair
+stand, the clock is routed globally and every gated branch, free leaf and
+SRAM clock is judged again on those routes, which came within 0.041 ns of
+extraction where the placement estimates were 0.096 ns off. A gated branch
+more than 0.1 ns early, or a free leaf more than 0.12 ns early, takes a
+delay buffer, and a branch more than 0.12 ns late gives one back. Last,
+each tree cell from the third level down above a macro later than 3.44 ns
+on global routes at ss is tried at the strongest size of its kind, and is
+kept where the macros come less far over that ceiling in sum, no sink comes
+later, the skew stays within 0.5 ns and every macro still follows its
+capture registers by 0.02 ns at ff. Every step works from the layout's own
+measured arrivals and names no instance. On the layout of run r33 the tree
+reaches 2.995 to 3.432 ns and 0.437 ns of skew at ss.
+
 11.8 Scan Chains
 ----------------
 
@@ -281,7 +302,17 @@ Signals are routed on met1 to met4 and clocks on met3 and met4, while met4
 and met5 carry the grid. Before global routing the usable tracks are cut by
 30% on met1, 25% on met2 and 10% on met3 and met4. Antennas are repaired
 after global routing with a ratio margin of 30%, and again after detailed
-routing. Filler cells (``fill_1`` to ``fill_8``) take the rest of the rows.
+routing. The tie cells (``conb_1``) keep one site of padding on each side in
+every stage that legalizes, detailed routing included, because the
+router's antenna repair once placed a diode against one, which the hold
+stage's placement check refused (run r31). The timing repair of the global
+routing stage keeps its cones and leaves out its final pin swaps and near
+misses, because on a new tree it rebuilt 2,714 cones for 17 endpoints just
+under the margin (21,752 um2, run r32). The hold stage times the extracted
+routed layout, repairs design rules on it ahead of hold, and then repairs
+hold, because one input buffer reached 0.797 ns of slew on its routed wire
+where the global route had foreseen less (run r32). Filler cells
+(``fill_1`` to ``fill_8``) take the rest of the rows.
 The GDS is merged from the DEF with the cells' and the SRAMs' GDS, and the
 pin shapes on datatype 16 are copied to the drawing datatype 20 of their
 layer. The table below gives the routing results of run r03c.

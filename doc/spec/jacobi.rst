@@ -109,7 +109,7 @@ listed below.
    Value                      Bits    Format
    =========================  ======  ===========================================
    Matrix registers           22      input word x 2^(1+n), two's complement
-   Phase vectoring            25      matrix value x 2^3
+   Phase vectoring            25      matrix value x 2^3, in the 26-bit pipeline
    Angle vectoring            26      matrix value x 2^3
    Rotators                   25      matrix or eigenvector value x 2^3
    Eigenvector registers      19      1.0 = 2^17
@@ -149,13 +149,25 @@ uncertainty. The table below lists the units of one lane.
 
 .. table::
 
-   ======================  ==========  ======  ==========================================
-   Unit                    Steps       Cycles  Result
-   ======================  ==========  ======  ==========================================
-   ``cordic_vector``       14 single   7       K abs(a_pq), residual, phase directions
-   ``cordic_half_angle``   13 double   7       radius, residual, theta directions
-   ``cordic_rotate``       14 single   9       two vectors turned and compensated
-   ======================  ==========  ======  ==========================================
+   ======================  ==============  ======  ==========================================
+   Unit                    Steps           Cycles  Result
+   ======================  ==============  ======  ==========================================
+   ``cordic_vectoring``    14 single, or   7       phase: K abs(a_pq), residual, phase
+                           13 double               directions; angle: radius, residual,
+                                                   theta directions
+   ``cordic_rotate``       14 single       9       two vectors turned and compensated
+   ======================  ==============  ======  ==========================================
+
+The phase and the angle share one vectoring pipeline of seven groups, 26
+bits wide, since the cycle chart of section 5 never has both in flight at
+once. Group g holds the phase's micro-rotations 2g and 2g+1, or the angle's
+double micro-rotations 2g+1 and 2g+2. Both shift the cross term by the same
+amount, so the angle differs only by its scaling terms (x 2^-2(i+1)), which
+are gated off for the phase. A mode bit travels with the data through the
+groups. The angle's last slot is idle, because it has 13 double steps. The
+phase is specified 25 bits wide and never leaves that range, so the wider
+datapath gives the same values, and an assertion on every group checks the
+range of each phase micro-rotation in simulation.
 
 The phase of a_pq is found by 14 micro-rotations on (abs(Re a_pq),
 Im a_pq). Direction i is positive when the vector's imaginary part is not
@@ -169,7 +181,9 @@ of 90 degrees. Double micro-rotation i turns by twice atan(2^-i) and scales
 by 1 + 2^-2i, so its direction bit is also direction i of a single
 micro-rotation by theta, and direction 0 is always positive. The difference
 a_pp - a_qq is registered in cycle 1 and scaled by K in cycle 2, while the
-phase vectoring runs.
+phase vectoring runs. In cycle 8, when the phase leaves the pipeline, the
+angle's two inputs are loaded into the pipeline's input register through
+the pair register's clock gate, and the angle computes in cycles 9 to 15.
 
 Each lane has one rotator that turns two vectors by one direction sequence.
 A pass first takes its operands into an operand register, so that the
@@ -201,17 +215,49 @@ given below, with the lane on pair (p, q) and the two other indices k and l.
              into the work registers
    1 to 7    phase vectoring, K (a_pp - a_qq) ready after cycle 2
    1 to 9    A(q, k) and A(q, l) turned by +phi, written to the work registers
-   8 to 14   angle vectoring
+   8         angle inputs into the vectoring pipeline
+   9 to 15   angle vectoring
    10 to 18  column k turned by theta, written to the matrix
    11 to 19  column l turned by theta, written to the matrix
-   15 to 17  new diagonal and pair element, written in cycle 17
+   16 to 18  new diagonal and pair element, written in cycle 18
    ========  ==================================================================
 
 The loop is the gather, the phase pass, the theta pass on column k and the
 one cycle by which column l follows it, or 1 + 9 + 9 + 1 = 20 cycles. The
-theta pass could start in cycle 8 for its direction bits, but it waits
-for the phase pass on A(q, k). ``STEP_CYCLES`` = 21 therefore leaves one
-cycle.
+theta passes start in cycle 10, because the angle's group g delivers its
+direction bits from cycle 10 + g, one cycle before the rotator's group g
+reads them. ``STEP_CYCLES`` = 21 therefore leaves one cycle.
+
+The pipeline's outputs are overwritten by the next value that passes, so
+every value is read within the window given below. The windows are taken
+from the RTL's reads, with the cycles counted from the gather (cycle 20 is
+cycle 0 of the next step).
+
+.. table::
+
+   ============================  =================  ==============  ==============================  ============
+   Value                         Register           Valid (cycles)  Read by                         Read in
+   ============================  =================  ==============  ==============================  ============
+   Phase directions 2g, 2g+1     group g signs      2+g to 9+g      rotator group g, phase passes   2+g to 6+g
+                                                                    issued in cycles 1 to 5
+   Theta directions 2g+1, 2g+2   group g signs      10+g to 21+g    rotator groups g and g+1,       11+g to 17+g
+                                                                    theta passes issued 10 to 15    (up to 22)
+   K abs(a_pq)                   group 6 x          8 to 15         angle load into the input       8
+                                                                    register
+   K (a_pp - a_qq)               gain register      3 to 21         angle load                      8
+   Phase residual                group 6 y, then    8 to 15, held   pair element register           17
+                                 its gain register  to 28
+   Radius, angle residual        group 6 x and y    16 to 27        gain registers                  16
+   ============================  =================  ==============  ==============================  ============
+
+The row-3 eigenvector theta pass, issued in cycle 15, reads theta bits 12
+and 13 in cycle 22 (cycle 2 of the next step). They stay valid until
+cycles 26 and 27, when the next step's phase reaches groups 5 and 6. The
+phase residual leaves the pipeline in cycle 16, when the angle reaches
+group 6, so its gain register loads only while group 6 holds the phase.
+With two lanes the second lane's column pass reads the phase directions
+until cycle 18 + g, so that build holds them in registers of their own
+(``HOLD_PHASE``).
 
 The eigenvector rows use the rotator cycles left free. Row i takes a phase
 pass on V(i, q) issued in cycle 2 + i and a theta pass on (V(i, p), V(i, q))
@@ -235,7 +281,7 @@ not fit ``STEP_CYCLES`` at two micro-rotations a cycle.
    1 to 9    lane 1 turns A(q, r) and A(q, s) by +phi1, lane 2 turns A(p, s)
              by -phi2
    10 to 18  lane 1 turns column r by theta1, lane 2 turns A(q, s) by -phi2
-   17        new diagonals and pair elements written
+   18        new diagonals and pair elements written
    19 to 27  lane 2 turns column s by theta1
    28 to 36  lanes 1 and 2 turn rows p and q by theta2, written to the matrix
    ========  ==================================================================
@@ -309,7 +355,7 @@ the built configuration (one lane) are listed below.
    ``g_eigen_row[r].g_eigen_column[c]``           38     16   ``start``, or a write-back to element (r, c)
    ``.u_eigen_gate``
    ``g_operand[l].u_operand_gate``                98     1    an eigenvector row read of lane l
-   ``u_lane.u_pair_gate``                         89     1    the gather
+   ``u_lane.u_pair_gate``                         98     1    the gather, or the angle load in cycle 8
    ``u_output_gate``                              128    1    reset, or FINISH
    =============================================  =====  ===  ==================================================
 
