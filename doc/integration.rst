@@ -526,20 +526,22 @@ at the top, with both views, and compares it with sign-off's shift-mode
 timing (section 8). Until then the shift-mode views were checked for
 their ports and budgets only.
 
-Release 1.1, whose RTL is frozen at commit 24c1048, changes the block for
+Release 1.1, whose RTL is frozen at commit @FREEZE@, changes the block for
 an integrator in these ways. Its views are not yet released.
 
-- The die is 3,579.52 x 1,789.76 um, derived again at 46% starting
+- The die is 3,563.20 x 1,781.60 um, derived again at 46% starting
   utilization from the smaller netlist, with the same pin edges, macro rows
-  and columns (Jialing-AOA Specification, section 12.1). The IR feed points
-  follow the met5 strap ends of the new die.
+  and columns (Jialing-AOA Specification, section 12.1). The pins keep
+  their edges, layers and order, and their positions follow the new die,
+  as the release's LEF gives them. The IR feed points follow the met5
+  strap ends of the new die.
 - Each SRAM macro's clock pins stop while neither of its ports is used, and
   41 more registers words are clock-gated, 84 gates in all. The clock
   arrivals at the ports therefore move, and the top must take the new
   views' clock latencies.
 - Hold at ff is repaired after detailed routing to 0.15 ns on the
   parasitics that sign-off extracts (run r25).
-- The power on the workload at ss falls from 113.2 mW to about 92 mW, of
-  which the SRAM macros take about 42 mW (run r29, estimates on the
-  typical-only SRAM view). Per-rail current at the feed points falls alike.
+- The power on the workload at ss falls from 113.2 mW to @POWER@ mW
+  (run r33; the clock-gate freeze gave 92.5 mW in run r29), of which the
+  SRAM macros take about 42 mW (estimates on the typical-only SRAM view). Per-rail current at the feed points falls alike.
 
