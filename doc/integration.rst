@@ -526,7 +526,7 @@ at the top, with both views, and compares it with sign-off's shift-mode
 timing (section 8). Until then the shift-mode views were checked for
 their ports and budgets only.
 
-Release 1.1, whose RTL is frozen at commit @FREEZE@, changes the block for
+Release 1.1, whose RTL is frozen at commit 16fefe9, changes the block for
 an integrator in these ways. Its views are not yet released.
 
 - The die is 3,563.20 x 1,781.60 um, derived again at 46% starting

@@ -731,7 +731,7 @@ few taps of the first, which share its 16 snapshots.
 14 RTL Freeze
 =============
 
-The RTL of release 1.1 is frozen at commit @FREEZE@. It computes the Jacobi
+The RTL of release 1.1 is frozen at commit 16fefe9. It computes the Jacobi
 lane's phase and rotation angle on one vectoring pipeline (Jacobi Solver,
 section 4), because the cycle chart of section 5 of the Jacobi Solver never
 has both in flight at once, and it keeps the clock gates of the earlier
