@@ -86,4 +86,5 @@ r32i,2026-12-24,a49e776,1,final,51543,8475,0.589,0,0.1497,67,0,687372,tree cells
 r32j,2026-12-24,f0de3c0,1,signoff,51535,8475,,,,,,687372,release sign-off of r32i stopped after its first checks: the netlist reader refused the hook's inverter and net of one name (sram_clock_invert_1); the global-route repair had resized 9531 cells and rebuilt 2714 cones for 17 endpoints at -0.148 ns
 r32k,2026-12-24,4dec5d2,1,signoff,51535,8475,0.361,0,0.1495,,0,673367,global-route repair keeps its cones and leaves out its finish: clock-tree report 3.432 ns and skew 0.437 ns at ss; own checks and read-back (720 figures) pass; SIGNOFF FAIL base and ECO on mutants (25 of 30) and one input buffer slew 0.797 ns at ss (input390 to u_cir_input.pin_data[43]); goal row unneeded; not recorded
 r32l,2026-12-24,f87c01b,1,signoff,51535,8475,0.361,0,0.1495,,0,673372,hold stage repairs design rules on the extracted routed wires first (one buffer resized): every sign-off check of base and ECO passes but the mutant draw (25 of 30) besides the unneeded goal row and the unrecorded figures; own checks and read-back (720 figures) pass; 90.63 mW; not recorded
-r33,2026-12-24,8ecde2e,1,bench,,,,,,,,,clipping run with clip_snapshot_antenna0 to 3 (each antenna's I and Q sums saturating both ways at taps 222 and 223 in both banks): all 16 single-direction mutants of the saturated value fail it; sign-off mutants 26 of 30 and 15 of 20 on main and on the candidate (antenna 1 Q-sum survivor of r31a caught); bench 12.70 s cpu against 11.32 s on main
+r33a,2026-12-24,978c19f,1,bench,,,,,,,,,clipping run with clip_snapshot_antenna0 to 3 (each antenna's I and Q sums saturating both ways at taps 222 and 223 in both banks): all 16 single-direction mutants of the saturated value fail it; sign-off mutants 26 of 30 and 15 of 20 on main and on the candidate (antenna 1 Q-sum survivor of r31a caught); bench 12.70 s cpu against 11.32 s on main
+r33b,2026-12-24,b447c25,1,eco,51535,8475,,,,,0,673372,candidate commits on main laid out from an empty build folder in 563 s: netlist and final and ECO DEFs equal to run r32l byte for byte; clock-tree report 3.432 ns and 0.437 ns at ss; ECO 519 moved (82 resized) and 0 added; floorplan check 45.99% at the start

@@ -1,11 +1,11 @@
 .. ===========================================================================
-.. r33_clipping_cases.rst
-.. Saturation cases that reach the result word
+.. r33_release_1_1_freeze.rst
+.. Clipping cases, the freeze on one vectoring datapath, sign-off
 .. ===========================================================================
 
-==========================================
-Run r33: Clipping Cases in the Snapshots
-==========================================
+=====================================================
+Run r33: Release 1.1 Freeze on One Vectoring Datapath
+=====================================================
 
 The antenna buffer saturates each antenna's I and Q sums separately, to
 0x7FFF upward and 0x8000 downward (Jialing-AOA Specification, section 3,
@@ -17,7 +17,10 @@ candidate. This run adds four generated cases that saturate every antenna's
 I and Q sums in both directions inside the covariance snapshots, and
 sends each into both banks in the clipping run. Every one of the 16
 single-direction mutants of the saturated value now fails the run, and the
-candidate's draw over all modules reaches its bar.
+candidate's draw over all modules reaches its bar. The candidate's commits
+were then brought onto main, laid out again from a clean build folder and
+compared with run r32l, and the candidate became the RTL freeze of release
+1.1 at commit 16fefe9.
 
 1 Cases
 =======
@@ -180,8 +183,8 @@ gives the results with the total Verilator cpu time that the script sums.
    main (d084f93)                   new         11 of 11     23              12.70
    release 1.0 (c2c6d46)            new         11 of 11     23              10.06
    freeze (24c1048)                 new         11 of 11     23              12.14
-   candidate (78a2fca)              d084f93     11 of 11     13              10.53
-   candidate (78a2fca)              new         11 of 11     23              11.39
+   candidate (b447c25)              d084f93     11 of 11     13              10.53
+   candidate (b447c25)              new         11 of 11     23              11.39
    ===============================  ==========  ===========  ==============  ===========
 
 The clipping run took 2.23 s before and 3.91 s after on main. The totals
@@ -340,8 +343,98 @@ did not pass.
   before the detector can start, and an accumulator write takes port 0
   ahead of a read.
 
-7 Checks Seen to Fail
-=====================
+7 The Candidate on Main
+======================
+
+The branch ``candidate-shared-vectoring`` was recovered from a clone that
+still held it, and its eleven design and flow commits were brought onto
+main in commits of their own (RTL 5985364 and 16fefe9, synthesis aim
+fdb5721, route-stage tie padding 4cd98fe and cb723ad, tree hook 0809d41 to
+77e968f, global-route repair cac300f, hold-stage design rules b447c25).
+Their files equal those of the branch head. ``make eco`` then ran from an
+empty build folder at four threads and took 563 s of wall time, synthesis
+to the ECO's GDS. The table below compares it with run r32l and with run
+r29, the recorded layout of the clock-gate freeze.
+
+.. table::
+
+   ==============================  ===================  ===================  ===================
+   Figure                          Run r29              Run r32l (branch)    Run r33 (main)
+   ==============================  ===================  ===================  ===================
+   Synthesized cells               53,411               51,535               51,535
+   Synthesized area, macros in     2,771,819 um2        2,749,568 um2        2,749,568 um2
+   Registers                       8,820                8,475                8,475
+   Cell area, final layout         712,152 um2          673,372 um2          673,372 um2
+   Cell area, ECO revision         712,152 um2          673,375 um2          673,375 um2
+   Die (um)                        3,579.52 x 1,789.76  3,563.20 x 1,781.60  3,563.20 x 1,781.60
+   ``clk_core`` insertion, ss      2.747 to 3.335 ns    2.995 to 3.432 ns    2.995 to 3.432 ns
+   ``clk_core`` skew, ss / ff      0.588 / 0.269 ns     0.437 / 0.239 ns     0.437 / 0.239 ns
+   Port registers, ss              -0.215 / +0.089 ns   -0.137 / +0.055 ns   -0.137 / +0.055 ns
+   Read capture margin, ss / ff    +0.655 / +0.312 ns   +0.712 / +0.341 ns   +0.712 / +0.341 ns
+   ECO cells moved (resized)       539 (83)             519 (82)             519 (82)
+   ECO cells added                 0                    0                    0
+   ==============================  ===================  ===================  ===================
+
+The synthesized netlist, the final DEF and the ECO's DEF of run r33 are
+byte for byte those of run r32l (equal MD5 sums), so every figure that
+sign-off gave on run r32l holds for this layout. The clock-tree report
+(``make report-clock-tree``) passed, and so did the floorplan check, at a
+starting utilization of 45.99% and 47.5% once placed. Cell area is counted
+from the DEF without fill, decap and tap cells, which gives sign-off's
+figure exactly on run r29's layout. The classes of the final layout are
+given below.
+
+.. table::
+
+   ===========================  ================
+   Class                        Cells / um2
+   ===========================  ================
+   Synthesized logic and flops  50,977 / 539,766
+   Placement rebuffers          14,237 / 87,017
+   Clock tree and gate buffers  1,192 / 18,856
+   Slew repair                  765 / 8,574
+   Capacitance repair           357 / 4,668
+   Hold repair                  1,593 / 8,361
+   Port buffers                 518 / 3,749
+   Antenna diodes and buffers   627 / 2,381
+   ===========================  ================
+
+The synthesis report gives the cells of each unit, which the
+specification's size plan (section 1.1) now lists for the freeze. The
+Jacobi solver falls from 31,837 to 29,870 cells, and the other units move
+by less than a draw's spread.
+
+8 Freeze and Outline
+====================
+
+With the layout within 680,000 um2 and the tree limits, and both mutant
+draws at or above their bars with the new cases, the candidate's RTL was
+frozen at commit 16fefe9. The specification gives the reason in section 14,
+the corrected size plan and adder counts in section 1, and the cycle chart
+and the read windows of run r31, section 2, in the Jacobi Solver, sections
+4 and 5. The die was derived again at 46% starting utilization (section
+12.1): 0.5265 mm2 of standard cells with scan twins and 2.2763 mm2 of
+macros need a core of 6.234 mm2, which 647 rows give (3,542.92 x 1,759.84
+um), on a die of 3,563.20 x 1,781.60 um. ``make power-sources`` wrote 128
+feed points on VDD and 130 on VSS at the met5 strap ends of the new die.
+The flow notes (specification section 11.7 and 11.9, tool notes) describe
+the tree hook, the route-stage tie padding, the repair setting at global
+route and the design-rule repair in the hold stage. The hook works from the
+layout's own measured arrivals and names no instance.
+
+The cell-area row was removed from ``signoff/pending`` ahead of the
+recorded run, because a pending row with nothing failing under it fails
+(run r32l).
+
+9 Recorded Sign-off
+===================
+
+``make signoff SIGNOFF_FLAGS=--record`` was started alone on commit
+5ea19ff from an empty build folder. Its result is not part of this
+record's commit.
+
+10 Checks Seen to Fail
+======================
 
 The new checks were each run once on a bad input in scratch copies, as
 listed below.
@@ -360,8 +453,8 @@ listed below.
    New frames                            the 16 mutants of section 4             every one fails the clipping run
    ====================================  ======================================  ==================================================
 
-8 Not Checked
-=============
+11 Not Checked
+==============
 
 - The 16 single-antenna mutants ran on main's RTL only, and only the
   clipping run was built and run for each.
