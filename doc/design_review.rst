@@ -479,9 +479,9 @@ its cover.
        gain register loads only while the last group holds the phase, the
        theta bits stay until the next phase reaches their group (cycle
        21 + g), and the two-lane build holds the phase bits apart.
-     - Run r31. Jacobi unit bench with one and two lanes, and the locked
+     - Run r31. Jacobi unit bench with one and two lanes, and the
        testbench.
-     - passing on the candidate (r31); not in release 1.1
+     - passing (r31, r33); in the release 1.1 freeze
    * - P10
      - The draw over all modules sits at its bar (26 of 30). Any RTL change
        that takes drawn mutants out moves the draw on. With the shared
@@ -489,11 +489,11 @@ its cover.
        inverted, is missed by every run of the locked testbench, and the
        draw falls to 25 of 30.
      - serious
-     - None in the design or the draw. The candidate stays out of the
-       freeze, and the case that would catch the mutant is recorded. The
-       front-end unit bench catches it.
-     - Run r31. Sign-off's mutant check.
-     - open (listed)
+     - None in the design or the draw. Clipping cases that saturate each
+       antenna's I and Q sums inside the covariance snapshots catch it
+       (finding P13).
+     - Runs r31 and r33. Sign-off's mutant check.
+     - passing (r33; 26 of 30, at the bar)
    * - P11
      - The clock skew of release 1.1 keeps 0.012 ns to its limit (0.588
        against 0.6 ns), and layouts of run r29 ranged from 0.540 to 0.675
@@ -503,8 +503,8 @@ its cover.
        by the clock-tree report before any freeze, and failed it (3.633 ns
        of insertion and 0.811 ns of skew at ss), since the tree hook was
        tuned on run r29's layout.
-     - Run r31. Clock-tree report in ``make signoff``.
-     - open (listed); candidate 0.811 ns (r31), 0.437 ns at 673,372 um2 of cells (r32l)
+     - Runs r31, r32 and r33. Clock-tree report in ``make signoff``.
+     - passing (r33; 0.437 ns at ss, 0.163 ns to the limit)
    * - P12
      - On the candidate's layout the router's antenna repair put a diode
        against a tie cell, and the hold stage's placement check refused the
@@ -514,5 +514,54 @@ its cover.
        do. With it on the branch are the global-route repair held to sizes
        and buffers, and design rules repaired in the hold stage (run r32),
        since release 1.1's recorded layout was built without them.
-     - Run r31.
-     - fixed on the candidate's branch
+     - Runs r31 and r33.
+     - fixed (in the flow since the freeze at 16fefe9)
+   * - P13
+     - The one-antenna clipping cases saturate their sums at tap 450,
+       outside the noise region, the detection window and the covariance
+       snapshots, and no case saturated antenna 1's Q sum at all. The
+       clipping run checked the clip flag and the counters, but a wrong
+       saturated value reached no checked field.
+     - serious
+     - Four generated cases saturate each antenna's I and Q sums upward and
+       downward at taps 222 and 223, inside the snapshots, and each ends
+       near zero, so that only the saturated value moves the result. Each
+       goes into both banks.
+     - Run r33. Clipping run. All 16 scratch mutants of one direction of
+       one sum fail it.
+     - passing (r33)
+   * - P14
+     - A rule kept a candidate out of the freeze when the testbench missed
+       one of its new mutants. It read a weakness of the testbench, shared
+       by every release, as a fault of the design.
+     - minor
+     - The rule is withdrawn. A surviving mutant is answered with a better
+       test, and the design and the draw stay as they are.
+     - Run r33. Sign-off's mutant check on the freeze.
+     - fixed
+   * - P15
+     - CI runs sign-off's mutant check on every landing. The candidate
+       with the old testbench catches 25 of 30, so landing it ahead of its
+       catching cases fails CI.
+     - minor
+     - The clipping cases land first (commits 00b0f54 and 978c19f), and
+       the candidate after them in the same landing.
+     - Run r33. CI.
+     - fixed
+   * - P16
+     - A pending row with nothing failing under it is itself a failure
+       (run r32l), so removing the cell-area row after the recorded run
+       would cost a second full sign-off.
+     - minor
+     - The row was removed ahead of the recorded run (commit 5ea19ff).
+     - Run r33. Recorded sign-off.
+     - fixed
+   * - P17
+     - With the testbench out of the lock, a list of additions would hide
+       a changed slot, load or expectation.
+     - minor
+     - The record gives the testbench's diff from d084f93 line by line,
+       with the one changed line (the slot count) and its reason, and the
+       testbench of d084f93 passes all eleven runs on the freeze.
+     - Run r33, section 2 and 3.
+     - passing (r33)
