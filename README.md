@@ -18,50 +18,54 @@ with an empty build folder (run r21b, 98 minutes) gave **SIGNOFF PASS** with
 the release bars (`signoff run --release`) for the base revision and for the
 ECO revision, and the project's own checks, the hand-off view checks and
 the read-back of the views at a one-instance top passed for both. The
-picture is of run r29's layout of release 1.1 (commit aef333a); that of
-release 1.0 is in the history of `doc/images`.
+picture is of run r33's layout of release 1.1; that of release 1.0 is in
+the history of `doc/images`.
 
 Release 1.1 recovers area and power on the same function, pins and budgets.
-Its RTL is frozen at commit 24c1048. Its recorded sign-off (run r29, layout
-of commit aef333a) is **SIGNOFF OPEN** for both revisions: every check
-passes, and the only open item is the specification's cell-area goal,
-listed in `signoff/pending` (712,152 um2, 4.7% over). A fourth attempt
-(run r31) shared the solver's idle vectoring hardware and signed off at
-665,620 um2, but sign-off's mutant draw then takes in a mutant that the
-locked testbench never reaches, so it stays out of the freeze on the
-branch `candidate-shared-vectoring`. The 1.1 figures stand beside 1.0's
-below. Its hand-off views were written and read back at a one-instance top
-in the same run, and in shift mode too in run r30; their release and the
-release run of 1.1 come later, once the new outline is in the limits.
+Its RTL is frozen at commit 16fefe9, which computes the solver's phase and
+rotation angle on one vectoring pipeline (run r31) and keeps the clock
+gates of runs r26 and r27. The testbench gained clipping cases that
+saturate each antenna's I and Q sums at taps that reach the result word
+(run r33). The recorded sign-off of release 1.1 was started on commit
+5ea19ff (run r33, section 9); until its verdict is given there, release
+1.1 is not signed off. The 1.1 figures below are those of sign-off on run
+r32l's layout, which run r33 rebuilt on main byte for byte, signed off
+without a record. Its hand-off views were written and read back at a
+one-instance top in both modes in that run; their release and the release
+run of 1.1 come later, once the new outline and the extended testbench are
+in the limits and the lock.
 
 ## Targets and results
 
 Every figure of the release 1.0 column comes from run r21b on commit
-c2c6d46, and every figure of the release 1.1 column from run r29
-(`runs/runs.csv`, `runs/signoff.csv`), unless the last column names
-another run.
+c2c6d46, and every figure of the release 1.1 column from sign-off of run
+r32l's layout (commit f87c01b on the former branch, equal in every design
+and flow file to commit b447c25 on main) and from run r33
+(`runs/runs.csv`, `runs/r33_release_1_1_freeze.rst`), unless the last
+column names another run. The clock-gate freeze before it is recorded in
+run r29 (`runs/signoff.csv`).
 
-| Target | Limit | Release 1.0 | Release 1.1 (r29) | Other run |
+| Target | Limit | Release 1.0 | Release 1.1 (r32l layout, r33) | Other run |
 |---|---|---|---|---|
-| Synthesized standard cells | goal 54,000; ceiling 74,000 | 60,358 | 53,411 | r28 |
-| Placed cell area, no fill, decap or tap | goal 680,000 um2 | 715,292 um2 | 712,152 um2 (open) | r28, r31 |
-| Power on the workload at ss | goal 108 mW | 113.22 mW | 92.54 mW base, 92.39 mW ECO | r22, r26, r27 |
-| Setup slack, func, ss | no negative slack | +0.934 ns (both) | +0.678 ns (both) | |
-| Hold slack, func, ff | no negative slack, flow's aim 0.15 ns | +0.122 ns (both) | +0.149 ns base, +0.147 ns ECO | r25 |
+| Synthesized standard cells | goal 54,000; ceiling 74,000 | 60,358 | 51,535 | r29: 53,411 |
+| Placed cell area, no fill, decap or tap | goal 680,000 um2 | 715,292 um2 | 673,372 um2 base, 673,375 um2 ECO | r29: 712,152 |
+| Power on the workload at ss | goal 108 mW | 113.22 mW | 90.63 mW base, 90.46 mW ECO | r22, r29 |
+| Setup slack, func, ss | no negative slack | +0.934 ns (both) | +0.361 ns (both) | |
+| Hold slack, func, ff | no negative slack, flow's aim 0.15 ns | +0.122 ns (both) | +0.1495 ns (both) | r25 |
 | Result latency | at most 2,600 cycles (one lane) | 1,507 cycles | 1,507 cycles | |
 | Jacobi loop | at most 21 cycles | 20 cycles | 20 cycles | bench assertion |
-| Clock insertion delay, every sink | at most 3.5 ns | 3.323 ns at ss | 3.335 ns at ss | |
-| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.563 ns at ss | 0.588 ns at ss | |
-| Port registers about the mean | within 0.4 ns | -0.173 / +0.370 ns at ss | -0.215 / +0.089 ns at ss | |
-| SRAM read capture hold margin | at least 0.050 ns | +0.705 / +0.365 ns (ss / ff, estimate) | +0.655 / +0.312 ns (ss / ff, estimate) | |
+| Clock insertion delay, every sink | at most 3.5 ns | 3.323 ns at ss | 3.432 ns at ss | r33 |
+| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.563 ns at ss | 0.437 ns at ss | r33 |
+| Port registers about the mean | within 0.4 ns | -0.173 / +0.370 ns at ss | -0.137 / +0.055 ns at ss | r33 |
+| SRAM read capture hold margin | at least 0.050 ns | +0.705 / +0.365 ns (ss / ff, estimate) | +0.712 / +0.341 ns (ss / ff, estimate) | r33 |
 | Clock gates | | 27 | 84 | r26, r27 |
 | Static IR drop | at most 3% per rail | 0.43% base, 0.44% ECO | 0.36% base, 0.36% ECO | |
-| Die | 2:1, 46% at the floorplan, at most 6,490,000 um2 | 3,601.28 x 1,800.64 um | 3,579.52 x 1,789.76 um (6,406,530 um2), 45.98% | |
+| Die | 2:1, 46% at the floorplan, at most 6,490,000 um2 | 3,601.28 x 1,800.64 um | 3,563.20 x 1,781.60 um (6,348,197 um2), 45.99% | r33 |
 | DRC, LVS, antennas, routing | clean | clean | 0 DRC, LVS clean, 0 antenna and router violations | |
-| Coverage | 90% of lines and branches | 98.97% and 98.11% | 98.99% and 98.68% | |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 26 of 30, 15 of 20 | |
-| ECO: cells added, moved or resized | 400, 1,500 | 0 added, 543 moved, 102 resized | 0 added, 539 moved, 83 of them resized | |
-| Hand-off views read at a top | within 0.05 ns of sign-off | 336 figures, worst 0.049 ns | 360 figures within their tolerance, worst 0.025 ns; 720 with shift mode | r23, r30 |
+| Coverage | 90% of lines and branches | 98.97% and 98.11% | 99.00% and 98.69% (testbench before r33) | |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 26 of 30, 15 of 20 with the r33 testbench | r33 |
+| ECO: cells added, moved or resized | 400, 1,500 | 0 added, 543 moved, 102 resized | 0 added, 519 moved, 82 of them resized | r33 |
+| Hand-off views read at a top | within 0.05 ns of sign-off | 336 figures, worst 0.049 ns | 720 figures in both modes, worst 0.010 ns | r32l |
 
 Clock figures come from the project's clock-tree report with the kit's
 maximum RC rules at ss and minimum rules at ff. Every SRAM timing and power
@@ -80,47 +84,42 @@ and the project's own checks: the four-state reset check, the scan shift
 through every chain, the floorplan check, the clock-tree report with the
 SRAM capture margin, the hand-off view check and the read-back.
 
-Closed for release 1.1 (runs r22 to r31): where the power and area of 1.0
+Closed for release 1.1 (runs r22 to r33): where the power and area of 1.0
 go (r22, specification section 12.8 corrected), hand-off constraints for
 each corner and a read-back that keeps the block's coupling (r23), IR feed
 points written from the floorplan (r24), hold repaired after detailed
 routing to the flow's 0.15 ns (r25), SRAM clock gates (r26), clock gates in
-place of the hold multiplexers of wide words (r27), synthesis at 110% of
-the period at maximum effort (r28), the outline derived again at 46%
-(specification section 12.1), the joined clock tree of 84 gates (r29),
-the read-back of the shift-mode views at the top (r30, 720 figures in
-both modes), and the shared vectoring candidate judged through sign-off
-(r31).
-CI passes in a clean clone of commit 20272fe (9 minutes).
+place of the hold multiplexers of wide words (r27), synthesis set for placed
+area at maximum effort (r28, r31), the joined clock tree of 84 gates (r29),
+the read-back of the shift-mode views at the top (r30), one vectoring
+pipeline for the solver's phase and angle (r31) with its clock tree (r32),
+clipping cases whose saturated sums reach the result word, the freeze at
+16fefe9 and the outline derived again at 46% (r33, specification sections
+12.1 and 14). The cell-area goal is met at 673,372 um2, and
+`signoff/pending` is empty.
+CI passes in a clean clone of commit 20272fe (9 minutes); the commits of
+run r33 have not yet been through CI.
 
 Open, and listed in the design review and the integration notes:
 
-- The cell-area goal of 680,000 um2: 712,152 um2 in run r29, after four
-  attempts (runs r27, r28 and r31). Scan flip-flops take about 233,000
-  um2, and the placement's rebuffers and rebuilt cones for the solver's
-  CORDIC stages about 115,000 um2. It stands in `signoff/pending`, so
-  release 1.1 is not signed off.
-- The shared vectoring candidate of run r31 meets the cell-area goal
-  (665,620 um2 at sign-off) and keeps the function, but no locked case
-  saturates antenna 1's Q sum, so a mutant of its draw survives (25 of 30
-  against 26). A clipping case that saturates that sum at taps 222 and 223
-  catches it (run r31, section 9). Its first layout failed the clock-tree
-  report (0.811 ns of skew at ss). Its last (run r32l, 673,372 um2, 90.63
-  mW) passes the clock-tree report, the project's own checks and the
-  read-back, and fails sign-off only on the mutant draw.
-- Mutant survivors argued invisible at the ports by reading only: the
-  eight of run r17 and a new one that inverts the clock at one eigenvector
-  element's gate (run r27). Survivor 17 (the SRAM gate enable stuck open)
-  and three of run r17 are proved. A proof of 96 was left undecided.
+- The recorded sign-off of release 1.1 on the freeze (run r33, section 9):
+  until it gives SIGNOFF PASS for both revisions, release 1.1 is not
+  signed off.
+- Both mutant draws stand at their bar over all modules (26 of 30) with no
+  margin. The survivors cannot be reached by a run: three are proved by
+  `make formal`, one only by a scratch miter that the repository does not
+  hold, and five are argued from the RTL by reading only, among them the
+  inverted clock at one eigenvector element's gate (run r27). The eight
+  survivors of run r17 stand as listed there.
 - The SRAM macro has a typical view only, so every SRAM timing and power
   figure is an estimate.
-- The clock skew of release 1.1 keeps 0.012 ns to its limit, and the
-  hold stage aims exactly at 0.15 ns.
+- The hold stage aims exactly at 0.15 ns, and sign-off reads 0.5 ps under
+  it at ff.
 - No shift-mode timing model is written: the read-back uses the functional
   model, written with `scan_en` at 0, in shift mode too, and `scan_en` is
   held constant in both modes. No top level has placed the block's
   abstract or joined its grid. The views of release 1.1 were written and
-  read back in runs r29 and r30 but are not released.
+  read back but are not released.
 
 ## Using the repository
 
