@@ -429,9 +429,51 @@ recorded run, because a pending row with nothing failing under it fails
 9 Recorded Sign-off
 ===================
 
-``make signoff SIGNOFF_FLAGS=--record`` was started alone on commit
-5ea19ff from an empty build folder. Its result is not part of this
-record's commit.
+``make signoff SIGNOFF_FLAGS=--record`` ran alone on commit b1f0504 (the
+design and flow files of commit 5ea19ff) from an empty build folder, four
+threads for the flow and both revisions side by side. It took 2,729 s and
+11 GB at most in one process, rebuilt the same netlist and layouts as
+section 7, and wrote the figures to ``runs/signoff.csv``. Both revisions
+gave SIGNOFF PASS with ``signoff/pending`` empty, and every check ran::
+
+   PASS  bench        15 of 15 items passed, 254 s
+   PASS  coverage     3 of 3 items passed, 297 s
+   PASS  mutants      2 of 2 items passed, 1455 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS jialing_aoa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS jialing_aoa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's own checks, the hand-off views and their read-back passed in
+the same run::
+
+   SIGNOFF-OWN PASS: check-reset-x check-scan report-clock-tree check-floorplan
+   ECO-OWN PASS: check-scan check-reset-x report-clock-tree
+   TOP-READ PASS: 720 figures within 0.050 ns of sign-off (insertion 0.100 ns, reference pin 0.001 ns)
+
+The table below gives the recorded figures against run r29's record.
+
+.. table::
+
+   ================================  ======================  ======================
+   Figure                            Run r29 (record)        Run r33 (record)
+   ================================  ======================  ======================
+   Synthesized cells                 53,411                  51,535
+   Cell area (um2)                   712,152 (ECO 712,152)   673,372 (ECO 673,375)
+   Die area (um2)                    6,406,482               6,348,197
+   Power at ss (mW)                  92.54 (ECO 92.39)       90.63 (ECO 90.46)
+   Setup slack at ss (ns)            +0.678                  +0.361
+   Hold slack at ff (ns)             +0.1495 (ECO +0.1473)   +0.1495 (both)
+   Static IR drop                    0.36% (both)            0.36% (both)
+   Wire length (m)                   4.68                    4.46
+   Coverage, lines and branches      98.99% and 98.68%       99.00% and 98.69%
+   Mutants, all modules / control    26 of 30 / 15 of 20     26 of 30 / 15 of 20
+   Clock tree at ss                  3.335 and 0.588 ns      3.432 and 0.437 ns
+   ECO moved (resized), added        539 (83), 0             519 (82), 0
+   Verdict                           OPEN (cell area)        PASS, both revisions
+   ================================  ======================  ======================
+
+The hold slack at ff stays 0.5 ps under the flow's aim of 0.15 ns, as in
+run r29, and is positive.
 
 10 Checks Seen to Fail
 ======================
@@ -466,3 +508,6 @@ listed below.
   hold.
 - No other seed of the mutant draw was run, and both draws stay at the bar
   over all modules.
+- The recorded run ran with ``--record`` in place of the release bars.
+  The release run, with the new outline and the extended testbench in the
+  limits and the lock, was not run.
