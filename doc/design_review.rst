@@ -555,7 +555,7 @@ its cover.
      - minor
      - The row was removed ahead of the recorded run (commit 5ea19ff).
      - Run r33. Recorded sign-off.
-     - fixed
+     - passing (r33, SIGNOFF PASS for both revisions)
    * - P17
      - With the testbench out of the lock, a list of additions would hide
        a changed slot, load or expectation.

@@ -542,7 +542,6 @@ an integrator in these ways. Its views are not yet released.
 - Hold at ff is repaired after detailed routing to 0.15 ns on the
   parasitics that sign-off extracts (run r25).
 - The power on the workload at ss falls from 113.2 mW to 90.63 mW
-  (run r32l, whose layout run r33 rebuilt identically; the clock-gate
-  freeze gave 92.5 mW in run r29), of which the
+  (run r33; the clock-gate freeze gave 92.5 mW in run r29), of which the
   SRAM macros take about 42 mW (estimates on the typical-only SRAM view). Per-rail current at the feed points falls alike.
 

@@ -670,9 +670,8 @@ Release 1.1 (run r29) draws 92.5 mW on the same workload, of which the SRAMs
 take 42.3 mW because their clocks stop while neither port is used. Its die
 is 3,579.52 um wide, so each strap is 3,579 um long, and the same derivation
 gives 7.1 mV. The sign-off run measured 5.72 mV (0.36%). The release 1.1
-freeze on one vectoring datapath has a die 3,563.20 um wide. Its layout,
-signed off without a record in run r32l and rebuilt identically in run r33,
-draws 90.63 mW and measured 0.36% on VDD and 0.34% on VSS.
+freeze on one vectoring datapath has a die 3,563.20 um wide. Its recorded
+sign-off (run r33) draws 90.63 mW and measured 5.68 mV (0.36%).
 
 13 Accuracy
 ===========

@@ -26,26 +26,23 @@ Its RTL is frozen at commit 16fefe9, which computes the solver's phase and
 rotation angle on one vectoring pipeline (run r31) and keeps the clock
 gates of runs r26 and r27. The testbench gained clipping cases that
 saturate each antenna's I and Q sums at taps that reach the result word
-(run r33). The recorded sign-off of release 1.1 was started on commit
-5ea19ff (run r33, section 9); until its verdict is given there, release
-1.1 is not signed off. The 1.1 figures below are those of sign-off on run
-r32l's layout, which run r33 rebuilt on main byte for byte, signed off
-without a record. Its hand-off views were written and read back at a
-one-instance top in both modes in that run; their release and the release
-run of 1.1 come later, once the new outline and the extended testbench are
-in the limits and the lock.
+(run r33). Its recorded sign-off (run r33, `make signoff
+SIGNOFF_FLAGS=--record` on commit b1f0504 from an empty build folder, 46
+minutes) is **SIGNOFF PASS** for the base and the ECO revision with
+`signoff/pending` empty, and the project's own checks of both and the
+read-back of the hand-off views in both modes passed. Release 1.0 stays the
+release until the release run of 1.1, which comes once the new outline and
+the extended testbench are in the limits and the lock.
 
 ## Targets and results
 
 Every figure of the release 1.0 column comes from run r21b on commit
-c2c6d46, and every figure of the release 1.1 column from sign-off of run
-r32l's layout (commit f87c01b on the former branch, equal in every design
-and flow file to commit b447c25 on main) and from run r33
-(`runs/runs.csv`, `runs/r33_release_1_1_freeze.rst`), unless the last
-column names another run. The clock-gate freeze before it is recorded in
-run r29 (`runs/signoff.csv`).
+c2c6d46, and every figure of the release 1.1 column from the recorded run
+r33 on commit b1f0504 (`runs/runs.csv`, `runs/signoff.csv`,
+`runs/r33_release_1_1_freeze.rst`), unless the last column names another
+run. Every area is given as sign-off counts it.
 
-| Target | Limit | Release 1.0 | Release 1.1 (r32l layout, r33) | Other run |
+| Target | Limit | Release 1.0 | Release 1.1 (r33) | Other run |
 |---|---|---|---|---|
 | Synthesized standard cells | goal 54,000; ceiling 74,000 | 60,358 | 51,535 | r29: 53,411 |
 | Placed cell area, no fill, decap or tap | goal 680,000 um2 | 715,292 um2 | 673,372 um2 base, 673,375 um2 ECO | r29: 712,152 |
@@ -60,12 +57,12 @@ run r29 (`runs/signoff.csv`).
 | SRAM read capture hold margin | at least 0.050 ns | +0.705 / +0.365 ns (ss / ff, estimate) | +0.712 / +0.341 ns (ss / ff, estimate) | r33 |
 | Clock gates | | 27 | 84 | r26, r27 |
 | Static IR drop | at most 3% per rail | 0.43% base, 0.44% ECO | 0.36% base, 0.36% ECO | |
-| Die | 2:1, 46% at the floorplan, at most 6,490,000 um2 | 3,601.28 x 1,800.64 um | 3,563.20 x 1,781.60 um (6,348,197 um2), 45.99% | r33 |
+| Die | 2:1, 46% at the floorplan, at most 6,490,000 um2 | 3,601.28 x 1,800.64 um | 3,563.20 x 1,781.60 um (6,348,197 um2), 45.99% | r29: 6,406,482 um2 |
 | DRC, LVS, antennas, routing | clean | clean | 0 DRC, LVS clean, 0 antenna and router violations | |
-| Coverage | 90% of lines and branches | 98.97% and 98.11% | 99.00% and 98.69% (testbench before r33) | |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 26 of 30, 15 of 20 with the r33 testbench | r33 |
-| ECO: cells added, moved or resized | 400, 1,500 | 0 added, 543 moved, 102 resized | 0 added, 519 moved, 82 of them resized | r33 |
-| Hand-off views read at a top | within 0.05 ns of sign-off | 336 figures, worst 0.049 ns | 720 figures in both modes, worst 0.010 ns | r32l |
+| Coverage | 90% of lines and branches | 98.97% and 98.11% | 99.00% and 98.69% | |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 26 of 30, 15 of 20 | |
+| ECO: cells added, moved or resized | 400, 1,500 | 0 added, 543 moved, 102 resized | 0 added, 519 moved, 82 of them resized | |
+| Hand-off views read at a top | within 0.05 ns of sign-off | 336 figures, worst 0.049 ns | 720 figures in both modes, worst 0.010 ns | |
 
 Clock figures come from the project's clock-tree report with the kit's
 maximum RC rules at ss and minimum rules at ff. Every SRAM timing and power
@@ -95,16 +92,16 @@ the read-back of the shift-mode views at the top (r30), one vectoring
 pipeline for the solver's phase and angle (r31) with its clock tree (r32),
 clipping cases whose saturated sums reach the result word, the freeze at
 16fefe9 and the outline derived again at 46% (r33, specification sections
-12.1 and 14). The cell-area goal is met at 673,372 um2, and
+12.1 and 14), and the recorded sign-off of that freeze (r33, SIGNOFF PASS
+for both revisions). The cell-area goal is met at 673,372 um2, and
 `signoff/pending` is empty.
 CI passes in a clean clone of commit 20272fe (9 minutes); the commits of
 run r33 have not yet been through CI.
 
 Open, and listed in the design review and the integration notes:
 
-- The recorded sign-off of release 1.1 on the freeze (run r33, section 9):
-  until it gives SIGNOFF PASS for both revisions, release 1.1 is not
-  signed off.
+- The release run of 1.1 (`--release`, with the new outline and the
+  extended testbench locked) has not been run.
 - Both mutant draws stand at their bar over all modules (26 of 30) with no
   margin. The survivors cannot be reached by a run: three are proved by
   `make formal`, one only by a scratch miter that the repository does not
