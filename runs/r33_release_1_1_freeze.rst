@@ -344,7 +344,7 @@ did not pass.
   ahead of a read.
 
 7 The Candidate on Main
-======================
+=======================
 
 The branch ``candidate-shared-vectoring`` was recovered from a clone that
 still held it, and its eleven design and flow commits were brought onto
