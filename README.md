@@ -95,8 +95,7 @@ clipping cases whose saturated sums reach the result word, the freeze at
 12.1 and 14), and the recorded sign-off of that freeze (r33, SIGNOFF PASS
 for both revisions). The cell-area goal is met at 673,372 um2, and
 `signoff/pending` is empty.
-CI passes in a clean clone of commit 20272fe (9 minutes); the commits of
-run r33 have not yet been through CI.
+CI passes in a clean clone of commit 4fea210 with an empty HOME (474 s).
 
 Open, and listed in the design review and the integration notes:
 
