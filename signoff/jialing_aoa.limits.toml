@@ -89,7 +89,7 @@ max = 2600                        # one Jacobi lane (LANES = 1); 2,000 with two
 # ---------------------------------------------------------------- outline
 [[goal]]
 figure = "die_area_um2"           # 2:1 die at 46% starting utilization of the frozen RTL
-max = 6490000                     # 3,601.28 x 1,800.64 um
+max = 6350000                     # 3,563.20 x 1,781.60 um, freeze of release 1.1
 
 # ---------------------------------------------------------------- area and power recovery, release 1.1
 [[goal]]
