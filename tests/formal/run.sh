@@ -36,6 +36,16 @@ FILE[seed1:17]=rtl/sram_512x32.sv
 LINE[seed1:17]=34
 TEXT[seed1:17]='  assign access = port0_enable | 1'"'"'b1;'
 
+# Survivor 23 of the release 1.1 freeze: port 0 of antenna 1's bank 1
+# enabled in every cycle (the write term of its enable stuck at 1). The
+# write pin, address and data are unchanged, and the extra cycles are reads,
+# so the proof has a miter of its own whose port 0 check covers writes only.
+# The copy changes bank 1 alone, as the mutant does.
+MITER[freeze:23]=buffer_write_miter
+FILE[freeze:23]=rtl/antenna_buffer.sv
+LINE[freeze:23]=115
+TEXT[freeze:23]='      .port0_enable ((b == 1 ? 1'"'"'b1 : port0_write) | port0_read),'
+
 # Runs only when named: undecided within 900 s so far, and no proof
 MITER[seed1:96]=detector_miter
 FILE[seed1:96]=rtl/first_path.sv
@@ -58,7 +68,15 @@ LINE[visible:access]=34
 TEXT[visible:access]='  assign access = port0_enable | 1'"'"'b0;'
 EXPECT[visible:access]=open
 
-ORDER=(seed1:5 seed1:110 seed2:13 seed1:17 visible:clip visible:access)
+# A write that bank 1 never makes, which must not be proved in the miter
+# that compares port 0 on writes only
+MITER[visible:write]=buffer_write_miter
+FILE[visible:write]=rtl/antenna_buffer.sv
+LINE[visible:write]=116
+TEXT[visible:write]='      .port0_write  (b == 1 ? 1'"'"'b0 : port0_write),'
+EXPECT[visible:write]=open
+
+ORDER=(seed1:5 seed1:110 seed2:13 seed1:17 freeze:23 visible:clip visible:access visible:write)
 if [ $# -gt 0 ]; then
   ORDER=("$@")
 fi
@@ -84,6 +102,19 @@ MULTICLOCK[buffer_miter]=on
 ENGINE[buffer_miter]="abc pdr"
 PARENT[buffer_miter]=rtl/antenna_buffer.sv
 FREE[buffer_miter]="setundef -undriven -anyseq"
+# The same sources and clocking. Its mutants sit in the buffer itself, so
+# no parent is copied.
+SOURCES[buffer_write_miter]="rtl/jialing_pkg.sv rtl/clock_gate.sv rtl/sram_512x32.sv rtl/antenna_buffer.sv
+  tests/formal/latch_gate_formal.sv tests/formal/sram_formal.sv tests/formal/buffer_write_miter.sv"
+MULTICLOCK[buffer_write_miter]=on
+ENGINE[buffer_write_miter]="abc pdr"
+FREE[buffer_write_miter]="setundef -undriven -anyseq"
+
+# Checks that each proof must hold after the runner's filter, which keeps
+# only the checks named a_* at the top of a miter. Set where a miter's
+# checks were written for it; a proof that holds fewer fails.
+declare -A CHECKS
+CHECKS[buffer_write_miter]=6
 status=0
 
 for key in "${ORDER[@]}"; do
@@ -156,6 +187,15 @@ SBY
   result=$(grep -o 'DONE ([A-Z]*' "$work/sby.log" | tail -1 | cut -d'(' -f2)
   seconds=$(( $(date +%s) - start ))
   expected=${EXPECT[$key]:-PASS}
+  wanted=${CHECKS[${MITER[$key]}]:-}
+  if [ -n "$wanted" ]; then
+    held=$(grep -c 'cell \$check' "$work/proof/model/design.il" 2>/dev/null)
+    if [ "${held:-0}" -ne "$wanted" ]; then
+      echo "FAIL $key ${MITER[$key]}: the proof held ${held:-no} checks, expected $wanted (see $work/proof/model/design.il)"
+      status=1
+      continue
+    fi
+  fi
   if [ "$result" = "$expected" ] && [ "$expected" = "PASS" ]; then
     echo "PROVED $key ${MITER[$key]} ${seconds} s"
   elif [ "$expected" = "open" ] && [ -n "$result" ] && [ "$result" != "PASS" ] && [ "$result" != "ERROR" ]; then
