@@ -565,3 +565,83 @@ its cover.
        testbench of d084f93 passes all eleven runs on the freeze.
      - Run r33, section 2 and 3.
      - passing (r33)
+
+5 Release Run of 1.1
+====================
+
+The plan of the release run of 1.1 was read against its requirements
+before the run. Each finding is listed below with its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 26 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - T1
+     - The README, the integration notes and the run record need the
+       release run's figures, so they land after the run's commit. At that
+       commit the README still names 1.0 as the release and the 1.1 views
+       as not released.
+     - minor
+     - The documents' commit is named release 1.1 when its diff from the
+       run's commit holds only README.md, ``doc/`` and new run records (not
+       ``runs/signoff.csv``), and the README says that its design files are
+       those of the run's commit, signed off by the release run.
+     - Release run record, with the diff.
+     - open (release run)
+   * - T2
+     - A release run starts from an empty build folder, and run r33 found
+       its layout equal to run r32l's without giving the sums, so an
+       answer of "identical to r33" would rest on equal figures alone.
+     - minor
+     - The SHA-256 sums of run r33's synthesized netlist, final DEF and ECO
+       DEF were taken from its build folder before the release run, and
+       the release record compares the release run's sums with them.
+     - Release run record.
+     - open (release run)
+   * - T3
+     - Survivor 23 of the freeze (``antenna_buffer.sv:115``, bank 1's port
+       0 enabled in every cycle) was proved only by a scratch miter. The
+       buffer miter's full port 0 check fails in the mutant's first idle
+       cycle, and the proof runner's copy of the buffer as the parent of a
+       mutated macro wrapper would clash with a mutated buffer.
+     - minor
+     - A miter of its own, ``buffer_write_miter``, compares port 0 on
+       writes only (enable and write pin together, with address and data)
+       and the outputs and port 1 as the buffer miter does. The bad input,
+       bank 1's write pin stuck at 0, is a key that must fail in every run.
+       A copy with the full port 0 check for bank 1 failed, as this finding
+       says.
+     - ``make formal`` in CI (keys ``freeze:23`` and ``visible:write``).
+     - passing (proved in 5 to 8 s; the bad input fails)
+   * - T4
+     - With the 1.1 limits, testbench and cases locked, a rebuild of
+       release 1.0 (c2c6d46) fails sign-off's lock check, and with the 1.1
+       limits copied in it fails the die, cell, cell-area and power goals.
+     - minor
+     - The README says that a rebuild of c2c6d46 reproduces run r21b's
+       layout, views and checks against its own limits file and testbench,
+       and names the checks that fail where the 1.1 lock is in place.
+     - README, release 1.0.
+     - open (release run)
+   * - T5
+     - The proof runner keeps only the checks named ``a_*`` at the top of
+       a miter. The buffer miter's port checks sit in a generate block and
+       its two assumptions have no name, so none of them was ever part of
+       its proofs: ``seed1:17`` and ``visible:access`` rest on its two
+       output checks alone, with no assumption on the use of the banks.
+       The claim of those proofs, that no used output changes, holds for
+       any inputs; the port checks that the miter's text states are not
+       proved.
+     - minor
+     - The buffer miter is left as it is, since other proofs share it. The
+       new miter writes its six checks at the top, and the runner fails a
+       proof of it that holds fewer (seen to fail with one check moved into
+       a generate block).
+     - ``make formal`` in CI.
+     - open (listed for the buffer miter)
