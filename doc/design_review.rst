@@ -589,11 +589,12 @@ before the run. Each finding is listed below with its cover.
        as not released.
      - minor
      - The documents' commit is named release 1.1 when its diff from the
-       run's commit holds only README.md, ``doc/`` and new run records (not
-       ``runs/signoff.csv``), and the README says that its design files are
-       those of the run's commit, signed off by the release run.
-     - Release run record, with the diff.
-     - open (release run)
+       run's commit holds only README.md, ``doc/``, new run records and
+       rows appended to the table of runs (not ``runs/signoff.csv``), and
+       the README says that its design files are those of the run's
+       commit, signed off by the release run.
+     - Release run record, section 9, with the diff.
+     - passing (r34)
    * - T2
      - A release run starts from an empty build folder, and run r33 found
        its layout equal to run r32l's without giving the sums, so an
@@ -602,8 +603,8 @@ before the run. Each finding is listed below with its cover.
      - The SHA-256 sums of run r33's synthesized netlist, final DEF and ECO
        DEF were taken from its build folder before the release run, and
        the release record compares the release run's sums with them.
-     - Release run record.
-     - open (release run)
+     - Release run record, sections 4 and 8.
+     - passing (r34; all three equal byte for byte)
    * - T3
      - Survivor 23 of the freeze (``antenna_buffer.sv:115``, bank 1's port
        0 enabled in every cycle) was proved only by a scratch miter. The
@@ -618,7 +619,7 @@ before the run. Each finding is listed below with its cover.
        A copy with the full port 0 check for bank 1 failed, as this finding
        says.
      - ``make formal`` in CI (keys ``freeze:23`` and ``visible:write``).
-     - passing (proved in 5 to 8 s; the bad input fails)
+     - passing (r34; proved in 5 to 8 s, the bad input fails)
    * - T4
      - With the 1.1 limits, testbench and cases locked, a rebuild of
        release 1.0 (c2c6d46) fails sign-off's lock check, and with the 1.1
@@ -627,8 +628,8 @@ before the run. Each finding is listed below with its cover.
      - The README says that a rebuild of c2c6d46 reproduces run r21b's
        layout, views and checks against its own limits file and testbench,
        and names the checks that fail where the 1.1 lock is in place.
-     - README, release 1.0.
-     - open (release run)
+     - README, release 1.0. ``signoff lock`` in a clone of c2c6d46.
+     - passing (r34; lock fails on 6 of 28 files, goals read from r21b)
    * - T5
      - The proof runner keeps only the checks named ``a_*`` at the top of
        a miter. The buffer miter's port checks sit in a generate block and
@@ -643,5 +644,5 @@ before the run. Each finding is listed below with its cover.
        new miter writes its six checks at the top, and the runner fails a
        proof of it that holds fewer (seen to fail with one check moved into
        a generate block).
-     - ``make formal`` in CI.
+     - ``make formal`` in CI. Run r34, section 3.
      - open (listed for the buffer miter)

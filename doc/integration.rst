@@ -8,7 +8,7 @@ Jialing-AOA Integration Notes
 =============================
 
 Jialing-AOA is integrated as one hardened sky130hd block of
-3,601.28 x 1,800.64 um. Signals are routed on met1 to met4, and the supply
+3,563.20 x 1,781.60 um. Signals are routed on met1 to met4, and the supply
 grid ends in horizontal met5 straps that are the block's VDD and VSS pins.
 The block contains eight SRAM macros (sky130_sram_2kbyte_1rw1r_32x512_8),
 whose supplies are joined to VDD and VSS inside it. The ports and their
@@ -19,6 +19,11 @@ Jialing-AOA Specification. The ECO revision moves the pass-through exit
 (``adc_out``) to the east half of the north edge and tightens two input and
 output budgets (section 4). Everything else is common to both. Unless a
 section says otherwise, its figures hold for both revisions.
+
+These notes describe release 1.1. Unless a figure names another run, it
+comes from the release run of 1.1 (run r34), which signed off both
+revisions from a clean checkout. Release 1.0 and what changed since are
+given in section 10.
 
 1 Views
 =======
@@ -71,12 +76,12 @@ layer. Coordinates are pin centres from the block's lower left corner.
    ======  =====  =====  ========================  ========================================
    Edge    Layer  Count  Span (um)                 Ports
    ======  =====  =====  ========================  ========================================
-   west    met3   192    y 482.46 to 1,317.50      ``adc_in``
-   east    met3   192    y 482.46 to 1,317.50      ``adc_out`` (base)
-   north   met2   192    x 3,361.45 to 3,580.41    ``adc_out`` (ECO)
-   north   met2   133    x 1,447.39 to 1,789.17    ``cir_valid``, ``cir_first``,
+   west    met3   192    y 482.46 to 1,297.10      ``adc_in``
+   east    met3   192    y 482.46 to 1,297.10      ``adc_out`` (base)
+   north   met2   192    x 3,323.73 to 3,542.69    ``adc_out`` (ECO)
+   north   met2   133    x 1,447.39 to 1,770.31    ``cir_valid``, ``cir_first``,
                                                    ``cir_segment``, ``cir_data``
-   south   met2   190    x 1,447.39 to 1,913.37    results, AXI4-Lite, ``irq``, clocks,
+   south   met2   190    x 1,447.39 to 1,875.65    results, AXI4-Lite, ``irq``, clocks,
                                                    resets, scan
    ======  =====  =====  ========================  ========================================
 
@@ -105,7 +110,7 @@ block. The table below gives their geometry.
    ======  =====  ========  =========  ===========================
    Pin     Count  Width     Pitch      Lowest strap (y)
    ======  =====  ========  =========  ===========================
-   VDD     65     1.6 um    27.2 um    37.28 um to 38.88 um
+   VDD     64     1.6 um    27.2 um    37.28 um to 38.88 um
    VSS     65     1.6 um    27.2 um    23.68 um to 25.28 um
    ======  =====  ========  =========  ===========================
 
@@ -114,12 +119,20 @@ same width and pitch, so that every block strap is fed along its length.
 The block's supply pins are the only connection to its grid, and both
 supplies must be joined on every strap.
 
+The highest VDD strap lies at 1,750.88 to 1,752.48 um and the highest VSS
+strap at 1,764.48 to 1,766.08 um.
+
 The specification's limit on static IR drop is 3% of the supply for each
-rail, and the drops of the levels add. The block's own worst drop is 0.43%
-(run r14, each SRAM drawing 3 mW, fed over all its met5 pins), which leaves
-2.57% of the supply for the grid above the block pins and the package.
-The top must therefore keep its own drop at the block's straps to at most
-2.57%, or the block's share must be revised with the top's real feeds.
+rail, and the drops of the levels add. Sign-off feeds the block's grid at
+the two ends of every met5 strap, 128 points on VDD and 130 on VSS, which
+``make power-sources`` writes from the floorplan. Fed there, with the
+block's power on the workload at ss, the worst drop is 0.36% of the supply
+(5.68 mV in the base revision, 5.71 mV in the ECO revision; run r34). This
+leaves 2.64% of the supply for the grid above the block pins and the
+package. The top must therefore keep its own drop at the block's straps to
+at most 2.64%, or the block's share must be revised with the top's real
+feeds. The SRAMs' share of the current rests on their typical-only view
+and is an estimate.
 
 4 Timing
 ========
@@ -129,29 +142,34 @@ The top must therefore keep its own drop at the block's straps to at most
 
 Both clocks are rising-edge, with clk_axi the synchronous half of clk_core.
 The table below gives the block's register clock arrival from its clock
-pin, from the sign-off timing of run r19 (the same layout as run r14). The
-mean is the arrival from which the port budgets count. The top should
-balance its own clock tree to the mean, and allow for the spread as skew.
-Both revisions have the same figures within 1 ps.
+pin, from the sign-off timing of run r34 (8,273 ``clk_core`` and 202
+``clk_axi`` register clock pins). The mean is the arrival from which the
+port budgets count. The top should balance its own clock tree to the mean,
+and allow for the spread as skew. Both revisions have the same figures
+within 1 ps.
 
 .. table::
 
    ========  ====================  ===========  ========  ========  ==========
    Clock     Corner                Mean (ns)    Earliest  Latest    Spread
    ========  ====================  ===========  ========  ========  ==========
-   clk_core  ss_100C_1v60          2.976        2.783     3.337     0.554
-   clk_core  tt_025C_1v80          1.661        1.508     1.846     0.338
-   clk_core  ff_n40C_1v95          1.101        0.984     1.220     0.236
-   clk_axi   ss_100C_1v60          1.527        1.317     1.650     0.333
-   clk_axi   tt_025C_1v80          0.832        0.730     0.908     0.178
-   clk_axi   ff_n40C_1v95          0.557        0.482     0.611     0.129
+   clk_core  ss_100C_1v60          3.136        2.997     3.415     0.418
+   clk_core  tt_025C_1v80          1.753        1.642     1.843     0.201
+   clk_core  ff_n40C_1v95          1.169        1.070     1.246     0.177
+   clk_axi   ss_100C_1v60          1.773        1.649     1.838     0.188
+   clk_axi   tt_025C_1v80          0.951        0.902     0.980     0.079
+   clk_axi   ff_n40C_1v95          0.624        0.593     0.638     0.045
    ========  ====================  ===========  ========  ========  ==========
 
 The arrivals include the delay of a sky130_fd_sc_hd__buf_2 driving the
 clock pin. Each timing model gives the earliest and latest arrival as the
-min and max clock-tree paths of its clock pins. Their midpoint is later
-than the mean (3.066 ns for clk_core at ss), because more registers sit
-early in the tree than late.
+min and max clock-tree paths of its clock pins, without that driver (the
+top gives its own, section 4.3): 2.789 to 3.226 ns for ``clk_core`` at ss,
+1.518 to 1.819 ns at tt and 0.981 to 1.220 ns at ff, and 1.586 to 1.774,
+0.864 to 0.943 and 0.567 to 0.612 ns for ``clk_axi``. The clock-tree
+report over every sink, the 16 SRAM clock pins included, gives 2.995 to
+3.432 ns for ``clk_core`` at ss (0.437 ns of skew) and 1.067 to 1.306 ns at
+ff (0.239 ns), with the kit's maximum RC rules at ss and minimum at ff.
 
 4.2 Port Budgets
 ----------------
@@ -189,9 +207,9 @@ that corner's Liberty and SPEF. Each budget names as its
 corner, which is how sign-off chooses it. The pin therefore differs from
 corner to corner, and a top must read each corner's SDC at that corner
 alone. The budgets themselves are the same in every corner's file. In run
-r23 each pin's arrival lay within 1 ps of the pin that sign-off chose at the
-same corner. The ``clk_axi`` pins are sign-off's own. The ``clk_core`` pins
-are other registers within 0.7 ps of sign-off's pin, because many
+r34 each pin's arrival lay within 0.2 ps of the pin that sign-off chose at
+the same corner. The ``clk_axi`` pins are sign-off's own. The ``clk_core``
+pins are other registers within 0.2 ps of sign-off's pin, because many
 registers of that clock sit within a picosecond of the mean. At the top
 these pins lie under the block's instance.
 With the timing model, which has no register pins, an input budget counts
@@ -199,8 +217,8 @@ from the clock port plus the mean arrival, and an output budget from the
 clock port minus it. The mean arrival is derated late in every maximum
 delay and early in every minimum delay, for outputs as for inputs, because
 sign-off times each budget from the reference pin's late arrival in a setup
-check and its early arrival in a hold check. At ss these were 3.125 and
-2.827 ns against a mean of 2.976 ns (run r20).
+check and its early arrival in a hold check. At ss these are 3.293 and
+2.980 ns against a mean of 3.136 ns (run r34).
 
 4.3 Timing Models
 -----------------
@@ -219,13 +237,13 @@ derates would set them about 10% apart. The top must therefore keep its
 own design-wide derate (0.95 early, 1.05 late) on the model's delay arcs,
 as on any cell, so that each output path is derated as a whole as sign-off
 derates it. The setup and hold arcs of the inputs need nothing further.
-With that derate in place they agreed with sign-off within 0.006 ns
-(run r20).
+With that derate in place the model's output slacks agreed with sign-off
+within 0.004 ns and its input slacks within 0.010 ns in run r34.
 
 There is no model of the scan shift mode. The functional model, written
 with ``scan_en`` held at 0, is read in that mode too, with the shift SDC
-of its corner. In run r30 its shift-mode port slacks agreed with sign-off
-within 0.003 ns in setup and 0.024 ns in hold, as in the functional mode.
+of its corner. In run r34 its shift-mode port slacks agreed with sign-off
+within 0.004 ns in setup and 0.010 ns in hold, as in the functional mode.
 
 ``scan_en`` has no arcs, because both modes hold it constant by case
 analysis, so its paths to the scan flip-flops must be timed at the top with
@@ -259,9 +277,9 @@ platform's technology LEF, with the rules of the sky130A kit
 (``rules.openrcx.sky130A.*.calibre`` in ``libs.tech/openlane``) and with
 each via layer's resistance from the kit's nominal technology LEF (mcon
 9.30, via 4.50, via2 3.41, via3 3.41 and via4 0.38 ohm). This is how the
-sign-off timing extracts the layout, and in run r19 each of the six files
-was identical to the sign-off run's file of the same corner apart from its
-date line. Note that the flow's own ``6_final.spef`` is extracted at one
+sign-off timing extracts the layout, and in run r34, as in run r19, each
+of the six files was identical to the sign-off run's file of the same
+corner apart from its date line. Note that the flow's own ``6_final.spef`` is extracted at one
 nominal corner with the platform's rules and is not a hand-off view.
 
 Before run r19 the SPEF came from the router's own extraction, which read
@@ -308,7 +326,9 @@ power-sources`` writes from the floorplan, and sign-off stops without them.
 ``make handoff`` took 2 min 10 s with ``-j2`` (two sessions of two threads)
 in run r23. ``make handoff-read`` runs 24 sessions, both modes of both
 revisions at three corners with two views, and took 2 min 57 s with ``-j4``
-in run r30. Each sign-off timing run took about 3 min at ``-j 4``. Every
+in run r30. Inside ``make signoff`` the sessions run one after another:
+in run r34 ``make handoff`` took 3 min 20 s and ``make handoff-read``
+9 min 25 s. Each sign-off timing run took about 3 min at ``-j 4``. Every
 session leaves its log and time in the revision's ``logs`` folder and in
 ``build/handoff/read``.
 
@@ -329,31 +349,34 @@ insertion are judged apart. The reference pin that each corner's SDC
 names must arrive within 0.001 ns of the pin that sign-off chose at that
 corner, by sign-off's own arrival of both pins.
 
-The table below gives the agreement of run r23 for the worst path of each
-kind. For the netlist it is the block's worst path, and for the timing
-model, which holds only the boundary, the worst port path, against the
-worst port path of sign-off. Each figure is the top's slack less
-sign-off's, in ns.
+The table below gives the agreement of the release run r34 in the
+functional mode for the worst path of each kind. For the netlist it is the
+block's worst path, and for the timing model, which holds only the
+boundary, the worst port path, against the worst port path of sign-off.
+Each figure is the top's slack less sign-off's, in ns.
 
 .. table::
 
    ========  ====================  ===============  ===============  ===============  ===============
    Revision  Corner                Netlist setup    Netlist hold     Model setup      Model hold
    ========  ====================  ===============  ===============  ===============  ===============
-   base      ss_100C_1v60          +0.000           -0.001           -0.001           +0.000
-   base      tt_025C_1v80          +0.000           +0.000           -0.001           +0.000
+   base      ss_100C_1v60          +0.000           +0.000           -0.001           -0.001
+   base      tt_025C_1v80          +0.000           +0.000           +0.001           -0.001
    base      ff_n40C_1v95          +0.000           +0.000           +0.000           +0.000
-   ECO       ss_100C_1v60          +0.000           +0.000           -0.001           +0.000
-   ECO       tt_025C_1v80          +0.000           +0.000           +0.000           +0.000
-   ECO       ff_n40C_1v95          +0.000           +0.000           +0.000           +0.000
+   ECO       ss_100C_1v60          +0.000           +0.000           -0.001           -0.001
+   ECO       tt_025C_1v80          +0.000           +0.000           +0.001           -0.001
+   ECO       ff_n40C_1v95          +0.000           +0.000           -0.001           +0.000
    ========  ====================  ===============  ===============  ===============  ===============
 
-Every figure from the netlist with SPEF agreed within 0.001 ns in run r23,
-and every port-group figure of the model within 0.008 ns (outputs) and
-0.006 ns (inputs). The implied clk_core insertion was 0.095 ns later than
-sign-off's mean at ss, 0.027 ns at tt and 0.019 ns at ff, and the clk_axi
-insertion 0.041, 0.011 and 0.006 ns earlier. These are within the 0.1 ns
-tolerance.
+Every figure from the netlist with SPEF agreed within 0.001 ns in run r34,
+and every port-group figure of the model within 0.004 ns (outputs) and
+0.010 ns (inputs). The largest, ``cir`` input hold at ss in the base
+revision, is 0.010 ns optimistic at the top. The implied clk_core insertion
+was 0.081 ns later than sign-off's mean at ss, 0.046 ns at tt and 0.021 ns
+at ff, and the clk_axi insertion 0.023, 0.008 and 0.005 ns earlier. These
+are within the 0.1 ns tolerance. In run r23, on the release 1.0 layout,
+the same comparison gave at most 0.001 ns from the netlist and 0.008 ns
+from the model, with insertions up to 0.095 ns later.
 
 The scan shift mode is compared in the same way, against sign-off's timing
 of that mode, which has the same tables as the functional mode. Its hold
@@ -361,27 +384,28 @@ figures, insertions and reference pins equal the functional mode's at
 every corner, because both modes have the same clock tree, hold
 uncertainty and minimum budgets, so its own figures are the setup slacks
 at a 40 ns period and 16.0 ns budgets. The table below gives the agreement
-of the shift mode in run r30, on the release 1.1 views of run r29, in the
-same form as the table above.
+of the shift mode in run r34, in the same form as the table above.
 
 .. table::
 
    ========  ====================  ===============  ===============  ===============  ===============
    Revision  Corner                Netlist setup    Netlist hold     Model setup      Model hold
    ========  ====================  ===============  ===============  ===============  ===============
-   base      ss_100C_1v60          +0.000           +0.000           -0.002           -0.001
-   base      tt_025C_1v80          +0.000           +0.000           -0.001           -0.001
-   base      ff_n40C_1v95          +0.000           +0.000           -0.001           +0.000
-   ECO       ss_100C_1v60          +0.000           +0.000           -0.002           -0.001
-   ECO       tt_025C_1v80          +0.000           +0.000           -0.001           -0.001
-   ECO       ff_n40C_1v95          +0.000           +0.000           -0.001           +0.000
+   base      ss_100C_1v60          +0.000           +0.000           +0.000           -0.001
+   base      tt_025C_1v80          +0.000           +0.000           +0.001           -0.001
+   base      ff_n40C_1v95          +0.000           +0.000           +0.000           +0.000
+   ECO       ss_100C_1v60          +0.000           +0.000           +0.000           -0.001
+   ECO       tt_025C_1v80          +0.000           +0.000           +0.001           -0.001
+   ECO       ff_n40C_1v95          +0.000           +0.000           +0.000           +0.000
    ========  ====================  ===============  ===============  ===============  ===============
 
 All 360 shift-mode figures passed, as did the 360 of the functional mode.
-The worst in either mode is ``rst_axi_n`` input hold at tt in the base
-revision, 0.025 ns pessimistic at the top from the netlist and 0.024 ns
-from the model. The worst shift setup figure is 0.003 ns from the model
-(``adc_out`` at ss) and 0.001 ns from the netlist.
+The worst in either mode is ``cir`` input hold at ss in the base revision,
+0.010 ns optimistic at the top from the model; from the netlist no figure
+differs by more than 0.001 ns. The worst shift setup figure is 0.004 ns
+from the model (``cir`` in and ``adc_out`` out at ss). In run r30, on the
+layout of run r29, the worst was ``rst_axi_n`` input hold at tt, 0.025 ns
+pessimistic at the top.
 
 Up to release 1.0 the netlist figures differed by up to 0.049 ns (AXI
 input hold at ff). The reference pin of the ss SDC, read at every corner,
@@ -438,7 +462,145 @@ each change must be caught.
 10 Release Notes
 ================
 
-10.1 Release 1.0
+10.1 Release 1.1
+----------------
+
+Release 1.1 is the documents' commit that adds the release record of run
+r34 on the design files of commit 672a2c8. One ``make signoff`` from a
+clean checkout of 672a2c8 with an empty build folder (run r34) rebuilt
+both revisions from the RTL, gave SIGNOFF PASS with the release bars for
+each, and passed the project's own checks, the view check of section 9 and
+the read-back of section 8 in both modes. Nothing stands in the pending
+list. The documents' commit differs from 672a2c8 only in ``README.md``,
+``doc/``, the new run record and the rows appended to the table of runs.
+
+Its RTL is frozen at commit 16fefe9. It computes the solver's phase and
+rotation angle on one vectoring pipeline and gates the clocks of the SRAM
+macros and of the wide register words (Jialing-AOA Specification, sections
+1, 12.1 and 12.8). Each revision contains the views of section 1, written
+by the release run from its own layout:
+
+- Base: the layout of the specification's pin plan at the original
+  budgets.
+- ECO: the base layout with ``adc_out`` moved to the east half of the
+  north edge and the ``cir_*`` and ``adc_out`` budgets tightened to 6.0 ns
+  and 6.6 ns, by a script on the routed base database. On the 1.1 layout
+  it added no cell, moved 519 and resized 82 of them, and rerouted 711
+  nets.
+
+The synthesized netlist and the final DEFs of both revisions are those of
+the recorded run r33 byte for byte (SHA-256 458da7fb..., 26a663e8... and
+6f2b5e84...), so every view is written from the layout of run r33.
+
+10.2 Figures of the Release 1.1 Run
+-----------------------------------
+
+The table below gives the figures of run r34 that an integrator needs,
+with release 1.0's (run r21b) beside them. The ECO rows come from the ECO
+script's report on its own extraction, before the change (the base layout
+at the ECO budgets) and after it.
+
+.. table::
+
+   ==============================================  ==================  ==================  ==================
+   Figure                                          1.1 base            1.1 ECO             1.0 base / ECO
+   ==============================================  ==================  ==================  ==================
+   Die (um)                                        3,563.20 x          3,563.20 x          3,601.28 x
+                                                   1,781.60            1,781.60            1,800.64
+   Setup slack, func, ss (ns)                      +0.361              +0.361              +0.934 / +0.934
+   Hold slack, func, ff (ns)                       +0.1495             +0.1495             +0.122 / +0.122
+   Setup slack, shift, ss (ns)                     +16.598             +16.599             +16.607 / +16.607
+   ``clk_core`` mean arrival, ss (ns)              3.136               3.136               2.958 / 2.959
+   ``clk_core`` mean arrival, tt (ns)              1.753               1.753               1.650 / 1.651
+   ``clk_core`` mean arrival, ff (ns)              1.169               1.169               1.094 / 1.095
+   ``clk_axi`` mean arrival, ss (ns)               1.773               1.773               1.518 / 1.518
+   ``clk_axi`` mean arrival, tt (ns)               0.951               0.951               0.832 / 0.832
+   ``clk_axi`` mean arrival, ff (ns)               0.624               0.624               0.556 / 0.556
+   ``clk_core`` insertion, every sink, ss (ns)     2.995 to 3.432      2.995 to 3.432      2.760 to 3.323
+   ``clk_core`` skew, every sink, ss / ff (ns)     0.437 / 0.239       0.437 / 0.239       0.563 / 0.262
+   Power on the workload, ss (mW)                  90.63               90.46               113.22 / 113.05
+   IR drop, worst rail                             0.36%               0.36%               0.43% / 0.44%
+   Feed points, VDD and VSS                        128, 130            128, 130            130, 130
+   ``adc_out`` setup at ss, ECO budget (ns)        +2.460 (before)     +2.971 (after)      +2.350 / +2.865
+   ``adc_out`` hold at ss, ECO budget (ns)         +0.828 (before)     +0.807 (after)      --
+   ``adc_out`` setup at ff, ECO budget (ns)        +4.079 (before)     +4.285 (after)      --
+   ``adc_out`` hold at ff, ECO budget (ns)         +0.267 (before)     +0.274 (after)      --
+   CIR setup at ss, ECO budget (ns)                +3.249              +3.249              +3.139 / +3.139
+   Read-back, Liberty view                         within 0.010 ns     within 0.010 ns     within 0.008 ns
+   Read-back, netlist and SPEF                     within 0.001 ns     within 0.001 ns     within 0.049 ns
+   ==============================================  ==================  ==================  ==================
+
+Release 1.0 read back the functional mode only, with one SDC a mode; its
+0.049 ns is the AXI input hold at ff that section 10.8 explains.
+
+10.3 Changes for an Integrator since Release 1.0
+------------------------------------------------
+
+- Die and pins. The die is 3,563.20 x 1,781.60 um, 38.08 um narrower and
+  19.04 um lower, derived again at 46% starting utilization from the
+  smaller netlist with the same macro rows and columns (Jialing-AOA
+  Specification, section 12.1). Every pin keeps its edge, layer, size and
+  order, and its place follows the new die (section 2.1): the ``adc_in``
+  and base ``adc_out`` pins now end at y 1,297.10 um, the north ``cir_*``
+  pins at x 1,770.31 um, the south pins at x 1,875.65 um and the ECO
+  ``adc_out`` pins span x 3,323.73 to 3,542.69 um. A top must take every
+  pin place from the release's LEF.
+- Obstructions. As in release 1.0, the whole block on met1 to met4, li1
+  and the wells, with nothing on met5 (section 2.2).
+- Power pins and feed points. The met5 straps keep their width, pitch and
+  lowest places, and the lower die holds 64 VDD and 65 VSS straps against
+  65 and 65 (section 3). Sign-off feeds the grid at both ends of every
+  strap, as in release 1.0, now at 128 VDD and 130 VSS points against 130
+  and 130, and the points are written from the floorplan at every build
+  (run r24). The worst drop is 0.36% against 0.43%, which leaves 2.64% of
+  the supply to the top.
+- Clocks. Each SRAM macro's clock pins stop while neither of its ports is
+  used, and 84 clock gates in all stop idle register words. The mean
+  register arrival at ss is 3.136 ns for ``clk_core`` and 1.773 ns for
+  ``clk_axi``, 0.178 ns and 0.255 ns later than in release 1.0, with a
+  smaller register spread (0.418 against 0.571 ns for ``clk_core`` at ss;
+  section 4.1).
+  The top must balance to the new means and take the new views' clock
+  latencies.
+- Hold at ff is repaired after detailed routing to 0.15 ns on the
+  parasitics that sign-off extracts; sign-off reads +0.1495 ns.
+- Power on the workload at ss falls from 113.22 mW to 90.63 mW in the base
+  revision (90.46 mW in the ECO revision), of which the SRAM macros take
+  42.33 mW (an estimate on the typical-only view). The current at the feed
+  points falls alike.
+- Views. Each mode has one SDC for each corner with the reference pins
+  that sign-off chooses there, and the read-back covers the scan shift
+  mode too (section 10.8).
+- ECO. On the 1.1 layout the ECO script adds no cell, moves 519 cells and
+  resizes 82 of them, against 543 and 102 in release 1.0, and ``adc_out``
+  setup at ss at the ECO budget rises from +2.460 ns to +2.971 ns.
+
+10.4 Known Weaknesses and Unchecked Items of Release 1.1
+--------------------------------------------------------
+
+The items below are open in release 1.1. Each is also listed in the design
+review record.
+
+- The SRAM macro has a typical view only. Every SRAM timing and power
+  figure and the read capture hold margin (+0.712 ns at ss, +0.341 ns at
+  ff) are estimates, with a 10% derate each way.
+- Hold at ff reads +0.1495 ns, 0.5 ps under the 0.15 ns that the hold stage
+  aims at, and positive.
+- There is no timing model of the scan shift mode: the functional model is
+  read in that mode too (section 4.3), and ``scan_en`` is timed at the top
+  only from the netlist and SPEF.
+- No top level has placed the abstract or joined its grid. The read-back
+  is a one-instance top in OpenSTA.
+- The IR figure feeds the grid at the strap ends only; a top's real feeds
+  were not modelled.
+- Both mutant draws stand at their bar over all modules (26 of 30) with no
+  margin. Of the survivors, 5, 17, 23 and 109 are proved to change no used
+  output by ``make formal``, and 4, 93, 96, 97 and 103 are argued from the
+  RTL by reading only. The proofs of the buffer miter rest on its output
+  checks alone, since the proof runner leaves out its port checks and its
+  assumptions.
+
+10.5 Release 1.0
 ----------------
 
 Release 1.0 is commit c2c6d46. One ``make signoff`` from a clean checkout
@@ -457,8 +619,8 @@ its own layout:
   and 6.6 ns, by a script on the routed base database. It added no cell,
   moved 543 and resized 102 of them, and rerouted 737 nets.
 
-10.2 Figures of the Release Run
--------------------------------
+10.6 Figures of the Release 1.0 Run
+-----------------------------------
 
 The table below gives the figures of run r21b that an integrator needs.
 They supersede the figures of runs r14, r19 and r20 quoted in sections 3
@@ -484,8 +646,8 @@ and differ by a few picoseconds.
    Read-back, netlist and SPEF                 within 0.049 ns  within 0.049 ns
    ==========================================  ===============  ===============
 
-10.3 Known Weaknesses and Unchecked Items
------------------------------------------
+10.7 Known Weaknesses of Release 1.0
+------------------------------------
 
 The items below are open in release 1.0. Each is also listed in the design
 review record.
@@ -500,7 +662,7 @@ review record.
   chooses at ff alone, which makes AXI input hold at ff 0.049 ns
   pessimistic at the top. Since run r23 this is known to be mostly the
   top's dropped coupling capacitors, and both causes are mended after the
-  release (section 10.4).
+  release (section 10.8).
 - The shift-mode views are checked for their ports only and were not read
   back at a top. No top level has placed the abstract or joined its grid.
 - Eight mutant survivors rest on reading the RTL, not on a test or a
@@ -509,8 +671,8 @@ review record.
   area recovery against the area-mapped baseline of 38,722 cells has not
   been tried.
 
-10.4 Changes after Release 1.0
-------------------------------
+10.8 Changes to the Views after Release 1.0
+-------------------------------------------
 
 The hand-off views of both revisions now contain one SDC for each mode and
 corner, each with the reference pins that sign-off chooses at that corner
@@ -519,29 +681,10 @@ read-back reads each corner's SDC at its corner and grounds the block's
 coupling capacitors at the top (section 6). On the release 1.0 layout
 (run r23) every netlist figure agrees with sign-off within 0.001 ns, and
 AXI input hold at ff reads +0.171 ns at the top as at sign-off, against
-+0.121 ns before. Release 1.0's views and figures are otherwise unchanged.
++0.121 ns before. Release 1.0's views and figures are otherwise unchanged. Both changes
+are part of release 1.1.
 
 Since run r30 the read-back also times the scan shift SDC of every corner
 at the top, with both views, and compares it with sign-off's shift-mode
 timing (section 8). Until then the shift-mode views were checked for
 their ports and budgets only.
-
-Release 1.1, whose RTL is frozen at commit 16fefe9, changes the block for
-an integrator in these ways. Its views are not yet released.
-
-- The die is 3,563.20 x 1,781.60 um, derived again at 46% starting
-  utilization from the smaller netlist, with the same pin edges, macro rows
-  and columns (Jialing-AOA Specification, section 12.1). The pins keep
-  their edges, layers and order, and their positions follow the new die,
-  as the release's LEF gives them. The IR feed points follow the met5
-  strap ends of the new die.
-- Each SRAM macro's clock pins stop while neither of its ports is used, and
-  41 more registers words are clock-gated, 84 gates in all. The clock
-  arrivals at the ports therefore move, and the top must take the new
-  views' clock latencies.
-- Hold at ff is repaired after detailed routing to 0.15 ns on the
-  parasitics that sign-off extracts (run r25).
-- The power on the workload at ss falls from 113.2 mW to 90.63 mW
-  (run r33; the clock-gate freeze gave 92.5 mW in run r29), of which the
-  SRAM macros take about 42 mW (estimates on the typical-only SRAM view). Per-rail current at the feed points falls alike.
-

@@ -671,7 +671,8 @@ take 42.3 mW because their clocks stop while neither port is used. Its die
 is 3,579.52 um wide, so each strap is 3,579 um long, and the same derivation
 gives 7.1 mV. The sign-off run measured 5.72 mV (0.36%). The release 1.1
 freeze on one vectoring datapath has a die 3,563.20 um wide. Its recorded
-sign-off (run r33) draws 90.63 mW and measured 5.68 mV (0.36%).
+sign-off (run r33) draws 90.63 mW and measured 5.68 mV (0.36%), and the
+release run of 1.1 (run r34), on the same layout, gave the same figures.
 
 13 Accuracy
 ===========
@@ -743,7 +744,8 @@ layout took 712,152 um2 of cells against the specification's 680,000 (run
 r29) after three attempts on synthesis and placement settings. The shared
 pipeline takes 1,876 synthesized cells out and lays out at 673,372 um2
 (runs r31, r32 and r33). The step stays 20 cycles, and the latency of the
-workload stays 1,507 cycles.
+workload stays 1,507 cycles. The release run of 1.1 (run r34, design files
+of commit 672a2c8) signed off this RTL with the release bars.
 
 The testbench of release 1.0 gains clipping cases that saturate each
 antenna's I and Q sums at taps that reach the result word (run r33),

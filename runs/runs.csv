@@ -89,3 +89,5 @@ r32l,2026-12-24,f87c01b,1,signoff,51535,8475,0.361,0,0.1495,,0,673372,hold stage
 r33a,2026-12-24,978c19f,1,bench,,,,,,,,,clipping run with clip_snapshot_antenna0 to 3 (each antenna's I and Q sums saturating both ways at taps 222 and 223 in both banks): all 16 single-direction mutants of the saturated value fail it; sign-off mutants 26 of 30 and 15 of 20 on main and on the candidate (antenna 1 Q-sum survivor of r31a caught); bench 12.70 s cpu against 11.32 s on main
 r33b,2026-12-24,b447c25,1,eco,51535,8475,,,,,0,673372,candidate commits on main laid out from an empty build folder in 563 s: netlist and final and ECO DEFs equal to run r32l byte for byte; clock-tree report 3.432 ns and 0.437 ns at ss; ECO 519 moved (82 resized) and 0 added; floorplan check 45.99% at the start
 r33c,2026-12-24,b1f0504,1,signoff,51535,8475,0.361,0,0.1495,,0,673372,recorded sign-off of the release 1.1 freeze at 16fefe9 from an empty build folder: SIGNOFF PASS base and ECO with signoff/pending empty; own checks and read-back (720 figures) pass; 90.63 mW; mutants 26 of 30 and 15 of 20; figures in runs/signoff.csv
+r34a,2026-12-24,b22eba2,1,formal,,,,,,,,,survivor 23 of the freeze (bank 1 port 0 enabled in every cycle) proved in buffer_write_miter with port 0 compared on writes only in 8 s; its bad input (bank 1 write pin stuck at 0) fails; the proof runner keeps only top-level a_* checks so the buffer miter's port checks and assumptions were never part of its proofs (listed)
+r34b,2026-12-24,672a2c8,1,signoff,51535,8475,0.361,0,0.1495,,0,673372,release run of 1.1 from a clean checkout with an empty build folder in 2961 s: SIGNOFF PASS with the release bars for base and ECO within the record bar; own checks and read-back (720 figures; worst 0.010 ns) pass; netlist and final and ECO DEFs equal to run r33 byte for byte

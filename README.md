@@ -12,52 +12,64 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 
 ![Routed layout](doc/images/routed_small.png)
 
-This README describes release 1.0, commit c2c6d46, which remains the
-signed-off design. One `make signoff` from a clean checkout of that commit
-with an empty build folder (run r21b, 98 minutes) gave **SIGNOFF PASS** with
-the release bars (`signoff run --release`) for the base revision and for the
-ECO revision, and the project's own checks, the hand-off view checks and
-the read-back of the views at a one-instance top passed for both. The
-picture is of run r33's layout of release 1.1; that of release 1.0 is in
-the history of `doc/images`.
+This README describes release 1.1. Its documents are those of the commit
+that adds the release record `runs/r34_release_1_1.rst` (`git log
+--diff-filter=A --format=%h -- runs/r34_release_1_1.rst` names it), and
+its design files are those of commit 672a2c8, which the release run signed
+off. One `make signoff` from a clean checkout of 672a2c8 with an empty
+build folder (run r34, 2,961 s, flow at four threads and the two
+sign-off runs side by side at four jobs each) gave **SIGNOFF PASS** with
+the release bars (`signoff run --release`) for the base revision and for
+the ECO revision, with `signoff/pending` empty, and the project's own
+checks, the hand-off view check and the read-back of both revisions' views
+at a one-instance top in both modes passed. The documents' commit differs
+from 672a2c8 only in `README.md`, `doc/`, the new run record and the rows
+appended to `runs/runs.csv` (run r34, section 9). The picture is of the release 1.1 layout.
 
-Release 1.1 recovers area and power on the same function, pins and budgets.
-Its RTL is frozen at commit 16fefe9, which computes the solver's phase and
-rotation angle on one vectoring pipeline (run r31) and keeps the clock
-gates of runs r26 and r27. The testbench gained clipping cases that
+Release 1.1 recovers area and power on the same function, pins and
+budgets. Its RTL is frozen at commit 16fefe9, which computes the solver's
+phase and rotation angle on one vectoring pipeline (run r31) and keeps the
+clock gates of runs r26 and r27. The testbench gained clipping cases that
 saturate each antenna's I and Q sums at taps that reach the result word
-(run r33). Its recorded sign-off (run r33, `make signoff
-SIGNOFF_FLAGS=--record` on commit b1f0504 from an empty build folder, 46
-minutes) is **SIGNOFF PASS** for the base and the ECO revision with
-`signoff/pending` empty, and the project's own checks of both and the
-read-back of the hand-off views in both modes passed. Release 1.0 stays the
-release until the release run of 1.1, which comes once the new outline and
-the extended testbench are in the limits and the lock.
+(run r33), and the limits hold the new outline. The release run rebuilt
+the synthesized netlist and both final DEFs of the recorded run r33 byte
+for byte.
+
+Release 1.0 is commit c2c6d46 (run r21b). A rebuild of that commit
+reproduces run r21b's layout, views and checks against its own limits file
+and testbench, which that commit holds. Where the limits, testbench and
+cases of 1.1 are locked, sign-off's lock check fails there: 6 of the 28
+locked files differ or are missing (the limits file, the testbench and the
+four `clip_snapshot_antenna*` cases; `signoff lock` in a clone of
+c2c6d46, run r34). With the 1.1 limits copied in, its goals fail as well,
+by run r21b's figures (not run): the die of 6,484,609 um2 against 6,350,000,
+60,358 synthesized cells against 54,000, 715,292 um2 of cell area against
+680,000, and 113.22 mW against 108 mW.
 
 ## Targets and results
 
-Every figure of the release 1.0 column comes from run r21b on commit
-c2c6d46, and every figure of the release 1.1 column from the recorded run
-r33 on commit b1f0504 (`runs/runs.csv`, `runs/signoff.csv`,
-`runs/r33_release_1_1_freeze.rst`), unless the last column names another
-run. Every area is given as sign-off counts it.
+Every figure of the release 1.1 column comes from the release run r34 on
+commit 672a2c8 (`runs/runs.csv`, `runs/r34_release_1_1.rst`), and every
+figure of the release 1.0 column from run r21b on commit c2c6d46, unless
+the last column names another run. Every area is given as sign-off counts
+it.
 
-| Target | Limit | Release 1.0 | Release 1.1 (r33) | Other run |
+| Target | Limit | Release 1.0 (r21b) | Release 1.1 (r34) | Other run |
 |---|---|---|---|---|
-| Synthesized standard cells | goal 54,000; ceiling 74,000 | 60,358 | 51,535 | r29: 53,411 |
-| Placed cell area, no fill, decap or tap | goal 680,000 um2 | 715,292 um2 | 673,372 um2 base, 673,375 um2 ECO | r29: 712,152 |
-| Power on the workload at ss | goal 108 mW | 113.22 mW | 90.63 mW base, 90.46 mW ECO | r22, r29 |
+| Synthesized standard cells | goal 54,000; ceiling 74,000 | 60,358 | 51,535 | |
+| Placed cell area, no fill, decap or tap | goal 680,000 um2 | 715,292 um2 | 673,372 um2 base, 673,375 um2 ECO | |
+| Power on the workload at ss | goal 108 mW | 113.22 mW | 90.63 mW base, 90.46 mW ECO | |
 | Setup slack, func, ss | no negative slack | +0.934 ns (both) | +0.361 ns (both) | |
-| Hold slack, func, ff | no negative slack, flow's aim 0.15 ns | +0.122 ns (both) | +0.1495 ns (both) | r25 |
+| Hold slack, func, ff | no negative slack, flow's aim 0.15 ns | +0.122 ns (both) | +0.1495 ns (both) | |
 | Result latency | at most 2,600 cycles (one lane) | 1,507 cycles | 1,507 cycles | |
 | Jacobi loop | at most 21 cycles | 20 cycles | 20 cycles | bench assertion |
-| Clock insertion delay, every sink | at most 3.5 ns | 3.323 ns at ss | 3.432 ns at ss | r33 |
-| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.563 ns at ss | 0.437 ns at ss | r33 |
-| Port registers about the mean | within 0.4 ns | -0.173 / +0.370 ns at ss | -0.137 / +0.055 ns at ss | r33 |
-| SRAM read capture hold margin | at least 0.050 ns | +0.705 / +0.365 ns (ss / ff, estimate) | +0.712 / +0.341 ns (ss / ff, estimate) | r33 |
+| Clock insertion delay, every sink | at most 3.5 ns | 3.323 ns at ss | 3.432 ns at ss | |
+| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.563 ns at ss | 0.437 ns at ss | |
+| Port registers about the mean | within 0.4 ns | -0.173 / +0.370 ns at ss | -0.137 / +0.055 ns at ss | |
+| SRAM read capture hold margin | at least 0.050 ns | +0.705 / +0.365 ns (ss / ff, estimate) | +0.712 / +0.341 ns (ss / ff, estimate) | |
 | Clock gates | | 27 | 84 | r26, r27 |
 | Static IR drop | at most 3% per rail | 0.43% base, 0.44% ECO | 0.36% base, 0.36% ECO | |
-| Die | 2:1, 46% at the floorplan, at most 6,490,000 um2 | 3,601.28 x 1,800.64 um | 3,563.20 x 1,781.60 um (6,348,197 um2), 45.99% | r29: 6,406,482 um2 |
+| Die | 2:1, 46% at the floorplan, at most 6,350,000 um2 | 3,601.28 x 1,800.64 um (6,484,609 um2) | 3,563.20 x 1,781.60 um (6,348,197 um2), 45.99% | |
 | DRC, LVS, antennas, routing | clean | clean | 0 DRC, LVS clean, 0 antenna and router violations | |
 | Coverage | 90% of lines and branches | 98.97% and 98.11% | 99.00% and 98.69% | |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 26 of 30, 15 of 20 | |
@@ -66,7 +78,8 @@ run. Every area is given as sign-off counts it.
 
 Clock figures come from the project's clock-tree report with the kit's
 maximum RC rules at ss and minimum rules at ff. Every SRAM timing and power
-figure rests on the macro's typical-only view and is an estimate.
+figure rests on the macro's typical-only view and is an estimate. The die
+goal of release 1.0 was 6,490,000 um2; the limit column gives 1.1's.
 
 ## What is closed and what is open
 
@@ -81,7 +94,7 @@ and the project's own checks: the four-state reset check, the scan shift
 through every chain, the floorplan check, the clock-tree report with the
 SRAM capture margin, the hand-off view check and the read-back.
 
-Closed for release 1.1 (runs r22 to r33): where the power and area of 1.0
+Closed in release 1.1 (runs r22 to r34): where the power and area of 1.0
 go (r22, specification section 12.8 corrected), hand-off constraints for
 each corner and a read-back that keeps the block's coupling (r23), IR feed
 points written from the floorplan (r24), hold repaired after detailed
@@ -92,21 +105,25 @@ the read-back of the shift-mode views at the top (r30), one vectoring
 pipeline for the solver's phase and angle (r31) with its clock tree (r32),
 clipping cases whose saturated sums reach the result word, the freeze at
 16fefe9 and the outline derived again at 46% (r33, specification sections
-12.1 and 14), and the recorded sign-off of that freeze (r33, SIGNOFF PASS
-for both revisions). The cell-area goal is met at 673,372 um2, and
-`signoff/pending` is empty.
-CI passes in a clean clone of commit 4fea210 with an empty HOME (474 s).
+12.1 and 14), the new outline and the extended testbench in the limits and
+the lock, the proof of survivor 23 in `make formal` (r34), and the release
+run (r34, SIGNOFF PASS with the release bars for both revisions).
+`signoff/pending` is empty. CI passed in a clean clone of commit 4fea210
+with an empty HOME (474 s), on the design files of the release.
 
 Open, and listed in the design review and the integration notes:
 
-- The release run of 1.1 (`--release`, with the new outline and the
-  extended testbench locked) has not been run.
 - Both mutant draws stand at their bar over all modules (26 of 30) with no
-  margin. The survivors cannot be reached by a run: three are proved by
-  `make formal`, one only by a scratch miter that the repository does not
-  hold, and five are argued from the RTL by reading only, among them the
-  inverted clock at one eigenvector element's gate (run r27). The eight
-  survivors of run r17 stand as listed there.
+  margin. The survivors cannot be reached by a run: survivors 5, 17, 23 and
+  109 are proved by `make formal`, and 4, 93, 96, 97 and 103 are argued
+  from the RTL by reading only, among them the inverted clock at one
+  eigenvector element's gate (run r27). The eight survivors of run r17
+  stand as listed there.
+- The proof runner keeps only the checks named `a_*` at the top of a
+  miter, so the buffer miter's port checks and its two assumptions were
+  never part of its proofs (design review, finding T5). Its proofs rest on
+  its output checks alone; the new miter of survivor 23 holds all six of
+  its checks, and the runner fails it with fewer.
 - The SRAM macro has a typical view only, so every SRAM timing and power
   figure is an estimate.
 - The hold stage aims exactly at 0.15 ns, and sign-off reads 0.5 ps under
@@ -114,8 +131,7 @@ Open, and listed in the design review and the integration notes:
 - No shift-mode timing model is written: the read-back uses the functional
   model, written with `scan_en` at 0, in shift mode too, and `scan_en` is
   held constant in both modes. No top level has placed the block's
-  abstract or joined its grid. The views of release 1.1 were written and
-  read back but are not released.
+  abstract or joined its grid.
 
 ## Using the repository
 
