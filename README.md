@@ -12,9 +12,9 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 
 ![Routed layout](doc/images/routed_small.png)
 
-This README describes release 1.1. Its documents are those of the commit
-that adds the release record `runs/r34_release_1_1.rst` (`git log
---diff-filter=A --format=%h -- runs/r34_release_1_1.rst` names it), and
+This README describes release 1.1, commit 947649f. Its documents are
+those of that commit, which adds the release record
+`runs/r34_release_1_1.rst`, and
 its design files are those of commit 672a2c8, which the release run signed
 off. One `make signoff` from a clean checkout of 672a2c8 with an empty
 build folder (run r34, 2,961 s, flow at four threads and the two
@@ -108,8 +108,8 @@ clipping cases whose saturated sums reach the result word, the freeze at
 12.1 and 14), the new outline and the extended testbench in the limits and
 the lock, the proof of survivor 23 in `make formal` (r34), and the release
 run (r34, SIGNOFF PASS with the release bars for both revisions).
-`signoff/pending` is empty. CI passed in a clean clone of commit 4fea210
-with an empty HOME (474 s), on the design files of the release.
+`signoff/pending` is empty. CI passes in a clean clone of commit 947649f
+with an empty HOME (506 s). Later commits change only this README.
 
 Open, and listed in the design review and the integration notes:
 
