@@ -91,7 +91,8 @@ proc output_net {block inst} {
     return $net
 }
 
-set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+# The clock tree stage splices the spare flops in and writes scan_chains.txt.
+set report [open $::env(RESULTS_DIR)/scan_chains_place.txt w]
 puts $report "# chain position clock instance"
 dict for {chain members} $chains {
     set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
