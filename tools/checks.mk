@@ -109,11 +109,26 @@ report-clock-tree:
 	exit $$status
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Counts, area and reach of the spare clusters, with a map of them.
+SPARE_DEF  ?= $(CHECK_RESULTS)/6_final.def
+SPARE_LIST ?= $(CHECK_RESULTS)/spares.tsv
+SPARE_WORK := $(CHECK_WORK)/spares
+SPARE_LEFS := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+
+.PHONY: check-spares
+check-spares:
+	@mkdir -p $(SPARE_WORK)
+	@$(PYTHON) scripts/spare_report.py --def $(SPARE_DEF) $(addprefix --lef ,$(SPARE_LEFS)) \
+	  --spares $(SPARE_LIST) --scan-chains $(SCAN_CHAINS) --out $(SPARE_WORK)/report.txt --png $(SPARE_WORK)/map.png
+
+# ============================================================================
 # Own sign-off checks
 # ============================================================================
 # Every check runs, also after a failure, and the last line lists the ones
 # that failed.
-SIGNOFF_OWN_CHECKS := check-reset-x check-scan report-clock-tree check-floorplan
+SIGNOFF_OWN_CHECKS := check-reset-x check-scan report-clock-tree check-floorplan check-spares
 
 signoff-own:
 	@failed=""; \

@@ -68,5 +68,7 @@ eco-own: eco
 	  CHECK_WORK=$(ECO_WORK)/checks RESET_X_NETLIST=$(ECO_WORK)/6_final.v || failed="$$failed check-reset-x"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-clock-tree \
 	  CHECK_WORK=$(ECO_WORK)/checks CLOCK_TREE_DEF=$(ECO_WORK)/6_final.def || failed="$$failed report-clock-tree"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares \
+	  CHECK_WORK=$(ECO_WORK)/checks SPARE_DEF=$(ECO_WORK)/6_final.def || failed="$$failed check-spares"; \
 	if [ -n "$$failed" ]; then echo "ECO-OWN FAIL:$$failed"; exit 1; fi; \
-	echo "ECO-OWN PASS: check-scan check-reset-x report-clock-tree"
+	echo "ECO-OWN PASS: check-scan check-reset-x report-clock-tree check-spares"

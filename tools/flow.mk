@@ -147,7 +147,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 # ============================================================================
 # Clock tree
 # ============================================================================
-CTS_HOOKS  := $(addprefix flow/,cts.tcl post_cts.tcl legalize.tcl sram_geometry.tcl detail_place.tcl)
+CTS_HOOKS  := $(addprefix flow/,cts.tcl post_cts.tcl legalize.tcl sram_geometry.tcl detail_place.tcl spares.tcl spare_sites.py)
 CTS_INPUTS := $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/config.mk constraints/func.sdc \
               tools/flow.mk $(CTS_HOOKS)
 
