@@ -44,6 +44,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/fix.mk
 include tools/area.mk
 include tools/handoff.mk
 

@@ -8,7 +8,7 @@ Testbench Patch for the NO_PATH Status Bit
 ============================================
 
 The fix revision adds STATUS bit 4 (NO_PATH, W1C) and IRQ_EN bit 4, as the
-revised Jialing-AOA Interface gives them in section 4.2. NO_PATH is set by
+revised Jialing-AOA Interface gives them in section 4.4. NO_PATH is set by
 a result word whose NO_PATH field (bit 5) is 1, at the same edge as RESULT.
 ``eco/fix/tb.patch`` turns the locked testbench into the fix revision's
 bench, and is applied to a copy. It adds the run ``+test=no_path`` and
