@@ -34,7 +34,6 @@ $(EQUIV_WORK)/job.yaml: tools/equiv.mk
 	  "clock: ['clk_core', 'clk_axi']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
-	  "unread: spare" \
 	  "hints: ['$(shell realpath $(FLOW_WORK)/objects/synth_stages)']" \
 	  "budget_wall_s: 900" \
 	  "threads: $(EQUIV_THREADS)" > $@
