@@ -646,3 +646,82 @@ before the run. Each finding is listed below with its cover.
        a generate block).
      - ``make formal`` in CI. Run r34, section 3.
      - open (listed for the buffer miter)
+
+6 Spare Cells and the Metal-Only Fix of 1.2
+===========================================
+
+Release 1.2 adds spare clusters to the base layout and builds one change
+request (STATUS and IRQ_EN bit 4, NO_PATH) in metal only on the ECO
+revision's database, as a third level. The plan was read against the
+requirements, the locked limits and the project before the work. Each
+finding is listed below with its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 26 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - U1
+     - A copy of the event crossing for the new event would clear its
+       clk_core side from ``axi_reset``, a clk_axi register. At ff clk_core
+       arrives up to 0.74 ns after clk_axi, and the base meets its own
+       crossing with delay cells, which a metal-only change cannot add.
+     - serious
+     - The change adds no path from clk_axi into clk_core. Bit 4 is set on
+       the clk_axi side from the result counter's enable and the clk_core
+       register ``u_first_path.no_path``, which holds from the push of its
+       word until the next frame's detection ends (specification 12.9). An
+       assertion in the patched top level checks that the flag is stable
+       from a push until the count has been seen, and the bench's
+       ``no_path`` run pushes words back to back with the flag
+       alternating.
+     - The fix's hold at ff and its bench.
+     - open (patch and assertion in place, the assertion seen to fail on a
+       bad crossing, run r35; no routed fix yet)
+   * - U2
+     - CI proves the placed netlist against the RTL, and the equivalence
+       job refuses registers that nothing reads unless they are declared
+       spares.
+     - serious
+     - The spare clusters are placed after the clock tree, so the placed
+       netlist that CI proves holds none. eqcheck refuses the declaration
+       of unread registers as spares with the job's paired registers, and
+       the tools' README says so. Sign-off's equivalence check passes on
+       the final netlist with the spares.
+     - CI on the first landing with spares.
+     - passing (CI on the first landing, e6551b1, after the declaration
+       was taken out again; run r35)
+   * - U3
+     - A spare flip-flop of each clock in every cluster would spread clk_axi
+       over the die and cost more area than the area goal leaves.
+     - serious
+     - clk_core spares and gates cover the placed logic within 400 um, and
+       clk_axi spares stand only in the registers region, within 200 um of
+       every clk_axi register. The plan in the specification gives the
+       spare area and the room that it leaves.
+     - The spare report and the goals check of sign-off.
+     - open (clk_axi reach passes; 25 clusters hold no flip-flop, so the
+       reach of clusters with one is 970.8 um, run r35)
+   * - U4
+     - The frozen items cannot see wires moved on met1 to met3, and the
+       router moves neighbours and clock trunks however they are marked.
+     - serious
+     - Only the patch's nets are routed, in a session of their own from the
+       ECO revision's DEF with every other net held as special wiring, and
+       spliced into the fix's DEF. The fix script lists the nets, and
+       sign-off's ``nets_rerouted`` must equal that count.
+     - The fix's frozen figures and the net list in its run record.
+     - open (the routing rounds did not converge, run r35)
+   * - U5
+     - Judged at the base port budgets, the fix would be timed at budgets
+       its floorplan does not have, and still pass.
+     - minor
+     - The fix's configuration includes the ECO revision's limits ahead of
+       the locked file and uses the ECO revision's functional SDC.
+     - The fix's configuration and its timing check.
+     - open (configuration in place, not run)

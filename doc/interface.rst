@@ -252,6 +252,30 @@ the cycle in which the solver starts that frame. The solve uses only this
 copy, so a write during a solve applies from the next frame, and
 ``rst_axi_n`` changes only later copies.
 
+4.4 Fix Revision
+----------------
+
+The fix revision of release 1.2 adds one event to the map of section 4.2.
+The base and the ECO revision keep the map as given there. The table below
+gives the fields that the fix revision changes.
+
+.. table::
+
+   =======  ==========  ======  ===========  ===============================================
+   Offset   Name        Access  Reset        Fields
+   =======  ==========  ======  ===========  ===============================================
+   0x04     STATUS      W1C     0x00000000   [0] ABORT, [1] OVERRUN, [2] CLIP, [3] RESULT,
+                                             [4] NO_PATH
+   0x08     IRQ_EN      RW      0x00000000   [4:0] enables, one for each STATUS bit
+   =======  ==========  ======  ===========  ===============================================
+
+NO_PATH is set when a result word whose NO_PATH field is 1 enters the
+queue, in the cycle in which that word sets RESULT. It is written and
+cleared like bits 0 to 3, and a set in the same cycle as a clear wins.
+``irq`` is 1 while any STATUS bit 0 to 4 and its IRQ_EN bit are both 1, one
+cycle after the bits change. Ports, the result word and every other
+register are unchanged.
+
 5 Result Word
 =============
 

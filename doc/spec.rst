@@ -674,6 +674,83 @@ freeze on one vectoring datapath has a die 3,563.20 um wide. Its recorded
 sign-off (run r33) draws 90.63 mW and measured 5.68 mV (0.36%), and the
 release run of 1.1 (run r34), on the same layout, gave the same figures.
 
+12.9 Spare Cells
+----------------
+
+A late functional change is built from spare cells in metal only, so the
+base layout holds clusters of spares spread over the standard-cell area. The
+set of one cluster follows from the fixes that such a block typically needs:
+an inverted or added condition (inverter, NAND, NOR, AND-OR-invert and
+OR-AND-invert gates), a gated enable (a multiplexer or an AND-OR pair) and a
+register on a path (a scan flip-flop). The clusters of the registers region
+hold the cells of the change request of section 12.10 and two ``clk_axi``
+flip-flops, so that one cluster builds it. A metal-only change cannot add a
+diode, so each cluster holds one or two antenna diodes for its fix routes.
+The table below gives the two sets.
+
+.. table::
+
+   =================  ======================================================================  ==========
+   Cluster            Cells                                                                   Area (um2)
+   =================  ======================================================================  ==========
+   Logic              ``sdfxtp_1`` on ``clk_core``, ``inv_2``, 2 ``nand2_1``,                 57.6
+                      ``nor2_1``, ``a21oi_1``, ``o21ai_0``, ``diode_2``, ``conb_1``
+   Registers region   2 ``sdfxtp_1`` on ``clk_axi``, ``sdfxtp_1`` on ``clk_core``,            165.2
+                      2 ``inv_2``, 2 ``nand2_1``, 3 ``nor2_1``, ``and2_1``,
+                      ``a21oi_1``, 2 ``o21ai_0``, ``mux2i_1``, 2 ``a21o_1``,
+                      ``a22oi_1``, ``diode_2``, ``conb_1``
+   =================  ======================================================================  ==========
+
+A 400 um Manhattan reach from every placed register and logic gate needs
+about 50 logic clusters on this die, about 2,900 um2, and the four clusters
+of the registers region add about 660 um2. Release 1.1 signed off at
+673,372 um2 of cells, which leaves 6,628 um2 under the area goal of
+680,000 um2, so the spares leave about 3,000 um2 for what the new placement's
+repair adds. The layout of run r35 holds 55 clusters with 512 cells and
+2,887 um2 of spares, 25 of them without a flip-flop (section 11.12), and
+675,598 um2 of cells in all by the project's count.
+
+12.10 Fix Revision
+------------------
+
+The change request of the Jialing-AOA Interface, section 4.4, sets STATUS
+bit 4 from a result word whose NO_PATH field is 1. A copy of the event
+crossing for the new event would clear its ``clk_core`` side from
+``axi_reset``, a ``clk_axi`` register, and at ff ``clk_core`` arrives up to
+0.74 ns after ``clk_axi``, which the base meets on its own crossings with
+delay cells that a metal-only change cannot add. The fix therefore adds no
+path into ``clk_core``. Both new registers are on ``clk_axi``, and bit 4 is
+set in the cycle that sets RESULT, from the result counter's enable (the
+result count is nonzero, or reset) and the register ``u_first_path.no_path``.
+That register changes only at the end of a detection. After a push the
+sequencer passes through IDLE, TAKE and DETECT_START, and the detector needs
+at least one further state before it finishes, so the flag holds for at
+least four ``clk_core`` cycles after the push. The result count is nonzero
+for at most two ``clk_core`` cycles, until the next ``clk_axi`` edge. An
+assertion in the patched top level checks that the flag is stable from a
+push until the count has been seen, and the bench's ``no_path`` run pushes
+words back to back with the flag alternating. The table below gives the
+logic, built from one cluster of the registers region.
+
+.. table::
+
+   ========================  ===============================================  =======================
+   Function                  Cells                                            Inputs from the base
+   ========================  ===============================================  =======================
+   STATUS bit 4              ``sdfxtp_1``, ``nand2_1``, ``inv_2``,            counter enable, flag,
+                             ``o21ai_0``, ``a21oi_1``                         write data, clear term
+                                                                              of bit 3, reset
+   IRQ_EN bit 4              ``sdfxtp_1``, ``mux2i_1``, ``nor2_1``            write data, write term
+                                                                              of bit 3, reset
+   ``irq``                   ``nand2_1``, ``nor2_1``, ``a21o_1``              old next state,
+                                                                              ``rst_axi_n``, reset
+   Read data bit 4           ``a22oi_1``, ``nor2_1``, ``a21o_1``              old next state, read
+                                                                              selects, reset
+   ========================  ===============================================  =======================
+
+Both flip-flops are spares of the registers region, already on the
+``clk_axi`` tree and on scan chain 9. The fix uses 2 flip-flops and 12 gates.
+
 13 Accuracy
 ===========
 

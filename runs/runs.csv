@@ -91,3 +91,8 @@ r33b,2026-12-24,b447c25,1,eco,51535,8475,,,,,0,673372,candidate commits on main 
 r33c,2026-12-24,b1f0504,1,signoff,51535,8475,0.361,0,0.1495,,0,673372,recorded sign-off of the release 1.1 freeze at 16fefe9 from an empty build folder: SIGNOFF PASS base and ECO with signoff/pending empty; own checks and read-back (720 figures) pass; 90.63 mW; mutants 26 of 30 and 15 of 20; figures in runs/signoff.csv
 r34a,2026-12-24,b22eba2,1,formal,,,,,,,,,survivor 23 of the freeze (bank 1 port 0 enabled in every cycle) proved in buffer_write_miter with port 0 compared on writes only in 8 s; its bad input (bank 1 write pin stuck at 0) fails; the proof runner keeps only top-level a_* checks so the buffer miter's port checks and assumptions were never part of its proofs (listed)
 r34b,2026-12-24,672a2c8,1,signoff,51535,8475,0.361,0,0.1495,,0,673372,release run of 1.1 from a clean checkout with an empty build folder in 2961 s: SIGNOFF PASS with the release bars for base and ECO within the record bar; own checks and read-back (720 figures; worst 0.010 ns) pass; netlist and final and ECO DEFs equal to run r33 byte for byte
+r35a,2026-12-24,cb3740f,1,layout,51535,8475,,,,,,,uncommitted flow variant; spare clusters after global placement (43; reach 360 um): buffers of the later repair up to 555 um from a cluster
+r35d,2026-12-24,cb3740f,1,layout,51535,8475,,,,,,675719,uncommitted flow variant; clusters before the tree with flops on the clock roots: routed clock tree 3.722 ns insertion and 0.811 ns skew at ss (limits 3.5 and 0.6)
+r35g,2026-12-24,cb3740f,1,layout,51535,8475,,,,,,,uncommitted flow variant; clusters after the balance with flops on the nearest free leaf: far flops loaded their leaf and came to 3.730 ns
+r35j,2026-12-24,cb3740f,1,signoff,51535,8475,,,,,,674827,uncommitted flow variant; flops within 200 um of a leaf driver: ECO sign-off failed the clock slew limit at tt (spare_20_0/CLK 160 ps over 150)
+r35k,2026-12-24,e6551b1,1,signoff,51535,8475,0.297,0,0.1489,,0,675598,55 spare clusters with 36 flops on free leaves: SIGNOFF PASS base (30) and ECO (31) without release bars; clock 3.443 and 0.430 ns; spare reach of clusters with flops 970.8 um over 400 (open); CI passed (568 s)

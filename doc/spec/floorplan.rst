@@ -391,3 +391,30 @@ flip-flop to its new pin, with the flip-flop's own segment half as long as
 the others because the flip-flop also drives its scan successor. Only those
 cells are legalized, and only their nets are routed again. Section 12.3 gives
 the ECO's port budgets.
+
+11.12 Spare Clusters
+--------------------
+
+Spare clusters are placed once the clock tree is built and balanced, so that
+the tree is built and judged for the logic alone and the cover counts the
+buffers of placement, the tree and its repair. A greedy cover picks cluster
+sites among the placed cells. The clusters of the registers region cover
+every ``clk_axi`` register within 170 um, and further clusters cover every
+other cell and a point every 20 um along every eighth row within 350 um,
+which leaves 50 um for the cells that hold repair and legalization add or
+move later. Section 12.9 gives the content of a cluster.
+
+Each spare flip-flop is a scan flip-flop whose data input is tied low. It is
+spliced into the chain of its clock next to its nearest flip-flop, never
+after the last one, whose output reaches the scan port through its buffer.
+Its clock pin joins the leaf net, of those that the tree builder made below
+the ``clk_core`` centre net or the ``clk_axi`` root, with the nearest sink,
+so that no spare stands behind a clock gate and the leaf gains the least
+wire. A flip-flop whose nearest such sink is farther than 100 um would load
+its leaf with that wire, come up to 0.3 ns late and break the clock slew
+limit (run r35), so it leaves its chain and its cluster keeps only the
+gates. Every gate input and the
+antenna diode are tied to the cluster's own tie cell (``conb_1``, output
+LO), and every spare cell and tie net is kept from optimization. The flow
+writes the spares to ``spares.tsv`` beside the layout.
+

@@ -35,6 +35,15 @@ saturate each antenna's I and Q sums at taps that reach the result word
 the synthesized netlist and both final DEFs of the recorded run r33 byte
 for byte.
 
+Work toward release 1.2 follows on main and is not released. Its base
+layout holds spare cell clusters (run r35, specification sections 11.12 and
+12.9) on the unchanged release 1.1 RTL and synthesized netlist, and the
+metal-only fix revision of the change request (STATUS and IRQ_EN bit 4,
+NO_PATH; interface section 4.4) has its patches, configuration and scripts
+but no routed database yet. The figures of the table below are release
+1.1's; those of run r35 are given in its record and in the list of open
+items.
+
 Release 1.0 is commit c2c6d46 (run r21b). A rebuild of that commit
 reproduces run r21b's layout, views and checks against its own limits file
 and testbench, which that commit holds. Where the limits, testbench and
@@ -110,6 +119,32 @@ the lock, the proof of survivor 23 in `make formal` (r34), and the release
 run (r34, SIGNOFF PASS with the release bars for both revisions).
 `signoff/pending` is empty. CI passes in a clean clone of commit 947649f
 with an empty HOME (506 s). Later commits change only this README.
+
+Done toward release 1.2 on main (run r35): 55 spare clusters in the base
+layout, placed once the clock tree is balanced, with 36 spare scan flops
+spliced into the chains and hung on free clock leaves, the spare report and
+its map (`make check-spares`, `doc/images/spares.png`), and the fix
+revision's RTL and bench patches, design file, sign-off configuration and
+scripts. On the layout of run r35 (design files of commit e6551b1),
+`signoff run` without the release bars gives SIGNOFF PASS for the base
+revision (30 passed) and the ECO revision (31 passed), every goal passing
+with 675,598 um2 of cell area; the clock-tree report passes at 3.443 ns of
+insertion and 0.430 ns of skew at ss. CI passes in a clean clone of e6551b1
+with an empty HOME (568 s).
+
+Open toward release 1.2, and listed in the run record and the design
+review (U1 to U5):
+
+- 25 of the 55 clusters hold no flip-flop, because no free clock leaf lies
+  within 100 um of them, so the reach of clusters with a clk_core spare
+  flip-flop is 970.8 um against the plan's 400 um, and `make check-spares`
+  fails. Every placed cell lies within 366 um of some cluster.
+- The fix revision is routed on the ECO revision's database of run r35 (36
+  nets routed again, no router or antenna violation in the third round),
+  but its sign-off, mask list and hand-off views are not run (run r35,
+  section 6).
+- The recorded run of all three levels and the release run of 1.2 are not
+  run.
 
 Open, and listed in the design review and the integration notes:
 
