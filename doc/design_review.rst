@@ -681,8 +681,8 @@ finding is listed below with its cover.
        ``no_path`` run pushes words back to back with the flag
        alternating.
      - The fix's hold at ff and its bench.
-     - open (patch and assertion in place, the assertion seen to fail on a
-       bad crossing, run r35; no routed fix yet)
+     - passing (r35: the fix's bench passes 16 of 16 items and every hold
+       check at ff; the assertion was seen to fail on a bad crossing)
    * - U2
      - CI proves the placed netlist against the RTL, and the equivalence
        job refuses registers that nothing reads unless they are declared
@@ -716,7 +716,8 @@ finding is listed below with its cover.
        spliced into the fix's DEF. The fix script lists the nets, and
        sign-off's ``nets_rerouted`` must equal that count.
      - The fix's frozen figures and the net list in its run record.
-     - open (the routing rounds did not converge, run r35)
+     - open (r35: 36 nets routed again in the third round, but three of
+       them lost their met4 segments, so the frozen layers fail)
    * - U5
      - Judged at the base port budgets, the fix would be timed at budgets
        its floorplan does not have, and still pass.
@@ -724,4 +725,5 @@ finding is listed below with its cover.
      - The fix's configuration includes the ECO revision's limits ahead of
        the locked file and uses the ECO revision's functional SDC.
      - The fix's configuration and its timing check.
-     - open (configuration in place, not run)
+     - passing (r35: the fix's sign-off times it with the ECO's budgets
+       and SDC, and every setup and hold check passes)

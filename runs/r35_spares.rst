@@ -219,16 +219,55 @@ The rounds did not converge on that copy. ``make`` then ran the rounds on
 the ECO revision's DEF of layout r35k: 5 violations with 26 nets, then 1
 with 34, then none with 36 nets and no antenna violation (76 s of routing
 in the last round), and the splice wrote the fix's DEF with those 36 nets.
-The same 14 spare cells of cluster 2 carry the patch. Its GDS, the
-synthesis of the patched RTL, its sign-off and the mask list had not run
-when this record was written, and ``make signoff`` does not run the fix.
+The same 14 spare cells of cluster 2 carry the patch. ``make fix`` then
+merged the GDS and synthesized the patched RTL, and the fix revision was
+signed off once, alone at eight jobs, without the release bars. Its items
+so far::
+
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  antenna      1 of 1 items passed
+   FAIL  electrical   8 of 19 items passed
+         fail slew/func/ss_100C_1v60: 14 pins over; worst spare_02_5/B 2.592 ns (at most 0.75)
+         fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_first_path.no_path$_SDFFE_PP0P_/Q 177.8 fF (at most 102.5)
+   FAIL  frozen       9 of 11 items passed
+         fail layer/via3: 3 changes: net2797 (M3M4_PR gone from 1660.6 299.54), net5426 (M3M4_PR gone ...), rst_axi_n (...)
+         fail layer/met4: 3 changes: net2797, net5426, rst_axi_n
+
+The fix's netlist is equivalent to the synthesized patched RTL, and every
+setup and hold check passes at every corner and mode, hold at ff included
+(finding U1). Two causes remain:
+
+- The NO_PATH register drives its old loads in the solver region and the
+  new gate in the registers region on one unbuffered wire, 178 fF against
+  102.5 fF at ss, with 2.6 ns of slew at the far end. The inverters of a
+  logic cluster between the two regions can repeat it.
+- The splice replaces a net's whole wiring, and three of the rerouted nets
+  had met4 segments in the ECO revision: the ``rst_axi_n`` port net, which
+  the script takes for the reset pin term of ``irq``, and two held nets that
+  a round routed again. A tap behind the port's repeater, and amendments
+  that never take a net with wiring above met3, keep those layers.
+
+The mask list (``scripts/mask_list.py``, ECO revision against fix, 203 s
+at three processes) gives the same layers and one more::
+
+   MASKS: li1.drawing, mcon.drawing, met1.drawing, via.drawing, met2.drawing, via2.drawing, met3.drawing, via3.drawing, met4.drawing
+   MASKS FAIL: li1.drawing, via3.drawing, met4.drawing differ outside the allowed layers
+
+li1 differs by 0.0139 um2 in 15 polygons, where the li1 pads of the new
+mcon vias stand beyond the cells' pin shapes. A change on mcon moves these
+pads with it, so the allowed layers of the plan cannot hold exactly unless
+every new via lands wholly on a pin. ``make signoff`` does not run the fix.
 
 7 Not Checked and Open
 ======================
 
 - The reach of clusters with a ``clk_core`` flip-flop is 970.8 um against
   the plan's 400 um (section 2).
-- The fix revision is routed but not signed off (section 6).
+- The fix revision fails sign-off (electrical, frozen layers via3 and met4)
+  and its mask list (li1, via3, met4), with the causes of section 6; the
+  sign-off items after ``frozen`` were not read into this record.
 - CI's placement equivalence reads the placed layout, which holds no
   spare. With the declaration of unread registers as spares added to its
   job, CI failed on the first landing (UNCHECKABLE-SETUP, exit 4: the

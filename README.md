@@ -39,8 +39,8 @@ Work toward release 1.2 follows on main and is not released. Its base
 layout holds spare cell clusters (run r35, specification sections 11.12 and
 12.9) on the unchanged release 1.1 RTL and synthesized netlist, and the
 metal-only fix revision of the change request (STATUS and IRQ_EN bit 4,
-NO_PATH; interface section 4.4) has its patches, configuration and scripts
-but no routed database yet. The figures of the table below are release
+NO_PATH; interface section 4.4) is routed from spare cells but does not
+pass sign-off yet. The figures of the table below are release
 1.1's; those of run r35 are given in its record and in the list of open
 items.
 
@@ -140,8 +140,11 @@ review (U1 to U5):
   flip-flop is 970.8 um against the plan's 400 um, and `make check-spares`
   fails. Every placed cell lies within 366 um of some cluster.
 - The fix revision is routed on the ECO revision's database of run r35 (36
-  nets routed again, no router or antenna violation in the third round),
-  but its sign-off, mask list and hand-off views are not run (run r35,
+  nets routed again, no router or antenna violation) and its netlist is
+  equivalent to the patched RTL with every setup and hold check met, but its
+  sign-off fails: the NO_PATH register drives the new gate on an unbuffered
+  wire (178 fF, 2.6 ns of slew at ss), and three rerouted nets lost their
+  met4 segments, which the frozen layers and the mask list show (run r35,
   section 6).
 - The recorded run of all three levels and the release run of 1.2 are not
   run.
