@@ -221,8 +221,9 @@ with 34, then none with 36 nets and no antenna violation (76 s of routing
 in the last round), and the splice wrote the fix's DEF with those 36 nets.
 The same 14 spare cells of cluster 2 carry the patch. ``make fix`` then
 merged the GDS and synthesized the patched RTL, and the fix revision was
-signed off once, alone at eight jobs, without the release bars. Its items
-so far::
+signed off once, alone at eight jobs, without the release bars (1,804 s)::
+
+   SIGNOFF FAIL jialing_aoa_fix (not signed off): 28 passed; failed: frozen, electrical, record; not applicable: rebuilt, levels, faults
 
    PASS  bench        16 of 16 items passed
    PASS  equiv        6 of 6 items passed
@@ -236,8 +237,12 @@ so far::
          fail layer/met4: 3 changes: net2797, net5426, rst_axi_n
 
 The fix's netlist is equivalent to the synthesized patched RTL, and every
-setup and hold check passes at every corner and mode, hold at ff included
-(finding U1). Two causes remain:
+setup and hold check passes at every corner and mode (setup +0.296 ns at
+ss, hold +0.1487 ns at ff; finding U1). DRC, LVS, the rtl check on the
+patched RTL and the mutant draws pass. Sign-off's frozen figures read 0
+cells added, removed, resized and moved, and 36 nets rerouted, the length
+of the script's net list. The record check fails because the fix has no
+row in ``runs/signoff.csv`` yet. Two causes remain:
 
 - The NO_PATH register drives its old loads in the solver region and the
   new gate in the registers region on one unbuffered wire, 178 fF against
@@ -265,9 +270,9 @@ every new via lands wholly on a pin. ``make signoff`` does not run the fix.
 
 - The reach of clusters with a ``clk_core`` flip-flop is 970.8 um against
   the plan's 400 um (section 2).
-- The fix revision fails sign-off (electrical, frozen layers via3 and met4)
-  and its mask list (li1, via3, met4), with the causes of section 6; the
-  sign-off items after ``frozen`` were not read into this record.
+- The fix revision fails sign-off (electrical, frozen layers via3 and met4,
+  and record, since it has no row) and its mask list (li1, via3, met4), with
+  the causes of section 6.
 - CI's placement equivalence reads the placed layout, which holds no
   spare. With the declaration of unread registers as spares added to its
   job, CI failed on the first landing (UNCHECKABLE-SETUP, exit 4: the

@@ -96,3 +96,4 @@ r35d,2026-12-24,cb3740f,1,layout,51535,8475,,,,,,675719,uncommitted flow variant
 r35g,2026-12-24,cb3740f,1,layout,51535,8475,,,,,,,uncommitted flow variant; clusters after the balance with flops on the nearest free leaf: far flops loaded their leaf and came to 3.730 ns
 r35j,2026-12-24,cb3740f,1,signoff,51535,8475,,,,,,674827,uncommitted flow variant; flops within 200 um of a leaf driver: ECO sign-off failed the clock slew limit at tt (spare_20_0/CLK 160 ps over 150)
 r35k,2026-12-24,e6551b1,1,signoff,51535,8475,0.297,0,0.1489,,0,675598,55 spare clusters with 36 flops on free leaves: SIGNOFF PASS base (30) and ECO (31) without release bars; clock 3.443 and 0.430 ns; spare reach of clusters with flops 970.8 um over 400 (open); CI passed (568 s)
+r35l,2026-12-24,8d4d37e,1,signoff,51535,8475,0.296,0,0.1487,,0,675600,fix revision on the r35 layout: 14 spares and 36 nets rerouted with 0 cells added removed resized or moved; SIGNOFF FAIL (electrical: unbuffered NO_PATH wire 178 fF; frozen met4 and via3 on three nets; record); equiv rtl bench slack drc lvs and mutants pass

@@ -142,7 +142,8 @@ review (U1 to U5):
 - The fix revision is routed on the ECO revision's database of run r35 (36
   nets routed again, no router or antenna violation) and its netlist is
   equivalent to the patched RTL with every setup and hold check met, but its
-  sign-off fails: the NO_PATH register drives the new gate on an unbuffered
+  sign-off fails (SIGNOFF FAIL, 28 passed, 0 cells added, removed, resized
+  or moved, 36 nets rerouted): the NO_PATH register drives the new gate on an unbuffered
   wire (178 fF, 2.6 ns of slew at ss), and three rerouted nets lost their
   met4 segments, which the frozen layers and the mask list show (run r35,
   section 6).
