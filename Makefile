@@ -75,30 +75,34 @@ check-floorplan: place floorplan
 ci: lint place check-function formal check-floorplan check-early equiv-place
 
 # ---------------------------------------------------------------- sign-off
-# The whole sign-off of the base layout and of the ECO revision, the
-# project's own checks of both, the hand-off views and their read-back at a
-# one-instance top. The two sign-off
-# runs go side by side at four jobs each, which fits the machine's memory.
-# Every step runs, also after a failure, and any failure fails the target.
+# The whole sign-off of the base layout, of the ECO revision and of the fix
+# revision, the project's own checks of all three, the hand-off views and
+# their read-back at a one-instance top. The three sign-off runs go side by
+# side at four jobs each, which fits the machine's memory. Every step runs,
+# also after a failure, and any failure fails the target.
 # SIGNOFF_FLAGS holds the release bars by default. A release run compares
 # its figures with runs/signoff.csv and cannot record them.
 SIGNOFF_FLAGS ?= --release
 
-signoff: final eco $(POWER_SOURCES)
+signoff: final eco fix $(POWER_SOURCES)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jialing_aoa \
 	  > $(BUILD)/signoff/jialing_aoa.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jialing_aoa_eco \
 	  > $(BUILD)/signoff/jialing_aoa_eco.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run $(FIX_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jialing_aoa_fix \
+	  > $(BUILD)/signoff/jialing_aoa_fix.log 2>&1 & fix=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	cat $(BUILD)/signoff/jialing_aoa.log $(BUILD)/signoff/jialing_aoa_eco.log; \
+	wait $$fix || status=1; \
+	cat $(BUILD)/signoff/jialing_aoa.log $(BUILD)/signoff/jialing_aoa_eco.log $(BUILD)/signoff/jialing_aoa_fix.log; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
+	$(MAKE) --no-print-directory fix-own || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-read SIGNOFF_BASE=$(BUILD)/signoff/jialing_aoa \
-	  SIGNOFF_ECO=$(BUILD)/signoff/jialing_aoa_eco || status=1; \
+	  SIGNOFF_ECO=$(BUILD)/signoff/jialing_aoa_eco SIGNOFF_FIX=$(BUILD)/signoff/jialing_aoa_fix || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- pictures

@@ -1058,10 +1058,13 @@ puts "Tree cells above the latest macros resized: $resized"
 # ============================================================================
 # The clusters are placed once the tree stands and is balanced, so that the
 # tree is built and judged for the logic alone. Their flops then hang on the
-# nearest free leaf of their clock, and the legalization below places them.
+# nearest free leaf of their clock, or on a leaf of their own, and the
+# legalization below places them.
 source $::env(FLOW_SETTINGS_DIR)/spares.tcl
 spare_splice $block [spare_clusters $block [spare_sites $block]]
-spare_clocks $block
+detailed_placement
+estimate_parasitics -global_routing
+spare_clocks $block $slow_corner
 detailed_placement
 estimate_parasitics -global_routing
 puts [format "Global routes, after: clk_core mean %.3f ns, earliest %.3f ns, latest %.3f ns" {*}[core_spread $slow_corner]]

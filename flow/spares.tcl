@@ -6,9 +6,9 @@
 # cover counts the buffers of placement, the tree and its repair, and the
 # tree is built for the logic alone. Spare flops are scan flops, each spliced
 # into the chain of its clock next to its nearest flop, and each joins the
-# nearest free leaf of its clock. Gate inputs and flop data inputs are tied
-# low by the cluster's own tie cell. The radius leaves 50 um for cells that
-# later stages add or move.
+# nearest free leaf of its clock, or a leaf of its own where none is near.
+# Gate inputs and flop data inputs are tied low by the cluster's own tie
+# cell. The radius leaves 50 um for cells that later stages add or move.
 
 set ::spare_core_radius 350.0
 set ::spare_axi_radius  170.0
@@ -231,10 +231,20 @@ proc ::spare_splice {block flops} {
 # Clock leaves
 # ============================================================================
 # Each spare flop joins the leaf net of its clock with the nearest sink, so
-# that the leaf gains the least wire.
-# Leaves are the nets that the tree builder made below the clk_core centre
-# net and the clk_axi root, so no spare lands behind a clock gate.
-proc ::spare_clocks {block} {
+# that the leaf gains the least wire. Leaves are the nets that the tree
+# builder made below the clk_core centre net and the clk_axi root, so no
+# spare lands behind a clock gate. A flop farther than spare_leaf_reach from
+# every leaf, as in the strips between the SRAMs and the die edge, would
+# load a leaf with its wire, come late and break the clock slew limit (runs
+# r35g and r35j); a buffer beside the nearest leaf driver still left such
+# flops 0.5 to 0.8 ns late, 500 to 1,300 um from any leaf. Those flops get a
+# tree of their own instead: a root beside the centre buffer, on the centre
+# buffer's input, a tree that the tree builder balances over them, and delay
+# buffers ahead of the root until their mean arrival at the slow corner is
+# within spare_tree_window of the mean of the clk_core registers.
+set ::spare_tree_window 0.10
+
+proc ::spare_clocks {block corner} {
     set dbu [$block getDbUnitsPerMicron]
     set leaves {}
     set seen [dict create]
@@ -258,7 +268,7 @@ proc ::spare_clocks {block} {
         lappend leaves [list [$property getValue] $net $sinks]
     }
 
-    set removed {}
+    set far {}
     set kept {}
     foreach inst [$block getInsts] {
         if {![string match spare_* [$inst getName]]} continue
@@ -276,64 +286,66 @@ proc ::spare_clocks {block} {
             }
         }
         if {$best eq ""} { error "spares.tcl: no leaf of $domain for [$inst getName]" }
+        lappend kept $inst
         if {[lindex $best 0] > $::spare_leaf_reach * $dbu} {
-            puts [format "Spare clock: %s removed, %.0f um from the nearest leaf" [$inst getName] \
+            # clk_axi spares stand beside the clk_axi registers by design.
+            if {$domain ne "clk_core"} {
+                error [format "spares.tcl: %s is %.0f um from every %s leaf" [$inst getName] \
+                           [expr {[lindex $best 0] / double($dbu)}] $domain]
+            }
+            lappend far $inst
+            puts [format "Spare clock: %s on the spare tree, %.0f um from the nearest leaf" [$inst getName] \
                       [expr {[lindex $best 0] / double($dbu)}]]
-            lappend removed $inst
             continue
         }
         [$inst findITerm CLK] connect [lindex $best 1]
-        lappend kept $inst
         puts [format "Spare clock: %s on %s, %.0f um from its nearest sink" [$inst getName] \
                   [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
     }
-
-    # A flop far from every free leaf would load that leaf with its wire, come
-    # late and break the clock slew limit, so it leaves its chain and its
-    # cluster keeps the gates.
-    foreach inst $removed {
-        set output [[$inst findITerm Q] getNet]
-        set input  [[$inst findITerm SCD] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] eq $inst} continue
-            $iterm disconnect
-            $iterm connect $input
-        }
-        foreach bterm [$output getBTerms] {
-            $bterm disconnect
-            $bterm connect $input
-        }
-        set name [$inst getName]
-        set tie_net [[$inst findITerm D] getNet]
-        $tie_net setDoNotTouch 0
-        odb::dbInst_destroy $inst
-        $tie_net setDoNotTouch 1
-        odb::dbNet_destroy $output
-        ::spare_forget $name
-    }
     foreach inst $kept { $inst setDoNotTouch 1 }
-}
+    if {![llength $far]} return
 
-# Drops a removed flop from the chain list and the spare list
-proc ::spare_forget {name} {
-    foreach file [list $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/spares.tsv] {
-        set handle [open $file]
-        set lines [split [string trimright [read $handle] \n] \n]
-        close $handle
-        set kept {}
-        set position 0
-        set chain ""
-        foreach line $lines {
-            if {[regexp "(^| )[string map {. \\.} $name]( |\$)" $line]} continue
-            if {[string match *scan_chains* $file] && [regexp {^(\d+) \d+ (.*)$} $line -> line_chain rest]} {
-                if {$line_chain ne $chain} { set chain $line_chain; set position 0 }
-                set line "$line_chain $position $rest"
-                incr position
-            }
-            lappend kept $line
-        }
-        set handle [open $file w]
-        puts $handle [join $kept \n]
-        close $handle
+    # The spare tree
+    set centre [$block findInst clk_core_centre]
+    if {$centre eq "NULL"} { error "spares.tcl: no clk_core centre buffer" }
+    set feed_net [[$centre findITerm A] getNet]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] spare_clock_root]
+    $root setLocation {*}[$centre getLocation]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect $feed_net
+    set root_net [odb::dbNet_create $block spare_clock_root_net]
+    $root_net setSigType CLOCK
+    [$root findITerm X] connect $root_net
+    foreach inst $far {
+        $inst setDoNotTouch 0
+        [$inst findITerm CLK] connect $root_net
+        $inst setDoNotTouch 1
     }
+    clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets spare_clock_root_net
+    estimate_parasitics -placement
+
+    set registers [lmap pin [::core_register_pins] {
+        if {[string match spare_* $pin] && [lsearch -exact $far [$block findInst [lindex [split $pin /] 0]]] >= 0} continue
+        set pin
+    }]
+    set target [expr {[tcl::mathop::+ {*}[lmap pin $registers { ::mean_rising $pin $corner }]] / [llength $registers]}]
+    set far_pins [lmap inst $far { string cat [$inst getName] /CLK }]
+    lassign [$centre getLocation] centre_x centre_y
+    set delays {}
+    for {set round 1} {$round <= 24} {incr round} {
+        set times [lmap pin $far_pins { ::mean_rising $pin $corner }]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "Spare tree: round %d, mean %.3f ns, earliest %.3f ns, latest %.3f ns, registers' mean %.3f ns" \
+                  $round $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
+        set gap [expr {$target - $mean}]
+        if {$gap <= $::spare_tree_window} break
+        set cell [expr {$gap > 0.45 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+        set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins spare_clock_root/A] \
+                       -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
+                       -buffer_name spare_clock_delay -net_name spare_clock_delay]
+        lappend delays [get_full_name $delay]
+        estimate_parasitics -placement
+    }
+    set_dont_touch [get_cells [concat spare_clock_root $delays]]
+    if {$gap > $::spare_tree_window} { error "spares.tcl: the spare tree stays [format %.3f $gap] ns early" }
 }

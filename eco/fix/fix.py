@@ -94,6 +94,33 @@ def logic_driver(net, cell):
     return inst
 
 
+# Layers above met3 in a net's routing: the fix may not change them, so a
+# net that has them is neither rerouted nor amended.
+UPPER = ("met4", "met5")
+
+
+def upper_layers(net):
+    found = set()
+    wire = net.getWire()
+    if wire is None:
+        return found
+    walker = odb.dbWirePathItr()
+    walker.begin(wire)
+    path_item = odb.dbWirePath()
+    shape_item = odb.dbWirePathShape()
+    while walker.getNextPath(path_item):
+        while walker.getNextShape(shape_item):
+            item = shape_item.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                name = via.getTopLayer().getName()
+            else:
+                name = item.getTechLayer().getName()
+            if name in UPPER:
+                found.add(name)
+    return found
+
+
 def loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
 
@@ -130,7 +157,6 @@ def port_data(port):
 
 
 write_data = port_data("axi_wdata[4]")
-reset_pin = port_data("rst_axi_n")
 
 status3 = register("u_axi_regs.status[3]")
 status3_next = logic_driver(net_at(status3, "D"), "a21oi")
@@ -203,6 +229,22 @@ def spare_near(cell, inst):
     return instance(best[1])
 
 
+def spare_at(cell, x, y):
+    best = None
+    for members in clusters.values():
+        for name, master, kind in members:
+            if name in taken or not master.endswith("__" + cell) or kind != "-":
+                continue
+            box = instance(name).getBBox()
+            distance = abs((box.xMin() + box.xMax()) / 2 - x) + abs((box.yMin() + box.yMax()) / 2 - y)
+            if best is None or distance < best[0]:
+                best = (distance, name)
+    if best is None:
+        fail(f"no spare {cell} left")
+    taken.add(best[1])
+    return instance(best[1])
+
+
 def spare(cell, clock="-"):
     for cluster in order:
         for name, master, kind in clusters[cluster]:
@@ -216,6 +258,9 @@ def spare(cell, clock="-"):
 # Patch
 # ============================================================================
 patch_nets = {}
+added = {}
+removed = set()
+created = set()
 
 
 def touch(net):
@@ -228,20 +273,24 @@ def connect(inst, name, net):
     if old is not None:
         old.setDoNotTouch(False)
         touch(old)
+        removed.add(old.getName())
         iterm.disconnect()
     net.setDoNotTouch(False)
     iterm.connect(net)
+    added.setdefault(net.getName(), []).append(iterm)
     touch(net)
 
 
-def gate(cell, inputs, output=None):
-    inst = spare(cell)
+def gate(cell, inputs, output=None, inst=None):
+    if inst is None:
+        inst = spare(cell)
     inst.setDoNotTouch(False)
     for name, net in inputs.items():
         connect(inst, name, net)
     out_pin = "X" if cell in ("a21o_1", "and2_1") else "Y"
     if output is None:
         output = odb.dbNet.create(block, f"{inst.getName()}_fix")
+        created.add(output.getName())
     connect(inst, out_pin, output)
     return output
 
@@ -251,9 +300,20 @@ enable4 = spare("sdfxtp_1", "clk_axi")
 status4_q = net_at(status4, "Q")
 enable4_q = net_at(enable4, "Q")
 
+# The NO_PATH flag stands in the solver region, 500 um or more from the
+# registers, and its register cannot drive that wire alone (178 fF and
+# 2.6 ns of slew in run r35l). Two spare inverters repeat it: one from the
+# cluster nearest the flag, one from the cluster nearest the middle of the way.
+flag_box = register("u_first_path.no_path").getBBox()
+flag_at = ((flag_box.xMin() + flag_box.xMax()) / 2, (flag_box.yMin() + flag_box.yMax()) / 2)
+target_at = centre(clusters[order[0]])
+no_path_n = gate("inv_2", {"A": no_path}, inst=spare_at("inv_2", *flag_at))
+no_path_far = gate("inv_2", {"A": no_path_n},
+                   inst=spare_at("inv_2", (flag_at[0] + target_at[0]) / 2, (flag_at[1] + target_at[1]) / 2))
+
 # STATUS bit 4: set by a counted result with the NO_PATH flag, held unless
 # cleared, and cleared in reset, in the form synthesis gave bit 3
-set4_n = gate("nand2_1", {"A": count, "B": no_path})
+set4_n = gate("nand2_1", {"A": count, "B": no_path_far})
 write_data_n = gate("inv_2", {"A": write_data})
 hold4_n = gate("o21ai_0", {"A1": write_data_n, "A2": clear_off, "B1": status4_q})
 status4_d = gate("a21oi_1", {"A1": set4_n, "A2": hold4_n, "B1": reset})
@@ -269,7 +329,7 @@ connect(enable4, "D", enable4_d)
 irq_old = net_at(irq, "D")
 both_n = gate("nand2_1", {"A": status4_q, "B": enable4_q})
 both = gate("nor2_1", {"A": both_n, "B": reset})
-connect(irq, "D", gate("a21o_1", {"A1": both, "A2": reset_pin, "B1": irq_old}))
+connect(irq, "D", gate("a21o_1", {"A1": both, "A2": both, "B1": irq_old}))
 
 # Read data bit 4: the STATUS and IRQ_EN terms join the old next state
 rdata4_old = net_at(rdata4, "D")
@@ -282,12 +342,14 @@ amendments = []
 if os.environ.get("FIX_EXTRA"):
     with open(os.environ["FIX_EXTRA"]) as handle:
         amendments = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+rerouted = set()
 for words in amendments:
     if words[0] == "reroute":
         net = block.findNet(words[1])
         if net is None:
             fail(f"amendment names no net {words[1]}")
         touch(net)
+        rerouted.add(net.getName())
     elif words[0] == "diode":
         net = block.findNet(words[1])
         diode = spare_near("diode_2", instance(words[2].replace("\\", "")))
@@ -296,23 +358,162 @@ for words in amendments:
     else:
         fail(f"unknown amendment {' '.join(words)}")
 
-for net in patch_nets.values():
+# A base net that only gains loads keeps its wiring, and the router adds a
+# branch from the new loads to it ('extended'). Any other net of the patch is
+# routed again whole, which the fix allows only below met4.
+extended = sorted(name for name in added
+                  if name not in removed and name not in created and name not in rerouted
+                  and patch_nets[name].getWire() is not None)
+upper = {name: sorted(upper_layers(net)) for name, net in patch_nets.items() if name not in extended}
+upper = {name: layers for name, layers in upper.items() if layers}
+if upper:
+    fail("nets of the patch to be routed again whole are routed above met3 in the base: "
+         + ", ".join(f"{name} ({' '.join(layers)})" for name, layers in sorted(upper.items())))
+for name, net in patch_nets.items():
     wire = net.getWire()
-    if wire is not None:
+    if wire is not None and name not in extended:
         odb.dbWire.destroy(wire)
 
 patched_def = os.path.join(out, "patched.def")
 odb.write_def(block, patched_def)
 design.evalTclString(f"write_verilog {out}/6_final.v")
 with open(os.path.join(out, "patch_nets.txt"), "w") as handle:
-    handle.write("# nets whose connections the fix changes, routed again\n")
+    handle.write("# nets whose connections the fix changes: routed again, or 'extended' by a branch\n")
     for name in sorted(patch_nets):
-        handle.write(name + "\n")
+        handle.write(name + (" extended\n" if name in extended else "\n"))
 with open(os.path.join(out, "patch_cells.txt"), "w") as handle:
     handle.write("# spare cells that the fix uses\n")
     for name in sorted(taken):
         handle.write(f"{name} {instance(name).getMaster().getName()}\n")
-print(f"Patch: {len(taken)} spare cells, {len(patch_nets)} nets ({time.time() - started:.0f} s)")
+print(f"Patch: {len(taken)} spare cells, {len(patch_nets)} nets, {len(extended)} of them extended "
+      f"({time.time() - started:.0f} s)")
+
+
+# ============================================================================
+# Extended nets
+# ============================================================================
+# In the routing session an extended net loses its old pins and wiring and
+# gains a pin on that wiring, on met1 to met3, where it comes nearest to the
+# new loads. The router then joins only the new loads to that pin; the
+# splice adds the branch to the net's old routing. The global router skips a
+# net with special wiring of its own, so the old wiring is held on a special
+# net of its own, with a gap of ATTACH_GAP around the pin, which would else
+# short it. The pin stands on a segment at least ATTACH_END from its ends,
+# so that no via falls in the gap. No other net may be routed over the gap,
+# which is checked after routing.
+ATTACH_GAP = 0.3
+ATTACH_END = 0.5
+cleared = []
+
+
+def copy_to_special(net, target, pieces=None):
+    swire = odb.dbSWire.create(target, "ROUTED")
+    walker = odb.dbWirePathItr()
+    walker.begin(net.getWire())
+    path_item = odb.dbWirePath()
+    shape_item = odb.dbWirePathShape()
+    while walker.getNextPath(path_item):
+        while walker.getNextShape(shape_item):
+            item = shape_item.shape
+            if pieces is not None:
+                parts = pieces(item)
+                if parts is not None:
+                    for layer, x0, y0, x1, y1 in parts:
+                        odb.dbSBox.create(swire, layer, x0, y0, x1, y1, "NONE")
+                    continue
+            if item.isVia():
+                x, y = item.getViaXY()
+                via = item.getTechVia()
+                if via is not None:
+                    odb.dbSBox.create(swire, via, x, y, "NONE")
+                else:
+                    odb.dbSBox.create(swire, item.getVia(), x, y, "NONE")
+            else:
+                odb.dbSBox.create(swire, item.getTechLayer(), item.xMin(), item.yMin(),
+                                  item.xMax(), item.yMax(), "NONE")
+
+
+attach_boxes = []
+holders = {}
+for index, name in enumerate(extended):
+    net = patch_nets[name]
+    new_pins = added[name]
+    boxes = [iterm.getInst().getBBox() for iterm in new_pins]
+    cx = sum((b.xMin() + b.xMax()) / 2 for b in boxes) / len(boxes)
+    cy = sum((b.yMin() + b.yMax()) / 2 for b in boxes) / len(boxes)
+    best = None
+    walker = odb.dbWirePathItr()
+    walker.begin(net.getWire())
+    path_item = odb.dbWirePath()
+    shape_item = odb.dbWirePathShape()
+    while walker.getNextPath(path_item):
+        while walker.getNextShape(shape_item):
+            item = shape_item.shape
+            if item.isVia() or item.getTechLayer().getName() not in ("met1", "met2", "met3"):
+                continue
+            x0, y0, x1, y1 = item.xMin(), item.yMin(), item.xMax(), item.yMax()
+            width = min(x1 - x0, y1 - y0)
+            end = width / 2 + ATTACH_END * dbu
+            if max(x1 - x0, y1 - y0) < 2 * end + width:
+                continue
+            px = min(max(cx, x0 + end), x1 - end) if x1 - x0 > y1 - y0 else (x0 + x1) / 2
+            py = min(max(cy, y0 + end), y1 - end) if y1 - y0 > x1 - x0 else (y0 + y1) / 2
+            # met1 runs among the cells' pins, so it counts 20 um farther
+            cost = abs(px - cx) + abs(py - cy) + (20 * dbu if item.getTechLayer().getName() == "met1" else 0)
+            if best is None or cost < best[0]:
+                best = (cost, item.getTechLayer(), int(px - width / 2), int(py - width / 2),
+                        int(px - width / 2) + width, int(py - width / 2) + width)
+    if best is None:
+        fail(f"{name} has no wiring on met1 to met3 to extend")
+    gap = int(ATTACH_GAP * dbu)
+    zone = (best[2] - gap, best[3] - gap, best[4] + gap, best[5] + gap)
+
+    # The old shapes less the gap: a segment through it is cut in two, and
+    # anything else in it is left out.
+    def pieces(item, zone=zone, name=name):
+        if item.xMax() <= zone[0] or item.xMin() >= zone[2] or item.yMax() <= zone[1] or item.yMin() >= zone[3]:
+            return None
+        if item.isVia():
+            via = item.getTechVia() or item.getVia()
+            layers = [via.getBottomLayer(), via.getTopLayer()]
+        else:
+            layers = [item.getTechLayer()]
+        parts = []
+        if not item.isVia() and item.getTechLayer().getName() == best[1].getName():
+            x0, y0, x1, y1 = item.xMin(), item.yMin(), item.xMax(), item.yMax()
+            if x1 - x0 >= y1 - y0:
+                parts = [(item.getTechLayer(), x0, y0, zone[0], y1), (item.getTechLayer(), zone[2], y0, x1, y1)]
+                parts = [p for p in parts if p[3] > p[1]]
+                gone = (max(x0, zone[0]), y0, min(x1, zone[2]), y1)
+            else:
+                parts = [(item.getTechLayer(), x0, y0, x1, zone[1]), (item.getTechLayer(), x0, zone[3], x1, y1)]
+                parts = [p for p in parts if p[4] > p[2]]
+                gone = (x0, max(y0, zone[1]), x1, min(y1, zone[3]))
+            cleared.append((name, item.getTechLayer().getName(), *gone))
+        else:
+            for layer in layers:
+                cleared.append((name, layer.getName(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+        return parts
+
+    holder = odb.dbNet.create(block, f"fix_held_{index}")
+    holders[holder.getName()] = name
+    holder.setSpecial()
+    copy_to_special(net, holder, pieces)
+    odb.dbWire.destroy(net.getWire())
+    for iterm in list(net.getITerms()):
+        if not any(iterm.getInst().getName() == new.getInst().getName()
+                   and iterm.getMTerm().getName() == new.getMTerm().getName() for new in new_pins):
+            iterm.disconnect()
+    for bterm in list(net.getBTerms()):
+        bterm.disconnect()
+    bterm = odb.dbBTerm.create(net, f"fix_attach_{index}")
+    bterm.setIoType("INPUT")
+    bpin = odb.dbBPin.create(bterm)
+    odb.dbBox.create(bpin, best[1], *best[2:])
+    bpin.setPlacementStatus("FIRM")
+    attach_boxes.append(best[2:])
+    print(f"Extend: {name} from {best[1].getName()} at ({(best[2] + best[4]) / 2 / dbu:.2f}, "
+          f"{(best[3] + best[5]) / 2 / dbu:.2f}) um to {len(new_pins)} new loads")
 
 # ============================================================================
 # Held wiring
@@ -323,13 +524,12 @@ print(f"Patch: {len(taken)} spare cells, {len(patch_nets)} nets ({time.time() - 
 # router's passes over the die stay short. Wiring and cells outside it are
 # dropped here, which the splice never reads back.
 window = None
-for net in patch_nets.values():
-    for iterm in net.getITerms():
-        box = iterm.getInst().getBBox()
-        if window is None:
-            window = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
-        window = [min(window[0], box.xMin()), min(window[1], box.yMin()),
-                  max(window[2], box.xMax()), max(window[3], box.yMax())]
+for box in [iterm.getInst().getBBox() for net in patch_nets.values() for iterm in net.getITerms()] \
+        + [odb.Rect(*box) for box in attach_boxes]:
+    if window is None:
+        window = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+    window = [min(window[0], box.xMin()), min(window[1], box.yMin()),
+              max(window[2], box.xMax()), max(window[3], box.yMax())]
 margin = int(MARGIN_UM * dbu)
 window = [window[0] - margin, window[1] - margin, window[2] + margin, window[3] + margin]
 
@@ -339,6 +539,7 @@ def inside(x0, y0, x1, y1):
 
 
 held = 0
+held_upper = set()
 shape = odb.dbWirePathShape()
 path = odb.dbWirePath()
 for net in block.getNets():
@@ -347,6 +548,8 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None:
         continue
+    if upper_layers(net):
+        held_upper.add(net.getName())
     swire = odb.dbSWire.create(net, "ROUTED")
     walker = odb.dbWirePathItr()
     walker.begin(wire)
@@ -393,27 +596,62 @@ design.evalTclString(f"check_antennas -report_file {out}/fix_antennas.rpt")
 odb.write_def(block, os.path.join(out, "routed_patch.def"))
 print(f"Routed: {len(patch_nets)} nets ({time.time() - started:.0f} s)")
 
+# No other net of the patch may cross the old wiring cleared around a pin.
+for name, net in patch_nets.items():
+    wire = net.getWire()
+    if wire is None:
+        fail(f"{name} was not routed")
+    walker = odb.dbWirePathItr()
+    walker.begin(wire)
+    path_item = odb.dbWirePath()
+    shape_item = odb.dbWirePathShape()
+    while walker.getNextPath(path_item):
+        while walker.getNextShape(shape_item):
+            item = shape_item.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+            else:
+                layers = {item.getTechLayer().getName()}
+            for owner, layer, x0, y0, x1, y1 in cleared:
+                if owner != name and layer in layers and item.xMax() > x0 and item.xMin() < x1 \
+                        and item.yMax() > y0 and item.yMin() < y1:
+                    fail(f"{name} crosses the old wiring of {owner} on {layer} near its new pin")
+
 # ============================================================================
 # Amendments for the next round
 # ============================================================================
 # A held net rerouted alone met the next held net in four rounds out of
 # five, so every held net with a shape within 1 um of a violation is routed
-# again in the next round.
+# again in the next round, unless it is routed above met3 (run r35l lost the
+# met4 of two such nets).
+# A violation between an extended net and the held copy of its own old
+# wiring is none: both are one net in the fix.
 amend = []
 violations = []
+own = 0
 with open(os.path.join(out, "fix_route_drc.rpt")) as handle:
+    same_net = False
     for line in handle:
         if line.strip().startswith("srcs:"):
-            for source in re.findall(r"net:(\S+)", line):
-                if source not in patch_nets and f"reroute {source}" not in amend:
+            sources = re.findall(r"net:(\S+)", line)
+            same_net = len(sources) == 2 and (holders.get(sources[0]) == sources[1]
+                                              or holders.get(sources[1]) == sources[0])
+            if same_net:
+                own += 1
+                continue
+            for source in sources:
+                if source not in patch_nets and source not in held_upper and source not in holders \
+                        and f"reroute {source}" not in amend:
                     amend.append(f"reroute {source}")
         found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", line)
-        if found:
+        if found and not same_net:
             x0, y0, x1, y1 = (int(float(v) * dbu) for v in found.groups()[:4])
             violations.append((x0 - dbu, y0 - dbu, x1 + dbu, y1 + dbu, found.group(5)))
 if violations:
     for net in block.getNets():
-        if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or f"reroute {net.getName()}" in amend:
+        if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or f"reroute {net.getName()}" in amend \
+                or net.getName() in held_upper or net.getName() in holders:
             continue
         near = False
         for swire in net.getSWires():
@@ -426,14 +664,16 @@ if violations:
         if near:
             amend.append(f"reroute {net.getName()}")
 violations = len(violations)
+# An extended net has no driver in this session, only its new branch, so its
+# antenna ratio is judged by sign-off on the whole net, not here.
 antennas = 0
 net_name = None
 with open(os.path.join(out, "fix_antennas.rpt")) as handle:
     for line in handle:
         words = line.split()
         if words[:1] == ["Net:"]:
-            net_name = words[1]
-            antennas += 1
+            net_name = words[1] if words[1] not in extended else None
+            antennas += net_name is not None
         elif words[:1] == ["Pin:"] and net_name:
             amend.append(f"diode {net_name} {words[1].rsplit('/', 1)[0]}")
             net_name = None
@@ -442,4 +682,4 @@ if (violations or antennas) and not amend:
 with open(os.path.join(out, "amend.txt"), "w") as handle:
     handle.writelines(line + "\n" for line in amend)
 print(f"Round: {violations} routing violations, {antennas} nets over the antenna ratio, "
-      f"{len(amend)} amendments")
+      f"{len(amend)} amendments; {own} violations between an extended net and its own old wiring set aside")

@@ -3,8 +3,10 @@
 # Routes of the patch's nets into the patched DEF
 # ============================================================================
 """Replaces, in the patched DEF, the NETS entries of the listed nets by those
-of the routing session's DEF, and keeps every other line. Fails if a listed
-net is missing from either file or comes back without wiring."""
+of the routing session's DEF, and keeps every other line. A net listed as
+'extended' keeps its entry, old routing included, and gains the session's
+routing of it as further NEW segments. Fails if a listed net is missing from
+either file or comes back without wiring."""
 
 import argparse
 import sys
@@ -36,6 +38,25 @@ def nets_section(lines, path):
     return start, end, entries, order
 
 
+# The old entry with the new routing appended: the routing session's
+# statements from its '+ ROUTED' on, as NEW segments before the old ';'
+def extend(old, new, name):
+    text = "".join(new)
+    start = text.find("+ ROUTED")
+    if start < 0:
+        fail(f"{name} has no routing in the routing session")
+    routing = text[start + len("+ ROUTED"):].rstrip()
+    if not routing.endswith(";"):
+        fail(f"{name}: the routing session's entry does not end with ';'")
+    routing = routing[:-1].rstrip()
+    if any(line.lstrip().startswith("+") for line in routing.splitlines()[1:]):
+        fail(f"{name}: the routing session's entry has properties after its routing")
+    old_text = "".join(old).rstrip()
+    if "+ ROUTED" not in old_text or not old_text.endswith(";"):
+        fail(f"{name} is listed as extended but has no routing in the patched DEF")
+    return [old_text[:-1].rstrip() + "\n      NEW" + routing + " ;\n"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patched", required=True)
@@ -45,7 +66,11 @@ def main():
     args = parser.parse_args()
 
     with open(args.nets) as handle:
-        names = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+        listed = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    names = [words[0] for words in listed]
+    extended = {words[0] for words in listed if words[1:] == ["extended"]}
+    if any(len(words) > 2 or words[1:] not in ([], ["extended"]) for words in listed):
+        fail(f"{args.nets} has a line that is neither a net nor a net and 'extended'")
     if not names:
         fail(f"{args.nets} lists no net")
     with open(args.patched) as handle:
@@ -62,7 +87,7 @@ def main():
             fail(f"{name} is not a regular net of {args.routed}")
         if not any("ROUTED" in line for line in routes[name]):
             fail(f"{name} has no wiring in {args.routed}")
-        entries[name] = routes[name]
+        entries[name] = extend(entries[name], routes[name], name) if name in extended else routes[name]
 
     body = [line for name in order for line in entries[name]]
     with open(args.out, "w") as handle:
