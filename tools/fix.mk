@@ -102,7 +102,16 @@ $(FIX_WORK)/6_final.gds: $(FIX_WORK)/6_final.def $(ECO_WORK)/6_final.gds
 	$(PYTHON) flow/gds_pins.py $(FIX_WORK)/6_1_merged.gds
 	mv $(FIX_WORK)/6_1_merged.gds $@
 
-fix: $(FIX_WORK)/6_final.gds $(FIX_SYNTH)
+# A database of the fix for the hand-off views, read from its DEF by laypnr,
+# which writes the views of the other revisions too.
+$(FIX_WORK)/6_final.odb: $(FIX_WORK)/6_final.def
+	@test -n "$(LAYPNR)" || { echo "laypnr is not on PATH"; exit 1; }
+	printf '%s\n' $(foreach lef,$(FIX_LEFS),"read_lef $(lef)") "read_def $<" "write_db $@.tmp" > $(FIX_WORK)/odb.tcl
+	$(LAYPNR) -no_init -threads $(FIX_THREADS) -exit $(FIX_WORK)/odb.tcl > $(FIX_WORK)/odb.log 2>&1 \
+	  || { tail -20 $(FIX_WORK)/odb.log; exit 1; }
+	mv $@.tmp $@
+
+fix: $(FIX_WORK)/6_final.gds $(FIX_WORK)/6_final.odb $(FIX_SYNTH)
 
 # ============================================================================
 # Masks that differ from the ECO revision

@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.mk
-# Hand-off views of both revisions, and their read-back
+# Hand-off views of the three revisions, and their read-back
 # ============================================================================
 
 HANDOFF_DIR     := $(abspath $(BUILD))/handoff
@@ -75,18 +75,21 @@ endef
 
 $(eval $(call handoff_revision,base,$(FLOW_RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_GDS),constraints/func.sdc))
 $(eval $(call handoff_revision,eco,$(ECO_WORK)/6_final.odb,$(ECO_WORK)/6_final.def,$(ECO_WORK)/6_final.gds,$(ECO_SDC)))
+$(eval $(call handoff_revision,fix,$(FIX_WORK)/6_final.odb,$(FIX_WORK)/6_final.def,$(FIX_WORK)/6_final.gds,$(ECO_SDC)))
 $(foreach index,1 2 3,$(eval $(call handoff_corner,base,$(word $(index),$(HANDOFF_CORNERS)),$(word $(index),$(HANDOFF_RC)),$(FLOW_RESULTS)/6_final.odb,constraints/func.sdc)))
 $(foreach index,1 2 3,$(eval $(call handoff_corner,eco,$(word $(index),$(HANDOFF_CORNERS)),$(word $(index),$(HANDOFF_RC)),$(ECO_WORK)/6_final.odb,$(ECO_SDC))))
+$(foreach index,1 2 3,$(eval $(call handoff_corner,fix,$(word $(index),$(HANDOFF_CORNERS)),$(word $(index),$(HANDOFF_RC)),$(FIX_WORK)/6_final.odb,$(ECO_SDC))))
 
 # ============================================================================
 # Views and their check
 # ============================================================================
 .PHONY: handoff handoff-read
 
-handoff: $(HANDOFF_VIEWS_base) $(HANDOFF_VIEWS_eco)
+handoff: $(HANDOFF_VIEWS_base) $(HANDOFF_VIEWS_eco) $(HANDOFF_VIEWS_fix)
 	$(PYTHON) scripts/check_handoff.py --self-test --expect-moved 'adc_out\[[0-9]+\]' \
 	  --revision base $(FINAL_DEF) $(HANDOFF_DIR)/base \
-	  --revision eco $(ECO_WORK)/6_final.def $(HANDOFF_DIR)/eco
+	  --revision eco $(ECO_WORK)/6_final.def $(HANDOFF_DIR)/eco \
+	  --revision fix $(FIX_WORK)/6_final.def $(HANDOFF_DIR)/fix
 
 # ============================================================================
 # Read-back at a one-instance top
@@ -99,6 +102,7 @@ HANDOFF_READ_SCRIPT := scripts/top_read.tcl
 HANDOFF_MODES       := func shift
 SIGNOFF_BASE        ?= $(BUILD)/signoff/slack
 SIGNOFF_ECO         ?= $(BUILD)/signoff/slack_eco
+SIGNOFF_FIX         ?= $(BUILD)/signoff/jialing_aoa_fix
 
 # Words: revision, mode, corner, view
 define top_read_session
@@ -125,8 +129,10 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call top_read_mode,base,$(mode))))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call top_read_mode,eco,$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call top_read_mode,fix,$(mode))))
 
-handoff-read: $(HANDOFF_READS_base) $(HANDOFF_READS_eco)
+handoff-read: $(HANDOFF_READS_base) $(HANDOFF_READS_eco) $(HANDOFF_READS_fix)
 	$(PYTHON) scripts/compare_top.py --reads $(HANDOFF_READ) --table $(HANDOFF_READ)/comparison.txt \
 	  --revision base $(SIGNOFF_BASE) \
-	  --revision eco $(SIGNOFF_ECO)
+	  --revision eco $(SIGNOFF_ECO) \
+	  --revision fix $(SIGNOFF_FIX)
