@@ -77,9 +77,11 @@ ci: lint place check-function formal check-floorplan check-early equiv-place
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of the base layout, of the ECO revision and of the fix
 # revision, the project's own checks of all three, the hand-off views and
-# their read-back at a one-instance top. The three sign-off runs go side by
-# side at four jobs each, which fits the machine's memory. Every step runs,
-# also after a failure, and any failure fails the target.
+# their read-back at a one-instance top. The base and ECO runs go side by
+# side at four jobs each, and the fix's runs after them at eight: with all
+# three side by side, 47 GB of memory ran out and the fix's run was stopped
+# (run r36c). Every step runs, also after a failure, and any failure fails
+# the target.
 # SIGNOFF_FLAGS holds the release bars by default. A release run compares
 # its figures with runs/signoff.csv and cannot record them.
 SIGNOFF_FLAGS ?= --release
@@ -91,11 +93,10 @@ signoff: final eco fix $(POWER_SOURCES)
 	  > $(BUILD)/signoff/jialing_aoa.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jialing_aoa_eco \
 	  > $(BUILD)/signoff/jialing_aoa_eco.log 2>&1 & eco=$$!; \
-	$(SIGNOFF) run $(FIX_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jialing_aoa_fix \
-	  > $(BUILD)/signoff/jialing_aoa_fix.log 2>&1 & fix=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	wait $$fix || status=1; \
+	$(SIGNOFF) run $(FIX_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jialing_aoa_fix \
+	  > $(BUILD)/signoff/jialing_aoa_fix.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff/jialing_aoa.log $(BUILD)/signoff/jialing_aoa_eco.log $(BUILD)/signoff/jialing_aoa_fix.log; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
