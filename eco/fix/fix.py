@@ -17,6 +17,7 @@ nets ('reroute NET'), and a net over the antenna ratio takes a spare diode
 beside the gate that it fails at ('diode NET INSTANCE').
 """
 
+import itertools
 import os
 import re
 import sys
@@ -141,7 +142,6 @@ def register(name):
 # anyway, so its enable serves as the count. The clear of STATUS, the write of
 # IRQ_EN and the read selects are taken from the logic of bit 3, whose form
 # repair may change, so each is checked against the gate it is expected on.
-reset = net_at(register("axi_reset"), "Q")
 count = net_at(instance("u_axi_regs.g_counter[0].u_counter_gate.u_cell"), "GATE")
 no_path = net_at(register("u_first_path.no_path"), "Q")
 
@@ -157,6 +157,36 @@ def port_data(port):
 
 
 write_data = port_data("axi_wdata[4]")
+reset_pin = block.findBTerm("rst_axi_n").getNet()
+
+
+# A net and the nets behind the buffers that it drives, which carry the same
+# value: repair split the reset and the reset pin over such trees.
+def copies(net):
+    found = [net]
+    for current in found:
+        for iterm in loads(current):
+            inst = iterm.getInst()
+            if BUFFERS.search(inst.getMaster().getName()) and not re.search(r"clkbuf|clkdlybuf|dlygate", inst.getMaster().getName()):
+                found.append(net_at(inst, "X"))
+    return found
+
+
+# The copy with a pin nearest to a cell, so that the new branch is short and
+# the loads spread over the tree
+def nearest_copy(nets, inst):
+    box = inst.getBBox()
+    best = None
+    for net in nets:
+        for iterm in net.getITerms():
+            other = iterm.getInst().getBBox()
+            distance = abs(other.xMin() - box.xMin()) + abs(other.yMin() - box.yMin())
+            if best is None or distance < best[0]:
+                best = (distance, net)
+    return best[1]
+
+
+reset_tree = copies(net_at(register("axi_reset"), "Q"))
 
 status3 = register("u_axi_regs.status[3]")
 status3_next = logic_driver(net_at(status3, "D"), "a21oi")
@@ -286,6 +316,8 @@ def gate(cell, inputs, output=None, inst=None):
         inst = spare(cell)
     inst.setDoNotTouch(False)
     for name, net in inputs.items():
+        if isinstance(net, list):
+            net = nearest_copy(net, inst)
         connect(inst, name, net)
     out_pin = "X" if cell in ("a21o_1", "and2_1") else "Y"
     if output is None:
@@ -300,42 +332,92 @@ enable4 = spare("sdfxtp_1", "clk_axi")
 status4_q = net_at(status4, "Q")
 enable4_q = net_at(enable4, "Q")
 
-# The NO_PATH flag stands in the solver region, 500 um or more from the
+# The NO_PATH flag stands in the solver region, about 800 um from the
 # registers, and its register cannot drive that wire alone (178 fF and
-# 2.6 ns of slew in run r35l). Two spare inverters repeat it: one from the
-# cluster nearest the flag, one from the cluster nearest the middle of the way.
+# 2.6 ns of slew in run r35l), nor can one spare inverter (1.08 ns against
+# 0.75 ns in run r36c). Spare inverters repeat it, chosen so that the
+# longest hop is shortest.
 flag_box = register("u_first_path.no_path").getBBox()
 flag_at = ((flag_box.xMin() + flag_box.xMax()) / 2, (flag_box.yMin() + flag_box.yMax()) / 2)
 target_at = centre(clusters[order[0]])
-no_path_n = gate("inv_2", {"A": no_path}, inst=spare_at("inv_2", *flag_at))
-no_path_far = gate("inv_2", {"A": no_path_n},
-                   inst=spare_at("inv_2", (flag_at[0] + target_at[0]) / 2, (flag_at[1] + target_at[1]) / 2))
+
+
+# Chains of two inverters are tried first, and of four when a hop of the
+# best pair is longer than CHAIN_HOP_UM; the four come from the spares
+# within 150 um of the box between the flag and the target.
+CHAIN_HOP_UM = 350
+
+
+def inverter_chain(start, end):
+    spares = []
+    for members in clusters.values():
+        for name, master, kind in members:
+            if name not in taken and master.endswith("__inv_2"):
+                box = instance(name).getBBox()
+                spares.append((name, ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)))
+
+    def score(chain):
+        points = [start] + [at for _, at in chain] + [end]
+        hops = [abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:])]
+        return (max(hops), sum(hops))
+
+    best = None
+    for first in spares:
+        for second in spares:
+            if first[0] != second[0]:
+                key = score([first, second])
+                if best is None or key < best[0]:
+                    best = (key, [first, second])
+    if best is None:
+        fail("no two spare inverters left")
+    if best[0][0] > CHAIN_HOP_UM * dbu:
+        margin = 150 * dbu
+        x0, x1 = min(start[0], end[0]) - margin, max(start[0], end[0]) + margin
+        y0, y1 = min(start[1], end[1]) - margin, max(start[1], end[1]) + margin
+        near = [spare for spare in spares if x0 <= spare[1][0] <= x1 and y0 <= spare[1][1] <= y1]
+        for chain in itertools.permutations(near, 4):
+            key = score(chain)
+            if key < best[0]:
+                best = (key, list(chain))
+    names = [name for name, _ in best[1]]
+    print(f"Repeat: NO_PATH through {', '.join(names)}, longest hop {best[0][0] / dbu:.0f} um")
+    taken.update(names)
+    return [instance(name) for name in names]
+
+
+chain_net = no_path
+for inverter in inverter_chain(flag_at, target_at):
+    chain_net = gate("inv_2", {"A": chain_net}, inst=inverter)
+no_path_far = chain_net
+
 
 # STATUS bit 4: set by a counted result with the NO_PATH flag, held unless
 # cleared, and cleared in reset, in the form synthesis gave bit 3
 set4_n = gate("nand2_1", {"A": count, "B": no_path_far})
 write_data_n = gate("inv_2", {"A": write_data})
 hold4_n = gate("o21ai_0", {"A1": write_data_n, "A2": clear_off, "B1": status4_q})
-status4_d = gate("a21oi_1", {"A1": set4_n, "A2": hold4_n, "B1": reset})
+status4_d = gate("a21oi_1", {"A1": set4_n, "A2": hold4_n, "B1": reset_tree})
 connect(status4, "D", status4_d)
 
 # IRQ_EN bit 4: the write data while IRQ_EN is written, else held, and zero
 # in reset
 enable4_n = gate("mux2i_1", {"A0": write_data, "A1": enable4_q, "S": write_off})
-enable4_d = gate("nor2_1", {"A": enable4_n, "B": reset})
+enable4_d = gate("nor2_1", {"A": enable4_n, "B": reset_tree})
 connect(enable4, "D", enable4_d)
 
 # irq: the bit 4 term joins the register's old next state
 irq_old = net_at(irq, "D")
 both_n = gate("nand2_1", {"A": status4_q, "B": enable4_q})
-both = gate("nor2_1", {"A": both_n, "B": reset})
-connect(irq, "D", gate("a21o_1", {"A1": both, "A2": both, "B1": irq_old}))
+both = gate("nor2_1", {"A": both_n, "B": reset_tree})
+connect(irq, "D", gate("a21o_1", {"A1": both, "A2": copies(reset_pin), "B1": irq_old},
+                       inst=spare_near("a21o_1", irq)))
 
 # Read data bit 4: the STATUS and IRQ_EN terms join the old next state
 rdata4_old = net_at(rdata4, "D")
 read_n = gate("a22oi_1", {"A1": select_status, "A2": status4_q, "B1": select_enable, "B2": enable4_q})
-read = gate("nor2_1", {"A": read_n, "B": reset})
-connect(rdata4, "D", gate("a21o_1", {"A1": read, "A2": read, "B1": rdata4_old}))
+read = gate("nor2_1", {"A": read_n, "B": reset_tree})
+connect(rdata4, "D", gate("a21o_1", {"A1": read, "A2": read, "B1": rdata4_old},
+                          inst=spare_near("a21o_1", rdata4)))
 
 # Amendments of earlier rounds
 amendments = []
@@ -399,10 +481,13 @@ print(f"Patch: {len(taken)} spare cells, {len(patch_nets)} nets, {len(extended)}
 # net with special wiring of its own, so the old wiring is held on a special
 # net of its own, with a gap of ATTACH_GAP around the pin, which would else
 # short it. The pin stands on a segment at least ATTACH_END from its ends,
-# so that no via falls in the gap. No other net may be routed over the gap,
+# with no via and no other wire of its layer within ATTACH_CLEAR, so that
+# the branch meets only that segment (a via beside the pin left a notch in
+# run r36c). No other net may be routed over the gap,
 # which is checked after routing.
 ATTACH_GAP = 0.3
-ATTACH_END = 0.5
+ATTACH_END = 1.5
+ATTACH_CLEAR = 1.0
 cleared = []
 
 
@@ -441,7 +526,7 @@ for index, name in enumerate(extended):
     boxes = [iterm.getInst().getBBox() for iterm in new_pins]
     cx = sum((b.xMin() + b.xMax()) / 2 for b in boxes) / len(boxes)
     cy = sum((b.yMin() + b.yMax()) / 2 for b in boxes) / len(boxes)
-    best = None
+    shapes = []
     walker = odb.dbWirePathItr()
     walker.begin(net.getWire())
     path_item = odb.dbWirePath()
@@ -449,20 +534,47 @@ for index, name in enumerate(extended):
     while walker.getNextPath(path_item):
         while walker.getNextShape(shape_item):
             item = shape_item.shape
-            if item.isVia() or item.getTechLayer().getName() not in ("met1", "met2", "met3"):
+            layer = None if item.isVia() else item.getTechLayer()
+            shapes.append((layer, item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+    # A net with no such place takes the clearest one there is, and says so.
+    for end_um, clear_um in ((ATTACH_END, ATTACH_CLEAR), (0.5, 0.5), (0.5, 0.0)):
+        clear = clear_um * dbu
+        best = None
+        for index_shape, (layer, x0, y0, x1, y1) in enumerate(shapes):
+            if layer is None or layer.getName() not in ("met1", "met2", "met3"):
                 continue
-            x0, y0, x1, y1 = item.xMin(), item.yMin(), item.xMax(), item.yMax()
             width = min(x1 - x0, y1 - y0)
-            end = width / 2 + ATTACH_END * dbu
+            end = width / 2 + end_um * dbu
             if max(x1 - x0, y1 - y0) < 2 * end + width:
                 continue
-            px = min(max(cx, x0 + end), x1 - end) if x1 - x0 > y1 - y0 else (x0 + x1) / 2
-            py = min(max(cy, y0 + end), y1 - end) if y1 - y0 > x1 - x0 else (y0 + y1) / 2
+            horizontal = x1 - x0 > y1 - y0
+            px = min(max(cx, x0 + end), x1 - end) if horizontal else (x0 + x1) / 2
+            py = (y0 + y1) / 2 if horizontal else min(max(cy, y0 + end), y1 - end)
+            box = (px - width / 2 - clear, py - width / 2 - clear, px + width / 2 + clear, py + width / 2 + clear)
+            # No via and no other wire of the layer near the pin, but the
+            # segment's own continuation, so that the branch meets only it
+            crowded = False
+            for other_index, (other, ox0, oy0, ox1, oy1) in enumerate(shapes):
+                if other_index == index_shape or ox1 < box[0] or ox0 > box[2] or oy1 < box[1] or oy0 > box[3]:
+                    continue
+                if other is None:
+                    crowded = True
+                elif other.getName() == layer.getName():
+                    collinear = (oy0, oy1) == (y0, y1) if horizontal else (ox0, ox1) == (x0, x1)
+                    crowded = crowded or not collinear
+            if crowded:
+                continue
             # met1 runs among the cells' pins, so it counts 20 um farther
-            cost = abs(px - cx) + abs(py - cy) + (20 * dbu if item.getTechLayer().getName() == "met1" else 0)
+            cost = abs(px - cx) + abs(py - cy) + (20 * dbu if layer.getName() == "met1" else 0)
             if best is None or cost < best[0]:
-                best = (cost, item.getTechLayer(), int(px - width / 2), int(py - width / 2),
+                best = (cost, layer, int(px - width / 2), int(py - width / 2),
                         int(px - width / 2) + width, int(py - width / 2) + width)
+        if best is not None:
+            if clear_um < ATTACH_CLEAR:
+                print(f"Extend: {name} has no place {ATTACH_END} um from a segment's end and clear of vias "
+                      f"and other wires within {ATTACH_CLEAR} um; its pin is {end_um} um from the end "
+                      f"and clear within {clear_um} um")
+            break
     if best is None:
         fail(f"{name} has no wiring on met1 to met3 to extend")
     gap = int(ATTACH_GAP * dbu)
@@ -590,7 +702,9 @@ print(f"Held: {held} nets as special wiring, {dropped} cells outside the window 
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString(f"set_routing_layers -signal {LAYERS[0]}-{LAYERS[1]}")
 design.evalTclString(f"global_route -guide_file {out}/fix.guide -verbose")
-design.evalTclString(f"detailed_route -droute_end_iter 12 "
+# An mcon whose li1 pad overhangs its pin would change li1, which the fix
+# may not (run r36c: 11 such pads), so mcon vias stay inside the pins.
+design.evalTclString(f"detailed_route -droute_end_iter 12 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer met1 "
                      f"-output_drc {out}/fix_route_drc.rpt -verbose 1")
 design.evalTclString(f"check_antennas -report_file {out}/fix_antennas.rpt")
 odb.write_def(block, os.path.join(out, "routed_patch.def"))
