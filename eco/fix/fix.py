@@ -337,9 +337,47 @@ enable4_q = net_at(enable4, "Q")
 # 2.6 ns of slew in run r35l), nor can one spare inverter (1.08 ns against
 # 0.75 ns in run r36c). Spare inverters repeat it, chosen so that the
 # longest hop is shortest.
-flag_box = register("u_first_path.no_path").getBBox()
-flag_at = ((flag_box.xMin() + flag_box.xMax()) / 2, (flag_box.yMin() + flag_box.yMax()) / 2)
 target_at = centre(clusters[order[0]])
+
+
+# Repair already carries the flag toward the result queue, through a strong
+# buffer and inverter pairs. The chain starts from the copy of the flag, of
+# its own polarity and driven by the flag's register or a buffer of drive 4
+# or more, with a pin nearest the target: the register itself (a flop of
+# drive 1) took 116 fF against 102.5 in run r36c.
+def polar_copies(net):
+    found = [(net, False)]
+    for current, inverted in found:
+        for iterm in loads(current):
+            master = iterm.getInst().getMaster().getName()
+            kind = re.search(r"__(buf|clkbuf|inv|clkinv)_(\d+)$", master)
+            if kind is None:
+                continue
+            output = iterm.getInst().findITerm("Y" if "inv" in kind.group(1) else "X").getNet()
+            if output is not None and all(output.getName() != other.getName() for other, _ in found):
+                found.append((output, inverted != ("inv" in kind.group(1))))
+    return found
+
+
+def strong(net):
+    source = driver(net)
+    drive = re.search(r"__(buf|clkbuf)_(\d+)$", source.getMaster().getName()) if source else None
+    return net.getName() == no_path.getName() or (drive is not None and int(drive.group(2)) >= 4)
+
+
+flag_at = None
+for copy, inverted in polar_copies(no_path):
+    if inverted or not strong(copy):
+        continue
+    for iterm in copy.getITerms():
+        box = iterm.getInst().getBBox()
+        at = ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+        distance = abs(at[0] - target_at[0]) + abs(at[1] - target_at[1])
+        if flag_at is None or distance < flag_at[0]:
+            flag_at = (distance, at, copy)
+flag_source = flag_at[2]
+flag_at = flag_at[1]
+print(f"Repeat: NO_PATH taken from {flag_source.getName()} at ({flag_at[0] / dbu:.0f}, {flag_at[1] / dbu:.0f}) um")
 
 
 # Chains of two inverters are tried first, and of four when a hop of the
@@ -385,7 +423,7 @@ def inverter_chain(start, end):
     return [instance(name) for name in names]
 
 
-chain_net = no_path
+chain_net = flag_source
 for inverter in inverter_chain(flag_at, target_at):
     chain_net = gate("inv_2", {"A": chain_net}, inst=inverter)
 no_path_far = chain_net
@@ -425,6 +463,7 @@ if os.environ.get("FIX_EXTRA"):
     with open(os.environ["FIX_EXTRA"]) as handle:
         amendments = [line.split() for line in handle if line.strip() and not line.startswith("#")]
 rerouted = set()
+avoid = {}
 for words in amendments:
     if words[0] == "reroute":
         net = block.findNet(words[1])
@@ -432,6 +471,8 @@ for words in amendments:
             fail(f"amendment names no net {words[1]}")
         touch(net)
         rerouted.add(net.getName())
+    elif words[0] == "avoid":
+        avoid.setdefault(words[1], []).append((float(words[2]) * dbu, float(words[3]) * dbu))
     elif words[0] == "diode":
         net = block.findNet(words[1])
         diode = spare_near("diode_2", instance(words[2].replace("\\", "")))
@@ -440,12 +481,15 @@ for words in amendments:
     else:
         fail(f"unknown amendment {' '.join(words)}")
 
-# A base net that only gains loads keeps its wiring, and the router adds a
-# branch from the new loads to it ('extended'). Any other net of the patch is
-# routed again whole, which the fix allows only below met4.
+# A base net with wiring on met4 that only gains loads keeps its wiring, and
+# the router adds a branch from the new loads to it ('extended'). Any other
+# net of the patch is routed again whole, which the fix allows only below
+# met4. Extending every net that only gains loads left two of eleven read as
+# open by the extractor in run r36d, so only nets that must keep met4 are
+# extended.
 extended = sorted(name for name in added
                   if name not in removed and name not in created and name not in rerouted
-                  and patch_nets[name].getWire() is not None)
+                  and patch_nets[name].getWire() is not None and upper_layers(patch_nets[name]))
 upper = {name: sorted(upper_layers(net)) for name, net in patch_nets.items() if name not in extended}
 upper = {name: layers for name, layers in upper.items() if layers}
 if upper:
@@ -488,6 +532,9 @@ print(f"Patch: {len(taken)} spare cells, {len(patch_nets)} nets, {len(extended)}
 ATTACH_GAP = 0.3
 ATTACH_END = 1.5
 ATTACH_CLEAR = 1.0
+# A pin whose branch met a held net that may not be routed again moves at
+# least AVOID_UM from the violation in the next round ('avoid NET X Y').
+AVOID_UM = 10.0
 cleared = []
 
 
@@ -550,6 +597,8 @@ for index, name in enumerate(extended):
             horizontal = x1 - x0 > y1 - y0
             px = min(max(cx, x0 + end), x1 - end) if horizontal else (x0 + x1) / 2
             py = (y0 + y1) / 2 if horizontal else min(max(cy, y0 + end), y1 - end)
+            if any(abs(px - ax) + abs(py - ay) < AVOID_UM * dbu for ax, ay in avoid.get(name, [])):
+                continue
             box = (px - width / 2 - clear, py - width / 2 - clear, px + width / 2 + clear, py + width / 2 + clear)
             # No via and no other wire of the layer near the pin, but the
             # segment's own continuation, so that the branch meets only it
@@ -746,6 +795,7 @@ violations = []
 own = 0
 with open(os.path.join(out, "fix_route_drc.rpt")) as handle:
     same_net = False
+    pending_avoid = []
     for line in handle:
         if line.strip().startswith("srcs:"):
             sources = re.findall(r"net:(\S+)", line)
@@ -758,8 +808,14 @@ with open(os.path.join(out, "fix_route_drc.rpt")) as handle:
                 if source not in patch_nets and source not in held_upper and source not in holders \
                         and f"reroute {source}" not in amend:
                     amend.append(f"reroute {source}")
+            pending_avoid = [source for source in sources if source in extended] \
+                if any(source in held_upper for source in sources) else []
         found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", line)
         if found and not same_net:
+            for source in pending_avoid:
+                amend.append(f"avoid {source} {(float(found.group(1)) + float(found.group(3))) / 2:.3f} "
+                             f"{(float(found.group(2)) + float(found.group(4))) / 2:.3f}")
+            pending_avoid = []
             x0, y0, x1, y1 = (int(float(v) * dbu) for v in found.groups()[:4])
             violations.append((x0 - dbu, y0 - dbu, x1 + dbu, y1 + dbu, found.group(5)))
 if violations:

@@ -177,6 +177,44 @@ def crossings(first, second):
     return found
 
 
+# The DEF reader joins a NEW path to the routing before it only at the
+# path's first point, so the branch's items follow the old routing in an
+# order, and a direction, in which each starts at a point already reached.
+def ordered(old_items, new_items, name):
+    known = set()
+    for item in old_items:
+        if item[0] == "seg":
+            known.update({(item[1], item[2][0], item[2][1]), (item[1], item[3][0], item[3][1])})
+        elif item[0] == "via":
+            known.update((layer, item[2][0], item[2][1]) for layer in layers_of(item[3], name))
+    result = []
+    pending = list(new_items)
+    while pending:
+        left = []
+        for item in pending:
+            if item[0] == "seg":
+                a, b = (item[1], item[2][0], item[2][1]), (item[1], item[3][0], item[3][1])
+                if a in known or b in known:
+                    result.append(item if a in known else ("seg", item[1], item[3], item[2]))
+                    known.update({a, b})
+                    continue
+            elif item[0] == "via":
+                pair = layers_of(item[3], name)
+                reached = [layer for layer in pair if (layer, item[2][0], item[2][1]) in known]
+                if reached:
+                    result.append(("via", reached[0], item[2], item[3]))
+                    known.update((layer, item[2][0], item[2][1]) for layer in pair)
+                    continue
+            elif (item[1], item[2][0], item[2][1]) in known:
+                result.append(item)
+                continue
+            left.append(item)
+        if len(left) == len(pending):
+            fail(f"{name}: {len(left)} items of the branch do not reach the old routing")
+        pending = left
+    return result
+
+
 def write_item(item):
     if item[0] == "seg":
         a, b = item[2], item[3]
@@ -211,8 +249,8 @@ def extend(old, new, name):
     new_items = parse_routing(routing, name)
     crossing = crossings(old_items, new_items)
     old_cut = cut(old_items, points_of(new_items) | crossing)
-    new_cut = cut(new_items, points_of(old_items) | crossing)
-    items = old_cut + new_cut
+    new_cut = cut(new_items, points_of(old_items) | points_of(new_items) | crossing)
+    items = old_cut + ordered(old_cut, new_cut, name)
     print(f"Splice: {name} extended by {len(new_items)} items, {len(old_cut) - len(old_items)} old and "
           f"{len(new_cut) - len(new_items)} new segments cut where they meet")
     body = "\n      NEW ".join(write_item(item) for item in items)
