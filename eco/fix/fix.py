@@ -173,14 +173,22 @@ def copies(net):
 
 
 # The copy with a pin nearest to a cell, so that the new branch is short and
-# the loads spread over the tree
+# the loads spread over the tree. A copy driven by a register or by a buffer
+# of drive under 4 counts WEAK_UM farther: the reset register's own output
+# took four loads to 0.88 ns of slew in run r36e.
+WEAK_UM = 200
+
+
 def nearest_copy(nets, inst):
     box = inst.getBBox()
     best = None
     for net in nets:
+        source = driver(net)
+        drive = re.search(r"__(buf|clkbuf)_(\d+)$", source.getMaster().getName()) if source else None
+        weak = 0 if drive is not None and int(drive.group(2)) >= 4 else WEAK_UM * dbu
         for iterm in net.getITerms():
             other = iterm.getInst().getBBox()
-            distance = abs(other.xMin() - box.xMin()) + abs(other.yMin() - box.yMin())
+            distance = abs(other.xMin() - box.xMin()) + abs(other.yMin() - box.yMin()) + weak
             if best is None or distance < best[0]:
                 best = (distance, net)
     return best[1]
