@@ -673,8 +673,10 @@ for index, name in enumerate(extended):
         if not any(iterm.getInst().getName() == new.getInst().getName()
                    and iterm.getMTerm().getName() == new.getMTerm().getName() for new in new_pins):
             iterm.disconnect()
+    # A port of the net leaves the session (an unconnected port stopped the
+    # router, run r36f); the patched DEF keeps it.
     for bterm in list(net.getBTerms()):
-        bterm.disconnect()
+        odb.dbBTerm.destroy(bterm)
     bterm = odb.dbBTerm.create(net, f"fix_attach_{index}")
     bterm.setIoType("INPUT")
     bpin = odb.dbBPin.create(bterm)
