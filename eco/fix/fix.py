@@ -168,7 +168,12 @@ def copies(net):
         for iterm in loads(current):
             inst = iterm.getInst()
             if BUFFERS.search(inst.getMaster().getName()) and not re.search(r"clkbuf|clkdlybuf|dlygate", inst.getMaster().getName()):
-                found.append(net_at(inst, "X"))
+                output = net_at(inst, "X")
+                # A copy that leaves through a port (the reset's copy to
+                # scan_out[9]) is not tapped: its branch was read as open
+                # by the extractor in run r36g.
+                if not list(output.getBTerms()):
+                    found.append(output)
     return found
 
 

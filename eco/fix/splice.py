@@ -202,7 +202,9 @@ def ordered(old_items, new_items, name):
                 pair = layers_of(item[3], name)
                 reached = [layer for layer in pair if (layer, item[2][0], item[2][1]) in known]
                 if reached:
-                    result.append(("via", reached[0], item[2], item[3]))
+                    # Written on its lower layer, as the router writes vias:
+                    # the reader took one written on its upper layer as open.
+                    result.append(("via", pair[0], item[2], item[3]))
                     known.update((layer, item[2][0], item[2][1]) for layer in pair)
                     continue
             elif (item[1], item[2][0], item[2][1]) in known:
