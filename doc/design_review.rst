@@ -675,14 +675,14 @@ finding is listed below with its cover.
      - The change adds no path from clk_axi into clk_core. Bit 4 is set on
        the clk_axi side from the result counter's enable and the clk_core
        register ``u_first_path.no_path``, which holds from the push of its
-       word until the next frame's detection ends (specification 12.9). An
+       word until the next frame's detection ends (specification 12.10). An
        assertion in the patched top level checks that the flag is stable
        from a push until the count has been seen, and the bench's
        ``no_path`` run pushes words back to back with the flag
        alternating.
      - The fix's hold at ff and its bench.
-     - passing (r35: the fix's bench passes 16 of 16 items and every hold
-       check at ff; the assertion was seen to fail on a bad crossing)
+     - passing (r35, r36: the fix's bench passes 16 of 16 items and every
+       hold check at ff; the assertion was seen to fail on a bad crossing)
    * - U2
      - CI proves the placed netlist against the RTL, and the equivalence
        job refuses registers that nothing reads unless they are declared
@@ -695,7 +695,8 @@ finding is listed below with its cover.
        the final netlist with the spares.
      - CI on the first landing with spares.
      - passing (CI on the first landing, e6551b1, after the declaration
-       was taken out again; run r35)
+       was taken out again, run r35; CI on c96c9e9 with the spare tree,
+       run r36)
    * - U3
      - A spare flip-flop of each clock in every cluster would spread clk_axi
        over the die and cost more area than the area goal leaves.
@@ -705,8 +706,9 @@ finding is listed below with its cover.
        every clk_axi register. The plan in the specification gives the
        spare area and the room that it leaves.
      - The spare report and the goals check of sign-off.
-     - open (clk_axi reach passes; 25 clusters hold no flip-flop, so the
-       reach of clusters with one is 970.8 um, run r35)
+     - passing (r36c: every cluster holds a clk_core flip-flop, 26 of them
+       on a spare tree of their own; D_core 371.2 um, D_axi 142.2 and
+       23.9 um; 676,626 um2 of cells against the goal of 680,000)
    * - U4
      - The frozen items cannot see wires moved on met1 to met3, and the
        router moves neighbours and clock trunks however they are marked.
@@ -716,8 +718,11 @@ finding is listed below with its cover.
        spliced into the fix's DEF. The fix script lists the nets, and
        sign-off's ``nets_rerouted`` must equal that count.
      - The fix's frozen figures and the net list in its run record.
-     - open (r35: 36 nets routed again in the third round, but three of
-       them lost their met4 segments, so the frozen layers fail)
+     - passing for the frozen items (r36: nets with met4 wiring keep it
+       and gain a branch; the frozen check passes 11 of 11 items and the
+       mask list shows only mcon to met3); the fix revision as a whole is
+       open, since its electrical check fails on the NO_PATH branch (run
+       r36, section 5)
    * - U5
      - Judged at the base port budgets, the fix would be timed at budgets
        its floorplan does not have, and still pass.
@@ -727,3 +732,16 @@ finding is listed below with its cover.
      - The fix's configuration and its timing check.
      - passing (r35: the fix's sign-off times it with the ECO's budgets
        and SDC, and every setup and hold check passes)
+   * - U6
+     - Found in run r36, not in the review: the cluster plan covers placed
+       logic by reach only, so no spare stands along the long nets that a
+       change must follow. The NO_PATH flag lies about 800 um from the
+       registers region with an SRAM and no cluster between, and the
+       branch from the flag's copy to the first spare inverter takes that
+       copy over the 0.75 ns slew limit at ss.
+     - serious
+     - None in this run: clusters along the channels into the registers
+       region are a base change, which needs a new base layout and new
+       base and ECO records.
+     - The fix's electrical check.
+     - open (run r36, section 5)

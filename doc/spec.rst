@@ -706,9 +706,15 @@ about 50 logic clusters on this die, about 2,900 um2, and the four clusters
 of the registers region add about 660 um2. Release 1.1 signed off at
 673,372 um2 of cells, which leaves 6,628 um2 under the area goal of
 680,000 um2, so the spares leave about 3,000 um2 for what the new placement's
-repair adds. The layout of run r35 holds 55 clusters with 512 cells and
-2,887 um2 of spares, 25 of them without a flip-flop (section 11.12), and
-675,598 um2 of cells in all by the project's count.
+repair adds. The layout of run r36c holds 55 clusters with 539 cells and
+3,596 um2 of spares, each with a ``clk_core`` flip-flop, 63 flip-flops in
+all (55 on ``clk_core``, 8 on ``clk_axi``). The spare tree of the 26
+flip-flops far from any leaf (section 11.12) adds 72 cells and 966 um2.
+Sign-off counts 676,626 um2 of cells in the base, 3,374 um2 under the goal.
+Every placed register and logic gate lies within 371.2 um of a cluster
+with a ``clk_core`` flip-flop and gates, and every ``clk_axi`` register
+within 142.2 um of a ``clk_axi`` spare flip-flop, which lies at most
+23.9 um from one (the project's spare report, run r36c).
 
 12.10 Fix Revision
 ------------------
@@ -746,10 +752,40 @@ logic, built from one cluster of the registers region.
                                                                               ``rst_axi_n``, reset
    Read data bit 4           ``a22oi_1``, ``nor2_1``, ``a21o_1``              old next state, read
                                                                               selects, reset
+   NO_PATH repeater          2 ``inv_2``                                      flag
    ========================  ===============================================  =======================
 
 Both flip-flops are spares of the registers region, already on the
-``clk_axi`` tree and on scan chain 9. The fix uses 2 flip-flops and 12 gates.
+``clk_axi`` tree and on scan chain 9. The flag stands in the solver region,
+about 800 um from the registers region, and its register alone drove that
+wire with 178 fF and 2.6 ns of slew (run r35l). Repair already carries a
+copy of the flag toward the result queue, through a ``clkbuf_4`` and a pair
+of inverters. The fix takes the flag from the copy of its own polarity,
+driven by the register or by a buffer of drive 4 or more, whose pin lies
+nearest the registers region, and repeats it with two spare inverters
+chosen so that the longest hop is shortest. The new loads of the reset and
+the reset pin take the nearest copy in their buffer trees, preferring one
+driven by a buffer of drive 4 or more, and never one that leaves through a
+port. The ``irq`` and read data gates come from the clusters nearest their
+registers. The fix uses 2 flip-flops and 14 gates. No cluster stands
+between the flag's copy and the registers region, so the chain's first hop
+is a branch of 230 um or more on that copy, whose far loads then exceed the
+0.75 ns slew limit at ss (run r36, section 5): the plan of section 11.12
+does not place spares along the long nets that a change must follow.
+
+Only the patch's nets are routed, on met1 to met3, in a session of their
+own that starts from the ECO revision's DEF and holds every other net as
+fixed special wiring. A base net with wiring on met4 that only gains loads
+keeps its wiring and gets a branch from its new loads to a pin on that
+wiring, where it comes nearest to them, clear of vias and other wires; the
+splice adds the branch to the net's old routing, with the segments of both
+cut where they meet so that the extractor joins them. Every other net of
+the patch is routed again whole, and the script stops if such a net has
+wiring on met4. A held net within 1 um of a routing violation is routed
+again in the next round, unless it has wiring on met4, in which case the
+branch's pin moves away from the violation. The router keeps mcon vias
+inside the pins, so that li1 does not change. Run r36 gives the routed
+attempts.
 
 13 Accuracy
 ===========

@@ -97,3 +97,11 @@ r35g,2026-12-24,cb3740f,1,layout,51535,8475,,,,,,,uncommitted flow variant; clus
 r35j,2026-12-24,cb3740f,1,signoff,51535,8475,,,,,,674827,uncommitted flow variant; flops within 200 um of a leaf driver: ECO sign-off failed the clock slew limit at tt (spare_20_0/CLK 160 ps over 150)
 r35k,2026-12-24,e6551b1,1,signoff,51535,8475,0.297,0,0.1489,,0,675598,55 spare clusters with 36 flops on free leaves: SIGNOFF PASS base (30) and ECO (31) without release bars; clock 3.443 and 0.430 ns; spare reach of clusters with flops 970.8 um over 400 (open); CI passed (568 s)
 r35l,2026-12-24,8d4d37e,1,signoff,51535,8475,0.296,0,0.1487,,0,675600,fix revision on the r35 layout: 14 spares and 36 nets rerouted with 0 cells added removed resized or moved; SIGNOFF FAIL (electrical: unbuffered NO_PATH wire 178 fF; frozen met4 and via3 on three nets; record); equiv rtl bench slack drc lvs and mutants pass
+r36a,2026-12-25,a95032b,1,layout,51535,8475,,,,,,,uncommitted flow variant; all clusters placed before the tree so that their flops are its sinks: clock-tree report at 4_cts 4.250 ns insertion and 1.237 ns skew (an SRAM clk1 pin late)
+r36b,2026-12-25,a95032b,1,layout,51535,8475,,,,,,,uncommitted flow variant; far spare flops on a clock buffer beside the nearest leaf driver 134 to 1295 um away: spares up to 3.961 ns at 4_cts
+r36c,2026-12-25,9f9670d,1,signoff,51535,8475,0.327,0,0.1500,,0,676626,spare tree for 26 far flops; recorded: SIGNOFF PASS base (29) and ECO (30); D_core 371.2 um; clock 3.494 and 0.540 ns; three sign-offs side by side ran out of memory; fix SIGNOFF FAIL (23 passed)
+r36d,2026-12-25,a39440f,1,signoff,51535,8475,,,,,0,676626,fix revision: SIGNOFF FAIL 28 passed (parasitics: one extended net read open; electrical: flag register 116 fF); DRC LVS routing equiv frozen and mask list pass
+r36e,2026-12-25,4eb173b,1,signoff,51535,8475,,,,,,676626,fix revision stopped after electrical: slew 0.88 ns at the reset's new loads and 0.82 ns on the flag branch; parasitics equiv and frozen pass
+r36f,2026-12-25,c96c9e9,1,layout,51535,8475,,,,,,,fix with the reset taken from its copy to scan_out[9]: the router stopped on the port left unconnected in its session; CI passed in a clean clone (437 s)
+r36g,2026-12-25,6f89165,1,layout,51535,8475,,,,,,,fix with the port kept out of the routing session: a scratch extraction read the extended reset copy as open
+r36h,2026-12-25,b336247,1,signoff,51535,8475,0.327,0,0.1427,,0,676629,fix revision: SIGNOFF FAIL 29 passed (electrical: reset register output 0.883 ns and flag copy 0.823 ns of slew at ss); 0 cells added removed resized or moved; 33 nets rerouted; frozen DRC LVS equiv parasitics and mask list pass

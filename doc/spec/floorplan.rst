@@ -412,9 +412,18 @@ the ``clk_core`` centre net or the ``clk_axi`` root, with the nearest sink,
 so that no spare stands behind a clock gate and the leaf gains the least
 wire. A flip-flop whose nearest such sink is farther than 100 um would load
 its leaf with that wire, come up to 0.3 ns late and break the clock slew
-limit (run r35), so it leaves its chain and its cluster keeps only the
-gates. Every gate input and the
+limit (run r35). The clusters in the strips between the SRAMs and the die
+edge, and in the corners, stand 500 to 1,300 um from any leaf, and a
+buffer beside the nearest leaf driver still left their flip-flops 0.5 to
+0.8 ns late (run r36b). Those flip-flops, 26 in run r36c, therefore hang on
+a spare tree of their own: a root buffer beside the ``clk_core`` centre
+buffer, on the centre buffer's input, and a tree that the tree builder
+balances over them alone. Delay buffers ahead of the root then bring their
+mean arrival at ss to within 0.10 ns of the mean of the ``clk_core``
+registers. The main tree is built and balanced as before, without them.
+Every cluster thus holds a ``clk_core`` flip-flop. Every gate input and the
 antenna diode are tied to the cluster's own tie cell (``conb_1``, output
-LO), and every spare cell and tie net is kept from optimization. The flow
-writes the spares to ``spares.tsv`` beside the layout.
+LO), and every spare cell, tie net and spare tree cell is kept from
+optimization. The flow writes the spares to ``spares.tsv`` beside the
+layout.
 

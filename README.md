@@ -36,13 +36,16 @@ the synthesized netlist and both final DEFs of the recorded run r33 byte
 for byte.
 
 Work toward release 1.2 follows on main and is not released. Its base
-layout holds spare cell clusters (run r35, specification sections 11.12 and
-12.9) on the unchanged release 1.1 RTL and synthesized netlist, and the
-metal-only fix revision of the change request (STATUS and IRQ_EN bit 4,
-NO_PATH; interface section 4.4) is routed from spare cells but does not
-pass sign-off yet. The figures of the table below are release
-1.1's; those of run r35 are given in its record and in the list of open
-items.
+layout holds spare cell clusters, each with a clk_core spare flip-flop
+(runs r35 and r36, specification sections 11.12 and 12.9), on the unchanged
+release 1.1 RTL and synthesized netlist; the base and ECO revisions with
+the spares are signed off and recorded (run r36c). The metal-only fix
+revision of the change request (STATUS and IRQ_EN bit 4, NO_PATH;
+interface section 4.4) is built from spare cells with every frozen item,
+equivalence, DRC and LVS passing, but its electrical check fails, so
+release 1.2 has no release run. The figures of the table below are release
+1.1's; those of runs r35 and r36 are given in their records and in the
+list of open items.
 
 Release 1.0 is commit c2c6d46 (run r21b). A rebuild of that commit
 reproduces run r21b's layout, views and checks against its own limits file
@@ -120,35 +123,52 @@ run (r34, SIGNOFF PASS with the release bars for both revisions).
 `signoff/pending` is empty. CI passes in a clean clone of commit 947649f
 with an empty HOME (506 s). Later commits change only this README.
 
-Done toward release 1.2 on main (run r35): 55 spare clusters in the base
-layout, placed once the clock tree is balanced, with 36 spare scan flops
-spliced into the chains and hung on free clock leaves, the spare report and
-its map (`make check-spares`, `doc/images/spares.png`), and the fix
-revision's RTL and bench patches, design file, sign-off configuration and
-scripts. On the layout of run r35 (design files of commit e6551b1),
-`signoff run` without the release bars gives SIGNOFF PASS for the base
-revision (30 passed) and the ECO revision (31 passed), every goal passing
-with 675,598 um2 of cell area; the clock-tree report passes at 3.443 ns of
-insertion and 0.430 ns of skew at ss. CI passes in a clean clone of e6551b1
-with an empty HOME (568 s).
+Done toward release 1.2 on main (runs r35 and r36, design files of commit
+b336247):
 
-Open toward release 1.2, and listed in the run record and the design
-review (U1 to U5):
+- 55 spare clusters in the base layout, placed once the clock tree is
+  balanced: 539 cells and 3,596 um2, 63 spare scan flip-flops (55 on
+  clk_core, 8 on clk_axi) spliced into the chains. Flip-flops within
+  100 um of a free leaf hang on it; the 26 farther ones hang on a spare
+  tree of their own that the tree builder balances (72 cells, 966 um2).
+  Every placed register and logic gate lies within 371.2 um of a cluster
+  with a clk_core flip-flop and gates, and every clk_axi register within
+  142.2 um of a clk_axi spare (`make check-spares`,
+  `doc/images/spares.png`).
+- `make signoff SIGNOFF_FLAGS=--record` on commit 9f9670d (run r36c):
+  SIGNOFF PASS for the base revision (29 passed) and the ECO revision (30
+  passed), recorded in `runs/signoff.csv`; 676,626 um2 of cells (goal
+  680,000), 92.12 mW (goal 108), setup +0.327 ns, hold +0.1500 ns base and
+  +0.1427 ns ECO; the clock-tree report passes at 3.494 ns of insertion and
+  0.540 ns of skew at ss, with 6 ps to spare on the insertion. Reset-X,
+  scan shift through all ten chains, the floorplan check, the spare report,
+  the hand-off view check and the read-back of the base and ECO views pass.
+- The fix revision: RTL and bench patches, design file, sign-off
+  configuration, the routing script and splice, the mask list, the
+  picture of its routed nets (`doc/images/fix_nets.png`), and `make
+  signoff` running its sign-off, own checks, hand-off views and read-back
+  after the other two.
+- CI passes in a clean clone of commit c96c9e9 with an empty HOME
+  (437 s); later commits change the fix scripts and the documents.
 
-- 25 of the 55 clusters hold no flip-flop, because no free clock leaf lies
-  within 100 um of them, so the reach of clusters with a clk_core spare
-  flip-flop is 970.8 um against the plan's 400 um, and `make check-spares`
-  fails. Every placed cell lies within 366 um of some cluster.
-- The fix revision is routed on the ECO revision's database of run r35 (36
-  nets routed again, no router or antenna violation) and its netlist is
-  equivalent to the patched RTL with every setup and hold check met, but its
-  sign-off fails (SIGNOFF FAIL, 28 passed, 0 cells added, removed, resized
-  or moved, 36 nets rerouted): the NO_PATH register drives the new gate on an unbuffered
-  wire (178 fF, 2.6 ns of slew at ss), and three rerouted nets lost their
-  met4 segments, which the frozen layers and the mask list show (run r35,
-  section 6).
-- The recorded run of all three levels and the release run of 1.2 are not
-  run.
+Open toward release 1.2, and listed in run r36 and the design review:
+
+- The fix revision fails sign-off on its electrical check (run r36h: SIGNOFF FAIL, 29 passed, failed: electrical; 0 cells added, removed, resized or moved; 33 nets rerouted).
+  The NO_PATH flag stands about 800 um from the registers region, with an
+  SRAM and no cluster between, so the branch to the first spare inverter
+  takes the flag's copy over the 0.75 ns slew limit at ss; the cluster
+  plan covers placed logic by reach only and places no spares along the
+  long nets that a change must follow (run r36, section 5). Equivalence,
+  the bench, every setup and hold check, DRC, LVS, antennas, the frozen
+  items (0 cells added, removed, resized or moved) and the mask list
+  (mcon to met3 only) pass.
+- The recorded row of the fix revision in `runs/signoff.csv` holds the
+  figures of that failing run. The release run of 1.2, the read-back of
+  the fix's views against a passing sign-off and the integration notes of
+  1.2 are not done.
+- The base's clock insertion at ss is 3.494 ns against 3.5 ns; the
+  latest sink is a gated register of the covariance unit, whose leaf
+  read 3.438 to 3.494 ns over the layouts of runs r35 and r36.
 
 Open, and listed in the design review and the integration notes:
 
@@ -184,18 +204,21 @@ holds the placed design to the floorplan and scan targets, runs `signoff
 run --early` on the placed DEF and proves the placed netlist equal to the
 RTL.
 
-`make signoff` rebuilds the base layout and the ECO revision to GDS from a
-clean checkout, signs both off side by side with the release bars, runs the
-project's own checks of both (`make signoff-own`, `make eco-own`), writes
-the hand-off views of both revisions (`make handoff`) and reads them back
-at a one-instance top (`make handoff-read`). Other targets: `make unit`
+`make signoff` rebuilds the base layout, the ECO revision and the fix
+revision to GDS from a clean checkout, signs the base and ECO revisions off
+side by side and then the fix revision, with the release bars, runs the
+project's own checks of all three (`make signoff-own`, `make eco-own`,
+`make fix-own`), writes the hand-off views of the three revisions (`make
+handoff`) and reads them back at a one-instance top (`make handoff-read`). Other targets: `make unit`
 (the unit benches), `make bench` (the top-level testbench in Verilator),
 `make formal`, `make synth`, `make synth-area` (the area-mapped size
 baseline), `make floorplan`, `make power-sources` (the IR feed points at
 the met5 strap ends, written from the floorplan for both sign-off
 configurations), `make place`, `make cts`, `make route`, `make hold`
 (hold repair on the routed database), `make final`, `make eco` (the ECO
-revision on the final base database), `make pictures` (layout and
+revision on the final base database), `make fix` (the fix revision on the
+ECO revision's database), `make fix-masks` (the mask list of the fix),
+`make check-spares` (the spare report and map), `make pictures` (layout and
 congestion pictures), `make power-breakdown` (power by group, unit, clock
 gate and register bank from a sign-off run), `make accuracy` (the reference
 model's accuracy study) and `make cases` (regenerates `tests/cases/`).
