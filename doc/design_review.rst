@@ -689,9 +689,9 @@ finding is listed below with its cover.
        spares.
      - serious
      - The spare clusters are placed after the clock tree, so the placed
-       netlist that CI proves holds none. eqcheck refuses the declaration
-       of unread registers as spares with the job's paired registers, and
-       the tools' README says so. Sign-off's equivalence check passes on
+       netlist that CI proves holds none. The equivalence tool refuses the
+       declaration of unread registers as spares with the job's paired
+       registers, and the tools' README says so. Sign-off's equivalence check passes on
        the final netlist with the spares.
      - CI on the first landing with spares.
      - passing (CI on the first landing, e6551b1, after the declaration
