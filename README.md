@@ -148,8 +148,8 @@ b336247):
   picture of its routed nets (`doc/images/fix_nets.png`), and `make
   signoff` running its sign-off, own checks, hand-off views and read-back
   after the other two.
-- CI passes in a clean clone of commit c96c9e9 with an empty HOME
-  (437 s); later commits change the fix scripts and the documents.
+- CI passes in a clean clone of commit 3e08588 with an empty HOME
+  (465 s); later commits change only this README.
 
 Open toward release 1.2, and listed in run r36 and the design review:
 
