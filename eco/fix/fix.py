@@ -184,13 +184,17 @@ def copies(net):
 WEAK_UM = 200
 
 
+def drive(net):
+    source = driver(net)
+    kind = re.search(r"__(buf|clkbuf|inv|clkinv)_(\d+)$", source.getMaster().getName()) if source else None
+    return int(kind.group(2)) if kind else 0
+
+
 def nearest_copy(nets, inst):
     box = inst.getBBox()
     best = None
     for net in nets:
-        source = driver(net)
-        drive = re.search(r"__(buf|clkbuf)_(\d+)$", source.getMaster().getName()) if source else None
-        weak = 0 if drive is not None and int(drive.group(2)) >= 4 else WEAK_UM * dbu
+        weak = 0 if drive(net) >= 4 else WEAK_UM * dbu
         for iterm in net.getITerms():
             other = iterm.getInst().getBBox()
             distance = abs(other.xMin() - box.xMin()) + abs(other.yMin() - box.yMin()) + weak
@@ -199,7 +203,7 @@ def nearest_copy(nets, inst):
     return best[1]
 
 
-reset_tree = copies(net_at(register("axi_reset"), "Q"))
+reset_q = net_at(register("axi_reset"), "Q")
 
 status3 = register("u_axi_regs.status[3]")
 status3_next = logic_driver(net_at(status3, "D"), "a21oi")
@@ -442,6 +446,16 @@ for inverter in inverter_chain(flag_at, target_at):
 no_path_far = chain_net
 
 
+# The reset: its register, a flop of drive 1, took the patch's four reset
+# loads to 0.88 ns of slew in run r36h, and its strong copy leaves through
+# scan_out[9]. The base logic reads it inverted, from drivers of drive 4;
+# a spare inverter beside the patch's gates turns the nearest of those
+# copies back and drives the four loads alone.
+reset_n = [copy for copy, inverted in polar_copies(reset_q) if inverted and drive(copy) >= 4]
+if not reset_n:
+    fail("no inverted copy of the reset is driven with drive 4 or more")
+reset_tree = gate("inv_2", {"A": reset_n}, inst=spare_near("inv_2", status3))
+
 # STATUS bit 4: set by a counted result with the NO_PATH flag, held unless
 # cleared, and cleared in reset, in the form synthesis gave bit 3
 set4_n = gate("nand2_1", {"A": count, "B": no_path_far})
@@ -548,6 +562,9 @@ ATTACH_CLEAR = 1.0
 # A pin whose branch met a held net that may not be routed again moves at
 # least AVOID_UM from the violation in the next round ('avoid NET X Y').
 AVOID_UM = 10.0
+GRID = 10
+MET1_UM = 50
+TIER_UM = (0, 5, 50)
 cleared = []
 
 
@@ -596,10 +613,14 @@ for index, name in enumerate(extended):
             item = shape_item.shape
             layer = None if item.isVia() else item.getTechLayer()
             shapes.append((layer, item.xMin(), item.yMin(), item.xMax(), item.yMax()))
-    # A net with no such place takes the clearest one there is, and says so.
-    for end_um, clear_um in ((ATTACH_END, ATTACH_CLEAR), (0.5, 0.5), (0.5, 0.0)):
+    # Places nearer the ends or to vias count TIER_UM farther, so that a
+    # short segment of met2 or met3 beside the loads may win over a long
+    # one of met1 (run r37a: every place on net17864's met1 run, which has
+    # a neighbour on the next track, met it when routed). The place taken
+    # is said when it is not in the clearest tier.
+    best = None
+    for tier, (end_um, clear_um) in enumerate(((ATTACH_END, ATTACH_CLEAR), (0.5, 0.5), (0.5, 0.0))):
         clear = clear_um * dbu
-        best = None
         for index_shape, (layer, x0, y0, x1, y1) in enumerate(shapes):
             if layer is None or layer.getName() not in ("met1", "met2", "met3"):
                 continue
@@ -608,35 +629,47 @@ for index, name in enumerate(extended):
             if max(x1 - x0, y1 - y0) < 2 * end + width:
                 continue
             horizontal = x1 - x0 > y1 - y0
-            px = min(max(cx, x0 + end), x1 - end) if horizontal else (x0 + x1) / 2
-            py = (y0 + y1) / 2 if horizontal else min(max(cy, y0 + end), y1 - end)
-            if any(abs(px - ax) + abs(py - ay) < AVOID_UM * dbu for ax, ay in avoid.get(name, [])):
-                continue
-            box = (px - width / 2 - clear, py - width / 2 - clear, px + width / 2 + clear, py + width / 2 + clear)
-            # No via and no other wire of the layer near the pin, but the
-            # segment's own continuation, so that the branch meets only it
-            crowded = False
-            for other_index, (other, ox0, oy0, ox1, oy1) in enumerate(shapes):
-                if other_index == index_shape or ox1 < box[0] or ox0 > box[2] or oy1 < box[1] or oy0 > box[3]:
+            low, high = (x0 + end, x1 - end) if horizontal else (y0 + end, y1 - end)
+            # The place nearest the new loads, the segment's middle (clear
+            # of the vias at its ends), or, where the first lies within
+            # AVOID_UM of a violation of an earlier round, the nearest place
+            # along the same segment that does not: leaving the segment
+            # took the pin 210 um back along the net in run r36h.
+            along = [min(max(cx if horizontal else cy, low), high), (low + high) / 2]
+            for ax, ay in avoid.get(name, []):
+                for side in (-1, 1):
+                    along.append(min(max((ax if horizontal else ay) + side * (AVOID_UM * dbu + 1), low), high))
+            for position in along:
+                # on the manufacturing grid, inside the segment's limits
+                position = min(max(round(position / GRID) * GRID, -(-low // GRID) * GRID), high // GRID * GRID)
+                px = position if horizontal else (x0 + x1) / 2
+                py = (y0 + y1) / 2 if horizontal else position
+                if any(abs(px - ax) + abs(py - ay) < AVOID_UM * dbu for ax, ay in avoid.get(name, [])):
                     continue
-                if other is None:
-                    crowded = True
-                elif other.getName() == layer.getName():
-                    collinear = (oy0, oy1) == (y0, y1) if horizontal else (ox0, ox1) == (x0, x1)
-                    crowded = crowded or not collinear
-            if crowded:
-                continue
-            # met1 runs among the cells' pins, so it counts 20 um farther
-            cost = abs(px - cx) + abs(py - cy) + (20 * dbu if layer.getName() == "met1" else 0)
-            if best is None or cost < best[0]:
-                best = (cost, layer, int(px - width / 2), int(py - width / 2),
-                        int(px - width / 2) + width, int(py - width / 2) + width)
-        if best is not None:
-            if clear_um < ATTACH_CLEAR:
-                print(f"Extend: {name} has no place {ATTACH_END} um from a segment's end and clear of vias "
-                      f"and other wires within {ATTACH_CLEAR} um; its pin is {end_um} um from the end "
-                      f"and clear within {clear_um} um")
-            break
+                box = (px - width / 2 - clear, py - width / 2 - clear, px + width / 2 + clear, py + width / 2 + clear)
+                # No via and no other wire of the layer near the pin, but the
+                # segment's own continuation, so that the branch meets only it
+                crowded = False
+                for other_index, (other, ox0, oy0, ox1, oy1) in enumerate(shapes):
+                    if other_index == index_shape or ox1 < box[0] or ox0 > box[2] or oy1 < box[1] or oy0 > box[3]:
+                        continue
+                    if other is None:
+                        crowded = True
+                    elif other.getName() == layer.getName():
+                        collinear = (oy0, oy1) == (y0, y1) if horizontal else (ox0, ox1) == (x0, x1)
+                        crowded = crowded or not collinear
+                if crowded:
+                    continue
+                # met1 runs among the cells' pins and beside other nets' met1
+                # on the next tracks, so it counts MET1_UM farther
+                cost = abs(px - cx) + abs(py - cy) + (MET1_UM * dbu if layer.getName() == "met1" else 0) \
+                    + TIER_UM[tier] * dbu
+                if best is None or cost < best[0]:
+                    best = (cost, layer, int(px - width / 2), int(py - width / 2),
+                            int(px - width / 2) + width, int(py - width / 2) + width, end_um, clear_um)
+    if best is not None and best[7] < ATTACH_CLEAR:
+        print(f"Extend: {name} takes a pin {best[6]} um from a segment's end and clear of vias "
+              f"and other wires within {best[7]} um")
     if best is None:
         fail(f"{name} has no wiring on met1 to met3 to extend")
     gap = int(ATTACH_GAP * dbu)
@@ -685,9 +718,9 @@ for index, name in enumerate(extended):
     bterm = odb.dbBTerm.create(net, f"fix_attach_{index}")
     bterm.setIoType("INPUT")
     bpin = odb.dbBPin.create(bterm)
-    odb.dbBox.create(bpin, best[1], *best[2:])
+    odb.dbBox.create(bpin, best[1], *best[2:6])
     bpin.setPlacementStatus("FIRM")
-    attach_boxes.append(best[2:])
+    attach_boxes.append(best[2:6])
     print(f"Extend: {name} from {best[1].getName()} at ({(best[2] + best[4]) / 2 / dbu:.2f}, "
           f"{(best[3] + best[5]) / 2 / dbu:.2f}) um to {len(new_pins)} new loads")
 
