@@ -31,10 +31,10 @@ jialing_aoa_fix,core_area_um2,6.23497e+06
 jialing_aoa_fix,die_area_um2,6.3482e+06
 jialing_aoa_fix,excepted_endpoints,0
 jialing_aoa_fix,exceptions,2
-jialing_aoa_fix,hold_slack_ns,0.142716
+jialing_aoa_fix,hold_slack_ns,0.142715
 jialing_aoa_fix,period_ns,12.0192
-jialing_aoa_fix,power_mw,91.9494
+jialing_aoa_fix,power_mw,91.9492
 jialing_aoa_fix,setup_slack_ns,0.326635
 jialing_aoa_fix,synth_cells,50129
 jialing_aoa_fix,timed_endpoints,35590
-jialing_aoa_fix,wire_length_um,4.54636e+06
+jialing_aoa_fix,wire_length_um,4.54588e+06
