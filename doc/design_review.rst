@@ -718,11 +718,9 @@ finding is listed below with its cover.
        spliced into the fix's DEF. The fix script lists the nets, and
        sign-off's ``nets_rerouted`` must equal that count.
      - The fix's frozen figures and the net list in its run record.
-     - passing for the frozen items (r36: nets with met4 wiring keep it
-       and gain a branch; the frozen check passes 11 of 11 items and the
-       mask list shows only mcon to met3); the fix revision as a whole is
-       open, since its electrical check fails on the NO_PATH branch (run
-       r36, section 5)
+     - passing (r36: nets with met4 wiring keep it and gain a branch;
+       r37c: the frozen check passes 11 of 11 items, 34 nets rerouted
+       equal the script's list, and the mask list shows only mcon to met3)
    * - U5
      - Judged at the base port budgets, the fix would be timed at budgets
        its floorplan does not have, and still pass.
@@ -736,12 +734,20 @@ finding is listed below with its cover.
      - Found in run r36, not in the review: the cluster plan covers placed
        logic by reach only, so no spare stands along the long nets that a
        change must follow. The NO_PATH flag lies about 800 um from the
-       registers region with an SRAM and no cluster between, and the
-       branch from the flag's copy to the first spare inverter takes that
-       copy over the 0.75 ns slew limit at ss.
+       registers region with an SRAM and no cluster between. In run r36h
+       the branch from the flag's copy to the first spare inverter, and
+       the reset register's output with four new loads, exceeded the
+       0.75 ns slew limit at ss.
      - serious
-     - None in this run: clusters along the channels into the registers
-       region are a base change, which needs a new base layout and new
-       base and ECO records.
+     - Run r37 found both misses in the fix script, not in the plan: the
+       branch's pin had left its segment for one 210 um back along the
+       net, and the reset loads hung on a flip-flop of drive 1. With the
+       pin beside the copy's load and the reset repeated by a spare
+       inverter from its inverted copy, the fix meets the limit without a
+       base change (specification 12.10). The weakness of the plan stays:
+       a later change that must cross the SRAMs relies on repair's strong
+       copies of its signals.
      - The fix's electrical check.
-     - open (run r36, section 5)
+     - passing for this change (r37c: electrical 19 of 19 items, the
+       flag's copy at 0.642 ns at ss); the plan's weakness stays listed
+       (integration notes, known weaknesses of release 1.2)

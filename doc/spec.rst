@@ -753,6 +753,7 @@ logic, built from one cluster of the registers region.
    Read data bit 4           ``a22oi_1``, ``nor2_1``, ``a21o_1``              old next state, read
                                                                               selects, reset
    NO_PATH repeater          2 ``inv_2``                                      flag
+   Reset repeater            ``inv_2``                                        inverted reset
    ========================  ===============================================  =======================
 
 Both flip-flops are spares of the registers region, already on the
@@ -763,27 +764,39 @@ copy of the flag toward the result queue, through a ``clkbuf_4`` and a pair
 of inverters. The fix takes the flag from the copy of its own polarity,
 driven by the register or by a buffer of drive 4 or more, whose pin lies
 nearest the registers region, and repeats it with two spare inverters
-chosen so that the longest hop is shortest. The new loads of the reset and
-the reset pin take the nearest copy in their buffer trees, preferring one
+chosen so that the longest hop is shortest. No cluster stands between that
+copy and the registers region, so the chain's first hop is a branch of
+about 260 um on the copy, from its end beside the result queue to cluster
+3, at 0.642 ns of slew at ss against 0.75 ns (run r37c). The reset
+register is a flip-flop of drive 1 whose strong copy leaves through
+``scan_out[9]``, and with the patch's four reset loads its output reached
+0.88 ns of slew at ss (run r36h). The base logic reads the reset inverted, from drivers of drive 4,
+so one more spare inverter beside the patch's gates takes the nearest of
+those inverted copies and drives the four reset loads alone. The loads of
+the reset pin take the nearest copy in its buffer tree, preferring one
 driven by a buffer of drive 4 or more, and never one that leaves through a
 port. The ``irq`` and read data gates come from the clusters nearest their
-registers. The fix uses 2 flip-flops and 14 gates. No cluster stands
-between the flag's copy and the registers region, so the chain's first hop
-is a branch of 230 um or more on that copy, whose far loads then exceed the
-0.75 ns slew limit at ss (run r36, section 5): the plan of section 11.12
-does not place spares along the long nets that a change must follow.
+registers. The fix uses 2 flip-flops and 15 gates. The plan of section
+11.12 places no spares along the long nets that a change must follow, so
+a later change that must carry a signal across the SRAMs relies on repair's
+strong copies of it, as this one does.
 
 Only the patch's nets are routed, on met1 to met3, in a session of their
 own that starts from the ECO revision's DEF and holds every other net as
 fixed special wiring. A base net with wiring on met4 that only gains loads
 keeps its wiring and gets a branch from its new loads to a pin on that
-wiring, where it comes nearest to them, clear of vias and other wires; the
-splice adds the branch to the net's old routing, with the segments of both
-cut where they meet so that the extractor joins them. Every other net of
+wiring on met1 to met3. The pin's place is weighed over every segment:
+its distance to the new loads, 50 um more on met1, whose long runs have
+other nets' met1 on the next tracks, and more again where it stands nearer
+than 1.5 um to a segment's end or nearer than 1 um to a via or another
+wire of the net. The splice adds the branch to the net's old routing, with
+the segments of both cut where they meet so that the extractor joins
+them. Every other net of
 the patch is routed again whole, and the script stops if such a net has
 wiring on met4. A held net within 1 um of a routing violation is routed
 again in the next round, unless it has wiring on met4, in which case the
-branch's pin moves away from the violation. The router keeps mcon vias
+branch's pin moves along its segment at least 10 um away from the
+violation. The router keeps mcon vias
 inside the pins, so that li1 does not change. Run r36 gives the routed
 attempts.
 
