@@ -14,23 +14,30 @@ The block contains eight SRAM macros (sky130_sram_2kbyte_1rw1r_32x512_8),
 whose supplies are joined to VDD and VSS inside it. The ports and their
 clocks are given in the Jialing-AOA Interface, section 1.
 
-Two revisions are handed off. The base revision has the pin plan of the
+Three revisions are handed off. The base revision has the pin plan of the
 Jialing-AOA Specification. The ECO revision moves the pass-through exit
 (``adc_out``) to the east half of the north edge and tightens two input and
-output budgets (section 4). Everything else is common to both. Unless a
-section says otherwise, its figures hold for both revisions.
+output budgets (section 4); it is the tape-out database. The fix revision
+is the ECO revision with the change request of release 1.2 (STATUS and
+IRQ_EN bit 4, NO_PATH; Jialing-AOA Interface, section 4.4), wired from
+spare cells in metal only: it has the ECO revision's size, pins, budgets
+and cells, and its masks differ from the ECO revision's on mcon to met3
+alone (section 10.2). Everything else is common to all three. Unless a
+section says otherwise, its figures hold for all three revisions.
 
-These notes describe release 1.1. Unless a figure names another run, it
-comes from the release run of 1.1 (run r34), which signed off both
-revisions from a clean checkout. Release 1.0 and what changed since are
-given in section 10.
+These notes describe release 1.2. Unless a figure names another run, it
+comes from the release run of 1.2 (run r37d), which signed off all three
+revisions from a clean checkout. A figure that names run r34 or an earlier
+run was measured on an earlier layout, without the spare cells, and was not
+measured again. Releases 1.1 and 1.0 and what changed since are given in
+section 10.
 
 1 Views
 =======
 
-``make handoff`` writes one set of views for each revision, the base set
-into ``build/handoff/base`` and the ECO set into ``build/handoff/eco``, and
-then checks both (section 9). The views of one set are listed in the table
+``make handoff`` writes one set of views for each revision, into
+``build/handoff/base``, ``build/handoff/eco`` and ``build/handoff/fix``,
+and then checks all three (section 9). The views of one set are listed in the table
 below. Every file name begins with ``jialing_aoa``.
 
 .. table::
@@ -88,8 +95,10 @@ layer. Coordinates are pin centres from the block's lower left corner.
 The met3 pins are 0.8 x 0.3 um and the met2 pins 0.14 x 0.49 um. Each
 signal pin carries the antenna figures of its net. The ECO revision moves
 exactly the 192 ``adc_out`` pins, in bit order from west to east, and keeps
-every other pin where the base revision has it. The hand-off check names
-the moved pins (section 9).
+every other pin where the base revision has it. The fix revision has
+every pin of the ECO revision. The hand-off check names the moved pins
+(section 9). Every pin of the base and ECO revisions has the place, layer
+and size that it had in release 1.1.
 
 2.2 Obstructions
 ----------------
@@ -127,7 +136,7 @@ rail, and the drops of the levels add. Sign-off feeds the block's grid at
 the two ends of every met5 strap, 128 points on VDD and 130 on VSS, which
 ``make power-sources`` writes from the floorplan. Fed there, with the
 block's power on the workload at ss, the worst drop is 0.36% of the supply
-(5.68 mV in the base revision, 5.71 mV in the ECO revision; run r34). This
+(5.75 mV in the base revision, 5.78 mV in the ECO and fix revisions). This
 leaves 2.64% of the supply for the grid above the block pins and the
 package. The top must therefore keep its own drop at the block's straps to
 at most 2.64%, or the block's share must be revised with the top's real
@@ -142,34 +151,38 @@ and is an estimate.
 
 Both clocks are rising-edge, with clk_axi the synchronous half of clk_core.
 The table below gives the block's register clock arrival from its clock
-pin, from the sign-off timing of run r34 (8,273 ``clk_core`` and 202
-``clk_axi`` register clock pins). The mean is the arrival from which the
-port budgets count. The top should balance its own clock tree to the mean,
-and allow for the spread as skew. Both revisions have the same figures
-within 1 ps.
+pin, from the sign-off timing of the base revision (8,328 ``clk_core`` and
+210 ``clk_axi`` register clock pins, the 63 spare flip-flops among them).
+The mean is the arrival from which the port budgets count. The top should
+balance its own clock tree to the mean, and allow for the spread as skew.
+The three revisions have the same figures within 3 ps.
 
 .. table::
 
    ========  ====================  ===========  ========  ========  ==========
    Clock     Corner                Mean (ns)    Earliest  Latest    Spread
    ========  ====================  ===========  ========  ========  ==========
-   clk_core  ss_100C_1v60          3.136        2.997     3.415     0.418
-   clk_core  tt_025C_1v80          1.753        1.642     1.843     0.201
-   clk_core  ff_n40C_1v95          1.169        1.070     1.246     0.177
-   clk_axi   ss_100C_1v60          1.773        1.649     1.838     0.188
-   clk_axi   tt_025C_1v80          0.951        0.902     0.980     0.079
-   clk_axi   ff_n40C_1v95          0.624        0.593     0.638     0.045
+   clk_core  ss_100C_1v60          3.160        2.964     3.499     0.535
+   clk_core  tt_025C_1v80          1.766        1.644     1.920     0.276
+   clk_core  ff_n40C_1v95          1.177        1.071     1.269     0.198
+   clk_axi   ss_100C_1v60          1.773        1.656     1.837     0.181
+   clk_axi   tt_025C_1v80          0.959        0.904     0.983     0.079
+   clk_axi   ff_n40C_1v95          0.628        0.595     0.652     0.057
    ========  ====================  ===========  ========  ========  ==========
 
 The arrivals include the delay of a sky130_fd_sc_hd__buf_2 driving the
 clock pin. Each timing model gives the earliest and latest arrival as the
 min and max clock-tree paths of its clock pins, without that driver (the
-top gives its own, section 4.3): 2.789 to 3.226 ns for ``clk_core`` at ss,
-1.518 to 1.819 ns at tt and 0.981 to 1.220 ns at ff, and 1.586 to 1.774,
-0.864 to 0.943 and 0.567 to 0.612 ns for ``clk_axi``. The clock-tree
-report over every sink, the 16 SRAM clock pins included, gives 2.995 to
-3.432 ns for ``clk_core`` at ss (0.437 ns of skew) and 1.067 to 1.306 ns at
-ff (0.239 ns), with the kit's maximum RC rules at ss and minimum at ff.
+top gives its own, section 4.3); in run r34, on release 1.1's layout, they
+were 2.789 to 3.226 ns for ``clk_core`` at ss, 1.518 to 1.819 ns at tt and
+0.981 to 1.220 ns at ff, and 1.586 to 1.774, 0.864 to 0.943 and 0.567 to
+0.612 ns for ``clk_axi``. The clock-tree report over every sink, the 16
+SRAM clock pins and the spare flip-flops included, gives 2.954 to 3.494 ns
+for ``clk_core`` at ss (0.540 ns of skew) and 1.069 to 1.311 ns at ff
+(0.242 ns), with the kit's maximum RC rules at ss and minimum at ff. The
+earliest sinks at ss are spare flip-flops on the spare tree, and the
+latest a gated register of the covariance unit, 6 ps under the 3.5 ns
+limit.
 
 4.2 Port Budgets
 ----------------
@@ -181,7 +194,8 @@ delays are 0.0 ns.
 .. table::
 
    =========  =========  ==========  ================================================
-   Clock      Base (ns)  ECO (ns)    Ports
+   Clock      Base (ns)  ECO, fix    Ports
+                         (ns)
    =========  =========  ==========  ================================================
    clk_core   4.8        6.0         ``cir_*`` in
    clk_core   5.4        5.4         ``adc_in`` in
@@ -308,27 +322,33 @@ the same.
 ======================
 
 From a clean checkout, with the kit and tools of the Jialing-AOA Tools
-notes installed, the views of both revisions are rebuilt by the commands
-below. The read-back compares them with the two sign-off timing runs.
+notes installed, the views of the three revisions are rebuilt by the
+commands below. The read-back compares them with the three sign-off timing
+runs.
 
 .. code-block:: sh
 
    make final
    make eco
+   make fix
    make power-sources
    make handoff
    signoff run signoff/jialing_aoa.toml --only slack -j 4 --out build/signoff/slack
    signoff run signoff/jialing_aoa_eco.toml --only slack -j 4 --out build/signoff/slack_eco
-   make handoff-read
+   signoff run signoff/jialing_aoa_fix.toml --only slack -j 4 --out build/signoff/slack_fix
+   make handoff-read SIGNOFF_BASE=build/signoff/slack SIGNOFF_ECO=build/signoff/slack_eco \
+        SIGNOFF_FIX=build/signoff/slack_fix
 
 Both sign-off configurations include the feed points that ``make
 power-sources`` writes from the floorplan, and sign-off stops without them.
 ``make handoff`` took 2 min 10 s with ``-j2`` (two sessions of two threads)
-in run r23. ``make handoff-read`` runs 24 sessions, both modes of both
-revisions at three corners with two views, and took 2 min 57 s with ``-j4``
-in run r30. Inside ``make signoff`` the sessions run one after another:
-in run r34 ``make handoff`` took 3 min 20 s and ``make handoff-read``
-9 min 25 s. Each sign-off timing run took about 3 min at ``-j 4``. Every
+in run r23. ``make handoff-read`` runs 36 sessions, both modes of the
+three revisions at three corners with two views; with two revisions it
+took 2 min 57 s with ``-j4`` in run r30. Inside ``make signoff`` the
+sessions run one after another: in run r37d ``make handoff`` took about
+6 min and ``make handoff-read`` about 14 min (by the times of their
+files), against 3 min 20 s and 9 min 25 s for two revisions in run r34.
+Each sign-off timing run took about 3 min at ``-j 4``. Every
 session leaves its log and time in the revision's ``logs`` folder and in
 ``build/handoff/read``.
 
@@ -349,7 +369,7 @@ insertion are judged apart. The reference pin that each corner's SDC
 names must arrive within 0.001 ns of the pin that sign-off chose at that
 corner, by sign-off's own arrival of both pins.
 
-The table below gives the agreement of the release run r34 in the
+The table below gives the agreement of the release run r37d in the
 functional mode for the worst path of each kind. For the netlist it is the
 block's worst path, and for the timing model, which holds only the
 boundary, the worst port path, against the worst port path of sign-off.
@@ -360,21 +380,27 @@ Each figure is the top's slack less sign-off's, in ns.
    ========  ====================  ===============  ===============  ===============  ===============
    Revision  Corner                Netlist setup    Netlist hold     Model setup      Model hold
    ========  ====================  ===============  ===============  ===============  ===============
-   base      ss_100C_1v60          +0.000           +0.000           -0.001           -0.001
-   base      tt_025C_1v80          +0.000           +0.000           +0.001           -0.001
-   base      ff_n40C_1v95          +0.000           +0.000           +0.000           +0.000
-   ECO       ss_100C_1v60          +0.000           +0.000           -0.001           -0.001
-   ECO       tt_025C_1v80          +0.000           +0.000           +0.001           -0.001
-   ECO       ff_n40C_1v95          +0.000           +0.000           -0.001           +0.000
+   base      ss_100C_1v60          +0.000           +0.000           +0.000           -0.001
+   base      tt_025C_1v80          +0.000           +0.000           +0.000           +0.003
+   base      ff_n40C_1v95          +0.000           +0.000           -0.001           +0.001
+   ECO       ss_100C_1v60          +0.000           +0.000           +0.000           -0.001
+   ECO       tt_025C_1v80          +0.000           +0.000           +0.000           +0.003
+   ECO       ff_n40C_1v95          +0.000           +0.000           -0.001           +0.001
+   fix       ss_100C_1v60          +0.000           +0.000           +0.000           -0.001
+   fix       tt_025C_1v80          +0.000           +0.000           +0.000           +0.003
+   fix       ff_n40C_1v95          +0.000           +0.000           -0.001           +0.001
    ========  ====================  ===============  ===============  ===============  ===============
 
-Every figure from the netlist with SPEF agreed within 0.001 ns in run r34,
-and every port-group figure of the model within 0.004 ns (outputs) and
-0.010 ns (inputs). The largest, ``cir`` input hold at ss in the base
-revision, is 0.010 ns optimistic at the top. The implied clk_core insertion
-was 0.081 ns later than sign-off's mean at ss, 0.046 ns at tt and 0.021 ns
-at ff, and the clk_axi insertion 0.023, 0.008 and 0.005 ns earlier. These
-are within the 0.1 ns tolerance. In run r23, on the release 1.0 layout,
+Every figure from the netlist with SPEF agreed within 0.001 ns in run
+r37d, and every port-group figure of the model within 0.004 ns (outputs)
+and 0.005 ns (inputs), in all three revisions. The largest, ``cir`` input
+setup at ss, is 0.005 ns pessimistic at the top. The implied clk_core
+insertion was 0.078 ns later than sign-off's mean at ss, 0.038 ns at tt
+and 0.015 ns at ff, and the clk_axi insertion 0.020, 0.012 and 0.001 ns
+earlier (0.021, 0.013 and 0.002 ns in the fix revision). These are within
+the 0.1 ns tolerance. In run r34, on release 1.1's layout, the model's
+figures agreed within 0.010 ns and the netlist's within 0.001 ns. In run
+r23, on the release 1.0 layout,
 the same comparison gave at most 0.001 ns from the netlist and 0.008 ns
 from the model, with insertions up to 0.095 ns later.
 
@@ -384,7 +410,7 @@ figures, insertions and reference pins equal the functional mode's at
 every corner, because both modes have the same clock tree, hold
 uncertainty and minimum budgets, so its own figures are the setup slacks
 at a 40 ns period and 16.0 ns budgets. The table below gives the agreement
-of the shift mode in run r34, in the same form as the table above.
+of the shift mode in run r37d, in the same form as the table above.
 
 .. table::
 
@@ -392,18 +418,20 @@ of the shift mode in run r34, in the same form as the table above.
    Revision  Corner                Netlist setup    Netlist hold     Model setup      Model hold
    ========  ====================  ===============  ===============  ===============  ===============
    base      ss_100C_1v60          +0.000           +0.000           +0.000           -0.001
-   base      tt_025C_1v80          +0.000           +0.000           +0.001           -0.001
-   base      ff_n40C_1v95          +0.000           +0.000           +0.000           +0.000
+   base      tt_025C_1v80          +0.000           +0.000           +0.000           +0.003
+   base      ff_n40C_1v95          +0.000           +0.000           +0.000           +0.001
    ECO       ss_100C_1v60          +0.000           +0.000           +0.000           -0.001
-   ECO       tt_025C_1v80          +0.000           +0.000           +0.001           -0.001
-   ECO       ff_n40C_1v95          +0.000           +0.000           +0.000           +0.000
+   ECO       tt_025C_1v80          +0.000           +0.000           +0.000           +0.003
+   ECO       ff_n40C_1v95          +0.000           +0.000           +0.000           +0.001
+   fix       ss_100C_1v60          +0.000           +0.000           -0.003           -0.001
+   fix       tt_025C_1v80          +0.000           +0.000           +0.000           +0.003
+   fix       ff_n40C_1v95          +0.000           +0.000           +0.000           +0.001
    ========  ====================  ===============  ===============  ===============  ===============
 
-All 360 shift-mode figures passed, as did the 360 of the functional mode.
-The worst in either mode is ``cir`` input hold at ss in the base revision,
-0.010 ns optimistic at the top from the model; from the netlist no figure
-differs by more than 0.001 ns. The worst shift setup figure is 0.004 ns
-from the model (``cir`` in and ``adc_out`` out at ss). In run r30, on the
+All 540 shift-mode figures passed, as did the 540 of the functional mode.
+The worst in either mode is ``cir`` input setup at ss, 0.005 ns
+pessimistic at the top from the model, in each revision; from the netlist
+no figure differs by more than 0.001 ns. In run r30, on the
 layout of run r29, the worst was ``rst_axi_n`` input hold at tt, 0.025 ns
 pessimistic at the top.
 
@@ -444,15 +472,16 @@ now -0.001 ns.
 9 Checks
 ========
 
-``scripts/check_handoff.py`` runs at the end of ``make handoff`` on both
-sets. It fails when a view is missing or empty, or does not name exactly
+``scripts/check_handoff.py`` runs at the end of ``make handoff`` on all
+three sets. It fails when a view is missing or empty, or does not name exactly
 the ports of its revision's final DEF. It also holds the LEF pins to the
 DEF's layer and place (within 0.01 um), the GDS labels to the DEF's layers
 with a pin shape on datatypes 16 and 20 under each, and the port
 directions in the LEF, Liberty and netlists to the DEF's. An SDC must carry
 the SRAM derate and name no library in a ``set_driving_cell``. The check
-then lists the pins that differ in edge, layer or place between the
-revisions, and fails unless they are exactly the ``adc_out`` pins. Every
+then lists the pins that differ in edge, layer or place between the base
+revision and each other revision, and fails unless they are exactly the
+``adc_out`` pins. Every
 port budget of an SDC must name a reference pin, and the three corners'
 files of one mode must hold the same budgets. With ``--self-test``, which
 the target gives, every view is also emptied and has one port renamed in
@@ -462,7 +491,221 @@ each change must be caught.
 10 Release Notes
 ================
 
-10.1 Release 1.1
+10.1 Release 1.2
+----------------
+
+Release 1.2 is the documents' commit that adds the release record of run
+r37 on the design files of commit 346f3be. One ``make signoff`` from a
+clean checkout of 346f3be with an empty build folder (run r37d) rebuilt
+the three revisions from the RTL, gave SIGNOFF PASS with the release bars
+for each, and passed the project's own checks, the view check of section 9
+and the read-back of section 8 in both modes. Nothing stands in the
+pending list. The documents' commit differs from 346f3be only in
+``README.md``, ``doc/``, the new run record and the rows appended to the
+table of runs.
+
+The base and ECO revisions keep release 1.1's RTL (commit 16fefe9), and
+the synthesized netlist is release 1.1's byte for byte (SHA-256
+458da7fb...), so their function is release 1.1's. Their layouts are new:
+the base holds spare cells (section 10.3). Each revision contains the
+views of section 1, written by the release run from its own layout:
+
+- Base: the layout of the specification's pin plan at the original
+  budgets, with 55 spare clusters.
+- ECO: the base layout with ``adc_out`` moved to the east half of the
+  north edge and the ``cir_*`` and ``adc_out`` budgets tightened to 6.0 ns
+  and 6.6 ns, by a script on the routed base database. On the 1.2 layout
+  it added no cell, moved 517 and resized 82 of them, and rerouted 711
+  nets. This is the tape-out database.
+- Fix: the ECO revision with the change request of section 10.2, wired
+  from 17 spare cells on mcon to met3 by a script on the ECO revision's
+  database. It adds, removes, resizes and moves no cell, and reroutes 34
+  nets.
+
+10.2 The Change Request and the Fix Revision
+--------------------------------------------
+
+The change request adds one event to the registers (Jialing-AOA Interface,
+section 4.4). STATUS bit 4, NO_PATH, is set when a result word whose
+NO_PATH field is 1 enters the result queue, in the cycle in which that
+word sets RESULT (bit 3), and is cleared by writing 1, like bits 0 to 3.
+IRQ_EN bit 4 enables it into ``irq``. Both reset to 0. Reads of STATUS and
+IRQ_EN return bit 4; no port, register or result field is added. Software
+that leaves IRQ_EN bit 4 at 0 sees ``irq`` as in release 1.1, and a read
+of STATUS may now return bit 4.
+
+The fix is built from spares of the registers region (Jialing-AOA
+Specification, section 12.10): two ``clk_axi`` spare flip-flops hold the
+bits, and 15 spare gates form their next states, the ``irq`` term, read
+data bit 4, and repeaters of the NO_PATH flag and of the reset. It adds no
+path from ``clk_axi`` into ``clk_core``. The fix's sign-off freezes,
+against the ECO revision's final DEF, the base layers, the placement, the
+pins and their order, the outline, the ports, the clock tree, and the
+layers via3, met4, via4 and met5; every item passes with no exception.
+Its equivalence check proves the fix's netlist equal to the synthesized
+RTL of the change, and its bench adds the tests of bit 4. The changed
+paths have at least +5.747 ns of setup at ss and +0.226 ns of hold at ff
+(run r37c, by ``scripts/fix_paths.tcl`` on sign-off's extraction), and the
+revision as a whole has the ECO revision's slacks.
+
+The masks that differ between the ECO and fix revisions, from a
+layer-by-layer XOR of their GDS (``make fix-masks``), are these six. Every
+other layer, li1 and via3 to met5 among them, and every text are the same.
+
+.. table::
+
+   =======  ================  ==============  ========
+   Layer    Name              XOR area (um2)  Polygons
+   =======  ================  ==============  ========
+   67/44    mcon.drawing      2.7262          127
+   68/20    met1.drawing      179.3773        209
+   68/44    via.drawing       4.6740          210
+   69/20    met2.drawing      282.4722        146
+   69/44    via2.drawing      1.9200          48
+   70/20    met3.drawing      76.0064         23
+   =======  ================  ==============  ========
+
+A chip taped out on the ECO revision takes the change request with new
+masks for these six layers. The picture below shows the 34 rerouted nets
+and the used spare cells (``scripts/fix_nets_picture.py``, from the
+routing session's DEF of run r37c).
+
+.. image:: images/fix_nets.png
+   :width: 60%
+
+10.3 Spare Cells and Later Fixes
+--------------------------------
+
+The base layout holds 55 spare clusters with 539 cells and 3,595.9 um2
+(Jialing-AOA Specification, sections 11.12 and 12.9). Each of the 51
+logic clusters holds a ``clk_core`` scan flip-flop, an inverter, two
+NAND2, a NOR2, an AOI21, an OAI21, an antenna diode and a tie cell; the
+four clusters of the registers region also hold two ``clk_axi``
+flip-flops and the gates of a register change. The 63 spare flip-flops
+(55 on ``clk_core``, 8 on ``clk_axi``) are on the scan chains and the
+clock trees, 26 of them on a spare tree of their own (72 cells, 966 um2),
+and their data inputs are tied. Every placed register and logic gate lies
+within 371.2 um of a cluster with a ``clk_core`` flip-flop and gates, and
+every ``clk_axi`` register within 142.2 um of a ``clk_axi`` spare
+flip-flop (the project's spare report, ``make check-spares``). The fix
+uses 17 cells of clusters 0, 2 and 3; the other 522 stay free.
+
+.. image:: images/spares.png
+   :width: 80%
+
+A later functional change is made on the last revision's database in the
+way of the fix:
+
+1. The RTL change is a patch under ``eco/``, applied to copies, and the
+   patched RTL is synthesized for the equivalence check.
+2. A script maps the change onto the spares of the nearest clusters
+   (``spares.tsv`` in the base's results lists each spare and its
+   cluster), connects them, and routes only the changed nets on met1 to
+   met3, in a session from the previous revision's DEF with every other
+   net held as special wiring. The routes are spliced into that DEF.
+3. Its sign-off configuration includes the ECO revision's limits and
+   freezes the same items against the previous revision's DEF; the
+   figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
+   ``cells_moved`` must read 0, and ``nets_rerouted`` the script's count.
+4. The mask list gives the layers to change.
+
+No spare stands along the channels between the SRAM rows, so a change
+that must carry a signal across them relies on the strong copies that
+repair made of it, as this fix does for the NO_PATH flag (section 10.6).
+
+10.4 Figures of the Release 1.2 Run
+-----------------------------------
+
+The table below gives the figures of run r37d that an integrator needs,
+with release 1.1's (run r34) beside them. The ECO and fix revisions have
+the same figures where one column holds both.
+
+.. table::
+
+   ==============================================  ==================  ==================  ==================
+   Figure                                          1.2 base            1.2 ECO / fix       1.1 base / ECO
+   ==============================================  ==================  ==================  ==================
+   Cell area (um2)                                 676,626             676,629             673,372 / 673,375
+   Setup slack, func, ss (ns)                      +0.327              +0.327              +0.361
+   Hold slack, func, ff (ns)                       +0.1500             +0.1427             +0.1495
+   Setup slack, shift, ss (ns)                     +16.464             +16.464             +16.598 / +16.599
+   ``clk_core`` mean arrival, ss (ns)              3.160               3.160 / 3.161       3.136
+   ``clk_core`` mean arrival, tt (ns)              1.766               1.766               1.753
+   ``clk_core`` mean arrival, ff (ns)              1.177               1.177               1.169
+   ``clk_axi`` mean arrival, ss (ns)               1.773               1.773 / 1.774       1.773
+   ``clk_axi`` mean arrival, tt (ns)               0.959               0.959               0.951
+   ``clk_axi`` mean arrival, ff (ns)               0.628               0.628 / 0.629       0.624
+   ``clk_core`` insertion, every sink, ss (ns)     2.954 to 3.494      2.955 to 3.494      2.995 to 3.432
+   ``clk_core`` skew, every sink, ss / ff (ns)     0.540 / 0.242       0.539 / 0.242       0.437 / 0.239
+   Read capture margin, ss / ff (ns, estimate)     +0.709 / +0.344     +0.708 / +0.343     +0.712 / +0.341
+   Power on the workload, ss (mW)                  92.12               91.95               90.63 / 90.46
+   IR drop, worst rail                             0.36%               0.36%               0.36%
+   Port registers about the mean, ss (ns)          -0.117 / +0.077     -0.117 / +0.077     -0.137 / +0.055
+   Read-back, Liberty view                         within 0.005 ns     within 0.005 ns     within 0.010 ns
+   Read-back, netlist and SPEF                     within 0.001 ns     within 0.001 ns     within 0.001 ns
+   ==============================================  ==================  ==================  ==================
+
+The scan chains hold 931, 923, 924, 920, 924, 923, 922, 922, 939 and 210
+flip-flops in all three revisions, against 919, 919, 919, 919, 920, 919,
+919, 919, 920 and 202 in release 1.1.
+
+10.5 Changes for an Integrator since Release 1.1
+------------------------------------------------
+
+- A third set of views, of the fix revision, in ``build/handoff/fix``. It
+  has the ECO revision's size, pins and budgets.
+- Die, pins, obstructions and power pins are release 1.1's: every LEF pin
+  of the base and ECO revisions has the place, layer and size that it had
+  in release 1.1.
+- Clocks. The spare flip-flops and the spare tree join the ``clk_core``
+  tree. The mean register arrival at ss is 3.160 ns for ``clk_core``,
+  0.024 ns later than in release 1.1, and 1.773 ns for ``clk_axi``, as
+  before. The spread of ``clk_core`` at ss grows from 0.418 to 0.535 ns,
+  with the spare flip-flops among the earliest sinks. The top must
+  balance to the new means and take the new views' latencies.
+- The scan chains hold the 63 spare flip-flops (chain lengths in section
+  10.4), so scan patterns of release 1.1 do not apply.
+- Setup at ss falls from +0.361 to +0.327 ns. Hold at ff reads +0.1500 ns
+  in the base and +0.1427 ns in the ECO and fix revisions, against
+  +0.1495 ns.
+- Power on the workload at ss rises from 90.63 to 92.12 mW in the base
+  revision (91.95 mW in the ECO and fix revisions), and cell area by
+  3,254 um2, the spares and their tree.
+- The fix revision's register map has STATUS and IRQ_EN bit 4 (section
+  10.2); the base and ECO revisions behave as in release 1.1.
+
+10.6 Known Weaknesses and Unchecked Items of Release 1.2
+--------------------------------------------------------
+
+The items below are open in release 1.2. Each is also listed in the design
+review record.
+
+- The SRAM macro has a typical view only. Every SRAM timing and power
+  figure and the read capture hold margin are estimates, with a 10%
+  derate each way.
+- The ``clk_core`` insertion at ss is 3.494 ns against the 3.5 ns limit.
+  The latest sink is a gated register of the covariance unit, whose leaf
+  read 3.438 to 3.494 ns over the layouts of runs r35 to r37.
+- Hold at ff reads +0.1427 ns in the ECO and fix revisions, 7 ps under the
+  0.15 ns that the hold stage aims at, and positive.
+- The spare clusters are placed by reach from placed logic only, and none
+  stands along the channels between the SRAM rows. The fix carries the
+  NO_PATH flag about 800 um on repair's strong copy and a 260 um branch to
+  the first spare inverter, at 0.642 ns of slew at ss against 0.75 ns.
+- The fix extends only base nets that have met4 wiring; an extended branch
+  of another net was read as open by the extractor in run r36g, and the
+  cause was not found.
+- There is no timing model of the scan shift mode, and ``scan_en`` is
+  timed at the top only from the netlist and SPEF. No top level has placed
+  the abstract or joined its grid, and the IR figure feeds the grid at the
+  strap ends only.
+- Both mutant draws stand at their bar over all modules (26 of 30) with no
+  margin, at every level. Of the survivors, 5, 17, 23 and 109 are proved
+  to change no used output by ``make formal``, and 4, 93, 96, 97 and 103
+  are argued from the RTL by reading only. The proofs of the buffer miter
+  rest on its output checks alone.
+
+10.7 Release 1.1
 ----------------
 
 Release 1.1 is the documents' commit that adds the release record of run
@@ -492,7 +735,7 @@ The synthesized netlist and the final DEFs of both revisions are those of
 the recorded run r33 byte for byte (SHA-256 458da7fb..., 26a663e8... and
 6f2b5e84...), so every view is written from the layout of run r33.
 
-10.2 Figures of the Release 1.1 Run
+10.8 Figures of the Release 1.1 Run
 -----------------------------------
 
 The table below gives the figures of run r34 that an integrator needs,
@@ -531,9 +774,9 @@ at the ECO budgets) and after it.
    ==============================================  ==================  ==================  ==================
 
 Release 1.0 read back the functional mode only, with one SDC a mode; its
-0.049 ns is the AXI input hold at ff that section 10.8 explains.
+0.049 ns is the AXI input hold at ff that section 10.14 explains.
 
-10.3 Changes for an Integrator since Release 1.0
+10.9 Changes for an Integrator since Release 1.0
 ------------------------------------------------
 
 - Die and pins. The die is 3,563.20 x 1,781.60 um, 38.08 um narrower and
@@ -570,13 +813,13 @@ Release 1.0 read back the functional mode only, with one SDC a mode; its
   points falls alike.
 - Views. Each mode has one SDC for each corner with the reference pins
   that sign-off chooses there, and the read-back covers the scan shift
-  mode too (section 10.8).
+  mode too (section 10.14).
 - ECO. On the 1.1 layout the ECO script adds no cell, moves 519 cells and
   resizes 82 of them, against 543 and 102 in release 1.0, and ``adc_out``
   setup at ss at the ECO budget rises from +2.460 ns to +2.971 ns.
 
-10.4 Known Weaknesses and Unchecked Items of Release 1.1
---------------------------------------------------------
+10.10 Known Weaknesses and Unchecked Items of Release 1.1
+---------------------------------------------------------
 
 The items below are open in release 1.1. Each is also listed in the design
 review record.
@@ -600,8 +843,8 @@ review record.
   checks alone, since the proof runner leaves out its port checks and its
   assumptions.
 
-10.5 Release 1.0
-----------------
+10.11 Release 1.0
+-----------------
 
 Release 1.0 is commit c2c6d46. One ``make signoff`` from a clean checkout
 of that commit with an empty build folder (run r21b, 98 minutes) rebuilt
@@ -619,8 +862,8 @@ its own layout:
   and 6.6 ns, by a script on the routed base database. It added no cell,
   moved 543 and resized 102 of them, and rerouted 737 nets.
 
-10.6 Figures of the Release 1.0 Run
------------------------------------
+10.12 Figures of the Release 1.0 Run
+------------------------------------
 
 The table below gives the figures of run r21b that an integrator needs.
 They supersede the figures of runs r14, r19 and r20 quoted in sections 3
@@ -646,8 +889,8 @@ and differ by a few picoseconds.
    Read-back, netlist and SPEF                 within 0.049 ns  within 0.049 ns
    ==========================================  ===============  ===============
 
-10.7 Known Weaknesses of Release 1.0
-------------------------------------
+10.13 Known Weaknesses of Release 1.0
+-------------------------------------
 
 The items below are open in release 1.0. Each is also listed in the design
 review record.
@@ -662,7 +905,7 @@ review record.
   chooses at ff alone, which makes AXI input hold at ff 0.049 ns
   pessimistic at the top. Since run r23 this is known to be mostly the
   top's dropped coupling capacitors, and both causes are mended after the
-  release (section 10.8).
+  release (section 10.14).
 - The shift-mode views are checked for their ports only and were not read
   back at a top. No top level has placed the abstract or joined its grid.
 - Eight mutant survivors rest on reading the RTL, not on a test or a
@@ -671,8 +914,8 @@ review record.
   area recovery against the area-mapped baseline of 38,722 cells has not
   been tried.
 
-10.8 Changes to the Views after Release 1.0
--------------------------------------------
+10.14 Changes to the Views after Release 1.0
+--------------------------------------------
 
 The hand-off views of both revisions now contain one SDC for each mode and
 corner, each with the reference pins that sign-off chooses at that corner

@@ -105,3 +105,7 @@ r36e,2026-12-25,4eb173b,1,signoff,51535,8475,,,,,,676626,fix revision stopped af
 r36f,2026-12-25,c96c9e9,1,layout,51535,8475,,,,,,,fix with the reset taken from its copy to scan_out[9]: the router stopped on the port left unconnected in its session; CI passed in a clean clone (437 s)
 r36g,2026-12-25,6f89165,1,layout,51535,8475,,,,,,,fix with the port kept out of the routing session: a scratch extraction read the extended reset copy as open
 r36h,2026-12-25,b336247,1,signoff,51535,8475,0.327,0,0.1427,,0,676629,fix revision: SIGNOFF FAIL 29 passed (electrical: reset register output 0.883 ns and flag copy 0.823 ns of slew at ss); 0 cells added removed resized or moved; 33 nets rerouted; frozen DRC LVS equiv parasitics and mask list pass
+r37a,2026-12-25,ccafe4b,1,layout,51535,8475,,,,,,,uncommitted fix script variant; the extension pin slides 10 um a round along its met1 segment: each round met net820 on the next track and four rounds left a violation (FIX FAIL)
+r37b,2026-12-25,682a1dc,1,layout,51535,8475,,,,,,,fix script with the reset repeated by a spare inverter from its inverted copy and the pin weighed over segments and tiers: routed in two rounds (34 nets); scratch extraction at ss: worst patch slew 0.698 ns and the flag copy 0.640 ns
+r37c,2026-12-25,682a1dc,1,signoff,51535,8475,0.327,0,0.1427,,0,676629,recorded run of three levels: SIGNOFF PASS base (29) ECO (30) fix (30); fix 0 cells added removed resized or moved and 34 nets rerouted; masks mcon to met3; changed paths setup +5.747 ns and hold +0.226 ns; read-back 1080 figures within 0.005 ns
+r37d,2026-12-25,346f3be,1,signoff,51535,8475,0.327,0,0.1427,,0,676629,release run of 1.2 from a clean checkout with an empty build folder (6460 s): SIGNOFF PASS with the release bars base (30) ECO (31) fix (31); own checks view check and read-back of all three revisions pass; DEFs and figures equal r37c

@@ -12,40 +12,40 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 
 ![Routed layout](doc/images/routed_small.png)
 
-This README describes release 1.1, commit 947649f. Its documents are
-those of that commit, which adds the release record
-`runs/r34_release_1_1.rst`, and
-its design files are those of commit 672a2c8, which the release run signed
-off. One `make signoff` from a clean checkout of 672a2c8 with an empty
-build folder (run r34, 2,961 s, flow at four threads and the two
-sign-off runs side by side at four jobs each) gave **SIGNOFF PASS** with
-the release bars (`signoff run --release`) for the base revision and for
-the ECO revision, with `signoff/pending` empty, and the project's own
-checks, the hand-off view check and the read-back of both revisions' views
-at a one-instance top in both modes passed. The documents' commit differs
-from 672a2c8 only in `README.md`, `doc/`, the new run record and the rows
-appended to `runs/runs.csv` (run r34, section 9). The picture is of the release 1.1 layout.
+This README describes release 1.2, the commit that adds the release
+record `runs/r37_release_1_2.rst`. Its design files are those of commit
+346f3be, which the release run signed off. One `make signoff` from a clean
+checkout of 346f3be with an empty build folder (run r37d, 6,460 s, flow at
+four threads, the base and ECO sign-off runs side by side at four jobs
+each and then the fix's at eight) gave **SIGNOFF PASS** with the release
+bars (`signoff run --release`) for the base revision (`jialing_aoa`), the
+ECO revision (`jialing_aoa_eco`) and the fix revision (`jialing_aoa_fix`),
+with `signoff/pending` empty, and the project's own checks, the hand-off
+view check and the read-back of all three revisions' views at a
+one-instance top in both modes passed. The documents' commit differs from
+346f3be only in `README.md`, `doc/`, the new run record and the rows
+appended to `runs/runs.csv` (run r37, section 7). The picture is of the
+release 1.1 layout and was not drawn again; the 1.2 base layout was placed
+and routed again with the spare cells, whose places
+`doc/images/spares.png` shows.
 
-Release 1.1 recovers area and power on the same function, pins and
-budgets. Its RTL is frozen at commit 16fefe9, which computes the solver's
-phase and rotation angle on one vectoring pipeline (run r31) and keeps the
-clock gates of runs r26 and r27. The testbench gained clipping cases that
-saturate each antenna's I and Q sums at taps that reach the result word
-(run r33), and the limits hold the new outline. The release run rebuilt
-the synthesized netlist and both final DEFs of the recorded run r33 byte
-for byte.
+Release 1.2 adds spare cells to the base layout and a metal-only fix of
+one change request. The base and ECO revisions keep release 1.1's RTL
+(commit 16fefe9) and its synthesized netlist byte for byte (SHA-256
+458da7fb...); the base layout holds 55 spare clusters, 539 cells and
+3,596 um2, with 63 spare scan flip-flops on the chains and clock trees
+(runs r35 and r36, specification sections 11.12 and 12.9). The fix
+revision is the ECO revision's database with the change request of the
+interface, section 4.4 (STATUS and IRQ_EN bit 4, NO_PATH), wired from 17
+spare cells on mcon to met3 with no cell added, removed, resized or moved
+and 34 nets rerouted; only the masks mcon, met1, via, met2, via2 and met3
+differ from the ECO revision's (runs r36 and r37, specification section
+12.10, integration notes section 10.2). Its RTL and bench changes are
+patches in `eco/fix/`.
 
-Work toward release 1.2 follows on main and is not released. Its base
-layout holds spare cell clusters, each with a clk_core spare flip-flop
-(runs r35 and r36, specification sections 11.12 and 12.9), on the unchanged
-release 1.1 RTL and synthesized netlist; the base and ECO revisions with
-the spares are signed off and recorded (run r36c). The metal-only fix
-revision of the change request (STATUS and IRQ_EN bit 4, NO_PATH;
-interface section 4.4) is built from spare cells with every frozen item,
-equivalence, DRC and LVS passing, but its electrical check fails, so
-release 1.2 has no release run. The figures of the table below are release
-1.1's; those of runs r35 and r36 are given in their records and in the
-list of open items.
+Release 1.1 is commit 947649f on the design files of commit 672a2c8 (run
+r34), which recovered area and power on the same function, pins and
+budgets; its figures stand in the table below beside 1.2's.
 
 Release 1.0 is commit c2c6d46 (run r21b). A rebuild of that commit
 reproduces run r21b's layout, views and checks against its own limits file
@@ -60,38 +60,44 @@ by run r21b's figures (not run): the die of 6,484,609 um2 against 6,350,000,
 
 ## Targets and results
 
-Every figure of the release 1.1 column comes from the release run r34 on
-commit 672a2c8 (`runs/runs.csv`, `runs/r34_release_1_1.rst`), and every
-figure of the release 1.0 column from run r21b on commit c2c6d46, unless
-the last column names another run. Every area is given as sign-off counts
-it.
+Every figure of the release 1.2 column comes from the release run r37d on
+commit 346f3be (`runs/runs.csv`, `runs/r37_release_1_2.rst`), every figure
+of the release 1.1 column from run r34 on commit 672a2c8, and every figure
+of the release 1.0 column from run r21b on commit c2c6d46, unless the last
+column names another run. Where a 1.2 figure names no revision, it holds
+for all three. Every area is given as sign-off counts it.
 
-| Target | Limit | Release 1.0 (r21b) | Release 1.1 (r34) | Other run |
-|---|---|---|---|---|
-| Synthesized standard cells | goal 54,000; ceiling 74,000 | 60,358 | 51,535 | |
-| Placed cell area, no fill, decap or tap | goal 680,000 um2 | 715,292 um2 | 673,372 um2 base, 673,375 um2 ECO | |
-| Power on the workload at ss | goal 108 mW | 113.22 mW | 90.63 mW base, 90.46 mW ECO | |
-| Setup slack, func, ss | no negative slack | +0.934 ns (both) | +0.361 ns (both) | |
-| Hold slack, func, ff | no negative slack, flow's aim 0.15 ns | +0.122 ns (both) | +0.1495 ns (both) | |
-| Result latency | at most 2,600 cycles (one lane) | 1,507 cycles | 1,507 cycles | |
-| Jacobi loop | at most 21 cycles | 20 cycles | 20 cycles | bench assertion |
-| Clock insertion delay, every sink | at most 3.5 ns | 3.323 ns at ss | 3.432 ns at ss | |
-| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.563 ns at ss | 0.437 ns at ss | |
-| Port registers about the mean | within 0.4 ns | -0.173 / +0.370 ns at ss | -0.137 / +0.055 ns at ss | |
-| SRAM read capture hold margin | at least 0.050 ns | +0.705 / +0.365 ns (ss / ff, estimate) | +0.712 / +0.341 ns (ss / ff, estimate) | |
-| Clock gates | | 27 | 84 | r26, r27 |
-| Static IR drop | at most 3% per rail | 0.43% base, 0.44% ECO | 0.36% base, 0.36% ECO | |
-| Die | 2:1, 46% at the floorplan, at most 6,350,000 um2 | 3,601.28 x 1,800.64 um (6,484,609 um2) | 3,563.20 x 1,781.60 um (6,348,197 um2), 45.99% | |
-| DRC, LVS, antennas, routing | clean | clean | 0 DRC, LVS clean, 0 antenna and router violations | |
-| Coverage | 90% of lines and branches | 98.97% and 98.11% | 99.00% and 98.69% | |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 26 of 30, 15 of 20 | |
-| ECO: cells added, moved or resized | 400, 1,500 | 0 added, 543 moved, 102 resized | 0 added, 519 moved, 82 of them resized | |
-| Hand-off views read at a top | within 0.05 ns of sign-off | 336 figures, worst 0.049 ns | 720 figures in both modes, worst 0.010 ns | |
+| Target | Limit | Release 1.2 (r37d) | Release 1.1 (r34) | Release 1.0 (r21b) | Other run |
+|---|---|---|---|---|---|
+| Synthesized standard cells | goal 54,000; ceiling 74,000 | 51,535 | 51,535 | 60,358 | |
+| Placed cell area, no fill, decap or tap | goal 680,000 um2 | 676,626 um2 base, 676,629 um2 ECO and fix | 673,372 um2 base, 673,375 um2 ECO | 715,292 um2 | |
+| Power on the workload at ss | goal 108 mW | 92.12 mW base, 91.95 mW ECO and fix | 90.63 mW base, 90.46 mW ECO | 113.22 mW | |
+| Setup slack, func, ss | no negative slack | +0.327 ns | +0.361 ns (both) | +0.934 ns (both) | |
+| Hold slack, func, ff | no negative slack, flow's aim 0.15 ns | +0.1500 ns base, +0.1427 ns ECO and fix | +0.1495 ns (both) | +0.122 ns (both) | |
+| Result latency | at most 2,600 cycles (one lane) | 1,507 cycles | 1,507 cycles | 1,507 cycles | |
+| Jacobi loop | at most 21 cycles | 20 cycles | 20 cycles | 20 cycles | bench assertion |
+| Clock insertion delay, every sink | at most 3.5 ns | 3.494 ns at ss | 3.432 ns at ss | 3.323 ns at ss | |
+| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.540 ns at ss base, 0.539 ns ECO and fix | 0.437 ns at ss | 0.563 ns at ss | |
+| Port registers about the mean | within 0.4 ns | -0.117 / +0.077 ns at ss | -0.137 / +0.055 ns at ss | -0.173 / +0.370 ns at ss | |
+| SRAM read capture hold margin | at least 0.050 ns | +0.709 / +0.344 ns base, +0.708 / +0.343 ns ECO and fix (ss / ff, estimate) | +0.712 / +0.341 ns (ss / ff, estimate) | +0.705 / +0.365 ns (ss / ff, estimate) | |
+| Clock gates | | 84 | 84 | 27 | r26, r27 |
+| Static IR drop | at most 3% per rail | 0.36% | 0.36% base, 0.36% ECO | 0.43% base, 0.44% ECO | |
+| Die | 2:1, 46% at the floorplan, at most 6,350,000 um2 | 3,563.20 x 1,781.60 um (6,348,197 um2), 45.99% | 3,563.20 x 1,781.60 um (6,348,197 um2), 45.99% | 3,601.28 x 1,800.64 um (6,484,609 um2) | |
+| DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna and router violations | 0 DRC, LVS clean, 0 antenna and router violations | clean | |
+| Coverage | 90% of lines and branches | 99.00% and 98.69%; fix 99.01% and 98.70% of the patched RTL | 99.00% and 98.69% | 98.97% and 98.11% | |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20; fix on the patched RTL alike | 26 of 30, 15 of 20 | 28 of 30, 15 of 20 | |
+| ECO: cells added, moved or resized | 400, 1,500 | 0 added, 517 moved, 82 of them resized | 0 added, 519 moved, 82 of them resized | 0 added, 543 moved, 102 resized | |
+| Spare reach, clk_core and clk_axi | 400 um, 200 um | 371.2 um; 142.2 and 23.9 um | no spares | no spares | |
+| Fix: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 34 nets rerouted | | | |
+| Fix: masks that differ from the ECO revision | mcon to met3 | mcon, met1, via, met2, via2, met3 | | | |
+| Fix: changed paths | no negative slack | setup +5.747 ns at ss, hold +0.226 ns at ff | | | r37c |
+| Hand-off views read at a top | within 0.05 ns of sign-off | 1,080 figures in both modes, worst 0.005 ns | 720 figures in both modes, worst 0.010 ns | 336 figures, worst 0.049 ns | |
 
 Clock figures come from the project's clock-tree report with the kit's
 maximum RC rules at ss and minimum rules at ff. Every SRAM timing and power
 figure rests on the macro's typical-only view and is an estimate. The die
-goal of release 1.0 was 6,490,000 um2; the limit column gives 1.1's.
+goal of release 1.0 was 6,490,000 um2; the limit column gives those of
+releases 1.1 and 1.2.
 
 ## What is closed and what is open
 
@@ -123,55 +129,53 @@ run (r34, SIGNOFF PASS with the release bars for both revisions).
 `signoff/pending` is empty. CI passes in a clean clone of commit 947649f
 with an empty HOME (506 s). Later commits change only this README.
 
-Done toward release 1.2 on main (runs r35 and r36, design files of commit
-b336247):
+Closed in release 1.2 (runs r35 to r37):
 
 - 55 spare clusters in the base layout, placed once the clock tree is
   balanced: 539 cells and 3,596 um2, 63 spare scan flip-flops (55 on
-  clk_core, 8 on clk_axi) spliced into the chains. Flip-flops within
+  clk_core, 8 on clk_axi) stitched into the chains, gates with tied
+  inputs, an antenna diode and a tie cell in each. Flip-flops within
   100 um of a free leaf hang on it; the 26 farther ones hang on a spare
   tree of their own that the tree builder balances (72 cells, 966 um2).
   Every placed register and logic gate lies within 371.2 um of a cluster
   with a clk_core flip-flop and gates, and every clk_axi register within
   142.2 um of a clk_axi spare (`make check-spares`,
-  `doc/images/spares.png`).
-- `make signoff SIGNOFF_FLAGS=--record` on commit 9f9670d (run r36c):
-  SIGNOFF PASS for the base revision (29 passed) and the ECO revision (30
-  passed), recorded in `runs/signoff.csv`; 676,626 um2 of cells (goal
-  680,000), 92.12 mW (goal 108), setup +0.327 ns, hold +0.1500 ns base and
-  +0.1427 ns ECO; the clock-tree report passes at 3.494 ns of insertion and
-  0.540 ns of skew at ss, with 6 ps to spare on the insertion. Reset-X,
-  scan shift through all ten chains, the floorplan check, the spare report,
-  the hand-off view check and the read-back of the base and ECO views pass.
-- The fix revision: RTL and bench patches, design file, sign-off
-  configuration, the routing script and splice, the mask list, the
-  picture of its routed nets (`doc/images/fix_nets.png`), and `make
-  signoff` running its sign-off, own checks, hand-off views and read-back
-  after the other two.
-- CI passes in a clean clone of commit 3e08588 with an empty HOME
-  (465 s); later commits change only this README.
+  `doc/images/spares.png`). The synthesized netlist is release 1.1's byte
+  for byte.
+- The fix revision of the change request: RTL and bench patches in
+  `eco/fix/`, its design file and sign-off configuration with the
+  [frozen] items, the script that wires the spares and routes only the
+  changed nets on met1 to met3 with every other net held, the splice, the
+  mask list, the changed-path slack (`scripts/fix_paths.tcl`) and the
+  picture of its routed nets (`doc/images/fix_nets.png`). Run r37 found
+  the two slew misses of run r36h in the script (a branch that left its
+  segment for one 210 um back along the net, and reset loads on a
+  flip-flop of drive 1) and mended them without a base change.
+- The recorded run of all three levels (`make signoff
+  SIGNOFF_FLAGS=--record` on 682a1dc, run r37c, rows in
+  `runs/signoff.csv`) and the release run r37d: SIGNOFF PASS with the
+  release bars for the base (29 passed), ECO (30) and fix (30)
+  revisions; the fix's frozen check passes 11 of 11 items with 0 cells
+  added, removed, resized or moved and 34 nets rerouted, equal to the
+  script's list; own checks of all three, the spare report, the mask
+  list, hand-off views of all three and their read-back pass.
+  `signoff/pending` is empty.
+- CI runs on the documents' commit of release 1.2; its result is added by
+  the next commit, which changes only this README.
 
-Open toward release 1.2, and listed in run r36 and the design review:
+Open, and listed in run r37, the design review and the integration notes:
 
-- The fix revision fails sign-off on its electrical check (run r36h: SIGNOFF FAIL, 29 passed, failed: electrical; 0 cells added, removed, resized or moved; 33 nets rerouted).
-  The NO_PATH flag stands about 800 um from the registers region, with an
-  SRAM and no cluster between, so the branch to the first spare inverter
-  takes the flag's copy over the 0.75 ns slew limit at ss; the cluster
-  plan covers placed logic by reach only and places no spares along the
-  long nets that a change must follow (run r36, section 5). Equivalence,
-  the bench, every setup and hold check, DRC, LVS, antennas, the frozen
-  items (0 cells added, removed, resized or moved) and the mask list
-  (mcon to met3 only) pass.
-- The recorded row of the fix revision in `runs/signoff.csv` holds the
-  figures of that failing run. The release run of 1.2, the read-back of
-  the fix's views against a passing sign-off and the integration notes of
-  1.2 are not done.
 - The base's clock insertion at ss is 3.494 ns against 3.5 ns; the
   latest sink is a gated register of the covariance unit, whose leaf
-  read 3.438 to 3.494 ns over the layouts of runs r35 and r36.
-
-Open, and listed in the design review and the integration notes:
-
+  read 3.438 to 3.494 ns over the layouts of runs r35 to r37.
+- Hold at ff reads +0.1427 ns in the ECO and fix revisions, 7 ps under
+  the hold stage's 0.15 ns aim, and positive.
+- The spare clusters are placed by reach from placed logic only, and none
+  stands along the channels between the SRAM rows (design review U6):
+  the fix carries the NO_PATH flag on repair's strong copy and a 260 um
+  branch, at 0.642 ns of slew at ss against 0.75 ns. The fix extends only
+  base nets with met4 wiring, since an extended branch of another net was
+  read as open by the extractor in run r36g, for a cause not found.
 - Both mutant draws stand at their bar over all modules (26 of 30) with no
   margin. The survivors cannot be reached by a run: survivors 5, 17, 23 and
   109 are proved by `make formal`, and 4, 93, 96, 97 and 103 are argued
@@ -185,8 +189,6 @@ Open, and listed in the design review and the integration notes:
   its checks, and the runner fails it with fewer.
 - The SRAM macro has a typical view only, so every SRAM timing and power
   figure is an estimate.
-- The hold stage aims exactly at 0.15 ns, and sign-off reads 0.5 ps under
-  it at ff.
 - No shift-mode timing model is written: the read-back uses the functional
   model, written with `scan_en` at 0, in shift mode too, and `scan_en` is
   held constant in both modes. No top level has placed the block's
@@ -244,7 +246,7 @@ Python 3 with NumPy, ImageMagick (pictures), and the sky130A kit in
   word, resets, frame rules and collisions).
 - `doc/design_review.rst`: the design review record.
 - `doc/integration.rst`: the Jialing-AOA Integration Notes (the hand-off
-  views of both revisions, placement, power, clocks, budgets, how to
+  views of the three revisions, placement, power, clocks, budgets, how to
   rebuild the views, and the release notes).
 - `runs/`: the table of runs, the sign-off figures and a record of each run
   that decided something.
