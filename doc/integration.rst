@@ -545,7 +545,7 @@ layers via3, met4, via4 and met5; every item passes with no exception.
 Its equivalence check proves the fix's netlist equal to the synthesized
 RTL of the change, and its bench adds the tests of bit 4. The changed
 paths have at least +5.747 ns of setup at ss and +0.226 ns of hold at ff
-(run r37c, by ``scripts/fix_paths.tcl`` on sign-off's extraction), and the
+(``scripts/fix_paths.tcl`` on sign-off's extraction), and the
 revision as a whole has the ECO revision's slacks.
 
 The masks that differ between the ECO and fix revisions, from a
@@ -568,7 +568,7 @@ other layer, li1 and via3 to met5 among them, and every text are the same.
 A chip taped out on the ECO revision takes the change request with new
 masks for these six layers. The picture below shows the 34 rerouted nets
 and the used spare cells (``scripts/fix_nets_picture.py``, from the
-routing session's DEF of run r37c).
+routing session's DEF, which runs r37c and r37d wrote alike).
 
 .. image:: images/fix_nets.png
    :width: 60%

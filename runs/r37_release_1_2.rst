@@ -301,7 +301,12 @@ The release run's sums equal those of run r37c's build folder::
 The synthesized netlist is release 1.1's byte for byte. Every sign-off
 figure of the three revisions equals run r37c's but the simulator's time
 (``rtl_simulation_s``), and the read-back's table of 1,080 figures equals
-run r37c's byte for byte.
+run r37c's byte for byte. The fix's sign-off extractions at ss and ff equal
+run r37c's apart from their date lines, and its routing session's DEF
+equals r37c's byte for byte. ``scripts/fix_paths.tcl`` at ss and ff and
+the slew reading of section 4, run again on this run's build, gave the
+same figures as in section 4, so those figures and the picture of the
+fix's routing hold for the release run too.
 
 6 Figures Against Release 1.1
 =============================

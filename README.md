@@ -12,10 +12,9 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 
 ![Routed layout](doc/images/routed_small.png)
 
-This README describes release 1.2, commit a46aa77. Its documents are
-those of that commit, which adds the release record
-`runs/r37_release_1_2.rst`, and its design files are those of commit
-346f3be, which the release run signed off. One `make signoff` from a clean
+This README describes release 1.2, the documents' commit that completes
+the release record `runs/r37_release_1_2.rst`. Its design files are those
+of commit 346f3be, which the release run signed off. One `make signoff` from a clean
 checkout of 346f3be with an empty build folder (run r37d, 6,460 s, flow at
 four threads, the base and ECO sign-off runs side by side at four jobs
 each and then the fix's at eight) gave **SIGNOFF PASS** with the release
@@ -91,7 +90,7 @@ for all three. Every area is given as sign-off counts it.
 | Spare reach, clk_core and clk_axi | 400 um, 200 um | 371.2 um; 142.2 and 23.9 um | no spares | no spares | |
 | Fix: cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 34 nets rerouted | | | |
 | Fix: masks that differ from the ECO revision | mcon to met3 | mcon, met1, via, met2, via2, met3 | | | |
-| Fix: changed paths | no negative slack | setup +5.747 ns at ss, hold +0.226 ns at ff | | | r37c |
+| Fix: changed paths | no negative slack | setup +5.747 ns at ss, hold +0.226 ns at ff | | | |
 | Hand-off views read at a top | within 0.05 ns of sign-off | 1,080 figures in both modes, worst 0.005 ns | 720 figures in both modes, worst 0.010 ns | 336 figures, worst 0.049 ns | |
 
 Clock figures come from the project's clock-tree report with the kit's
@@ -161,8 +160,8 @@ Closed in release 1.2 (runs r35 to r37):
   script's list; own checks of all three, the spare report, the mask
   list, hand-off views of all three and their read-back pass.
   `signoff/pending` is empty.
-- CI passes in a clean clone of commit a46aa77 with an empty HOME
-  (411 s). Later commits change only this README.
+- CI runs on the documents' commit of release 1.2; its result is added by
+  the next commit, which changes only this README.
 
 Open, and listed in run r37, the design review and the integration notes:
 
