@@ -12,9 +12,10 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 
 ![Routed layout](doc/images/routed_small.png)
 
-This README describes release 1.2, the documents' commit that completes
-the release record `runs/r37_release_1_2.rst`. Its design files are those
-of commit 346f3be, which the release run signed off. One `make signoff` from a clean
+This README describes release 1.2, commit 3977252. Its documents are
+those of that commit, which completes the release record
+`runs/r37_release_1_2.rst`, and its design files are those of commit
+346f3be, which the release run signed off. One `make signoff` from a clean
 checkout of 346f3be with an empty build folder (run r37d, 6,460 s, flow at
 four threads, the base and ECO sign-off runs side by side at four jobs
 each and then the fix's at eight) gave **SIGNOFF PASS** with the release
@@ -160,8 +161,8 @@ Closed in release 1.2 (runs r35 to r37):
   script's list; own checks of all three, the spare report, the mask
   list, hand-off views of all three and their read-back pass.
   `signoff/pending` is empty.
-- CI runs on the documents' commit of release 1.2; its result is added by
-  the next commit, which changes only this README.
+- CI passes in a clean clone of commit 3977252 with an empty HOME
+  (400 s). Later commits change only this README.
 
 Open, and listed in run r37, the design review and the integration notes:
 
