@@ -10,6 +10,8 @@ module cordic_vectoring #(
   parameter bit HOLD_PHASE  = 1'b0
 ) (
   input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    valid_in,
   input  logic                    angle_in,
   input  logic signed [WIDTH-1:0] x_in,
   input  logic signed [WIDTH-1:0] y_in,
@@ -34,19 +36,23 @@ module cordic_vectoring #(
   logic signed [WIDTH-1:0]   x_stage     [GROUPS];
   logic signed [WIDTH-1:0]   y_stage     [GROUPS];
   logic                      angle_stage [GROUPS];
+  logic                      valid_stage [GROUPS];
   logic [PER_CYCLE-1:0]      sign_stage  [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic signed [WIDTH-1:0] x_next;
     logic signed [WIDTH-1:0] y_next;
     logic                    angle_group;
+    logic                    valid_group;
     logic [PER_CYCLE-1:0]    sign_next;
     logic                    phase_fits;
 
     if (g == 0) begin : g_first
       assign angle_group = angle_in;
+      assign valid_group = valid_in;
     end else begin : g_later
       assign angle_group = angle_stage[g-1];
+      assign valid_group = valid_stage[g-1];
     end
 
     always_comb begin
@@ -106,9 +112,19 @@ module cordic_vectoring #(
     end
 
     // The phase is specified PHASE_WIDTH bits wide, never overflowing, so
-    // the wider datapath gives the same values. Unknown data before the
-    // first gather is not judged.
-    assert property (@(posedge clk) (angle_group !== 1'b0) || (phase_fits !== 1'b0));
+    // the wider datapath gives the same values. The input registers have no
+    // reset, so only data loaded after reset is judged. The valid bits feed
+    // nothing else and are not synthesized.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid_stage[g] <= 1'b0;
+      end else begin
+        valid_stage[g] <= valid_group;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                     !valid_group || angle_group || phase_fits);
 
     // Phase directions: with one lane the last phase pass has read them
     // before the angle passes this group. A second lane reads them later.

@@ -10,6 +10,7 @@ module jacobi_lane #(
   parameter bit HOLD_PHASE = 1'b0
 ) (
   input  logic                    clk,
+  input  logic                    reset,
   input  logic                    scan_en,
 
   // Pair elements, taken at the first cycle of a step, and the angle's
@@ -104,6 +105,18 @@ module jacobi_lane #(
     end
   end
 
+  // Loaded since reset
+  // Feeds only the vectoring unit's assertion, and is not synthesized.
+  logic vector_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      vector_valid <= 1'b0;
+    end else if (load || angle_load) begin
+      vector_valid <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Phase of a_pq, then rotation angle
   // ==========================================================================
@@ -132,6 +145,8 @@ module jacobi_lane #(
     .HOLD_PHASE  (HOLD_PHASE)
   ) u_vector (
     .clk              (clk),
+    .reset            (reset),
+    .valid_in         (vector_valid),
     .angle_in         (vector_angle),
     .x_in             (vector_x),
     .y_in             (vector_y),

@@ -368,6 +368,7 @@ module jacobi_solver
         .HOLD_PHASE (LANES == 2)
       ) u_lane (
         .clk              (clk),
+        .reset            (reset),
         .scan_en          (scan_en),
         .load             (gather),
         .angle_load       (angle_load),

@@ -167,7 +167,10 @@ are gated off for the phase. A mode bit travels with the data through the
 groups. The angle's last slot is idle, because it has 13 double steps. The
 phase is specified 25 bits wide and never leaves that range, so the wider
 datapath gives the same values, and an assertion on every group checks the
-range of each phase micro-rotation in simulation.
+range of each phase micro-rotation in simulation. The pipeline's input
+registers have no reset, so the assertion judges only data loaded after the
+core reset. A valid bit beside the mode bit is cleared by the registered core
+reset and set by each load. Nothing else reads it, so synthesis removes it.
 
 The phase of a_pq is found by 14 micro-rotations on (abs(Re a_pq),
 Im a_pq). Direction i is positive when the vector's imaginary part is not
