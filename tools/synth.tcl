@@ -61,7 +61,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 # ============================================================================
 # The layout reaches more than synthesis's estimate of it. Release 1.0 was
 # estimated at +0.30 ns and signed off at +0.93 ns, and its fast adders cost
-# 21,636 cells over an area build. Synthesis therefore aims at 110% of the
+# 21,636 cells over an area build. Synthesis therefore aims at 105% of the
 # period, which placement closes with its own buffering (runs r15 and r28).
 # Maximum effort searches the sized cells longer for the same period.
 set_layout_estimate -figures {aim 1.05}
