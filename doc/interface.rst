@@ -119,6 +119,12 @@ the first ``clk_axi`` edge that samples ``rst_axi_n`` low to the first that
 samples it high again. No event is ever counted twice, and a reset never
 counts one.
 
+An abort or overrun is raised at the third ``clk_core`` edge after the edge
+that samples its tap, and the first word that enters the queue at that edge
+or later carries its flag. A clip event is raised at the eighth edge after the
+edge that samples tap 511 of segment 7, and a result event at the edge at
+which its word enters the queue.
+
 An access in the first cycle after a reset ends is accepted. A tap sampled at
 the first rising edge of ``clk_core`` with ``rst_core_n`` high is taken as
 usual, and an AXI4-Lite request at the first rising edge of ``clk_axi`` with
@@ -204,10 +210,10 @@ waiting. The write takes effect at the edge that completes the handshake, and
 ``axi_bvalid`` rises in the next cycle. ``axi_arready`` rises for one cycle, in
 the cycle after an edge that samples ``axi_arvalid`` high with no read data
 waiting. The read data is taken at the edge that completes the handshake and
-``axi_rvalid`` rises in the next cycle. A response taken at an edge is no
-longer waiting at that edge. A master that keeps its valids high completes
-one write and one read every three cycles. Writes honour ``axi_wstrb``. Address bits [1:0] are
-ignored.
+``axi_rvalid`` rises in the next cycle. A response taken at an edge still
+counts as waiting at that edge. A master that keeps its valids high completes
+one write and one read every three cycles. Writes honour ``axi_wstrb``.
+Address bits [1:0] are ignored.
 
 An access to an address outside the map, and a write to a read-only register,
 are answered with SLVERR and change nothing; such a read returns 0.

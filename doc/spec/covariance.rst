@@ -90,9 +90,11 @@ a_{k-1,k} as follows.
 
 The table A[i] holds atan(2^-i) x 65536 / (2 pi), rounded: 8192, 4836, 2555,
 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The result is within 0.51 units
-of the true argument of the normalised term. It differs from the correctly
-rounded value for about 0.4% of random terms, all within 0.01 units of a
-rounding boundary. Note that the truncation of the words can move the phase
+of the true argument of the normalised term when the larger of abs(x) and
+abs(y) is at least 2^12. Below that the error grows, to 1 unit at 2^4 and
+7 units at 1, because small words lose their low bits in the shifts. It
+differs from the correctly rounded value for about 0.4% of random terms, all
+within 0.01 units of a rounding boundary. Note that the truncation of the words can move the phase
 of a weak off-diagonal term by more than one unit, because that term then
 has few significant bits.
 

@@ -98,8 +98,8 @@ held the frame is dropped. It keeps its number and is still checked, but
 ``flag_overrun`` is set. Because ``last_bank`` resets to 1, the first frame
 after reset goes to bank 0.
 
-A ``seq_abort`` pulses ``event_abort`` and sets ``flag_aborted``, whether the
-broken frame was written or dropped. ``flags_clear`` clears both flags, except
+A ``seq_abort`` pulses ``event_abort`` and sets ``flag_aborted`` at the next
+edge, whether the broken frame was written or dropped. ``flags_clear`` clears both flags, except
 that an event in the same cycle leaves its flag set.
 
 Tap 511 of segment 7 of a written frame completes it. The bank becomes held
