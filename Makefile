@@ -11,10 +11,10 @@ CONFIG     := signoff/jialing_aoa.toml
 RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-.PHONY: all lint unit bench cases formal ci check-function check-flow check-early check-floorplan \
+.PHONY: all lint unit bench powerup powerup-fix cases formal ci check-function check-flow check-early check-floorplan \
         accuracy power-sources signoff pictures power-breakdown clean
 
-all: lint bench
+all: lint bench powerup
 
 # ---------------------------------------------------------------- RTL
 lint:
@@ -29,6 +29,12 @@ unit:
 
 bench:
 	tests/run_bench.sh
+
+powerup:
+	BUILD_DIR=$(BUILD)/powerup tests/powerup/run.sh
+
+powerup-fix: fix-sources
+	BUILD_DIR=$(BUILD)/jialing_aoa_fix/powerup DESIGN_FILE=eco/fix/design.json tests/powerup/run.sh
 
 cases:
 	$(PYTHON) tests/gen_cases.py
@@ -72,7 +78,7 @@ check-early: place $(POWER_SOURCES)
 check-floorplan: place floorplan
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOOR_DEF) --config flow/config.mk
 
-ci: lint place check-function formal check-floorplan check-early equiv-place
+ci: lint powerup place check-function formal check-floorplan check-early equiv-place
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of the base layout, of the ECO revision and of the fix
@@ -98,6 +104,8 @@ signoff: final eco fix $(POWER_SOURCES)
 	$(SIGNOFF) run $(FIX_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/jialing_aoa_fix \
 	  > $(BUILD)/signoff/jialing_aoa_fix.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff/jialing_aoa.log $(BUILD)/signoff/jialing_aoa_eco.log $(BUILD)/signoff/jialing_aoa_fix.log; \
+	$(MAKE) --no-print-directory powerup || status=1; \
+	$(MAKE) --no-print-directory powerup-fix || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
 	$(MAKE) --no-print-directory fix-own || status=1; \
