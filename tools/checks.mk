@@ -64,6 +64,46 @@ check-reset-x:
 	exit $$failed
 
 # ============================================================================
+# Assertions from random start values
+# ============================================================================
+# The power-up bench of make powerup, with the design in two states from the
+# seed's random values. The simulator's own seed draws the bench's payload
+# and, with +random_reset, the reset lengths. A failed assertion does not
+# stop poppy, so its exit status and first error decide before the bench's
+# verdict line.
+POWERUP_RTL     ?= $(RESET_X_RTL)
+POWERUP_BENCH   := tests/powerup/powerup_tb.sv
+POWERUP_CASE    := tests/cases/multipath_a.hex
+POWERUP_WORK    := $(CHECK_WORK)/powerup
+POWERUP_MINIMUM := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+POWERUP_RANDOM  := 17 18 19 20 21 22 23 24
+
+.PHONY: check-powerup
+check-powerup:
+	@test -n "$(POPPY)" || { echo "POWERUP FAIL: poppy is not on PATH"; exit 1; }
+	@mkdir -p $(POWERUP_WORK)
+	@$(call sim_files,$(POWERUP_WORK)/rtl.f,$(POWERUP_RTL),$(POWERUP_BENCH))
+	@failed=0; \
+	for seed in $(POWERUP_MINIMUM) $(POWERUP_RANDOM); do \
+	  log=$(POWERUP_WORK)/seed$$seed.log; \
+	  lengths=; \
+	  case " $(POWERUP_RANDOM) " in *" $$seed "*) lengths=+random_reset ;; esac; \
+	  timeout 600 $(POPPY) sim --seed $$seed --threads 3 --build-threads 3 -DUNIT_DELAY= -nospecify \
+	    --two-state=random:$$seed --two-state-module jialing_aoa \
+	    -f $(POWERUP_WORK)/rtl.f --top powerup_tb +case=$(POWERUP_CASE) $$lengths > $$log 2>&1; \
+	  status=$$?; \
+	  error=$$(grep -m 1 '^ERROR' $$log); \
+	  if [ $$status -ne 0 ] && [ -n "$$error" ]; then \
+	    echo "POWERUP FAIL (seed $$seed): exit $$status, $$error ($$(grep -c '^ERROR' $$log) errors, log $$log)"; \
+	    failed=1; \
+	  else \
+	    { $(call sim_verdict,POWERUP,seed $$seed,$$log,status); } || failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "POWERUP PASS: $(words $(POWERUP_MINIMUM) $(POWERUP_RANDOM)) seeds"; \
+	exit $$failed
+
+# ============================================================================
 # Scan shift through every chain
 # ============================================================================
 SCAN_NETLIST ?= $(CHECK_RESULTS)/6_final.v
@@ -128,7 +168,7 @@ check-spares:
 # ============================================================================
 # Every check runs, also after a failure, and the last line lists the ones
 # that failed.
-SIGNOFF_OWN_CHECKS := check-reset-x check-scan report-clock-tree check-floorplan check-spares
+SIGNOFF_OWN_CHECKS := check-reset-x check-powerup check-scan report-clock-tree check-floorplan check-spares
 
 signoff-own:
 	@failed=""; \

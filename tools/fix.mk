@@ -134,8 +134,10 @@ fix-own: fix
 	  CHECK_WORK=$(FIX_WORK)/checks SCAN_NETLIST=$(FIX_WORK)/6_final.v || failed="$$failed check-scan"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-x \
 	  CHECK_WORK=$(FIX_WORK)/checks RESET_X_RTL="$(FIX_RTL)" RESET_X_NETLIST=$(FIX_SYNTH) || failed="$$failed check-reset-x"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-powerup \
+	  CHECK_WORK=$(FIX_WORK)/checks POWERUP_RTL="$(FIX_RTL)" || failed="$$failed check-powerup"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-clock-tree \
 	  CHECK_WORK=$(FIX_WORK)/checks CLOCK_TREE_DEF=$(FIX_WORK)/6_final.def || failed="$$failed report-clock-tree"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fix-masks || failed="$$failed fix-masks"; \
 	if [ -n "$$failed" ]; then echo "FIX-OWN FAIL:$$failed"; exit 1; fi; \
-	echo "FIX-OWN PASS: check-scan check-reset-x report-clock-tree fix-masks"
+	echo "FIX-OWN PASS: check-scan check-reset-x check-powerup report-clock-tree fix-masks"
