@@ -751,3 +751,45 @@ finding is listed below with its cover.
      - passing for this change (r37c: electrical 19 of 19 items, the
        flag's copy at 0.642 ns at ss); the plan's weakness stays listed
        (integration notes, known weaknesses of release 1.2)
+
+7 Assertions after a Legal Reset, Release 1.2.1
+===============================================
+
+Release 1.2.1 answers one fault found in simulation from random start
+values after release 1.2. Each finding is listed below with its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 26 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - V1
+     - The phase-width assertion of the vectoring pipeline judged the
+       lane's vector registers, which have no reset, and let their
+       power-up values pass only while they were unknown. From random
+       start values it failed at the first judged edge after a legal
+       reset and until the first solve. No result word used that data.
+     - minor
+     - A valid bit in each lane, cleared by the registered core reset and
+       set by a gather or angle load, travels beside the mode bit, and the
+       assertion judges only data that it marks. Synthesis removes it, so
+       the netlists are release 1.2's.
+     - The power-up bench in CI and ``make signoff``, in Verilator and in
+       the team's simulator: 24 random start states, 16 with both resets
+       at their minimum lengths, idle clocks and one frame.
+     - passing (r38: 0 of 24 seeds fail in either simulator; 15 and 19 of
+       24 fail on release 1.2's RTL)
+   * - V2
+     - Another assertion could rely on an unknown value in the same way.
+     - minor
+     - Every assertion of the RTL was read for data without a reset that
+       reaches it unqualified, and none was found. Two Jacobi lanes and a
+       reset in the middle of a frame were not simulated from random
+       values.
+     - Run r38, section 4, and the power-up bench.
+     - passing for one lane; two lanes read only

@@ -22,15 +22,17 @@ is the ECO revision with the change request of release 1.2 (STATUS and
 IRQ_EN bit 4, NO_PATH; Jialing-AOA Interface, section 4.4), wired from
 spare cells in metal only: it has the ECO revision's size, pins, budgets
 and cells, and its masks differ from the ECO revision's on mcon to met3
-alone (section 10.2). Everything else is common to all three. Unless a
+alone (section 10.3). Everything else is common to all three. Unless a
 section says otherwise, its figures hold for all three revisions.
 
-These notes describe release 1.2. Unless a figure names another run, it
-comes from the release run of 1.2 (run r37d), which signed off all three
-revisions from a clean checkout. A figure that names run r34 or an earlier
-run was measured on an earlier layout, without the spare cells, and was not
-measured again. Releases 1.1 and 1.0 and what changed since are given in
-section 10.
+These notes describe release 1.2.1, whose synthesized netlists and final
+DEFs are release 1.2's byte for byte (section 10.1). Unless a figure names another
+run, it comes from the release run of 1.2 (run r37d), which signed off all
+three revisions from a clean checkout, and the release run of 1.2.1 (run
+r38d) gave the same figure. A figure that names run r34 or an earlier run
+was measured on an earlier layout, without the spare cells, and was not
+measured again. Releases 1.2, 1.1 and 1.0 and what changed since are given
+in section 10.
 
 1 Views
 =======
@@ -491,7 +493,27 @@ each change must be caught.
 10 Release Notes
 ================
 
-10.1 Release 1.2
+10.1 Release 1.2.1
+------------------
+
+Release 1.2.1 is the documents' commit that adds the release record of run
+r38 on the design files of commit bc90890. Its RTL differs from release
+1.2's only in a simulation check: the assertion that holds the Jacobi
+lanes' phase pass to its width judges only data loaded after the core
+reset, behind a valid bit that synthesis removes (Jialing-AOA
+Specification, section 10.1). The synthesized netlists and the final DEFs
+of all three revisions are release 1.2's byte for byte, and the views
+written from them gave the same read-back figures, so an integrator of
+release 1.2 needs nothing new. One ``make
+signoff`` from a clean checkout of bc90890 with an empty build folder (run
+r38d) gave SIGNOFF PASS with the release bars for each revision, and
+passed the project's own checks, the power-up bench on the base and the
+fix revision's RTL, the view check of section 9 and the read-back of
+section 8 in both modes. The weaknesses of section 10.7 stand. The
+power-up bench simulates one Jacobi lane and one case, and no reset in the
+middle of a frame.
+
+10.2 Release 1.2
 ----------------
 
 Release 1.2 is the documents' commit that adds the release record of run
@@ -507,7 +529,7 @@ table of runs.
 The base and ECO revisions keep release 1.1's RTL (commit 16fefe9), and
 the synthesized netlist is release 1.1's byte for byte (SHA-256
 458da7fb...), so their function is release 1.1's. Their layouts are new:
-the base holds spare cells (section 10.3). Each revision contains the
+the base holds spare cells (section 10.4). Each revision contains the
 views of section 1, written by the release run from its own layout:
 
 - Base: the layout of the specification's pin plan at the original
@@ -517,12 +539,12 @@ views of section 1, written by the release run from its own layout:
   and 6.6 ns, by a script on the routed base database. On the 1.2 layout
   it added no cell, moved 517 and resized 82 of them, and rerouted 711
   nets. This is the tape-out database.
-- Fix: the ECO revision with the change request of section 10.2, wired
+- Fix: the ECO revision with the change request of section 10.3, wired
   from 17 spare cells on mcon to met3 by a script on the ECO revision's
   database. It adds, removes, resizes and moves no cell, and reroutes 34
   nets.
 
-10.2 The Change Request and the Fix Revision
+10.3 The Change Request and the Fix Revision
 --------------------------------------------
 
 The change request adds one event to the registers (Jialing-AOA Interface,
@@ -573,7 +595,7 @@ routing session's DEF, which runs r37c and r37d wrote alike).
 .. image:: images/fix_nets.png
    :width: 60%
 
-10.3 Spare Cells and Later Fixes
+10.4 Spare Cells and Later Fixes
 --------------------------------
 
 The base layout holds 55 spare clusters with 539 cells and 3,595.9 um2
@@ -611,9 +633,9 @@ way of the fix:
 
 No spare stands along the channels between the SRAM rows, so a change
 that must carry a signal across them relies on the strong copies that
-repair made of it, as this fix does for the NO_PATH flag (section 10.6).
+repair made of it, as this fix does for the NO_PATH flag (section 10.7).
 
-10.4 Figures of the Release 1.2 Run
+10.5 Figures of the Release 1.2 Run
 -----------------------------------
 
 The table below gives the figures of run r37d that an integrator needs,
@@ -649,7 +671,7 @@ The scan chains hold 931, 923, 924, 920, 924, 923, 922, 922, 939 and 210
 flip-flops in all three revisions, against 919, 919, 919, 919, 920, 919,
 919, 919, 920 and 202 in release 1.1.
 
-10.5 Changes for an Integrator since Release 1.1
+10.6 Changes for an Integrator since Release 1.1
 ------------------------------------------------
 
 - A third set of views, of the fix revision, in ``build/handoff/fix``. It
@@ -664,7 +686,7 @@ flip-flops in all three revisions, against 919, 919, 919, 919, 920, 919,
   with the spare flip-flops among the earliest sinks. The top must
   balance to the new means and take the new views' latencies.
 - The scan chains hold the 63 spare flip-flops (chain lengths in section
-  10.4), so scan patterns of release 1.1 do not apply.
+  10.5), so scan patterns of release 1.1 do not apply.
 - Setup at ss falls from +0.361 to +0.327 ns. Hold at ff reads +0.1500 ns
   in the base and +0.1427 ns in the ECO and fix revisions, against
   +0.1495 ns.
@@ -672,9 +694,9 @@ flip-flops in all three revisions, against 919, 919, 919, 919, 920, 919,
   revision (91.95 mW in the ECO and fix revisions), and cell area by
   3,254 um2, the spares and their tree.
 - The fix revision's register map has STATUS and IRQ_EN bit 4 (section
-  10.2); the base and ECO revisions behave as in release 1.1.
+  10.3); the base and ECO revisions behave as in release 1.1.
 
-10.6 Known Weaknesses and Unchecked Items of Release 1.2
+10.7 Known Weaknesses and Unchecked Items of Release 1.2
 --------------------------------------------------------
 
 The items below are open in release 1.2. Each is also listed in the design
@@ -705,7 +727,7 @@ review record.
   are argued from the RTL by reading only. The proofs of the buffer miter
   rest on its output checks alone.
 
-10.7 Release 1.1
+10.8 Release 1.1
 ----------------
 
 Release 1.1 is the documents' commit that adds the release record of run
@@ -735,7 +757,7 @@ The synthesized netlist and the final DEFs of both revisions are those of
 the recorded run r33 byte for byte (SHA-256 458da7fb..., 26a663e8... and
 6f2b5e84...), so every view is written from the layout of run r33.
 
-10.8 Figures of the Release 1.1 Run
+10.9 Figures of the Release 1.1 Run
 -----------------------------------
 
 The table below gives the figures of run r34 that an integrator needs,
@@ -774,10 +796,10 @@ at the ECO budgets) and after it.
    ==============================================  ==================  ==================  ==================
 
 Release 1.0 read back the functional mode only, with one SDC a mode; its
-0.049 ns is the AXI input hold at ff that section 10.14 explains.
+0.049 ns is the AXI input hold at ff that section 10.15 explains.
 
-10.9 Changes for an Integrator since Release 1.0
-------------------------------------------------
+10.10 Changes for an Integrator since Release 1.0
+-------------------------------------------------
 
 - Die and pins. The die is 3,563.20 x 1,781.60 um, 38.08 um narrower and
   19.04 um lower, derived again at 46% starting utilization from the
@@ -813,12 +835,12 @@ Release 1.0 read back the functional mode only, with one SDC a mode; its
   points falls alike.
 - Views. Each mode has one SDC for each corner with the reference pins
   that sign-off chooses there, and the read-back covers the scan shift
-  mode too (section 10.14).
+  mode too (section 10.15).
 - ECO. On the 1.1 layout the ECO script adds no cell, moves 519 cells and
   resizes 82 of them, against 543 and 102 in release 1.0, and ``adc_out``
   setup at ss at the ECO budget rises from +2.460 ns to +2.971 ns.
 
-10.10 Known Weaknesses and Unchecked Items of Release 1.1
+10.11 Known Weaknesses and Unchecked Items of Release 1.1
 ---------------------------------------------------------
 
 The items below are open in release 1.1. Each is also listed in the design
@@ -843,7 +865,7 @@ review record.
   checks alone, since the proof runner leaves out its port checks and its
   assumptions.
 
-10.11 Release 1.0
+10.12 Release 1.0
 -----------------
 
 Release 1.0 is commit c2c6d46. One ``make signoff`` from a clean checkout
@@ -862,7 +884,7 @@ its own layout:
   and 6.6 ns, by a script on the routed base database. It added no cell,
   moved 543 and resized 102 of them, and rerouted 737 nets.
 
-10.12 Figures of the Release 1.0 Run
+10.13 Figures of the Release 1.0 Run
 ------------------------------------
 
 The table below gives the figures of run r21b that an integrator needs.
@@ -889,7 +911,7 @@ and differ by a few picoseconds.
    Read-back, netlist and SPEF                 within 0.049 ns  within 0.049 ns
    ==========================================  ===============  ===============
 
-10.13 Known Weaknesses of Release 1.0
+10.14 Known Weaknesses of Release 1.0
 -------------------------------------
 
 The items below are open in release 1.0. Each is also listed in the design
@@ -905,7 +927,7 @@ review record.
   chooses at ff alone, which makes AXI input hold at ff 0.049 ns
   pessimistic at the top. Since run r23 this is known to be mostly the
   top's dropped coupling capacitors, and both causes are mended after the
-  release (section 10.14).
+  release (section 10.15).
 - The shift-mode views are checked for their ports only and were not read
   back at a top. No top level has placed the abstract or joined its grid.
 - Eight mutant survivors rest on reading the RTL, not on a test or a
@@ -914,7 +936,7 @@ review record.
   area recovery against the area-mapped baseline of 38,722 cells has not
   been tried.
 
-10.14 Changes to the Views after Release 1.0
+10.15 Changes to the Views after Release 1.0
 --------------------------------------------
 
 The hand-off views of both revisions now contain one SDC for each mode and

@@ -331,6 +331,13 @@ its gate is open, so every gate enable of a bank with a reset value includes
 the reset. The SRAM clock gates (section 3) open only for an access, because
 the macros hold no reset value. The pass-through has no reset.
 
+Data registers without a reset hold arbitrary values until their first
+load. Every assertion of the RTL judges such data only behind a valid or
+state bit that the core reset clears, so that none fails after a legal
+reset, whatever the start state. The power-up bench (``make powerup``)
+holds this from random start values on 24 seeds, 16 of them with both
+resets at their minimum lengths, through 3,000 idle cycles and one frame.
+
 10.2 Scan
 ---------
 

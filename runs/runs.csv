@@ -109,3 +109,7 @@ r37a,2026-12-25,ccafe4b,1,layout,51535,8475,,,,,,,uncommitted fix script variant
 r37b,2026-12-25,682a1dc,1,layout,51535,8475,,,,,,,fix script with the reset repeated by a spare inverter from its inverted copy and the pin weighed over segments and tiers: routed in two rounds (34 nets); scratch extraction at ss: worst patch slew 0.698 ns and the flag copy 0.640 ns
 r37c,2026-12-25,682a1dc,1,signoff,51535,8475,0.327,0,0.1427,,0,676629,recorded run of three levels: SIGNOFF PASS base (29) ECO (30) fix (30); fix 0 cells added removed resized or moved and 34 nets rerouted; masks mcon to met3; changed paths setup +5.747 ns and hold +0.226 ns; read-back 1080 figures within 0.005 ns
 r37d,2026-12-25,346f3be,1,signoff,51535,8475,0.327,0,0.1427,,0,676629,release run of 1.2 from a clean checkout with an empty build folder (6460 s): SIGNOFF PASS with the release bars base (30) ECO (31) fix (31); own checks view check and read-back of all three revisions pass; DEFs and figures equal r37c
+r38a,2026-12-25,a4d4172,1,signoff,51535,8475,,,,,,,RTL with the lane valid bit: flow of three levels to GDS (768 s) with every DEF equal to r37's byte for byte; partial sign-off of the base (lock design size bench coverage structure equiv gatesim mutants rtl): 10 passed; mutants 26 of 30 and 15 of 20 with r37's survivors
+r38b,2026-12-25,13301ce,1,signoff,51535,8475,,,,,,,release run of 13301ce from a clean checkout: stopped during the base and ECO sign-off after its flow since the power-up check joined the own checks in bc90890; no verdict
+r38c,2026-12-25,bc90890,1,signoff,51535,8475,0.327,0,0.1427,,0,676629,release run of bc90890 from a clean checkout with no lock folder beside it (9328 s): SIGNOFF PASS with the release bars base (29) ECO (30) fix (30) and lock not applicable; own checks with the power-up check view check and read-back pass; DEFs and figures equal r37d but coverage
+r38d,2026-12-25,bc90890,1,signoff,51535,8475,0.327,0,0.1427,,0,676629,release run of 1.2.1 from a clean checkout beside the lock folder (7904 s): SIGNOFF PASS with the release bars base (30) ECO (31) fix (31); own checks with the power-up check on both RTLs view check and read-back pass; DEFs and figures equal r37d but coverage

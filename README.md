@@ -12,26 +12,36 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 
 ![Routed layout](doc/images/routed_small.png)
 
-This README describes release 1.2, commit 3977252. Its documents are
-those of that commit, which completes the release record
-`runs/r37_release_1_2.rst`, and its design files are those of commit
-346f3be, which the release run signed off. One `make signoff` from a clean
-checkout of 346f3be with an empty build folder (run r37d, 6,460 s, flow at
-four threads, the base and ECO sign-off runs side by side at four jobs
-each and then the fix's at eight) gave **SIGNOFF PASS** with the release
-bars (`signoff run --release`) for the base revision (`jialing_aoa`), the
-ECO revision (`jialing_aoa_eco`) and the fix revision (`jialing_aoa_fix`),
-with `signoff/pending` empty, and the project's own checks, the hand-off
-view check and the read-back of all three revisions' views at a
-one-instance top in both modes passed. The documents' commit differs from
-346f3be only in `README.md`, `doc/`, the new run record and the rows
-appended to `runs/runs.csv` (run r37, section 7). The picture is of the
-release 1.1 layout and was not drawn again; the 1.2 base layout was placed
-and routed again with the spare cells, whose places
+This README describes release 1.2.1, the documents' commit that completes
+the release record `runs/r38_release_1_2_1.rst`. Its design files are
+those of commit bc90890, which the release run signed off. One `make
+signoff` from a clean checkout of bc90890 with an empty build folder (run
+r38d, 7,904 s, flow at four threads, the base and ECO sign-off runs side by side at four
+jobs each and then the fix's at eight) gave **SIGNOFF PASS** with the
+release bars (`signoff run --release`) for the base revision
+(`jialing_aoa`), the ECO revision (`jialing_aoa_eco`) and the fix revision
+(`jialing_aoa_fix`), with `signoff/pending` empty, and the project's own
+checks, the power-up bench, the hand-off view check and the read-back of
+all three revisions' views at a one-instance top in both modes passed. The
+documents' commit differs from bc90890 only in `README.md`, `doc/`, the new
+run record and the rows appended to `runs/runs.csv` (run r38, section 6).
+The picture is of the release 1.1 layout and was not drawn again; the 1.2
+base layout was placed and routed again with the spare cells, whose places
 `doc/images/spares.png` shows.
 
-Release 1.2 adds spare cells to the base layout and a metal-only fix of
-one change request. The base and ECO revisions keep release 1.1's RTL
+Release 1.2.1 mends a simulation check. The assertion that holds the
+Jacobi lanes' phase pass to its width judged the lanes' vector registers,
+which have no reset, before the first solve loaded them, and failed after
+a legal reset from random start values. It now judges only data loaded
+after the core reset, behind a valid bit that synthesis removes, and a
+power-up bench (`make powerup`) holds every assertion from random start
+values (run r38, specification section 10.1). The synthesized netlists
+and the final DEFs of all three revisions are release 1.2's byte for
+byte, so release 1.2.1 changes no layout.
+
+Release 1.2 (commit 3977252 on the design files of 346f3be, run r37d) adds
+spare cells to the base layout and a metal-only fix of one change
+request. The base and ECO revisions keep release 1.1's RTL
 (commit 16fefe9) and its synthesized netlist byte for byte (SHA-256
 458da7fb...); the base layout holds 55 spare clusters, 539 cells and
 3,596 um2, with 63 spare scan flip-flops on the chains and clock trees
@@ -41,7 +51,7 @@ interface, section 4.4 (STATUS and IRQ_EN bit 4, NO_PATH), wired from 17
 spare cells on mcon to met3 with no cell added, removed, resized or moved
 and 34 nets rerouted; only the masks mcon, met1, via, met2, via2 and met3
 differ from the ECO revision's (runs r36 and r37, specification section
-12.10, integration notes section 10.2). Its RTL and bench changes are
+12.10, integration notes section 10.3). Its RTL and bench changes are
 patches in `eco/fix/`.
 
 Release 1.1 is commit 947649f on the design files of commit 672a2c8 (run
@@ -61,14 +71,16 @@ by run r21b's figures (not run): the die of 6,484,609 um2 against 6,350,000,
 
 ## Targets and results
 
-Every figure of the release 1.2 column comes from the release run r37d on
-commit 346f3be (`runs/runs.csv`, `runs/r37_release_1_2.rst`), every figure
-of the release 1.1 column from run r34 on commit 672a2c8, and every figure
-of the release 1.0 column from run r21b on commit c2c6d46, unless the last
-column names another run. Where a 1.2 figure names no revision, it holds
-for all three. Every area is given as sign-off counts it.
+Every figure of the release 1.2.1 column comes from the release run r38d on
+commit bc90890 (`runs/runs.csv`, `runs/r38_release_1_2_1.rst`). The
+netlists and final DEFs are release 1.2's, and every figure but coverage
+equals that of release 1.2's run r37d on commit 346f3be. Every
+figure of the release 1.1 column comes from run r34 on commit 672a2c8, and
+every figure of the release 1.0 column from run r21b on commit c2c6d46,
+unless the last column names another run. Where a 1.2.1 figure names no
+revision, it holds for all three. Every area is given as sign-off counts it.
 
-| Target | Limit | Release 1.2 (r37d) | Release 1.1 (r34) | Release 1.0 (r21b) | Other run |
+| Target | Limit | Release 1.2.1 (r38d) | Release 1.1 (r34) | Release 1.0 (r21b) | Other run |
 |---|---|---|---|---|---|
 | Synthesized standard cells | goal 54,000; ceiling 74,000 | 51,535 | 51,535 | 60,358 | |
 | Placed cell area, no fill, decap or tap | goal 680,000 um2 | 676,626 um2 base, 676,629 um2 ECO and fix | 673,372 um2 base, 673,375 um2 ECO | 715,292 um2 | |
@@ -85,7 +97,7 @@ for all three. Every area is given as sign-off counts it.
 | Static IR drop | at most 3% per rail | 0.36% | 0.36% base, 0.36% ECO | 0.43% base, 0.44% ECO | |
 | Die | 2:1, 46% at the floorplan, at most 6,350,000 um2 | 3,563.20 x 1,781.60 um (6,348,197 um2), 45.99% | 3,563.20 x 1,781.60 um (6,348,197 um2), 45.99% | 3,601.28 x 1,800.64 um (6,484,609 um2) | |
 | DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, 0 antenna and router violations | 0 DRC, LVS clean, 0 antenna and router violations | clean | |
-| Coverage | 90% of lines and branches | 99.00% and 98.69%; fix 99.01% and 98.70% of the patched RTL | 99.00% and 98.69% | 98.97% and 98.11% | |
+| Coverage | 90% of lines and branches | 99.01% and 98.70%; fix 99.01% and 98.71% of the patched RTL (1.2: 99.00% and 98.69%; fix 99.01% and 98.70%) | 99.00% and 98.69% | 98.97% and 98.11% | |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20; fix on the patched RTL alike | 26 of 30, 15 of 20 | 28 of 30, 15 of 20 | |
 | ECO: cells added, moved or resized | 400, 1,500 | 0 added, 517 moved, 82 of them resized | 0 added, 519 moved, 82 of them resized | 0 added, 543 moved, 102 resized | |
 | Spare reach, clk_core and clk_axi | 400 um, 200 um | 371.2 um; 142.2 and 23.9 um | no spares | no spares | |
@@ -154,17 +166,42 @@ Closed in release 1.2 (runs r35 to r37):
   flip-flop of drive 1) and mended them without a base change.
 - The recorded run of all three levels (`make signoff
   SIGNOFF_FLAGS=--record` on 682a1dc, run r37c, rows in
-  `runs/signoff.csv`) and the release run r37d: SIGNOFF PASS with the
-  release bars for the base (29 passed), ECO (30) and fix (30)
-  revisions; the fix's frozen check passes 11 of 11 items with 0 cells
-  added, removed, resized or moved and 34 nets rerouted, equal to the
-  script's list; own checks of all three, the spare report, the mask
-  list, hand-off views of all three and their read-back pass.
-  `signoff/pending` is empty.
-- CI passes in a clean clone of commit 3977252 with an empty HOME
-  (400 s). Later commits change only this README.
+  `runs/signoff.csv`): SIGNOFF PASS for the base (29 passed), ECO (30)
+  and fix (30) revisions. The release run r37d: SIGNOFF PASS with the
+  release bars for the base (30 passed), ECO (31) and fix (31)
+  revisions, its record check included. In both runs the fix's frozen
+  check passes 11 of 11 items with 0 cells added, removed, resized or
+  moved and 34 nets rerouted, equal to the script's list; own checks of
+  all three, the spare report, the mask list, hand-off views of all
+  three and their read-back pass. `signoff/pending` is empty.
+- CI passed in a clean clone of commit 3977252 with an empty HOME
+  (400 s).
 
-Open, and listed in run r37, the design review and the integration notes:
+Closed in release 1.2.1 (run r38):
+
+- The phase-width assertion of the Jacobi lanes judges only data loaded
+  after the core reset (commit d74c219). The synthesized netlists are
+  release 1.2's byte for byte (SHA-256 458da7fb... for the base and ECO
+  revisions, cd50b14a... for the fix's patched RTL).
+- The power-up bench (`tests/powerup/`, commits 13301ce and bc90890): 24
+  random start states, 16 of them with both resets at their minimum
+  lengths, 3,000 idle cycles with every assertion on and one frame
+  checked word by word, in Verilator (`make powerup`, `make
+  powerup-fix`, in CI) and in the team's simulator (`check-powerup`, in
+  the own checks of the base and fix revisions). On release 1.2's RTL it
+  fails on 15 and 19 of 24 seeds, and it passes all 24 on the base and
+  patched fix RTL in both. Every other assertion of the RTL was read for
+  data without a reset that passes only while unknown, and none was
+  found (run r38, section 4).
+- The release run r38d: SIGNOFF PASS with the release bars for the base
+  (30 passed), ECO (31) and fix (31) revisions; the
+  own checks, the power-up bench on both RTLs, the view check and the
+  read-back pass, and every final DEF and every figure but coverage
+  equals run r37d's.
+- CI runs on the documents' commit of release 1.2.1; its result is added
+  by the next commit, which changes only this README.
+
+Open, and listed in runs r37 and r38, the design review and the integration notes:
 
 - The base's clock insertion at ss is 3.494 ns against 3.5 ns; the
   latest sink is a gated register of the covariance unit, whose leaf
@@ -190,6 +227,10 @@ Open, and listed in run r37, the design review and the integration notes:
   its checks, and the runner fails it with fewer.
 - The SRAM macro has a typical view only, so every SRAM timing and power
   figure is an estimate.
+- The power-up bench simulates one Jacobi lane (`LANES` = 1), one case
+  and no reset in the middle of a frame; two lanes were read only. A
+  single seed finds the fixed fault with a chance of about one half, so
+  the bench relies on its 24 seeds.
 - No shift-mode timing model is written: the read-back uses the functional
   model, written with `scan_en` at 0, in shift mode too, and `scan_en` is
   held constant in both modes. No top level has placed the block's
@@ -201,19 +242,20 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It lints the RTL, runs `signoff run --only lock,design,bench,coverage,mutants`,
-runs the mutant proofs (`make formal`), synthesizes and places the design,
-holds the placed design to the floorplan and scan targets, runs `signoff
-run --early` on the placed DEF and proves the placed netlist equal to the
-RTL.
+It lints the RTL, runs the power-up bench, runs `signoff run --only
+lock,design,bench,coverage,mutants`, runs the mutant proofs (`make
+formal`), synthesizes and places the design, holds the placed design to
+the floorplan and scan targets, runs `signoff run --early` on the placed
+DEF and proves the placed netlist equal to the RTL.
 
 `make signoff` rebuilds the base layout, the ECO revision and the fix
 revision to GDS from a clean checkout, signs the base and ECO revisions off
 side by side and then the fix revision, with the release bars, runs the
-project's own checks of all three (`make signoff-own`, `make eco-own`,
-`make fix-own`), writes the hand-off views of the three revisions (`make
+project's own checks of all three (`make powerup`, `make powerup-fix`,
+`make signoff-own`, `make eco-own`, `make fix-own`), writes the hand-off views of the three revisions (`make
 handoff`) and reads them back at a one-instance top (`make handoff-read`). Other targets: `make unit`
-(the unit benches), `make bench` (the top-level testbench in Verilator),
+(the unit benches), `make bench` (the top-level testbench in Verilator), `make powerup`
+(the power-up bench from random start values),
 `make formal`, `make synth`, `make synth-area` (the area-mapped size
 baseline), `make floorplan`, `make power-sources` (the IR feed points at
 the met5 strap ends, written from the floorplan for both sign-off
