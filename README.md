@@ -12,9 +12,10 @@ cycles. It is one flat level in sky130hd at 83.2 MHz (clk_core) with a
 
 ![Routed layout](doc/images/routed_small.png)
 
-This README describes release 1.2.1, the documents' commit that completes
-the release record `runs/r38_release_1_2_1.rst`. Its design files are
-those of commit bc90890, which the release run signed off. One `make
+This README describes release 1.2.1, commit 01d0ee0. Its documents are
+those of that commit, which completes the release record
+`runs/r38_release_1_2_1.rst`, and its design files are those of commit
+bc90890, which the release run signed off. One `make
 signoff` from a clean checkout of bc90890 with an empty build folder (run
 r38d, 7,904 s, flow at four threads, the base and ECO sign-off runs side by side at four
 jobs each and then the fix's at eight) gave **SIGNOFF PASS** with the
@@ -198,8 +199,8 @@ Closed in release 1.2.1 (run r38):
   own checks, the power-up bench on both RTLs, the view check and the
   read-back pass, and every final DEF and every figure but coverage
   equals run r37d's.
-- CI runs on the documents' commit of release 1.2.1; its result is added
-  by the next commit, which changes only this README.
+- CI passes in a clean clone of commit 01d0ee0 with an empty HOME
+  (601 s). Later commits change only this README.
 
 Open, and listed in runs r37 and r38, the design review and the integration notes:
 
